@@ -1,0 +1,186 @@
+Occlusion classifier: design specification
+==========================================
+
+The occlusion classifier labels every 4x4 sub-block of an interpolated picture as foreground, covered or uncovered background. It sits in the frame-rate converter between the vector DMA and the interpolator, and is built in IHP SG13G2 for a clk_core of 133 MHz (7.518 ns). What the ports show is specified in ``interface.rst``. This document fixes how the block does it: units, pipeline, memories, clocks, test and floorplan.
+
+Sizes
+-----
+
+A 1920x1080 picture has 240 x 135 blocks and 480 x 270 = 129,600 sub-blocks. At one sub-block per 8 cycles a frame takes 1,036,800 cycles, 7.80 ms, so the block runs at 128.3 frames per second at 133 MHz. At 120 Hz a frame period is 1,108,333 cycles, which leaves about 71,500 cycles between frames.
+
+A block vector has a 10-bit horizontal and an 8-bit vertical component in quarter-pel, so it reaches plus or minus 16 block columns and plus or minus 4 block rows. The windows reach plus or minus ``REACH`` columns and plus or minus 2 rows, and projections beyond them are clamped. ``REACH`` is a parameter of ``occ`` with its default in ``occ_pkg``. It is 12 in the first synthesis and may be set from 8 to 16 by the trial synthesis.
+
+Units
+-----
+
+=============== ============ ========== ============================================================================
+Unit            Module       Instances  Contents
+=============== ============ ========== ============================================================================
+vector ingest   occ_ingest   1          stream parser, configuration banks, frame size table, row-slot tables, write holding register, ``ingest_ready``
+field buffer    occ_fbuf     9          SRAM wrapper, read before write, read data register beside the macro pins
+window loader   occ_loader   3          window centre index, advance and rewind control, row lookup, SRAM reads, staging column
+projection win. occ_window   2          ``(2*REACH+1)`` columns x 5 rows x (18 bits + valid), one clock gate per row
+candidate win.  occ_candwin  1          5 x 5 x (24 bits + valid), candidate pair select (stage I)
+address gen.    occ_addrgen  2 lanes    phase multiply (A1), offsets, clamps and slot selects (A2)
+gather port     occ_gather   4          one-of-``(2*REACH+1)`` in each row (G1), one-of-five rows (G2)
+tester          occ_tester   2 lanes    distances and agreement in both fields (T)
+decision        occ_decide   1          running foreground and background choice (D), result register (F)
+sequencer       occ_seq      1          request stage Q, raster, early check, pair counter, window targets, fixed-latency pipe
+feedthrough     occ_fab      1          136 flip-flops on clk_fab
+wrappers        occ_icg, occ_sync, occ_rstsync  kit clock gate sg13g2_slgcp_1, two-flop synchronizer, reset synchronizer with test bypass
+=============== ============ ========== ============================================================================
+
+Data flow
+---------
+
+Ingest writes each field's rows into the field's three SRAMs. For each field a loader reads one window column at a time into a staging register, and the window shifts it in when it advances. The sequencer takes a request, assigns it a raster position and, if it is processed, issues its sixteen candidates two a cycle from the candidate window. The address generators project each candidate into both fields, the four gather ports select what the windows hold there, the testers compare, and the decision unit folds the eight pairs into one result.
+
+Field buffers and row slots
+---------------------------
+
+A field has three ``RM_IHPSG13_1P_256x48_c2_bm_bist`` macros and six row slots. Slot ``s`` lives in macro ``s >> 1`` at addresses ``(s & 1)*128`` to ``(s & 1)*128 + 119``. Word ``j`` of a row holds columns ``2j`` and ``2j+1``, as one ingest beat brings them.
+
+Each slot has a busy bit, a 2-bit frame tag, a row number and a complete bit. Ingest takes the lowest free slot when the first beat of a row is taken, and sets the complete bit once the row's last word is written. A loader finds a row by frame tag and row number, and only in a complete slot. A slot is released when it is complete and its field's loader no longer needs it: the loader is in a later frame, or in the same frame at a block row more than two below the slot's row. Slots are given out in arrival order, not by row number, so the next frame's first rows load during the current frame's last block rows, when clamped rows leave slots free. Two-bit tags keep rows of frames ``k`` and ``k+2`` apart.
+
+Each macro gets at most one access a cycle. A loader read has priority. Ingest holds one beat in a holding register and writes it in the first cycle in which its macro is not read; ``ingest_ready`` is low while the holding register stays full. ``A_BM`` is tied high, ``A_DLY`` high as the datasheet asks, and the BIST inputs are inactive.
+
+The macro's clock-to-output is 5.3 ns at the slow corner, 5.6 ns with a 5% derate, so read data goes into a register at the macro pins with no logic ahead of it. The register's flip-flops are placed in the channel under the macro's pins.
+
+Configuration and frame tags
+----------------------------
+
+Frames are counted from 0 after a core reset. Ingest keeps two configuration banks, selected by bit 0 of the frame number. A bank holds ``alpha``, ``thr_agree``, ``thr_sep`` and the frame number modulo 4, and is written when the frame's configuration word is taken. It is released when the result of the frame's last sub-block leaves, so the word of frame ``k+2`` waits with ``ingest_ready`` low until then.
+
+A frame size table of four entries, indexed by frame number modulo 4, holds each frame's width and height: entry 0 from the first word's own size, and entry ``k+1`` from word ``k``'s next size. The raster and the loaders read a frame's size from this table when they enter the frame, so a late word never leaves them without a size.
+
+The sequencer takes the frame number and its bank at stage Q. Each sub-block carries ``alpha``, ``thr_agree`` and ``thr_sep`` down the pipeline, so the last sub-block of one frame and the first of the next are each computed with their own frame's values where they overlap. A request whose frame has no configuration yet is flagged underrun.
+
+A bad configuration word, or a raster that leaves a frame whose word has not been taken, sets the configuration error state. Ingest then takes and discards every beat, and the sequencer marks every request taken at stage Q from then on, until a core reset.
+
+Windows
+-------
+
+Positions
+~~~~~~~~~
+
+The windows move along a sequence of centre positions: each sub-block row ``sy`` of each frame contributes ``W`` positions, one per block column, and rows and frames follow one another with no gap. Sub-blocks ``2c`` and ``2c+1`` of a row share centre ``c``. A 16-bit centre index counts positions modulo 65,536 since the reset, and every comparison of indices is a signed 16-bit difference.
+
+A projection window holds positions ``Cw - REACH`` to ``Cw + REACH`` in slots 0 to ``2*REACH``, where ``Cw`` is its centre index. Its staging register holds position ``Cw + REACH + 1`` when full. The candidate window holds ``Cw - 2`` to ``Cw + 2`` and stages ``Cw + 3``. The lead of a loader is ``REACH + 1`` or 3. On an advance every column moves one slot down, the staging column enters the top slot, ``Cw`` increments and the staging register empties.
+
+A column at position ``(frame, sy, x)`` holds, in row slot ``i``, the vector of row ``clamp((sy >> 1) - 2 + i, 0, H-1)`` at column ``x``. Slots that hold positions of another sub-block row are never selected, because projected columns are clamped to the picture, so a row or frame end needs no flush.
+
+Loading
+~~~~~~~
+
+When its staging register is empty the loader reads the column at the next position: for each of the five row slots it looks up the row, reads the word from the slot's macro and keeps the half for column ``x``. A row that is not in a complete slot of the right frame gives an invalid entry and no read. A column takes at most 8 cycles, so the loader keeps ahead of the raster's one column per 16 cycles with room to catch up.
+
+When the window is at least ``2*lead`` positions behind its target, the next column would leave the window before any sub-block could use it. The loader then fills the staging register with an invalid column in one cycle, without reading, so a lagging window catches up at one position a cycle.
+
+Each entry of every staging and window column carries a valid bit, set only when the loader read the row from a complete slot of the column's frame.
+
+Advance
+~~~~~~~
+
+A window advances at a clock edge when its staging register is full, its centre is behind its target, and it is not held.
+
+- The target of the candidate window is the centre of the processed sub-block whose pairs are being issued (pairs 0 to 6), or else the centre of the raster's next position. The window is held while it issues pairs 0 to 6 of a sub-block whose centre equals ``Cw``.
+- The target of a projection window is the centre of the oldest processed sub-block taken at Q whose gathers have not yet read pair 7, or else the centre of the raster's next position. The window is held while it is read for pairs 0 to 6 of a sub-block whose centre equals ``Cw``.
+
+So the windows move as soon as the last read of one column's sub-blocks is done, in anticipation of the next request, and the request path only starts the pipeline. For back-to-back requests a projection window advances at edge R+11 and the candidate window at edge R+8.
+
+A sub-block is flagged underrun if ``Cw`` differs from its centre when the window is read for its pair 0, or if any entry it reads is invalid. A window that lags, after early requests or late data, therefore never gives an unflagged wrong result, and it catches up without a lasting offset.
+
+Reload at a frame start
+~~~~~~~~~~~~~~~~~~~~~~~
+
+A window can wait at the first position of a frame for tens of thousands of cycles while the frame's first rows arrive, holding columns that were read before those rows were complete. The loader therefore reloads it once, when all of these hold: the window's centre is the frame's first position, it is at its target with no processed sub-block pending, some entry at positions ``Cw`` to ``Cw + lead`` is invalid, and rows 0, 1 and 2 of the frame are complete in the field's slots. The loader steps ``Cw`` back by the lead, empties the staging register and loads again from the frame's first position, so the window advances back to its target in ``lead + 1`` column loads, at most ``8*(REACH + 2)`` cycles. After a reset the window starts at frame 0's first position with every entry invalid, so the same reload is the preload.
+
+Clock gating
+~~~~~~~~~~~~
+
+Each projection window is clocked through one ``occ_icg`` per row slot, five gates per window, each driving ``(2*REACH+1)*19`` flip-flops, about 475 at ``REACH`` 12. The candidate window and the staging registers have one gate each. The gate's enable is the advance. ``SCE`` is ``scan_en``, so the gates pass the clock in shift.
+
+Candidates and projection
+-------------------------
+
+Pair ``k`` holds candidates ``2k`` and ``2k+1``. The candidate window returns, for each, the 24-bit vector at the clamped column and row, its valid bit and the candidate's index. Lane 0 of the address generator and the gather ports serve even candidates, lane 1 odd ones.
+
+A1 forms the four products ``alpha*vx`` and ``alpha*vy`` of a lane's candidate, 8 by 10 and 8 by 8 bits. A2 forms ``4096*q + 2048 - alpha*v`` and ``4096*q + 2048 + 256*v - alpha*v``, shifts by 13, clamps, and registers the column slot ``col - c + REACH`` and the row slot ``row - r + 2`` for each field. The clamps and slot mapping follow ``interface.rst``.
+
+Pipeline
+--------
+
+=========== ======================= =======================================================================
+Stage       Edge (request at R)     Work
+=========== ======================= =======================================================================
+Q           R                       ``req_strobe`` registered, raster position, frame and bank, early check
+I           R+1+k                   pair ``k`` (0 to 7) read from the candidate window
+A1          R+2+k                   phase products
+A2          R+3+k                   offsets, clamps, slot selects registered beside each window
+G1          R+4+k                   one-of-``(2*REACH+1)`` select in each of the five rows
+G2          R+5+k                   one-of-five row select
+T           R+6+k                   distances and agreement in both fields
+D           R+7+k                   running foreground and background choice, counts, underrun
+F           R+15                    label, confidence, result register, ``res_valid``
+=========== ======================= =======================================================================
+
+The latency is 16 cycles by the count of ``interface.rst`` (request high in cycle 0, ``res_valid`` high in cycle 16), against a requirement of 18, so two stages are held in reserve for steps that prove wire-bound at placement. A stage added ahead of G1 moves the projection windows' advance with it, and the offsets live in ``occ_pkg``.
+
+The sequencer carries every taken request down a 15-stage pipe with its kind (processed, early, no position, configuration error) and its frame-start and last-of-frame marks. At F the result register is loaded from the decision unit for a processed request and from the fixed words of ``interface.rst`` otherwise. The last-of-frame mark releases the frame's configuration bank.
+
+Decision
+--------
+
+The decision unit keeps, for the sub-block in D, the best foreground so far with its key ``(dp + dn, cost)``, the best background with its key ``(d, cost)`` and field, the counts of candidates agreeing in both and in one field, and the OR of the underrun bits. A pair's even candidate is compared before its odd one, and a later candidate replaces the best only with a strictly smaller key, so ties go to the lower index. F forms ``sep``, the label and the confidence.
+
+Resets and clocking
+-------------------
+
+clk_core and clk_fab are asynchronous and share no data path. The feedthrough is a single register stage on clk_fab, ``fab_in`` to 136 flip-flops to ``fab_out``, reset by ``rst_fab_n``.
+
+Each reset is asserted asynchronously and released through ``occ_rstsync``, a two-flop synchronizer whose output drives the asynchronous reset pins of its domain. With ``test_mode`` at 1 the synchronizer is bypassed and the domain's reset follows its pin. A core reset alone clears the core and leaves the feedthrough running. A fabric reset alone clears the feedthrough and leaves the core running. Transfers are taken from the third rising edge after a reset pin rises.
+
+Scan
+----
+
+The design is fully scanned. Chains 0 to 7 hold the clk_core flip-flops in near-equal lengths, ordered by placement, and chain 8 holds the 136 feedthrough flip-flops, so no chain crosses clocks. No chain ends on a synchronizer's first stage. The scan ports are in the RTL, with ``scan_out`` tied to 0 until the chains are stitched after placement.
+
+Clock tree
+----------
+
+Both trees are built within the kit's fanout limit of 8, with the SRAM clock pins on the register tree. The targets are an insertion delay of at most 2.7 ns at the slow corner and a skew of at most 0.6 ns at every corner, measured over the clock pins of every flip-flop and SRAM of each clock. Clock-gate pins sit two or three buffer levels above their flip-flops, about 0.8 ns earlier at the slow corner, so they are left out of the skew figure and covered by sign-off's gating checks.
+
+Floorplan
+---------
+
+The outline is a rectangle of 1.5:1 at 46% utilization, where utilization is standard-cell area without fill plus macro area over core area. The nine SRAMs take 637,650 um2 (596.48 x 118.78 um each), and the standard cells are estimated at 750,000 to 850,000 um2, so the core is about 3.0 to 3.2 mm2. The outline is fixed at RTL freeze from the synthesized area.
+
+.. code-block:: text
+
+    north  [ prev 0 ][ prev 1 ][ prev 2 ]   fab_in  clk_fab
+           [ ingest ][      prev window + gather      ][      ]
+    west   [ cur 0  ][                                ][  f   ]  east
+    ingest [ cur 1  ][ candidate window, address gen, ][  a   ]  clk_core, scan
+           [ cur 2  ][ testers                        ][  b   ]
+           [ next 0 ][                                ][      ]
+           [ next 1 ][      next window + gather      ][decide]  req, res (base)
+           [ next 2 ][                                ][      ]
+    south                     req, res (ECO revision)   fab_out
+
+- The previous field's SRAMs form a strip along the north edge from the west corner, pins facing south, with the previous window directly south of it.
+- The current and next fields' SRAMs form a stack on the west edge from the south corner, in pairs whose pin edges face a shared 80 um channel. The stack is about 970 um high and leaves room above it for the ingest unit and pins.
+- The next window sits east of the next-field SRAMs, and the candidate window, address generators and testers between the two windows.
+- The feedthrough band runs north to south through the east gap beside the SRAM strip, whose width is the core width less about 1,800 um. ``fab_in`` sits at the east end of the north edge at a 1.44 um pitch and ``fab_out`` directly below it on the south edge. The band's flip-flops are placed in a region at mid height, and the bus never crosses an SRAM. With 136 pins at 1.44 um the band needs about 200 um, so the gap must be at least 250 um. Below that the pins go to 0.96 um on alternate Metal2 and Metal4 tracks, a 131 um band.
+- The decision unit and the request and result registers sit in the south-east, near both revisions' pins, with about 15% free area kept there for the ECO.
+
+Signals route on Metal1 to Metal5. The grid uses Metal1 rails, Metal5 stripes, which also cross the SRAMs' Metal4 supply pins, and TopMetal1 stripes, which are the block's supply pins. TopMetal2 is left to the chip. Static IR drop stays within 3% per rail.
+
+ECO revision
+------------
+
+After netlist freeze the request and result pins move to the east half of the south edge, with a request input delay of 4.1 ns and a result output delay of 3.9 ns. The ECO is a timing and pin ECO on the routed base: pins moved by script, buffers added or cells resized, routing repaired incrementally, with the clock tree, SRAM placement and feedthrough flip-flops unchanged and at most 3% of standard-cell instances added or moved.
+
+Verification
+------------
+
+The testbench is written from ``interface.rst`` and checks every result against the reference model in ``model/``, whose generator writes the stimulus and expected results into ``tests/cases/``. Its runs are listed in ``verification.rst``.
