@@ -1,0 +1,74 @@
+Design review
+=============
+
+The plan was reviewed before any design work by reviewers who had no part in it and were given only the requirements and the plan. They worked concrete cases through it and reported the faults they could show. A second review of the plan against the requirements found four more cases (R1 to R4). Each fault below was fixed in the specification before the RTL was written, and no requirement was eased. The last column names the test or run that covers the fault. Its state is kept in ``verification.rst`` and the run records.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 40 8 30 16
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - DR1
+     - Frames at alpha 51 and 102 back to back: the last sub-block of one frame and the first of the next are in the pipeline together, and for vx = +200, qx = 1 the previous-field column differs by one between the two phases, so one of them gathers wrong columns whichever edge switches the configuration. A third word could also overwrite the shadow copy, and a late DMA let a frame run on the previous phase.
+     - high
+     - Two configuration banks selected by the frame number taken at Q and carried with the sub-block; slots carry a frame tag; a third word waits with ``ingest_ready`` low; a request whose frame has no configuration is flagged underrun.
+     - runs frames_eager and frames_late
+   * - DR2
+     - Results come at a fixed latency even when flagged, so the mean spacing of results equals the request spacing whatever the block does, and a loader one cycle too slow still printed 8.00.
+     - high
+     - ``subblock_cycles`` divides the span of results by the number of unflagged results that match the model, less one, and the workload fails on any error flag.
+     - run workload; a mutant that delays a loader column
+   * - DR3
+     - A request at the first or second edge after the core reset is released is ignored, and no result carries a position, so every later result is one sub-block off and marked reliable. A fabric beat at the first edge comes out as zero.
+     - high
+     - Transfers are taken from the third rising edge after release, the raster restarts at the first request taken after the first configuration word, and the integration notes make the interpolator and DMA restart their frames with the reset.
+     - runs reset_core and reset_fab
+   * - DR4
+     - A row of the next field lands 400 cycles late. If the window keeps advancing it holds the slot's old row for about 23 columns and about 46 sub-blocks are tested against stale vectors and marked reliable; if it waits it lags the raster for good.
+     - high
+     - One valid bit per row in every staging and window column, set only for a complete row of the right frame; any invalid entry read flags underrun; the windows always advance with the raster.
+     - runs late_row and early
+   * - DR5
+     - Each window row gate drives about 450 flip-flops two or three buffer levels below it, so its clock pin is 0.75 to 0.9 ns ahead of them and skew over a set that includes gate pins can never meet 0.6 ns.
+     - medium
+     - Insertion delay and skew are measured over flip-flop and SRAM clock pins. Gate pins are left to sign-off's gating checks.
+     - clock-target script on the tree and final databases
+   * - DR6
+     - The request is launched at edge R-1, sampled at R, and ``res_valid`` loaded at R+15 and captured at R+16. The plan called this 15 cycles with three in reserve.
+     - medium
+     - Latency is counted from the cycle in which ``req_strobe`` is high to the cycle in which ``res_valid`` is high (16), with a waveform in ``interface.rst``.
+     - workload figure ``latency_cycles`` and a per-result assertion in every run
+   * - DR7
+     - At REACH 8 and the old area bound, the core is about 1,993 um wide and the east gap about 204 um before halos, less than the 196 um band of 136 fabric pins at 1.44 um plus clock and scan pins.
+     - medium
+     - The gap is stated (core width less 1,800 um) with a fallback to 0.96 um pitch on alternate Metal2 and Metal4 tracks (131 um band).
+     - floorplan check in CI
+   * - DR8
+     - At 650,000 um2 of cells, after 7,000 scan flip-flops and 15% growth, the other 18,000 cells would average 6.7 um2, below a two-input NAND.
+     - low
+     - The estimate is 750,000 to 850,000 um2, a core of 3.0 to 3.2 mm2.
+     - trial synthesis area in ``runs/``
+   * - R1
+     - The next frame's first rows arrive in the 71,500-cycle gap between frames, after the windows have already read those columns as invalid while advancing with the old frame's last sub-blocks. Nothing reloads them before requests resume, so about 26 sub-blocks of every frame are flagged although their rows were in place long before.
+     - medium
+     - A window waiting at a frame start reloads once when rows 0 to 2 of the frame are complete; the same reload is the preload after a reset, and takes at most ``8*(REACH+2)`` cycles.
+     - run random_1 (rows that arrive in a gap between frames)
+   * - R2
+     - Frame 1 shrinks from 1920x1080 to 1280x720 and its configuration word comes after 400 of its requests. Counting with the old width puts the raster at row 0, column 400, while the interpolator is at row 1, column 80, and every later frame is misplaced without a flag.
+     - high
+     - Each configuration word also carries the next frame's size, which sizes the raster when a word is late; a word whose own size disagrees sets the configuration error. After a reset the raster starts at the first request after the first configuration word.
+     - run random_2
+   * - R3
+     - Requests at cycles 0, 8, 9, 10 and 18: the windows must advance twice between the last read of the request at 8 and the first of the request at 18, but the staging register holds one column and the loader brings one every 16 cycles, so the request at 18 reads windows one column behind, with valid bits set.
+     - high
+     - Each window carries a centre index, which is compared with the sub-block's at its first read and flags underrun on a mismatch. Windows behind their target advance as soon as a column is staged, and far behind they fill invalid columns in one cycle each.
+     - run early
+   * - R4
+     - Only its position in the stream marks a configuration word. After a word with an illegal width of 250, a parser that expects another word reads vectors as configuration, and one that counts with the old size misses the next word; in both, later frames can take vectors as configuration with no flag.
+     - medium
+     - After a bad word ingest takes and discards every beat and every result carries the configuration error until a core reset, as the integration notes state.
+     - run bad_config
