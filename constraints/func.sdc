@@ -1,0 +1,2 @@
+set occ_mode func
+source [file join [file dirname [info script]] occ.sdc]

@@ -1,0 +1,2 @@
+set occ_mode shift
+source [file join [file dirname [info script]] occ.sdc]
