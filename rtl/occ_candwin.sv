@@ -25,4 +25,110 @@ module occ_candwin
   output logic [1:0][VEC_BITS-1:0]               pair_cand     // even candidate in lane 0
 );
 
+  localparam int COLUMNS = 5;
+
+  // WINDOW STORE
+  logic                                          window_clk;
+  logic [COLUMNS-1:0][ROWS-1:0][VEC_BITS-1:0]    win_vec;
+
+  occ_icg u_icg (
+    .clk       (clk_core),
+    .enable    (advance),
+    .scan_en   (scan_en),
+    .gated_clk (window_clk)
+  );
+
+  // Every edge of the gated clock is an advance, so the shift needs no enable.
+  always_ff @(posedge window_clk) begin
+    win_vec <= {stage_vec, win_vec[COLUMNS-1:1]};
+  end
+
+  always_ff @(posedge window_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      win_valid <= '0;
+    end else begin
+      win_valid <= {stage_valid, win_valid[COLUMNS-1:1]};
+    end
+  end
+
+  // SLOT BOUNDS OF THE CLAMPED PICTURE
+  // Column c-2+d of the picture sits in slot d, so clamping the column to
+  // 0..W-1 is clamping d to 2-c..W+1-c.
+  logic signed [9:0] col_low;
+  logic signed [9:0] col_high;
+  logic signed [9:0] row_low;
+  logic signed [9:0] row_high;
+
+  assign col_low  = 10'sd2 - signed'({2'b00, iss_ctx.col});
+  assign col_high = signed'({2'b00, iss_ctx.width}) + 10'sd1 - signed'({2'b00, iss_ctx.col});
+  assign row_low  = 10'sd2 - signed'({2'b00, iss_ctx.row});
+  assign row_high = signed'({2'b00, iss_ctx.height}) + 10'sd1 - signed'({2'b00, iss_ctx.row});
+
+  function automatic logic [2:0] clamp_slot(
+    input logic [2:0]        offset,
+    input logic signed [9:0] low,
+    input logic signed [9:0] high
+  );
+    logic signed [9:0] wide;
+    wide = signed'({7'd0, offset});
+    if (wide < low) begin
+      wide = low;
+    end else if (wide > high) begin
+      wide = high;
+    end
+    return wide[2:0];
+  endfunction
+
+  // CANDIDATE SLOTS OF THE PAIR
+  // Pair k holds candidates 2k and 2k+1, row j = k/2 and columns m = 2(k%2) and m+1.
+  logic [2:0] even_offset;
+  logic [2:0] odd_offset;
+  logic [2:0] row_offset;
+  logic [2:0] even_col;
+  logic [2:0] odd_col;
+  logic [2:0] cand_row;
+
+  assign even_offset = {1'b0, iss_pair[0], 1'b0} + {2'b00, iss_ctx.qx};
+  assign odd_offset  = even_offset + 3'd1;
+  assign row_offset  = {1'b0, iss_pair[2:1]} + {2'b00, iss_ctx.qy};
+
+  assign even_col = clamp_slot(even_offset, col_low, col_high);
+  assign odd_col  = clamp_slot(odd_offset, col_low, col_high);
+  assign cand_row = clamp_slot(row_offset, row_low, row_high);
+
+  // CANDIDATE READ
+  logic [1:0][VEC_BITS-1:0] read_vec;
+  logic [1:0]               read_valid;
+
+  always_comb begin
+    read_vec[0]   = win_vec[even_col][cand_row];
+    read_vec[1]   = win_vec[odd_col][cand_row];
+    read_valid[0] = win_valid[even_col][cand_row];
+    read_valid[1] = win_valid[odd_col][cand_row];
+  end
+
+  // UNDERRUN CHECKS
+  logic centre_miss;
+  logic read_underrun;
+
+  assign centre_miss   = (iss_pair == 3'd0) && (centre_index != iss_ctx.centre);
+  assign read_underrun = iss_ctx.underrun || centre_miss || !read_valid[0] || !read_valid[1];
+
+  // STAGE I REGISTER
+  always_ff @(posedge clk_core or negedge rst_n) begin
+    if (!rst_n) begin
+      pair_valid <= 1'b0;
+      pair_first <= 1'b0;
+    end else begin
+      pair_valid <= iss_valid;
+      pair_first <= iss_valid && (iss_pair == 3'd0);
+    end
+  end
+
+  always_ff @(posedge clk_core) begin
+    pair_cand <= read_vec;
+    pair_ctx  <= iss_ctx;
+    pair_ctx.underrun <= read_underrun;
+  end
+
 endmodule

@@ -25,4 +25,66 @@ module occ_gather
   output logic                                          entry_underrun
 );
 
+  // STAGE G1, COLUMN SELECT IN EVERY ROW
+  // An AND-OR select keeps the 25-way choice to one level of decode and a
+  // shallow OR tree, and gives zero for a slot beyond the window.
+  logic [ROWS-1:0][MOTION_BITS-1:0] column_vec;
+  logic [ROWS-1:0]                  column_valid;
+
+  always_comb begin
+    column_vec   = '0;
+    column_valid = '0;
+    for (int col = 0; col <= 2*REACH; col++) begin
+      for (int row = 0; row < ROWS; row++) begin
+        column_vec[row]   |= {MOTION_BITS{read_col == SLOT_BITS'(col)}} & win_vec[col][row];
+        column_valid[row] |= (read_col == SLOT_BITS'(col)) && win_valid[col][row];
+      end
+    end
+  end
+
+  logic [ROWS-1:0][MOTION_BITS-1:0] row_vec;
+  logic [ROWS-1:0]                  row_valid;
+  logic [2:0]                       row_slot;
+  logic                             centre_miss;
+
+  always_ff @(posedge clk_core or negedge rst_n) begin
+    if (!rst_n) begin
+      row_valid   <= '0;
+      centre_miss <= 1'b0;
+    end else begin
+      row_valid   <= column_valid;
+      centre_miss <= read_valid && read_first && (centre_index != read_centre);
+    end
+  end
+
+  always_ff @(posedge clk_core) begin
+    row_vec  <= column_vec;
+    row_slot <= read_row;
+  end
+
+  // STAGE G2, ROW SELECT
+  logic [MOTION_BITS-1:0] select_vec;
+  logic                   select_valid;
+
+  always_comb begin
+    select_vec   = '0;
+    select_valid = 1'b0;
+    for (int row = 0; row < ROWS; row++) begin
+      select_vec   |= {MOTION_BITS{row_slot == 3'(row)}} & row_vec[row];
+      select_valid |= (row_slot == 3'(row)) && row_valid[row];
+    end
+  end
+
+  always_ff @(posedge clk_core or negedge rst_n) begin
+    if (!rst_n) begin
+      entry_underrun <= 1'b0;
+    end else begin
+      entry_underrun <= !select_valid || centre_miss;
+    end
+  end
+
+  always_ff @(posedge clk_core) begin
+    entry_vec <= select_vec;
+  end
+
 endmodule
