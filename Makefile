@@ -1,0 +1,53 @@
+SHELL := /bin/bash
+
+# FLOW SETTINGS
+export BUILD_DIR := build/occ
+export NUM_CORES := 6
+export REACH ?= 12
+export RTL_FILES := $(shell python3 -c "import json; print(' '.join(json.load(open('design.json'))['files']))")
+
+OPENROAD := openroad -no_init -threads $(NUM_CORES) -exit
+STAGE := flow/stage.sh
+SDC := constraints/occ.sdc
+OPEN_SCRIPTS := flow/open.tcl flow/settings.tcl flow/report.tcl $(SDC)
+
+SYNTH_NETLIST := $(BUILD_DIR)/synth/occ.synth.v
+FLOORPLAN_DB := $(BUILD_DIR)/floorplan.odb
+GLOBAL_DB := $(BUILD_DIR)/global_place.odb
+PLACED_DB := $(BUILD_DIR)/placed.odb
+
+.PHONY: synth floorplan global_place place ci-flow check-flow check-floorplan check-cases early
+
+# SYNTHESIS
+synth:
+	@$(STAGE) synth $(SYNTH_NETLIST) $(RTL_FILES) flow/config.mk flow/synth.sh $(SDC) -- \
+	  env REACH=$(REACH) flow/synth.sh
+
+# FLOORPLAN, SCAN FLOPS AND POWER GRID
+floorplan: synth
+	@$(STAGE) floorplan $(FLOORPLAN_DB) $(SYNTH_NETLIST) flow/floorplan.tcl flow/pins.tcl flow/pdn.tcl $(OPEN_SCRIPTS) -- \
+	  $(OPENROAD) flow/floorplan.tcl
+
+# PLACEMENT
+global_place: floorplan
+	@$(STAGE) global_place $(GLOBAL_DB) $(FLOORPLAN_DB) flow/global_place.tcl flow/scan_stitch.tcl $(OPEN_SCRIPTS) -- \
+	  $(OPENROAD) flow/global_place.tcl
+
+place: global_place
+	@$(STAGE) detail_place $(PLACED_DB) $(GLOBAL_DB) flow/detail_place.tcl $(OPEN_SCRIPTS) -- \
+	  $(OPENROAD) flow/detail_place.tcl
+
+# FLOW CHECKS
+check-flow: place
+	$(OPENROAD) scripts/check_flow.tcl
+
+check-floorplan: place
+	$(OPENROAD) scripts/check_floorplan.tcl
+
+check-cases: place
+	scripts/check_cases.sh
+
+early: place
+	signoff run signoff/occ.toml --early $(PLACED_DB) --out $(BUILD_DIR)/early
+
+ci-flow: check-flow check-floorplan check-cases early
