@@ -1,0 +1,48 @@
+# LIBRARIES
+set platform_dir $::env(FLOW_HOME)/platforms/ihp-sg13g2
+set sram_dir $::env(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram
+set sram_master RM_IHPSG13_1P_256x48_c2_bm_bist
+set tech_lef $platform_dir/lef/sg13g2_tech.lef
+set cell_lef $platform_dir/lef/sg13g2_stdcell.lef
+set sram_lef $sram_dir/lef/$sram_master.lef
+set slow_libs [list \
+  $platform_dir/lib/sg13g2_stdcell_slow_1p08V_125C.lib \
+  $sram_dir/lib/${sram_master}_slow_1p08V_125C.lib]
+
+# FLOORPLAN
+set target_utilization 0.46
+set aspect_ratio 1.5
+# Core width and height in um, fixed at RTL freeze. While empty, the core is
+# sized from the netlist to the target utilization.
+set core_size {}
+set core_margin_x 10.08                   ;# 21 Metal2 tracks
+set core_margin_y 11.34                   ;# 3 rows
+set row_height 3.78
+set site_width 0.48
+set track_x 0.48
+set track_y 0.42
+
+# MACROS
+set macro_halo 5.0
+set strip_gap 5.0                         ;# between the previous-field SRAMs
+set pair_channel 80.0                     ;# pin channel inside a stacked pair
+set pair_gap 10.0                         ;# between stacked pairs
+set fbuf_band 30.0                        ;# read register band under the north strip
+
+# PINS
+set fab_pitch 1.44
+set fab_pitch_narrow 0.96
+set fab_min_gap 250.0
+set pin_corner_keepout 20.0
+
+# POWER GRID
+set rail_width 0.44
+set top_stripe_width 2.2
+set top_stripe_pitch 75.6
+set sram_m5_width 2.0
+set sram_m5_pitch 20.0
+
+# PLACEMENT
+set place_density 0.60
+set fab_region_height 120.0
+set scan_chains 8                         ;# on clk_core, chain 8 is on clk_fab
