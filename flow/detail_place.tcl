@@ -1,0 +1,23 @@
+source [file join [file dirname [info script]] open.tcl]
+
+read_db $build_dir/global_place.odb
+read_constraints
+source $platform_dir/setRC.tcl
+set_dont_use {sg13g2_lgcp_1 sg13g2_sighold sg13g2_slgcp_1 sg13g2_dfrbp_2}
+
+# DETAILED PLACEMENT
+detailed_placement
+estimate_parasitics -placement
+
+# SETUP REPAIR
+repair_timing -setup -skip_last_gasp
+detailed_placement
+optimize_mirroring
+check_placement -verbose
+
+estimate_parasitics -placement
+# New buffers join the supply nets by the rules stored with the grid.
+global_connect
+
+report_stage detail_place
+write_db $build_dir/placed.odb

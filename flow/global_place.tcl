@@ -1,0 +1,27 @@
+source [file join [file dirname [info script]] open.tcl]
+
+read_db $build_dir/floorplan.odb
+read_constraints
+source $platform_dir/setRC.tcl
+set_dont_use {sg13g2_lgcp_1 sg13g2_sighold sg13g2_slgcp_1 sg13g2_dfrbp_2}
+
+# GLOBAL PLACEMENT
+# Timing-driven mode is off because the scan flops have open scan inputs until
+# they are stitched below.
+global_placement -density $place_density -skip_io -routability_driven
+
+# SCAN CHAINS
+source [file join [file dirname [info script]] scan_stitch.tcl]
+
+# REPAIR
+estimate_parasitics -placement
+buffer_ports -inputs -outputs
+repair_design
+global_placement -density $place_density -skip_io -incremental -routability_driven
+estimate_parasitics -placement
+
+# New buffers join the supply nets by the rules stored with the grid.
+global_connect
+
+report_stage global_place
+write_db $build_dir/global_place.odb
