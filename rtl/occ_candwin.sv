@@ -127,8 +127,9 @@ module occ_candwin
 
   always_ff @(posedge clk_core) begin
     pair_cand <= read_vec;
-    pair_ctx  <= iss_ctx;
-    pair_ctx.underrun <= read_underrun;
+    pair_ctx             <= iss_ctx;
+    pair_ctx.underrun    <= read_underrun;
+    pair_ctx.frame_start <= 1'b0;   // the result takes it from the sequencer
   end
 
 endmodule
