@@ -16,7 +16,7 @@ FLOORPLAN_DB := $(BUILD_DIR)/floorplan.odb
 GLOBAL_DB := $(BUILD_DIR)/global_place.odb
 PLACED_DB := $(BUILD_DIR)/placed.odb
 
-.PHONY: synth floorplan global_place place ci-flow check-flow check-floorplan check-cases early
+.PHONY: synth floorplan global_place place picture ci-flow check-flow check-floorplan check-cases early
 
 # SYNTHESIS
 synth:
@@ -36,6 +36,11 @@ global_place: floorplan
 place: global_place
 	@$(STAGE) detail_place $(PLACED_DB) $(GLOBAL_DB) flow/detail_place.tcl $(OPEN_SCRIPTS) -- \
 	  $(OPENROAD) flow/detail_place.tcl
+
+# LAYOUT PICTURE
+picture: place
+	PICTURE_DB=$(PLACED_DB) PICTURE_BOXES=$(BUILD_DIR)/placed.boxes $(OPENROAD) flow/picture.tcl
+	PICTURE_BOXES=$(BUILD_DIR)/placed.boxes PICTURE_PNG=$(BUILD_DIR)/placed.png klayout -zz -r flow/picture.py
 
 # FLOW CHECKS
 check-flow: place

@@ -112,5 +112,9 @@ set_input_delay {*}$fab_outside -min 0.0 -add_delay $test_in
 set reset_ports [get_ports {rst_core_n rst_fab_n}]
 # Bounds assertion to within one fabric period at every register it reaches.
 set_max_delay 6.0 -ignore_clock_latency -from $reset_ports
+# Outputs are not sampled while a reset is asserted, and under test_mode the core
+# reset reaches ingest_ready without a register, so the outputs only have to
+# settle within one shift period, external delay included.
+set_max_delay 40.0 -ignore_clock_latency -from $reset_ports -to [all_outputs]
 # Removal is not checked because release is synchronized in each domain.
 set_false_path -hold -from $reset_ports

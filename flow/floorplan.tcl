@@ -162,11 +162,53 @@ proc fence {name x0 y0 x1 y1 prefixes} {
 # PINS
 source [file join [file dirname [info script]] pins.tcl]
 
-# FEEDTHROUGH REGION
-# The feedthrough registers sit at mid height of the fabric band, so that the
-# wires to fab_in and fab_out are of equal length.
-set fab_y0 [expr {($core_y0 + $core_y1 - $fab_region_height) / 2}]
-fence fabric_band [expr {$fab_west - 5.0}] $fab_y0 [expr {$fab_east + 5.0}] [expr {$fab_y0 + $fab_region_height}] u_fab
+# FEEDTHROUGH REGISTERS
+# Each feedthrough flop is placed at mid height of the fabric band, directly
+# below its own fab_in pin, so that every bit runs straight from north to south.
+# Consecutive bits go to consecutive rows, because a flop is wider than the pin
+# pitch. The flops are fixed, since a placement region this small did not converge.
+set fab_flops {}
+foreach inst [$block getInsts] {
+  if {[string match u_fab/* [$inst getName]] && [$inst findITerm SCD] ne "NULL"} {
+    set bit [regexp -inline {\\?\[([0-9]+)\\?\]} [$inst getName]]
+    dict set fab_flops [lindex $bit 1] $inst
+  }
+}
+if {[dict size $fab_flops] != 136} {
+  error "floorplan: found [dict size $fab_flops] feedthrough scan flops, expected 136"
+}
+set flop_width [expr {[[[dict get $fab_flops 0] getMaster] getWidth] / double($dbu)}]
+set fab_rows [expr {int(ceil($flop_width / $pitch))}]
+set fab_row0 [expr {$core_y0 + round((($core_y1 - $core_y0) / 2 - $fab_rows * $row_height / 2) / $row_height) * $row_height}]
+set row_orient {}
+foreach row [$block getRows] {
+  dict set row_orient [[$row getBBox] yMin] [$row getOrient]
+}
+dict for {bit inst} $fab_flops {
+  set x [expr {floor(($fab_west + $bit * $pitch - $flop_width / 2 - $core_x0) / $site_width) * $site_width + $core_x0}]
+  set y [expr {$fab_row0 + ($bit % $fab_rows) * $row_height}]
+  set y_dbu [expr {round($y * $dbu)}]
+  $inst setOrient [dict get $row_orient $y_dbu]
+  $inst setLocation [expr {round($x * $dbu)}] $y_dbu
+  $inst setPlacementStatus FIRM
+}
+puts [format "feedthrough flops: %d rows from y %.2f um" $fab_rows $fab_row0]
+
+# DECISION REGION
+# The decision unit holds the result register, so it sits in the south-east next
+# to the result pins and west of the fabric band. The region is sized for half
+# occupancy, which leaves free area there for the later pin ECO.
+set decide_area 0.0
+foreach inst [$block getInsts] {
+  if {[string match u_decide/* [$inst getName]]} {
+    set master [$inst getMaster]
+    set decide_area [expr {$decide_area + [$master getWidth] * [$master getHeight] / double($dbu * $dbu)}]
+  }
+}
+set decide_x1 [expr {$fab_west - 8 * $fab_pitch - $decide_band_gap}]
+set decide_height [expr {$decide_area / $decide_occupancy / $decide_width}]
+fence decision_south_east [expr {$decide_x1 - $decide_width}] [expr {$core_y0 + $macro_halo}] \
+  $decide_x1 [expr {$core_y0 + $macro_halo + $decide_height}] u_decide
 
 # POWER GRID
 source [file join [file dirname [info script]] pdn.tcl]

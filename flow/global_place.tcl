@@ -6,8 +6,8 @@ source $platform_dir/setRC.tcl
 set_dont_use {sg13g2_lgcp_1 sg13g2_sighold sg13g2_slgcp_1 sg13g2_dfrbp_2}
 
 # GLOBAL PLACEMENT
-# Timing-driven mode is off because the scan flops have open scan inputs until
-# they are stitched below.
+# Timing-driven mode is left off. With the scan inputs still open it changed
+# neither wirelength nor slack in a trial on this netlist.
 global_placement -density $place_density -skip_io -routability_driven
 
 # SCAN CHAINS
@@ -17,7 +17,6 @@ source [file join [file dirname [info script]] scan_stitch.tcl]
 estimate_parasitics -placement
 buffer_ports -inputs -outputs
 repair_design
-global_placement -density $place_density -skip_io -incremental -routability_driven
 estimate_parasitics -placement
 
 # New buffers join the supply nets by the rules stored with the grid.

@@ -45,4 +45,7 @@ set sram_m5_pitch 20.0
 # PLACEMENT
 set place_density 0.60
 set fab_region_height 120.0
+set decide_width 300.0
+set decide_occupancy 0.5
+set decide_band_gap 20.0                  ;# between the decision region and the fabric band
 set scan_chains 8                         ;# on clk_core, chain 8 is on clk_fab

@@ -331,6 +331,38 @@ if {$fabric_flops != 136} {
 }
 verdict "fabric band" $problems
 
+# SOUTH-EAST
+# The decision unit lies in the south-east quarter of the core, and at least 15%
+# of that quarter stays free for the later ECO.
+set problems {}
+set east [expr {($core_x0 + $core_x1) / 2}]
+set south [expr {($core_y0 + $core_y1) / 2}]
+set used 0.0
+set decide_cells 0
+foreach inst [$block getInsts] {
+  set box [$inst getBBox]
+  set x0 [expr {max([um [$box xMin]], $east)}]
+  set y1 [expr {min([um [$box yMax]], $south)}]
+  if {$x0 < [um [$box xMax]] && [um [$box yMin]] < $y1} {
+    set used [expr {$used + ([um [$box xMax]] - $x0) * ($y1 - [um [$box yMin]])}]
+  }
+  if {[string match u_decide/* [$inst getName]]} {
+    incr decide_cells
+    if {[um [$box xMin]] < $east || [um [$box yMax]] > $south} {
+      lappend problems "[$inst getName] is outside the south-east quarter"
+    }
+  }
+}
+set free [expr {100.0 * (1 - $used / (($core_x1 - $east) * ($south - $core_y0)))}]
+puts [format "south-east quarter: %.1f%% free, %d decision cells" $free $decide_cells]
+if {$free < 15.0} {
+  lappend problems [format "only %.1f%% of the south-east quarter is free" $free]
+}
+if {$decide_cells == 0} {
+  lappend problems "no u_decide cells"
+}
+verdict "south-east region" $problems
+
 # SCAN CHAINS
 # Each chain is traced from its scan_in port through SCD and Q to its scan_out port.
 set problems {}
