@@ -88,7 +88,7 @@ Back-pressure
 - during a core reset, and at the first two rising edges after ``rst_core_n`` rises;
 - while a configuration word waits for its frame's configuration bank (above);
 - while the first beat of a row waits for a free row slot in its field's buffer (a field holds six rows);
-- for single cycles in which a buffer write loses to a window read on the same SRAM.
+- for short stalls, at most 8 cycles in a row, while a buffer write waits for a cycle in which no window read uses its SRAM.
 
 It never depends combinationally on ``ingest_valid``. After a bad configuration word ``ingest_ready`` stays high until the next core reset, and every beat is taken and discarded.
 
@@ -251,7 +251,7 @@ request before any configuration word since reset   underrun flag, raster does n
 request for a frame whose configuration is missing  underrun flag, raster advances
 third configuration word while two frames are open  waits with ``ingest_ready`` low until the older frame's last result has left
 row beat while the field's six row slots are full   waits with ``ingest_ready`` low until a slot is released
-buffer write against a window read on one SRAM      the read goes first, the write waits one cycle with ``ingest_ready`` low
+buffer write against a window read on one SRAM      the read goes first, the write waits with ``ingest_ready`` low (at most 8 cycles)
 result of the last sub-block of frame k-2           leaves before the configuration word of frame k is taken, in the same or a later cycle
 request and core reset in the same cycle            the request is lost
 =================================================== ================================================================================

@@ -11,6 +11,7 @@ module occ_tb;
   localparam int          LEAD           = 4*OCC_REACH + 8;
   localparam int          RELOAD_GAP     = 16*(OCC_REACH + 2);
   localparam int          MAX_SPACING    = 16;
+  localparam int          MIN_SPACING    = 8;
   localparam logic [47:0] NO_CONFIG_WORD = 48'h000000000001;
   localparam logic [47:0] CFG_ERROR_WORD = 48'h000000000004;
   localparam real         FAB_PERIOD     = 6.25;
@@ -348,7 +349,7 @@ module occ_tb;
   int raster_n        = 0;
   int last_req_edge   = NONE;
   int position_edge_q[$];        // T(n) by position since the reset
-  int big_gaps_q[$];             // gaps over MAX_SPACING up to each position
+  int big_gaps_q[$];             // spacings outside MIN_SPACING to MAX_SPACING up to each position
   int frame_first_edge[int];
   int frame_first_position[int];
   bit frame_first_after_gap[int];
@@ -498,7 +499,8 @@ module occ_tb;
     end else if (positioned) begin
       int position = position_edge_q.size();
       int gaps     = (position == 0) ? 0 : big_gaps_q[position - 1];
-      if (position > 0 && cycle - position_edge_q[position - 1] > MAX_SPACING) gaps++;
+      if (position > 0 && (cycle - position_edge_q[position - 1] > MAX_SPACING ||
+                           cycle - position_edge_q[position - 1] < MIN_SPACING)) gaps++;
       position_edge_q.push_back(cycle);
       big_gaps_q.push_back(gaps);
 
