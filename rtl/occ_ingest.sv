@@ -83,30 +83,42 @@ module occ_ingest (
 
   // BEAT TAKEN
   logic busy;                         // holds ingest_ready low
+  logic accept;
   logic taken;
   logic take_word;
   logic take_row;
 
   assign ingest_ready = rst_n && !busy;
-  assign taken        = ingest_valid && ingest_ready && !cfg_error;
+  assign accept       = !busy && !cfg_error;
+  assign taken        = ingest_valid && accept;
   assign take_word    = taken && expect_word;
   assign take_row     = taken && !expect_word;
 
   // FREE SLOT OF EACH FIELD
+  logic [2:0]      slot_free;
   logic [2:0][2:0] free_slot;
 
   always_comb
     for (int f = 0; f < 3; f++) begin
+      slot_free[f] = 1'b0;
       free_slot[f] = '0;
       for (int s = SLOTS - 1; s >= 0; s--)
-        if (!slot_busy[f][s])
+        if (!slot_busy[f][s]) begin
+          slot_free[f] = 1'b1;
           free_slot[f] = 3'(s);
+        end
     end
 
+  logic       first_beat;
   logic [2:0] beat_slot;
-  assign beat_slot = beat == 7'd0 ? free_slot[field] : row_slot;
+
+  assign first_beat = !expect_word && beat == 7'd0;
+  assign beat_slot  = first_beat ? free_slot[field] : row_slot;
 
   // PARSER
+  // Registers that only carry data follow the stream without waiting for a
+  // taken beat, which keeps ingest_valid off their enables. A bad word is
+  // written like a good one, because the error state then fixes every result.
   always_ff @(posedge clk_core or negedge rst_n)
     if (!rst_n) begin
       cfg_error   <= 1'b0;
@@ -120,7 +132,9 @@ module occ_ingest (
     end else begin
       if (raster_error || (take_word && word_bad))
         cfg_error <= 1'b1;
-      if (take_word && !word_bad) begin
+      if (first_beat)
+        row_slot <= free_slot[field];
+      if (take_word) begin
         started     <= 1'b1;
         expect_word <= 1'b0;
         field       <= '0;
@@ -128,8 +142,7 @@ module occ_ingest (
         beat        <= '0;
       end
       if (take_row) begin
-        row_slot <= beat_slot;
-        beat     <= beat_end ? 7'd0 : beat + 7'd1;
+        beat <= beat_end ? 7'd0 : beat + 7'd1;
         if (beat_end)
           field <= field_end ? 2'd0 : field + 2'd1;
         if (field_end)
@@ -143,7 +156,8 @@ module occ_ingest (
 
   // CONFIGURATION BANKS AND FRAME SIZES
   // Bank b holds the frame with bit 0 equal to b until that frame's last result
-  // leaves. Size entry k+1 comes from the next size of word k.
+  // leaves, and its fields follow the stream while it is free. Size entry k+1
+  // comes from the next size of word k.
   always_ff @(posedge clk_core or negedge rst_n)
     if (!rst_n) begin
       bank_valid     <= '0;
@@ -156,16 +170,20 @@ module occ_ingest (
     end else begin
       if (release_valid && bank_frame[release_frame[0]] == release_frame)
         bank_valid[release_frame[0]] <= 1'b0;
-      if (take_word && !word_bad) begin
-        bank_valid[frame[0]]         <= 1'b1;
-        bank_frame[frame[0]]         <= frame;
-        bank_alpha[frame[0]]         <= ingest_data[47:40];
-        bank_thr_agree[frame[0]]     <= ingest_data[39:36];
-        bank_thr_sep[frame[0]]       <= ingest_data[35:32];
-        size_width[frame]            <= word_width;
-        size_height[frame]           <= word_height;
-        size_width[frame + 2'd1]     <= word_next_width;
-        size_height[frame + 2'd1]    <= word_next_height;
+      if (expect_word && !bank_valid[frame[0]]) begin
+        bank_frame[frame[0]]     <= frame;
+        bank_alpha[frame[0]]     <= ingest_data[47:40];
+        bank_thr_agree[frame[0]] <= ingest_data[39:36];
+        bank_thr_sep[frame[0]]   <= ingest_data[35:32];
+      end
+      if (take_word) begin
+        bank_valid[frame[0]]     <= 1'b1;
+        size_width[frame + 2'd1]  <= word_next_width;
+        size_height[frame + 2'd1] <= word_next_height;
+      end
+      if (take_word && !started) begin
+        size_width[0]  <= word_width;
+        size_height[0] <= word_height;
       end
     end
 
@@ -177,27 +195,25 @@ module occ_ingest (
   logic [2:0]  hold_slot;
   logic        hold_last;
   logic        write_go;
+  logic        hold_open;
 
-  assign write_go = hold_valid && !read_enable[hold_field][hold_macro];
+  assign write_go  = hold_valid && !read_enable[hold_field][hold_macro];
+  assign hold_open = !hold_valid || write_go;
 
   always_ff @(posedge clk_core or negedge rst_n)
-    if (!rst_n) begin
+    if (!rst_n)
       hold_valid <= 1'b0;
-      hold_field <= '0;
-      hold_macro <= '0;
-      hold_slot  <= '0;
-      hold_last  <= 1'b0;
-    end else if (take_row) begin
+    else if (take_row)
       hold_valid <= 1'b1;
-      hold_field <= field;
-      hold_macro <= beat_slot[2:1];
-      hold_slot  <= beat_slot;
-      hold_last  <= beat_end;
-    end else if (write_go)
+    else if (write_go)
       hold_valid <= 1'b0;
 
   always_ff @(posedge clk_core)
-    if (take_row) begin
+    if (hold_open) begin
+      hold_field    <= field;
+      hold_macro    <= beat_slot[2:1];
+      hold_slot     <= beat_slot;
+      hold_last     <= beat_end;
       write_data    <= ingest_data;
       write_address <= {beat_slot[0], beat};
     end
@@ -219,71 +235,84 @@ module occ_ingest (
     end else begin
       for (int f = 0; f < 3; f++)
         for (int s = 0; s < SLOTS; s++)
-          if (slot_release[f][s])
-            slot_busy[f][s] <= 1'b0;
-      if (take_row && beat == 7'd0) begin
-        slot_busy[field][beat_slot]     <= 1'b1;
-        slot_complete[field][beat_slot] <= 1'b0;
-        slot_frame[field][beat_slot]    <= frame;
-        slot_row[field][beat_slot]      <= row;
+          if (slot_release[f][s]) begin
+            slot_busy[f][s]     <= 1'b0;
+            slot_complete[f][s] <= 1'b0;
+          end
+      if (first_beat && slot_free[field]) begin
+        slot_frame[field][free_slot[field]] <= frame;
+        slot_row[field][free_slot[field]]   <= row;
       end
+      if (take_row && first_beat)
+        slot_busy[field][free_slot[field]] <= 1'b1;
       if (write_go && hold_last)
         slot_complete[hold_field][hold_slot] <= 1'b1;
     end
 
   // READY
-  // ingest_ready is registered, so the state after this edge is predicted here:
-  // the holding register must be free or written in the next cycle, a row's
-  // first beat needs a free slot, and a configuration word needs its bank.
-  logic        next_expect_word;
-  logic        next_bank;
-  logic [1:0]  next_field;
-  logic        next_first_beat;
-  logic        next_hold_valid;
-  logic [1:0]  next_hold_field;
-  logic [1:0]  next_hold_macro;
-  logic        hold_blocked;
-  logic        slot_blocked;
-  logic        bank_blocked;
-  logic        next_error;
-  logic [1:0]  bank_released;
-
-  always_comb begin
-    next_expect_word = expect_word;
-    next_bank        = frame[0];
-    next_field       = field;
-    next_first_beat  = beat == 7'd0;
-    if (take_word)
-      next_expect_word = word_bad;
-    if (take_row) begin
-      next_expect_word = frame_end;
-      next_bank        = frame[0] ^ frame_end;
-      next_field       = !beat_end ? field : field_end ? 2'd0 : field + 2'd1;
-      next_first_beat  = beat_end;
-    end
-  end
-
-  assign next_hold_valid = take_row || (hold_valid && !write_go);
-  assign next_hold_field = take_row ? field : hold_field;
-  assign next_hold_macro = take_row ? beat_slot[2:1] : hold_macro;
+  // ingest_ready is registered, so the state after this edge is predicted here
+  // for both outcomes of ingest_valid: the holding register must be free or
+  // written in the next cycle, a row's first beat needs a free slot, and a
+  // configuration word needs its bank.
+  logic       stay_hold_blocked;
+  logic       stay_slot_blocked;
+  logic       stay_bank_blocked;
+  logic       stay_busy;
+  logic       move_bank;
+  logic [1:0] move_field;
+  logic       move_first_beat;
+  logic       move_hold_blocked;
+  logic       move_slot_blocked;
+  logic       move_bank_blocked;
+  logic       move_busy;
+  logic [1:0] bank_released;
+  logic [1:0] bank_taken;
+  logic [2:0] slot_open;
 
   always_comb
-    for (int b = 0; b < 2; b++)
+    for (int b = 0; b < 2; b++) begin
       bank_released[b] = release_valid && release_frame[0] == 1'(b) && bank_frame[b] == release_frame;
+      bank_taken[b]    = bank_valid[b] && !bank_released[b];
+    end
 
-  assign hold_blocked = next_hold_valid && read_enable_next[next_hold_field][next_hold_macro];
-  assign slot_blocked = next_first_beat && (slot_busy[next_field] & ~slot_release[next_field]) == '1;
-  assign bank_blocked = bank_valid[next_bank] && !bank_released[next_bank];
-  assign next_error   = cfg_error || raster_error || (take_word && word_bad);
+  always_comb
+    for (int f = 0; f < 3; f++)
+      slot_open[f] = (slot_busy[f] & ~slot_release[f]) != '1;
+
+  // no beat taken at this edge
+  assign stay_hold_blocked = hold_valid && !write_go && read_enable_next[hold_field][hold_macro];
+  assign stay_slot_blocked = first_beat && !slot_open[field];
+  assign stay_bank_blocked = expect_word && bank_taken[frame[0]];
+  assign stay_busy         = expect_word ? stay_bank_blocked : stay_hold_blocked || stay_slot_blocked;
+
+  // a beat taken at this edge
+  assign move_bank         = frame[0] ^ (!expect_word && frame_end);
+  assign move_field        = !beat_end ? field : field_end ? 2'd0 : field + 2'd1;
+  assign move_first_beat   = beat_end || expect_word;
+  assign move_hold_blocked = read_enable_next[field][beat_slot[2:1]];
+  assign move_slot_blocked = move_first_beat && !slot_open[move_field];
+  assign move_bank_blocked = bank_taken[move_bank];
+
+  always_comb
+    if (expect_word)
+      move_busy = stay_hold_blocked || move_slot_blocked;
+    else if (frame_end)
+      move_busy = move_bank_blocked;
+    else
+      move_busy = move_hold_blocked || move_slot_blocked;
 
   always_ff @(posedge clk_core or negedge rst_n)
     if (!rst_n)
       busy <= 1'b0;
-    else if (next_error)
+    else if (cfg_error || raster_error)
       busy <= 1'b0;
-    else if (next_expect_word)
-      busy <= bank_blocked;
+    else if (ingest_valid && accept)
+      busy <= move_busy && !(expect_word && word_bad);
     else
-      busy <= hold_blocked || slot_blocked;
+      busy <= stay_busy;
+
+  // A row beat is only taken when the holding register can pass on its old beat.
+  always_ff @(posedge clk_core)
+    assert (!take_row || hold_open);
 
 endmodule

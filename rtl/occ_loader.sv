@@ -40,35 +40,58 @@ module occ_loader
   localparam int SLOTS = 6;
 
   // CENTRE AND STAGING POSITION
-  logic [IDX_BITS-1:0] centre;
-  logic [1:0]          stage_frame;
-  logic [8:0]          stage_row;          // sub-block row of the staging column
-  logic [7:0]          stage_col;
-  logic                stage_full;
-  logic                loading;
+  // The position after the staging column and the clamped rows of both are
+  // kept in registers, so the row lookup starts from flip-flops.
+  logic [IDX_BITS-1:0]  centre;
+  logic [1:0]           stage_frame;
+  logic [8:0]           stage_row;         // sub-block row of the staging column
+  logic [7:0]           stage_col;
+  logic [ROWS-1:0][7:0] stage_rows;
+  logic [1:0]           next_frame;
+  logic [8:0]           next_row;
+  logic [7:0]           next_col;
+  logic [ROWS-1:0][7:0] next_rows;
+  logic                 stage_full;
+  logic                 loading;
 
-  logic [7:0] width;
-  logic [7:0] height;
-  logic       col_end;
-  logic       row_end;
-  logic [1:0] next_frame;
-  logic [8:0] next_row;
-  logic [7:0] next_col;
+  function automatic logic [ROWS-1:0][7:0] clamped_rows(logic [7:0] block_row, logic [7:0] height);
+    for (int i = 0; i < ROWS; i++) begin
+      logic signed [9:0] offset_row;
+      offset_row = $signed({2'b00, block_row}) + 10'(i - 2);
+      if (offset_row < 0)
+        clamped_rows[i] = '0;
+      else if (offset_row > $signed({2'b00, height}) - 10'sd1)
+        clamped_rows[i] = height - 8'd1;
+      else
+        clamped_rows[i] = offset_row[7:0];
+    end
+  endfunction
 
-  assign width   = size_width[stage_frame];
-  assign height  = size_height[stage_frame];
-  assign col_end = stage_col == width - 8'd1;
-  assign row_end = stage_row == {height, 1'b0} - 9'd1;
+  // FRAME FIRST ROWS
+  // Rows 0, 1 and 2 stand for block row 0 of every legal height.
+  localparam logic [ROWS-1:0][7:0] FIRST_ROWS = {8'd2, 8'd1, 8'd0, 8'd0, 8'd0};
+
+  // POSITION AFTER NEXT
+  logic [7:0]           next_height;
+  logic                 col_end;
+  logic                 row_end;
+  logic [1:0]           after_frame;
+  logic [8:0]           after_row;
+  logic [7:0]           after_col;
+
+  assign next_height = size_height[next_frame];
+  assign col_end     = next_col == size_width[next_frame] - 8'd1;
+  assign row_end     = next_row == {next_height, 1'b0} - 9'd1;
 
   always_comb begin
-    next_frame = stage_frame;
-    next_row   = stage_row;
-    next_col   = stage_col + 8'd1;
+    after_frame = next_frame;
+    after_row   = next_row;
+    after_col   = next_col + 8'd1;
     if (col_end) begin
-      next_col = '0;
-      next_row = row_end ? 9'd0 : stage_row + 9'd1;
+      after_col = '0;
+      after_row = row_end ? 9'd0 : next_row + 9'd1;
       if (row_end)
-        next_frame = stage_frame + 2'd1;
+        after_frame = next_frame + 2'd1;
     end
   end
 
@@ -94,30 +117,15 @@ module occ_loader
   // empty and idle, else the position after it.
   logic                  look_next;
   logic [1:0]            look_frame;
-  logic [7:0]            look_block_row;
   logic [7:0]            look_col;
-  logic [7:0]            look_height;
   logic [ROWS-1:0][7:0]  wanted_row;
   logic [ROWS-1:0]       look_found;
   logic [ROWS-1:0][2:0]  look_slot;
 
-  assign look_next      = stage_full || loading;
-  assign look_frame     = look_next ? next_frame : stage_frame;
-  assign look_block_row = look_next ? next_row[8:1] : stage_row[8:1];
-  assign look_col       = look_next ? next_col : stage_col;
-  assign look_height    = size_height[look_frame];
-
-  always_comb
-    for (int i = 0; i < ROWS; i++) begin
-      logic signed [9:0] offset_row;
-      offset_row = $signed({2'b00, look_block_row}) + 10'(i - 2);
-      if (offset_row < 0)
-        wanted_row[i] = '0;
-      else if (offset_row > $signed({2'b00, look_height}) - 10'sd1)
-        wanted_row[i] = look_height - 8'd1;
-      else
-        wanted_row[i] = offset_row[7:0];
-    end
+  assign look_next  = stage_full || loading;
+  assign look_frame = look_next ? next_frame : stage_frame;
+  assign look_col   = look_next ? next_col : stage_col;
+  assign wanted_row = look_next ? next_rows : stage_rows;
 
   always_comb
     for (int i = 0; i < ROWS; i++) begin
@@ -269,12 +277,21 @@ module occ_loader
       stage_frame <= '0;
       stage_row   <= '0;
       stage_col   <= 8'(LEAD);
+      stage_rows  <= FIRST_ROWS;
+      next_frame  <= '0;
+      next_row    <= '0;
+      next_col    <= 8'(LEAD + 1);
+      next_rows   <= FIRST_ROWS;
       stage_full  <= 1'b0;
       loading     <= 1'b0;
       stage_valid <= '0;
     end else if (reload) begin
       centre      <= centre - IDX_BITS'(LEAD);
       stage_col   <= '0;
+      next_frame  <= stage_frame;
+      next_row    <= '0;
+      next_col    <= 8'd1;
+      next_rows   <= FIRST_ROWS;
       stage_full  <= 1'b0;
       stage_valid <= '0;
     end else if (advance) begin
@@ -282,6 +299,11 @@ module occ_loader
       stage_frame <= next_frame;
       stage_row   <= next_row;
       stage_col   <= next_col;
+      stage_rows  <= next_rows;
+      next_frame  <= after_frame;
+      next_row    <= after_row;
+      next_col    <= after_col;
+      next_rows   <= clamped_rows(after_row[8:1], next_height);
       stage_full  <= 1'b0;
       loading     <= fill_start;
       stage_valid <= '0;

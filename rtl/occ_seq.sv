@@ -59,19 +59,41 @@ module occ_seq
 
   logic [7:0] width;
   logic [7:0] height;
-  logic       col_end;
-  logic       row_end;
   logic       frame_first;
   logic       frame_last;
   logic       configured;
 
   assign width       = size_width[frame];
   assign height      = size_height[frame];
-  assign col_end     = col == width - 8'd1;
-  assign row_end     = row == height - 8'd1;
   assign frame_first = !quad_x && !quad_y && col == 8'd0 && row == 8'd0;
-  assign frame_last  = quad_x && quad_y && col_end && row_end;
   assign configured  = bank_valid[frame[0]] && bank_frame[frame[0]] == frame;
+
+  // NEXT POSITION
+  // Column, row and centre change at most every second request, so their
+  // increments and end flags are prepared a cycle ahead and req_strobe only
+  // selects them.
+  logic [7:0]          col_plus;
+  logic [7:0]          row_plus;
+  logic [IDX_BITS-1:0] centre_plus;
+  logic                col_end;
+  logic                row_end;
+
+  always_ff @(posedge clk_core or negedge rst_n)
+    if (!rst_n) begin
+      col_plus    <= '0;
+      row_plus    <= '0;
+      centre_plus <= '0;
+      col_end     <= 1'b0;
+      row_end     <= 1'b0;
+    end else begin
+      col_plus    <= col + 8'd1;
+      row_plus    <= row + 8'd1;
+      centre_plus <= centre + IDX_BITS'(1);
+      col_end     <= col == width - 8'd1;
+      row_end     <= row == height - 8'd1;
+    end
+
+  assign frame_last = quad_x && quad_y && col_end && row_end;
 
   // REQUEST KIND AT Q
   logic [3:0] gap;                      // cycles since the last processed request, up to 8
@@ -110,14 +132,14 @@ module occ_seq
       quad_y <= 1'b0;
       centre <= '0;
     end else if (take_position) begin
-      centre <= centre + IDX_BITS'(quad_x);
       quad_x <= !quad_x;
       if (quad_x) begin
-        col <= col_end ? 8'd0 : col + 8'd1;
+        centre <= centre_plus;
+        col    <= col_end ? 8'd0 : col_plus;
         if (col_end) begin
           quad_y <= !quad_y;
           if (quad_y) begin
-            row <= row_end ? 8'd0 : row + 8'd1;
+            row <= row_end ? 8'd0 : row_plus;
             if (row_end)
               frame <= frame + 2'd1;
           end
