@@ -56,3 +56,8 @@ early: place
 	signoff run signoff/occ.toml --early $(PLACED_DB) --out $(BUILD_DIR)/early
 
 ci-flow: check-flow check-floorplan check-cases early
+
+# CONTINUOUS INTEGRATION
+.PHONY: ci
+ci:
+	scripts/ci.sh
