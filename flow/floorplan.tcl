@@ -15,6 +15,7 @@ set dbu [$block getDefUnits]
 repair_tie_fanout -separation 0 sg13g2_stdcell_slow_1p08V_125C/sg13g2_tielo/L_LO
 repair_tie_fanout -separation 0 sg13g2_stdcell_slow_1p08V_125C/sg13g2_tiehi/L_HI
 remove_buffers
+puts "cells after buffer removal: [expr {[llength [[ord::get_db_block] getInsts]] - 9}] and 9 SRAMs"
 
 # SCAN FLOPS
 # Every clk_core register and the feedthrough registers become scan flops. The

@@ -16,7 +16,9 @@ source [file join [file dirname [info script]] scan_stitch.tcl]
 # REPAIR
 estimate_parasitics -placement
 buffer_ports -inputs -outputs
-repair_design
+# Gain-based buffering builds the reset and scan enable trees from strong
+# buffers. The default chains of buf_1 missed the 6 ns reset bound.
+repair_design -buffer_gain 4.0
 estimate_parasitics -placement
 
 # New buffers join the supply nets by the rules stored with the grid.
