@@ -2,8 +2,8 @@ SHELL := /bin/bash
 
 # FLOW SETTINGS
 export BUILD_DIR := build/occ
-export NUM_CORES := 6
-export REACH ?= 12
+export NUM_CORES ?= 8
+export REACH ?= $(shell sed -n "s/.*OCC_REACH *= *\([0-9]*\).*/\1/p" rtl/occ_pkg.sv)
 export RTL_FILES := $(shell python3 -c "import json; print(' '.join(json.load(open('design.json'))['files']))")
 
 OPENROAD := openroad -no_init -threads $(NUM_CORES) -exit
@@ -16,7 +16,7 @@ FLOORPLAN_DB := $(BUILD_DIR)/floorplan.odb
 GLOBAL_DB := $(BUILD_DIR)/global_place.odb
 PLACED_DB := $(BUILD_DIR)/placed.odb
 
-.PHONY: synth floorplan global_place place picture ci-flow check-flow check-floorplan check-cases early
+.PHONY: synth floorplan global_place place cts global_route route final gds picture ci-flow check-flow check-floorplan check-cases early
 
 # SYNTHESIS
 synth:
@@ -36,6 +36,34 @@ global_place: floorplan
 place: global_place
 	@$(STAGE) detail_place $(PLACED_DB) $(GLOBAL_DB) flow/detail_place.tcl $(OPEN_SCRIPTS) -- \
 	  $(OPENROAD) flow/detail_place.tcl
+
+# CLOCK TREE
+CTS_DB := $(BUILD_DIR)/cts.odb
+cts: place
+	@$(STAGE) cts $(CTS_DB) $(PLACED_DB) flow/cts.tcl $(OPEN_SCRIPTS) -- \
+	  $(OPENROAD) flow/cts.tcl
+
+# ROUTING
+GLOBAL_ROUTE_DB := $(BUILD_DIR)/global_route.odb
+ROUTED_DB := $(BUILD_DIR)/detail_route.odb
+global_route: cts
+	@$(STAGE) global_route $(GLOBAL_ROUTE_DB) $(CTS_DB) flow/global_route.tcl $(OPEN_SCRIPTS) -- \
+	  $(OPENROAD) flow/global_route.tcl
+
+route: global_route
+	@$(STAGE) detail_route $(ROUTED_DB) $(GLOBAL_ROUTE_DB) flow/detail_route.tcl $(OPEN_SCRIPTS) -- \
+	  $(OPENROAD) flow/detail_route.tcl
+
+# FINAL VIEWS AND GDS
+FINAL_DB := $(BUILD_DIR)/final/occ.odb
+FINAL_GDS := $(BUILD_DIR)/final/occ.gds
+final: route
+	@$(STAGE) final $(FINAL_DB) $(ROUTED_DB) flow/final.tcl $(OPEN_SCRIPTS) -- \
+	  $(OPENROAD) flow/final.tcl
+
+gds: final
+	@$(STAGE) gds $(FINAL_GDS) $(FINAL_DB) flow/stream.sh -- \
+	  flow/stream.sh
 
 # LAYOUT PICTURE
 picture: place

@@ -1,8 +1,10 @@
 # DESIGN
 export DESIGN_NAME = occ
 export PLATFORM = ihp-sg13g2
-export REACH ?= 12
+# A REACH from the command line overrides the package's default.
+ifneq ($(REACH),)
 export VERILOG_TOP_PARAMS = REACH $(REACH)
+endif
 
 PROJECT_ROOT := $(abspath $(dir $(lastword $(MAKEFILE_LIST)))/..)
 RTL_FILES ?= $(sort $(wildcard $(PROJECT_ROOT)/rtl/*.sv))

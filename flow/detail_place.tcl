@@ -3,7 +3,7 @@ source [file join [file dirname [info script]] open.tcl]
 read_db $build_dir/global_place.odb
 read_constraints
 source $platform_dir/setRC.tcl
-set_dont_use {sg13g2_lgcp_1 sg13g2_sighold sg13g2_slgcp_1 sg13g2_dfrbp_2}
+set_dont_use $dont_use_cells
 
 # DETAILED PLACEMENT
 detailed_placement

@@ -67,7 +67,7 @@ if {[llength $srams] != 9} {
 if {[llength $core_size] == 2} {
   lassign $core_size core_width core_height
 } else {
-  set core_area [expr {($cell_area + $macro_area) / $target_utilization}]
+  set core_area [expr {($cell_area * $growth_allowance + $macro_area) / $target_utilization}]
   set core_height [expr {sqrt($core_area / $aspect_ratio)}]
   set core_width [expr {$core_height * $aspect_ratio}]
 }
@@ -76,9 +76,10 @@ set core_height [expr {round($core_height / $row_height) * $row_height}]
 set die_width [expr {$core_width + 2 * $core_margin_x}]
 set die_height [expr {$core_height + 2 * $core_margin_y}]
 set utilization [expr {($cell_area + $macro_area) / ($core_width * $core_height)}]
-puts [format "AREA cells %.0f um2, macros %.0f um2, core %.2f x %.2f um (%.3f mm2), utilization %.1f%%, ratio %.3f" \
+puts [format "AREA cells %.0f um2, macros %.0f um2, core %.2f x %.2f um (%.3f mm2), utilization %.1f%% now and %.1f%% with %.0f%% growth, ratio %.3f" \
   $cell_area $macro_area $core_width $core_height [expr {$core_width * $core_height / 1e6}] \
-  [expr {100 * $utilization}] [expr {$core_width / $core_height}]]
+  [expr {100 * $utilization}] [expr {100 * ($cell_area * $growth_allowance + $macro_area) / ($core_width * $core_height)}] \
+  [expr {100 * ($growth_allowance - 1)}] [expr {$core_width / $core_height}]]
 
 initialize_floorplan -site CoreSite \
   -die_area [list 0 0 $die_width $die_height] \

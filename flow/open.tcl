@@ -4,8 +4,14 @@ set build_dir $::env(BUILD_DIR)
 set report_dir $build_dir/reports
 file mkdir $report_dir
 
+# CORNERS
+# Setup is timed and repaired at the slow corner, hold at both.
+define_corners slow fast
 foreach lib $slow_libs {
-  read_liberty $lib
+  read_liberty -corner slow $lib
+}
+foreach lib $fast_libs {
+  read_liberty -corner fast $lib
 }
 
 # Reads the SDC and stops on any warning, so that a pattern matching nothing fails the stage.

@@ -8,9 +8,14 @@ set sram_lef $sram_dir/lef/$sram_master.lef
 set slow_libs [list \
   $platform_dir/lib/sg13g2_stdcell_slow_1p08V_125C.lib \
   $sram_dir/lib/${sram_master}_slow_1p08V_125C.lib]
+set fast_libs [list \
+  $platform_dir/lib/sg13g2_stdcell_fast_1p32V_m40C.lib \
+  $sram_dir/lib/${sram_master}_fast_1p32V_m55C.lib]
+set dont_use_cells {sg13g2_lgcp_1 sg13g2_sighold sg13g2_slgcp_1 sg13g2_dfrbp_2}
 
 # FLOORPLAN
 set target_utilization 0.46
+set growth_allowance 1.15                 ;# clock tree, timing and hold repair
 set aspect_ratio 1.5
 # Core width and height in um, fixed at RTL freeze. While empty, the core is
 # sized from the netlist to the target utilization.
@@ -49,3 +54,19 @@ set decide_width 300.0
 set decide_occupancy 0.5
 set decide_band_gap 20.0                  ;# between the decision region and the fabric band
 set scan_chains 8                         ;# on clk_core, chain 8 is on clk_fab
+
+# CLOCK TREE
+set clock_buffers {sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16}
+set clock_root_buffer sg13g2_buf_16
+set clock_cluster_size 8                  ;# the kit's fanout limit
+set clock_cluster_diameter 60.0
+set clock_buffer_distance 150.0
+set hold_margin 0.05
+
+# ROUTING
+set min_signal_layer Metal2
+set max_signal_layer Metal5
+set layer_adjustments {Metal2 0.35 Metal3 0.3 Metal4 0.15 Metal5 0.15}
+set fill_cells {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
+set antenna_cell sg13g2_antennanp
+set route_seed 42

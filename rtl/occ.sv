@@ -1,6 +1,8 @@
 // Occlusion classifier of the frame-rate converter, top level.
-module occ #(
-  parameter int REACH = 12
+module occ
+  import occ_pkg::*;
+#(
+  parameter int REACH = OCC_REACH
 ) (
   // CORE CLOCK AND RESET
   input  logic         clk_core,
@@ -28,8 +30,6 @@ module occ #(
   input  logic [8:0]   scan_in,
   output logic [8:0]   scan_out
 );
-
-  import occ_pkg::*;
 
   localparam int SLOT_BITS = $clog2(2*REACH+1);
 

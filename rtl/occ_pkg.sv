@@ -2,7 +2,7 @@
 package occ_pkg;
 
   // SIZES
-  localparam int OCC_REACH   = 12;     // window reach in block columns, each side
+  localparam int OCC_REACH   = 8;      // window reach in block columns, each side
   localparam int VEC_BITS    = 24;     // vx, vy, cost
   localparam int MOTION_BITS = 18;     // vx, vy
   localparam int IDX_BITS    = 16;     // centre index, modulo 65,536

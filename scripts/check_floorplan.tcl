@@ -66,9 +66,26 @@ set utilization [expr {100.0 * ($cell_area + $macro_area) / ($core_width * $core
 set ratio [expr {$core_width / $core_height}]
 puts [format "utilization %.2f%% (cells %.0f um2, macros %.0f um2, core %.2f x %.2f um), ratio %.4f" \
   $utilization $cell_area $macro_area $core_width $core_height $ratio]
+# Before the clock tree is built, the cells still have to grow by the flow's
+# allowance, so the utilization that the layout will reach is judged instead.
+set tree_built 0
+foreach inst [$block getInsts] {
+  if {[string match clkbuf_* [$inst getName]]} {
+    set tree_built 1
+    break
+  }
+}
+if {$tree_built} {
+  set judged $utilization
+  set judged_text "utilization"
+} else {
+  set judged [expr {100.0 * ($cell_area * $growth_allowance + $macro_area) / ($core_width * $core_height)}]
+  set judged_text [format "utilization with the %.0f%% growth allowance" [expr {100 * ($growth_allowance - 1)}]]
+  puts [format "no clock tree yet: %s %.2f%%" $judged_text $judged]
+}
 set problems {}
-if {abs($utilization - $utilization_target) > $utilization_tolerance} {
-  lappend problems [format "utilization %.2f%% is not within %.1f points of %.1f%%" $utilization $utilization_tolerance $utilization_target]
+if {abs($judged - $utilization_target) > $utilization_tolerance} {
+  lappend problems [format "%s %.2f%% is not within %.1f points of %.1f%%" $judged_text $judged $utilization_tolerance $utilization_target]
 }
 if {abs(100 * $target_utilization - $utilization_target) > 1e-6} {
   lappend problems "flow settings aim at utilization $target_utilization"

@@ -1,0 +1,122 @@
+source [file join [file dirname [info script]] open.tcl]
+
+read_db $build_dir/placed.odb
+read_constraints
+source $platform_dir/setRC.tcl
+set_dont_use $dont_use_cells
+set block [ord::get_db_block]
+set dbu [$block getDefUnits]
+
+# SRAM CLOCK PINS
+# The tree builder gives macros a tree of their own. The SRAM clock pins are taken
+# off the clock net here and hung on the register tree below, so that each SRAM is
+# clocked with the read registers under it.
+set sram_clocks {}
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] isBlock]} {
+    set pin [$inst findITerm A_CLK]
+    dict set sram_clocks [$inst getName] [list $pin [[$pin getNet] getName]]
+    $pin disconnect
+  }
+}
+puts "SRAM clock pins taken off the tree: [dict size $sram_clocks]"
+
+# CLOCK TREES
+# Leaf clusters keep to the kit's fanout limit of 8.
+repair_clock_inverters
+clock_tree_synthesis \
+  -root_buf $clock_root_buffer \
+  -buf_list $clock_buffers \
+  -sink_clustering_enable \
+  -sink_clustering_size $clock_cluster_size \
+  -sink_clustering_max_diameter $clock_cluster_diameter \
+  -distance_between_buffers $clock_buffer_distance \
+  -obstruction_aware \
+  -balance_levels \
+  -repair_clock_nets
+
+# ROOT BUFFERS
+# The core tree's first buffers are moved next to the clock pin, so that the
+# pin's outside driver sees a short net and a strong buffer drives the trunk. The
+# fabric tree is left as built, because its flops lie far from its pin.
+foreach port_name {clk_core} {
+  set port [$block findBTerm $port_name]
+  set pin_box [lindex [[lindex [$port getBPins] 0] getBoxes] 0]
+  set core [$block getCoreArea]
+  set x [expr {min(max(([$pin_box xMin] + [$pin_box xMax]) / 2, [$core xMin]), [$core xMax] - 20 * $dbu)}]
+  set y [expr {min(max(([$pin_box yMin] + [$pin_box yMax]) / 2, [$core yMin]), [$core yMax] - 20 * $dbu)}]
+  foreach iterm [[$port getNet] getITerms] {
+    set root [$iterm getInst]
+    $root setLocation $x $y
+    $root setPlacementStatus PLACED
+    puts "clock root [$root getName] moved next to $port_name"
+  }
+}
+
+# Each SRAM gets a buffer of its own beside the leaf buffer that clocks most of
+# its wrapper's read registers, fed from that buffer's input, so the SRAM is
+# clocked with those registers.
+proc wrapper_leaf_buffer {wrapper} {
+  set counts {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {![string match $wrapper/* [$inst getName]] || [[$inst getMaster] isBlock]} {
+      continue
+    }
+    set clock_pin [$inst findITerm CLK]
+    if {$clock_pin eq "NULL" || [$clock_pin getNet] eq "NULL"} {
+      continue
+    }
+    foreach iterm [[$clock_pin getNet] getITerms] {
+      if {[$iterm isOutputSignal]} {
+        dict incr counts [[$iterm getInst] getName]
+      }
+    }
+  }
+  set best ""
+  dict for {name count} $counts {
+    if {$best eq "" || $count > [dict get $counts $best]} {
+      set best $name
+    }
+  }
+  if {$best eq "" || ![string match clkbuf_* $best]} {
+    error "cts: no clock buffer drives the registers of $wrapper"
+  }
+  return [[ord::get_db_block] findInst $best]
+}
+set sram_buffer_master [[ord::get_db] findMaster sg13g2_buf_8]
+dict for {name entry} $sram_clocks {
+  lassign $entry pin net_name
+  set wrapper [file dirname $name]
+  set leaf [wrapper_leaf_buffer $wrapper]
+  set feed [[$leaf findITerm A] getNet]
+  set clock_net [odb::dbNet_create $block ${wrapper}_sram_clk]
+  $clock_net setSigType CLOCK
+  set buffer [odb::dbInst_create $block $sram_buffer_master ${wrapper}_sram_clkbuf]
+  [$buffer findITerm A] connect $feed
+  [$buffer findITerm X] connect $clock_net
+  $pin connect $clock_net
+  $buffer setLocation {*}[$leaf getLocation]
+  $buffer setPlacementStatus PLACED
+  puts "SRAM $name: clock from [$feed getName], beside [$leaf getName]"
+}
+global_connect
+detailed_placement
+
+# PORT BUDGETS AND REPAIR
+# The SDC is read again with the tree built, so that port budgets count from the
+# mean register arrival.
+set_propagated_clock [all_clocks]
+set ::clock_tree_built 1
+read_constraints
+estimate_parasitics -placement
+repair_timing -setup -skip_last_gasp
+repair_timing -hold -hold_margin $hold_margin
+detailed_placement
+optimize_mirroring
+check_placement -verbose
+estimate_parasitics -placement
+global_connect
+
+report_stage cts
+report_clock_skew -digits 3 > $report_dir/cts.skew.txt
+write_db $build_dir/cts.odb

@@ -1,0 +1,30 @@
+source [file join [file dirname [info script]] open.tcl]
+
+read_db $build_dir/detail_route.odb
+read_constraints
+source $platform_dir/setRC.tcl
+set_propagated_clock [all_clocks]
+set ::clock_tree_built 1
+read_constraints
+
+# CHECKS
+check_placement -verbose
+check_antennas -report_file $report_dir/final_antenna.rpt
+
+# VIEWS
+# The database and the DEF are written before extraction, which drops the
+# router's patches.
+set final_dir $build_dir/final
+file mkdir $final_dir
+write_db $final_dir/occ.odb
+write_def $final_dir/occ.def
+write_verilog $final_dir/occ.v
+write_verilog -include_pwr_gnd $final_dir/occ.pg.v
+
+# PARASITICS
+# Extraction with the platform's rules gives the flow's last slack. Sign-off
+# extracts again on its own.
+define_process_corner -ext_model_index 0 X
+extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
+write_spef $final_dir/occ.spef
+report_stage final
