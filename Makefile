@@ -85,6 +85,15 @@ early: place
 
 ci-flow: check-flow check-floorplan check-cases early
 
+# NETLIST SIMULATIONS
+NETLIST ?= $(BUILD_DIR)/final/occ.v
+.PHONY: scan-shift xcheck
+scan-shift:
+	scripts/scan_shift.sh $(NETLIST)
+
+xcheck:
+	scripts/xcheck.sh $(NETLIST)
+
 # CONTINUOUS INTEGRATION
 .PHONY: ci
 ci:

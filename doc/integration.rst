@@ -24,7 +24,7 @@ Vector DMA
 ----------
 
 - Each frame's stream opens with a configuration word that also states the next frame's size. A change of picture size must therefore be known one frame ahead.
-- The rows of a frame should complete well ahead of the requests that read them. A result is guaranteed free of underrun when every row it reads completed ``4*REACH + 8`` requests before it (about 448 cycles at the full rate and ``REACH`` 12) while the requests come no more than 16 cycles apart. At a frame start after a gap, rows 0 to 2 of every field should complete ``16*(REACH+2)`` cycles (224) before the frame's first request.
+- The rows of a frame should complete well ahead of the requests that read them. A result is guaranteed free of underrun when every row it reads completed ``4*REACH + 8`` requests before it (about 320 cycles at the full rate and ``REACH`` 8) while the requests come no more than 16 cycles apart. At a frame start after a gap, rows 0 to 2 of every field should complete ``16*(REACH+2)`` cycles (160) before the frame's first request.
 - The DMA may run ahead by up to six rows per field. ``ingest_ready`` then holds it back.
 - After a bad configuration word the block takes and discards everything until a core reset, and flags every result with the configuration error. The DMA must not try to resynchronize without a reset.
 

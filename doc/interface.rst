@@ -142,7 +142,7 @@ Bits 2:0 are the error flags. Bit 3 is a marker, not an error. A result with an 
 Classification
 --------------
 
-For a processed sub-block at block ``(c, r)``, quadrant ``(qx, qy)``, of a frame with size ``W x H``, phase ``alpha`` and thresholds ``thr_agree`` and ``thr_sep``, the result is computed from the vectors that the stream gave for that frame. ``REACH`` is the window reach in block columns (12 in this build). ``clamp(x, lo, hi)`` is ``min(max(x, lo), hi)``, ``>>>`` is an arithmetic shift (a floor division by a power of two), and all arithmetic is on unbounded integers.
+For a processed sub-block at block ``(c, r)``, quadrant ``(qx, qy)``, of a frame with size ``W x H``, phase ``alpha`` and thresholds ``thr_agree`` and ``thr_sep``, the result is computed from the vectors that the stream gave for that frame. ``REACH`` is the window reach in block columns (8 in this build). ``clamp(x, lo, hi)`` is ``min(max(x, lo), hi)``, ``>>>`` is an arithmetic shift (a floor division by a power of two), and all arithmetic is on unbounded integers.
 
 Candidates
 ~~~~~~~~~~

@@ -8,27 +8,27 @@ Sizes
 
 A 1920x1080 picture has 240 x 135 blocks and 480 x 270 = 129,600 sub-blocks. At one sub-block per 8 cycles a frame takes 1,036,800 cycles, 7.80 ms, so the block runs at 128.3 frames per second at 133 MHz. At 120 Hz a frame period is 1,108,333 cycles, which leaves about 71,500 cycles between frames.
 
-A block vector has a 10-bit horizontal and an 8-bit vertical component in quarter-pel, so it reaches plus or minus 16 block columns and plus or minus 4 block rows. The windows reach plus or minus ``REACH`` columns and plus or minus 2 rows, and projections beyond them are clamped. ``REACH`` is a parameter of ``occ`` with its default in ``occ_pkg``. It is 12 in the first synthesis and may be set from 8 to 16 by the trial synthesis.
+A block vector has a 10-bit horizontal and an 8-bit vertical component in quarter-pel, so it reaches plus or minus 16 block columns and plus or minus 4 block rows. The windows reach plus or minus ``REACH`` columns and plus or minus 2 rows, and projections beyond them are clamped. ``REACH`` is a parameter of ``occ`` with its default in ``occ_pkg``. The trial synthesis set it to 8, the value from 8 to 16 that comes nearest the cell estimate.
 
 Units
 -----
 
-=============== ============ ========== ============================================================================
-Unit            Module       Instances  Contents
-=============== ============ ========== ============================================================================
-vector ingest   occ_ingest   1          stream parser, configuration banks, frame size table, row-slot tables, write holding register, ``ingest_ready``
-field buffer    occ_fbuf     9          SRAM wrapper, read before write, read data register beside the macro pins
-window loader   occ_loader   3          window centre index, advance and rewind control, row lookup, SRAM reads, staging column
-projection win. occ_window   2          ``(2*REACH+1)`` columns x 5 rows x (18 bits + valid), one clock gate per row
-candidate win.  occ_candwin  1          5 x 5 x (24 bits + valid), candidate pair select (stage I)
-address gen.    occ_addrgen  2 lanes    phase multiply (A1), offsets, clamps and slot selects (A2)
-gather port     occ_gather   4          one-of-``(2*REACH+1)`` in each row (G1), one-of-five rows (G2)
-tester          occ_tester   2 lanes    distances and agreement in both fields (T)
-decision        occ_decide   1          running foreground and background choice (D), result register (F)
-sequencer       occ_seq      1          request stage Q, raster, early check, pair counter, window targets, fixed-latency pipe
-feedthrough     occ_fab      1          136 flip-flops on clk_fab
-wrappers        occ_icg, occ_sync, occ_rstsync  kit clock gate sg13g2_slgcp_1, two-flop synchronizer, reset synchronizer with test bypass
-=============== ============ ========== ============================================================================
+=============== ================================ ========== ============================================================================
+Unit            Module                           Instances  Contents
+=============== ================================ ========== ============================================================================
+vector ingest   occ_ingest                       1          stream parser, configuration banks, frame size table, row-slot tables, write holding register, ``ingest_ready``
+field buffer    occ_fbuf                         9          SRAM wrapper, read before write, read data register beside the macro pins
+window loader   occ_loader                       3          window centre index, advance and rewind control, row lookup, SRAM reads, staging column
+projection win. occ_window                       2          ``(2*REACH+1)`` columns x 5 rows x (18 bits + valid), one clock gate per row
+candidate win.  occ_candwin                      1          5 x 5 x (24 bits + valid), candidate pair select (stage I)
+address gen.    occ_addrgen                      2 lanes    phase multiply (A1), offsets, clamps and slot selects (A2)
+gather port     occ_gather                       4          one-of-``(2*REACH+1)`` in each row (G1), one-of-five rows (G2)
+tester          occ_tester                       2 lanes    distances and agreement in both fields (T)
+decision        occ_decide                       1          running foreground and background choice (D), result register (F)
+sequencer       occ_seq                          1          request stage Q, raster, early check, pair counter, window targets, fixed-latency pipe
+feedthrough     occ_fab                          1          136 flip-flops on clk_fab
+wrappers        occ_icg, occ_sync, occ_rstsync   per use    kit clock gate sg13g2_slgcp_1, two-flop synchronizer, reset synchronizer with test bypass
+=============== ================================ ========== ============================================================================
 
 Data flow
 ---------
@@ -98,7 +98,7 @@ A window can wait at the first position of a frame for tens of thousands of cycl
 Clock gating
 ~~~~~~~~~~~~
 
-Each projection window is clocked through one ``occ_icg`` per row slot, five gates per window, each driving ``(2*REACH+1)*19`` flip-flops, about 475 at ``REACH`` 12. The candidate window and the staging registers have one gate each. The gate's enable is the advance. ``SCE`` is ``scan_en``, so the gates pass the clock in shift.
+Each projection window is clocked through one ``occ_icg`` per row slot, five gates per window, each driving ``(2*REACH+1)*19`` flip-flops, 323 at ``REACH`` 8. The candidate window and the staging registers have one gate each. The gate's enable is the advance. ``SCE`` is ``scan_en``, so the gates pass the clock in shift.
 
 Candidates and projection
 -------------------------
@@ -153,7 +153,7 @@ Both trees are built within the kit's fanout limit of 8, with the SRAM clock pin
 Floorplan
 ---------
 
-The outline is a rectangle of 1.5:1 at 46% utilization, where utilization is standard-cell area without fill plus macro area over core area. The nine SRAMs take 637,650 um2 (596.48 x 118.78 um each), and the standard cells are estimated at 750,000 to 850,000 um2, so the core is about 3.0 to 3.2 mm2. The outline is fixed at RTL freeze from the synthesized area.
+The outline is a rectangle of 1.5:1 at 46% utilization, where utilization is standard-cell area without fill plus macro area over core area. The nine SRAMs take 637,650 um2 (596.48 x 118.78 um each), and the standard cells are estimated at 750,000 to 850,000 um2, so the core is about 3.0 to 3.2 mm2. The outline is sized from the netlist's cell area after scan replacement, grown by 15% for the clock tree and repair, and is fixed at RTL freeze. At ``REACH`` 8 that gives a core of 2,225.76 x 1,485.54 um and an east gap of 421 um.
 
 .. code-block:: text
 

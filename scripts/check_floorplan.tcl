@@ -66,8 +66,10 @@ set utilization [expr {100.0 * ($cell_area + $macro_area) / ($core_width * $core
 set ratio [expr {$core_width / $core_height}]
 puts [format "utilization %.2f%% (cells %.0f um2, macros %.0f um2, core %.2f x %.2f um), ratio %.4f" \
   $utilization $cell_area $macro_area $core_width $core_height $ratio]
-# Before the clock tree is built, the cells still have to grow by the flow's
-# allowance, so the utilization that the layout will reach is judged instead.
+# Before the clock tree is built the layout must leave room for the tree and the
+# hold repair, so it may not exceed the target, and the cells grown by the flow's
+# allowance must reach it. Once the tree is built the layout must land within the
+# tolerance of the target.
 set tree_built 0
 foreach inst [$block getInsts] {
   if {[string match clkbuf_* [$inst getName]]} {
@@ -75,17 +77,20 @@ foreach inst [$block getInsts] {
     break
   }
 }
-if {$tree_built} {
-  set judged $utilization
-  set judged_text "utilization"
-} else {
-  set judged [expr {100.0 * ($cell_area * $growth_allowance + $macro_area) / ($core_width * $core_height)}]
-  set judged_text [format "utilization with the %.0f%% growth allowance" [expr {100 * ($growth_allowance - 1)}]]
-  puts [format "no clock tree yet: %s %.2f%%" $judged_text $judged]
-}
 set problems {}
-if {abs($judged - $utilization_target) > $utilization_tolerance} {
-  lappend problems [format "%s %.2f%% is not within %.1f points of %.1f%%" $judged_text $judged $utilization_tolerance $utilization_target]
+if {$tree_built} {
+  if {abs($utilization - $utilization_target) > $utilization_tolerance} {
+    lappend problems [format "utilization %.2f%% is not within %.1f points of %.1f%%" $utilization $utilization_tolerance $utilization_target]
+  }
+} else {
+  set grown [expr {100.0 * ($cell_area * $growth_allowance + $macro_area) / ($core_width * $core_height)}]
+  puts [format "no clock tree yet: utilization with the %.0f%% growth allowance %.2f%%" [expr {100 * ($growth_allowance - 1)}] $grown]
+  if {$utilization > $utilization_target} {
+    lappend problems [format "utilization %.2f%% before the clock tree leaves no room below %.1f%%" $utilization $utilization_target]
+  }
+  if {$grown < $utilization_target - $utilization_tolerance} {
+    lappend problems [format "utilization with the growth allowance %.2f%% stays below %.1f%%" $grown [expr {$utilization_target - $utilization_tolerance}]]
+  }
 }
 if {abs(100 * $target_utilization - $utilization_target) > 1e-6} {
   lappend problems "flow settings aim at utilization $target_utilization"
