@@ -21,13 +21,9 @@ pin_access
 global_route -congestion_iterations 100 -congestion_report_file $report_dir/congestion.rpt -verbose
 estimate_parasitics -global_routing
 
-# REPAIR
-repair_design
-repair_timing -setup -skip_last_gasp
-repair_timing -hold -hold_margin $hold_margin
-global_route -start_incremental
-detailed_placement
-global_route -end_incremental -congestion_report_file $report_dir/congestion_repair.rpt
+# Timing is not repaired here. With the incremental router, repair_timing stopped
+# on a buffer that repair_design had just added (DRT-9419), so repair is done at
+# the clock tree stage and by the ECO after routing.
 
 # ANTENNAS
 repair_antennas $antenna_cell -iterations 5 -ratio_margin 30
