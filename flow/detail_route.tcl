@@ -14,8 +14,6 @@ dict for {layer adjustment} $layer_adjustments {
 # DETAILED ROUTE
 # The guides are kept in the database, so the router starts from them.
 detailed_route \
-  -bottom_routing_layer $min_signal_layer \
-  -top_routing_layer $max_signal_layer \
   -or_seed $route_seed \
   -output_drc $report_dir/route_drc.rpt \
   -output_maze $report_dir/route_maze.log \
@@ -29,8 +27,6 @@ while {[check_antennas -report_file $report_dir/antenna.rpt] && $antenna_rounds 
   repair_antennas $antenna_cell -ratio_margin 10
   filler_placement $fill_cells
   detailed_route \
-    -bottom_routing_layer $min_signal_layer \
-    -top_routing_layer $max_signal_layer \
     -or_seed $route_seed \
     -output_drc $report_dir/route_drc.rpt \
     -droute_end_iter 64 \
