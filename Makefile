@@ -94,6 +94,11 @@ scan-shift:
 xcheck:
 	scripts/xcheck.sh $(NETLIST)
 
+# COVERAGE
+.PHONY: coverage
+coverage:
+	signoff run signoff/occ.toml --only lock,design,coverage -j 4 --out build/coverage
+
 # CONTINUOUS INTEGRATION
 .PHONY: ci
 ci:

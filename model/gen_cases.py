@@ -274,16 +274,7 @@ def build_segment(frames, requests, reach, discard_words=(), spacing=None, end=N
         release(items, raster)
 
     offers, takes = estimate_takes(items, raster, reach)
-    beats = []
-    previous_take = -1
-    for item, offer, take in zip(items, offers, takes):
-        if take == INFINITY:
-            beats.append((item.spacing, item.word))
-            previous_take = INFINITY
-            continue
-        beats.append((offer - previous_take - 1 if previous_take != INFINITY else item.spacing, item.word))
-        previous_take = take
-
+    beats = beat_gaps(items, offers, takes)
     segment = model.Segment(beats, requests, reach)
     check_tags(items, segment.stream.tags)
     check_frame_ends(items, takes, raster)
@@ -293,6 +284,54 @@ def build_segment(frames, requests, reach, discard_words=(), spacing=None, end=N
         end = max(end, last_take + 2)
     zones = estimate_zones(segment, items, takes, reach)
     return SegmentResult(beats, segment.stream.tags, requests, segment.expectations, end, segment.counts(), zones)
+
+
+def beat_gaps(items, offers, takes):
+    beats = []
+    previous_take = -1
+    for item, offer, take in zip(items, offers, takes):
+        if take == INFINITY:
+            beats.append((item.spacing, item.word))
+            previous_take = INFINITY
+            continue
+        beats.append((offer - previous_take - 1 if previous_take != INFINITY else item.spacing, item.word))
+        previous_take = take
+    return beats
+
+
+def raster_error_segment(rng, reach, config, extra_positions, discard_delay):
+    # Frame 1 never gets its word, so the raster reaches the end of frame 1 without it and the last
+    # request of that frame sets the error state. The model refuses such a schedule, so it classifies
+    # the requests before that edge and the lines from that edge on are written here.
+    scene = random_scene(rng, config.width, config.height)
+    frames = frame_plans(rng, [config], [scene])
+    discard = [rng.getrandbits(48) for _ in range(150)]
+    items = stream_items(frames, discard)
+    first_discard = len(items) - len(discard)
+    for item in items[first_discard:]:
+        item.spacing = rng.choice((0, 0, 1, 3))
+
+    sizes = [(config.width, config.height), (config.next_width, config.next_height)]
+    requests = regular(600, sum(4 * width * height for width, height in sizes) + extra_positions)
+    raster = Raster(sizes, requests, 0)
+    error_time = raster.frame_end_time(1)
+    items[first_discard].release = error_time + discard_delay
+    offers, takes = estimate_takes(items, raster, reach)
+    beats = beat_gaps(items, offers, takes)
+
+    segment = model.Segment(beats[:first_discard], [time for time in requests if time < error_time], reach)
+    check_tags(items[:first_discard], segment.stream.tags)
+    last = segment.stream.frames[1]
+    sy = 2 * last.height - 1
+    segment.expectations.append(model.Expectation(
+        error_time, 1, last.subblocks - 1, sy >> 1, model.Segment._geometry_masks(last, sy),
+        model.flagged_word(model.FLAG_UNDERRUN, False), "missing"))
+    segment.expectations += [model.Expectation(time, model.ERROR_FRAME,
+                                               word=model.flagged_word(model.FLAG_UNDERRUN, False), kind="missing")
+                             for time in requests if time > error_time]
+    tags = segment.stream.tags + [model.NO_TAG] * len(discard)
+    end = max(requests[-1] + SEGMENT_TAIL, max(takes) + 2)
+    return SegmentResult(beats, tags, requests, segment.expectations, end, segment.counts(), [])
 
 
 def estimate_zones(segment, items, takes, reach, margin=48):
@@ -374,9 +413,11 @@ def check_frame_ends(items, takes, raster):
             raise ModelError(f"frame {item.frame}: word taken near {take}, raster ends the frame at {end}")
 
 
-def require_clean(name, segment, first=0):
+def require_clean(name, segment, first=0, last=None):
     # Requests that the run list wants unflagged must sit in the must-not-flag zone by the estimate.
-    unclean = [index for index, zone in enumerate(segment.zones) if index >= first and zone in ("must", "free")]
+    last = len(segment.zones) if last is None else last
+    unclean = [index for index, zone in enumerate(segment.zones)
+               if first <= index < last and zone in ("must", "free")]
     if unclean:
         raise ModelError(f"{name}: {len(unclean)} requests from {unclean[0]} on may be flagged")
 
@@ -440,8 +481,49 @@ def run_edges(reach):
     narrow = Scene(16, 4, (0, 0), (0.0, 0.0), [Body(5.0, 1.0, 5, 2, -512, -128)],
                    zones=[(0, 3, 511, 127), (4, 11, -300, 60), (12, 15, -512, -128)])
     frames = frame_plans(rng, configs, [wide, narrow, narrow.advanced(1)])
+    frames += uniform_frames(rng)
+    configs = linked([(plan.config.width, plan.config.height) for plan in frames],
+                     [(plan.config.alpha, plan.config.thr_agree, plan.config.thr_sep) for plan in frames])
+    for plan, config in zip(frames, configs):
+        plan.config = config
     requests = regular(2000, total_subblocks(configs))
     return [build_segment(frames, requests, reach)]
+
+
+# UNIFORM FRAMES
+# In a frame of one vector every projected entry agrees exactly with its candidate (thr_agree 0), so a
+# wrong slot, row or bit in a gather port changes the confidence. At alpha 0 the next field is projected
+# by the whole vector and at alpha 255 the previous field, and the reach and edge clamps of the extreme
+# vectors reach every window slot of a frame wider than REACH + 1 and every row of a frame of 5 rows.
+EXTREMES = [(-512, -128), (511, 127), (511, -128), (-512, 127)]
+UNIFORM_SIZE = (18, 5)
+
+
+def uniform_grid(vector, cost):
+    width, height = UNIFORM_SIZE
+    return [[(*vector, cost)] * width for _ in range(height)]
+
+
+def sign_flipped(vector, component):
+    vx, vy = vector
+    if component == 0:
+        return model.signed(vx ^ 0x200, 10), vy
+    return vx, model.signed(vy ^ 0x80, 8)
+
+
+def uniform_frames(rng):
+    # Frames with the projected field's sign bit flipped agree nowhere in that field, so a gather port
+    # that loses the sign bit makes them agree. Each direction reaches its own half of the window.
+    plans = []
+    for alpha, projected in ((0, NEXT), (255, PREVIOUS)):
+        for flip in (None, 0, 1):
+            for vector in EXTREMES:
+                fields = [uniform_grid(vector, 20) for _ in range(3)]
+                if flip is not None:
+                    fields[projected] = uniform_grid(sign_flipped(vector, flip), 20)
+                config = Config(alpha, 0, rng.randint(0, 15), *UNIFORM_SIZE, *UNIFORM_SIZE)
+                plans.append(FramePlan(config, tuple(fields)))
+    return plans
 
 
 def short_frames(rng):
@@ -482,6 +564,7 @@ def run_early(reach):
         61: [1, 1, 1, 1],                   # across the first row end
         120: [7, 8, 7, 9, 7],
         200: [7] * 19,                      # twenty requests at 7-cycle spacing
+        300: [1] * (8 * (reach + 2)),       # windows left behind far enough to skip columns
         1021: [2, 2, 2, 2],                 # across the frame seam
         1500: [7] * 19,
         1700: [3, 3, 3],
@@ -494,21 +577,78 @@ def run_early(reach):
 
 def run_late_row(reach):
     rng = random.Random(106)
-    configs = linked([(32, 8)] * 2, [(140, 4, 4), (60, 5, 3)])
+    configs = linked([(32, 8), (32, 8), (24, 42), (16, 8)], [(140, 4, 4), (60, 5, 3), (0, 2, 3), (255, 3, 2)])
     scene = random_scene(rng, 32, 8, bodies=2)
-    frames = frame_plans(rng, configs, [scene, scene.advanced(1)])
+    frames = frame_plans(rng, configs[:2], [scene, scene.advanced(1)])
+    frames.append(FramePlan(configs[2], (split_columns(24, 42),) * 3))
+    frames.append(FramePlan(configs[3], (split_rows(16, 8),) * 3))
 
     # Frame 0 N row 6 comes 400 cycles after its slot is free, still ahead of the sub-blocks that read it.
     # Frame 1 N row 5 comes 400 cycles after the raster enters block row 5, whose projections read it.
     frames[0].row_hold[(NEXT, 6)] = 400
 
-    def hold_row(items, raster):
-        for item in items:
-            if item.kind == "row" and item.first and (item.frame, item.field, item.row) == (1, NEXT, 5):
-                item.release = raster.time(1, 5 * 4 * configs[1].width) + 400
+    # A late N row of frame 2 completes after the window columns eight to the left of the sub-blocks that
+    # read it were looked up and before the columns eight to the right. A loader looks a column up when
+    # the raster is REACH + 2 columns before it.
+    tall_width = configs[2].width
+    reading_row = {ONE_ROW_UP: 2 * (ONE_ROW_UP + 1) + 1}        # sub-block row that reads each late row
+    reading_row.update((row, 2 * (row + 2)) for row in TWO_ROWS_UP)
 
-    requests = regular(1500, total_subblocks(configs))
-    return [build_segment(frames, requests, reach, release=hold_row)]
+    def hold_rows(items, raster):
+        for item in items:
+            if not (item.kind == "row" and item.first):
+                continue
+            if (item.frame, item.field, item.row) == (1, NEXT, 5):
+                item.release = raster.time(1, 5 * 4 * configs[1].width) + 400
+            elif item.frame == 2 and item.field == NEXT and item.row in reading_row:
+                lookup = 2 * tall_width * reading_row[item.row] + 2 * (LATE_LOOKUP - reach - 2)
+                item.release = raster.time(2, lookup) - tall_width // 2
+            elif (item.frame, item.field, item.row) == (3, PREVIOUS, LATE_PREVIOUS_ROW):
+                item.release = raster.time(3, 2 * 2 * configs[3].width * (LATE_PREVIOUS_ROW - 1))
+            elif (item.frame, item.field, item.row) == (3, PREVIOUS, 2):
+                item.release = pause_start + 1200
+
+    # The requests pause before frame 3, whose P row 2 comes after the windows waited at its first position
+    # with rows 0 and 1 only, so the first sub-block row of frame 3 needs the reload.
+    before = regular(1500, total_subblocks(configs[:3]))
+    pause_start = before[-1]
+    requests = before + regular(pause_start + 4000, total_subblocks(configs[3:]))
+    segment = build_segment(frames, requests, reach, release=hold_rows)
+    require_clean("late_row", segment, len(before), len(before) + 2 * 2 * configs[3].width)
+    return [segment]
+
+
+# PATTERN FRAMES OF LATE_ROW
+# In frame 2 (alpha 0) the even columns move eight blocks left and the odd columns eight blocks right,
+# so the two gather lanes of a sub-block read next-field columns looked up 16 positions apart and a late
+# row can be valid for one lane and invalid for the other. Every row has its own vectors, so a stale
+# window entry never agrees with a candidate. Block row 9 (second sub-block row) reads N row 8 one row
+# up, and block rows 20 and 30 (first sub-block row) read N rows 18 and 28 two rows up.
+ONE_ROW_UP = 8
+TWO_ROWS_UP = (18, 28)
+LATE_LOOKUP = 6                 # late row complete this many columns after column 0 was looked up
+LATE_PREVIOUS_ROW = 5           # P row read two rows down by the even columns of frame 3 block row 3
+
+
+def split_columns(width, height):
+    grid = []
+    for row in range(height):
+        if ONE_ROW_UP <= row <= ONE_ROW_UP + 3:
+            vy = (-39, -35, -31, -27)[row % 4]
+        elif any(first <= row <= first + 3 for first in TWO_ROWS_UP):
+            vy = (-120, -104, -88, -72)[row % 4]
+        else:
+            vy = (-6, -2, 2, 6)[row % 4]
+        left = (-263, -256, -249)[row % 3]
+        right = (249, 256, 263)[row % 3]
+        grid.append([(left if col % 2 == 0 else right, vy, (3 * col + 5 * row) % 40) for col in range(width)])
+    return grid
+
+
+def split_rows(width, height):
+    # At alpha 255 the even columns read the previous field two rows down and the odd ones their own row.
+    return [[(0, -100 if col % 2 == 0 else 0, (7 * col + row) % 30) for col in range(width)]
+            for row in range(height)]
 
 
 def bad_config_segment(rng, reach, configs, bad_word, bad_frame, bad_position, extra_positions):
@@ -535,7 +675,10 @@ def run_bad_config(reach):
     # frame 0 announces 16x6, the word of frame 1 says 16x4
     configs = [Config(70, 3, 3, 16, 4, 16, 6)]
     second = bad_config_segment(rng, reach, configs, Config(70, 3, 3, 16, 4, 16, 4).word(), 1, 200, 256)
-    return [first, second]
+
+    # no word for frame 1, then beats offered after the raster has left it
+    third = raster_error_segment(rng, reach, Config(150, 4, 3, 16, 4, 16, 4), 64, 100)
+    return [first, second, third]
 
 
 def run_reset_core(reach):

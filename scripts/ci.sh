@@ -31,6 +31,7 @@ step cases_current python3 model/gen_cases.py --check
 
 # FUNCTION
 step signoff_function signoff run signoff/occ.toml --only lock,design,bench,mutants -j 8 --out build/ci/signoff_function
+step coverage make coverage
 
 # FLOW THROUGH PLACEMENT, FLOW CHECKS AND EARLY SIGN-OFF
 # A failed flow check counts as a listed miss only when its name stands in

@@ -21,7 +21,10 @@ module occ_tb;
   localparam int    NONE            = 32'h3fff_ffff;   // edge of an event that has not happened
   localparam int    RESET_CYCLES    = 5;
   localparam int    LATE_LIMIT      = 16;              // cycles past its due edge before a result is missing
-  localparam int    CONFIG_SLACK    = 3;               // edges a free configuration word may still wait
+  // A configuration word may wait only while the last result of frame k-2 is still in the block. That
+  // result is at the pins from edge D, and ingest_ready, a flip-flop, can rise at the same edge, so the
+  // word must be taken at edge D+1 at the latest.
+  localparam int    CONFIG_SLACK    = 1;               // edges a free configuration word may still wait
   localparam int    SHOW_LIMIT      = 12;
   localparam int    NO_REQ          = -1;
   localparam int    PROBE_REQ       = -2;
@@ -78,7 +81,7 @@ module occ_tb;
   // frames_eager   back-to-back frames, waiting third word
   // frames_late    late streams, requests before configuration
   // early          request bursts, window catch-up
-  // late_row       late next-field row
+  // late_row       late rows, one lane invalid, reload
   // bad_config     bad words, configuration error
   // reset_core     core resets in mid-traffic, first edges
   // reset_fab      fabric resets in mid-traffic

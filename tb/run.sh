@@ -3,7 +3,7 @@
 set -eu
 cd "$(dirname "$0")/.."
 
-out=build/bench
+out=${BENCH_OUT:-build/bench}
 mkdir -p "$out/logs"
 
 # SOURCES
