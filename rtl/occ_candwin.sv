@@ -53,31 +53,60 @@ module occ_candwin
 
   // SLOT BOUNDS OF THE CLAMPED PICTURE
   // Column c-2+d of the picture sits in slot d, so clamping the column to
-  // 0..W-1 is clamping d to 2-c..W+1-c.
-  logic signed [9:0] col_low;
-  logic signed [9:0] col_high;
-  logic signed [9:0] row_low;
-  logic signed [9:0] row_high;
+  // 0..W-1 is clamping d to 2-c..W+1-c. Each slot is flagged as below or
+  // above the picture by one comparator and a few equalities, which keeps a
+  // three-operand sum out of the read select. The bound slots need only their
+  // low three bits.
+  function automatic logic [4:0] slots_below(input logic [7:0] position);
+    return {3'b000, position == 8'd0, position <= 8'd1};
+  endfunction
 
-  assign col_low  = 10'sd2 - signed'({2'b00, iss_ctx.col});
-  assign col_high = signed'({2'b00, iss_ctx.width}) + 10'sd1 - signed'({2'b00, iss_ctx.col});
-  assign row_low  = 10'sd2 - signed'({2'b00, iss_ctx.row});
-  assign row_high = signed'({2'b00, iss_ctx.height}) + 10'sd1 - signed'({2'b00, iss_ctx.row});
+  function automatic logic [4:0] slots_above(input logic [7:0] position, input logic [7:0] size);
+    logic [8:0] wide;
+    logic [8:0] limit;
+    logic       past;
+    wide  = {1'b0, position};
+    limit = {1'b0, size};
+    past  = position >= size;
+    return {past || wide + 9'd1 == limit || wide + 9'd2 == limit,
+            past || wide + 9'd1 == limit,
+            past,
+            past && wide != limit,
+            past && wide != limit && wide != limit + 9'd1};
+  endfunction
 
   function automatic logic [2:0] clamp_slot(
-    input logic [2:0]        offset,
-    input logic signed [9:0] low,
-    input logic signed [9:0] high
+    input logic [2:0] offset,
+    input logic [4:0] below,
+    input logic [4:0] above,
+    input logic [2:0] low,
+    input logic [2:0] high
   );
-    logic signed [9:0] wide;
-    wide = signed'({7'd0, offset});
-    if (wide < low) begin
-      wide = low;
-    end else if (wide > high) begin
-      wide = high;
+    if (below[offset]) begin
+      return low;
+    end else if (above[offset]) begin
+      return high;
     end
-    return wide[2:0];
+    return offset;
   endfunction
+
+  logic [4:0] col_below;
+  logic [4:0] col_above;
+  logic [2:0] col_low;
+  logic [2:0] col_high;
+  logic [4:0] row_below;
+  logic [4:0] row_above;
+  logic [2:0] row_low;
+  logic [2:0] row_high;
+
+  assign col_below = slots_below(iss_ctx.col);
+  assign col_above = slots_above(iss_ctx.col, iss_ctx.width);
+  assign col_low   = 3'd2 - iss_ctx.col[2:0];
+  assign col_high  = iss_ctx.width[2:0] + 3'd1 - iss_ctx.col[2:0];
+  assign row_below = slots_below(iss_ctx.row);
+  assign row_above = slots_above(iss_ctx.row, iss_ctx.height);
+  assign row_low   = 3'd2 - iss_ctx.row[2:0];
+  assign row_high  = iss_ctx.height[2:0] + 3'd1 - iss_ctx.row[2:0];
 
   // CANDIDATE SLOTS OF THE PAIR
   // Pair k holds candidates 2k and 2k+1, row j = k/2 and columns m = 2(k%2) and m+1.
@@ -92,9 +121,9 @@ module occ_candwin
   assign odd_offset  = even_offset + 3'd1;
   assign row_offset  = {1'b0, iss_pair[2:1]} + {2'b00, iss_ctx.qy};
 
-  assign even_col = clamp_slot(even_offset, col_low, col_high);
-  assign odd_col  = clamp_slot(odd_offset, col_low, col_high);
-  assign cand_row = clamp_slot(row_offset, row_low, row_high);
+  assign even_col = clamp_slot(even_offset, col_below, col_above, col_low, col_high);
+  assign odd_col  = clamp_slot(odd_offset, col_below, col_above, col_low, col_high);
+  assign cand_row = clamp_slot(row_offset, row_below, row_above, row_low, row_high);
 
   // CANDIDATE READ
   logic [1:0][VEC_BITS-1:0] read_vec;

@@ -43,9 +43,11 @@ module occ_loader
   // The position after the staging column and the clamped rows of both are
   // kept in registers, so the row lookup starts from flip-flops.
   logic [IDX_BITS-1:0]  centre;
+  logic [IDX_BITS-1:0]  centre_far;        // centre + 2*LEAD
   logic [1:0]           stage_frame;
-  logic [8:0]           stage_row;         // sub-block row of the staging column
+  logic [7:0]           stage_block;       // block row of the staging column
   logic [7:0]           stage_col;
+  logic                 stage_first;       // staging column is the frame's first position
   logic [ROWS-1:0][7:0] stage_rows;
   logic [1:0]           next_frame;
   logic [8:0]           next_row;
@@ -60,7 +62,7 @@ module occ_loader
       offset_row = $signed({2'b00, block_row}) + 10'(i - 2);
       if (offset_row < 0)
         clamped_rows[i] = '0;
-      else if (offset_row > $signed({2'b00, height}) - 10'sd1)
+      else if (offset_row >= $signed({2'b00, height}))
         clamped_rows[i] = height - 8'd1;
       else
         clamped_rows[i] = offset_row[7:0];
@@ -72,16 +74,25 @@ module occ_loader
   localparam logic [ROWS-1:0][7:0] FIRST_ROWS = {8'd2, 8'd1, 8'd0, 8'd0, 8'd0};
 
   // POSITION AFTER NEXT
+  // The ends compare the incremented position with the frame size, and the
+  // row sets of this and the following block row are clamped side by side, so
+  // the size lookup only feeds comparators and a final select.
+  logic [7:0]           next_width;
   logic [7:0]           next_height;
   logic                 col_end;
   logic                 row_end;
+  logic                 block_down;
+  logic                 frame_wrap;
   logic [1:0]           after_frame;
   logic [8:0]           after_row;
   logic [7:0]           after_col;
 
+  assign next_width  = size_width[next_frame];
   assign next_height = size_height[next_frame];
-  assign col_end     = next_col == size_width[next_frame] - 8'd1;
-  assign row_end     = next_row == {next_height, 1'b0} - 9'd1;
+  assign col_end     = next_col + 8'd1 == next_width;
+  assign row_end     = next_row[0] && next_row[8:1] + 8'd1 == next_height;
+  assign block_down  = col_end && next_row[0] && !row_end;
+  assign frame_wrap  = col_end && row_end;
 
   always_comb begin
     after_frame = next_frame;
@@ -95,17 +106,34 @@ module occ_loader
     end
   end
 
-  // DISTANCE TO TARGET
-  logic signed [IDX_BITS-1:0] distance;
-  logic                       behind;
-  logic                       far_behind;
-  logic                       beyond_far;
-  logic                       skip;
+  logic [ROWS-1:0][7:0] rows_same;
+  logic [ROWS-1:0][7:0] rows_down;
+  logic [ROWS-1:0][7:0] rows_first;
+  logic [ROWS-1:0][7:0] after_rows;
 
-  assign distance   = $signed(target - centre);
-  assign behind     = distance > 0;
-  assign far_behind = distance >= IDX_BITS'(2 * LEAD);
-  assign beyond_far = distance > IDX_BITS'(2 * LEAD);
+  assign rows_same  = clamped_rows(next_row[8:1], next_height);
+  assign rows_down  = clamped_rows(next_row[8:1] + 8'd1, next_height);
+  assign rows_first = clamped_rows(8'd0, next_height);
+  assign after_rows = frame_wrap ? rows_first : block_down ? rows_down : rows_same;
+
+  // DISTANCE TO TARGET
+  // Both limits are tested by the sign of a difference from a registered end.
+  // The far sign is used only once the distance is known to be positive, where
+  // it cannot wrap, so the result matches a signed 16-bit compare.
+  logic [IDX_BITS-1:0] distance;
+  logic [IDX_BITS-1:0] distance_far;
+  logic                at_target;
+  logic                behind;
+  logic                far_behind;
+  logic                beyond_far;
+  logic                skip;
+
+  assign distance     = target - centre;
+  assign distance_far = target - centre_far;
+  assign at_target    = target == centre;
+  assign behind       = !distance[IDX_BITS-1] && !at_target;
+  assign far_behind   = !distance[IDX_BITS-1] && !distance_far[IDX_BITS-1];
+  assign beyond_far   = far_behind && target != centre_far;
 
   // A column that would leave the window before any sub-block reads it is
   // staged as invalid without reads, one position a cycle.
@@ -150,7 +178,7 @@ module occ_loader
   logic                 reload;
 
   assign read_last  = reading && read_row == 3'(ROWS - 1);
-  assign fill_start = desc_valid && !reading && !skip && (stage_full ? advance && !beyond_far : !loading);
+  assign fill_start = desc_valid && !reading && (stage_full ? behind && !beyond_far : !loading && !far_behind);
 
   always_ff @(posedge clk_core or negedge rst_n)
     if (!rst_n)
@@ -168,12 +196,14 @@ module occ_loader
     end
 
   // READ ISSUE
+  // A fill starts only while no read is running, so the row and its slot are
+  // chosen by reading alone and fill_start gates just the enables.
   logic [2:0] issue_row;
   logic       issue;
   logic       issue_found;
   logic [2:0] issue_slot;
 
-  assign issue_row   = fill_start ? 3'd0 : read_row;
+  assign issue_row   = reading ? read_row : 3'd0;
   assign issue       = fill_start || reading;
   assign issue_found = desc_found[issue_row];
   assign issue_slot  = desc_slot[issue_row];
@@ -248,7 +278,7 @@ module occ_loader
   logic       window_complete;
   logic       reload_done;
 
-  assign frame_first = stage_row == 9'd0 && stage_col == 8'(LEAD);
+  assign frame_first = stage_first;
 
   always_comb
     for (int i = 0; i < 3; i++) begin
@@ -259,7 +289,7 @@ module occ_loader
     end
 
   assign window_complete = &window_valid && &stage_valid;
-  assign reload = stage_full && frame_first && !reload_done && idle && distance == 0 &&
+  assign reload = stage_full && frame_first && !reload_done && idle && at_target &&
                   &first_rows && !window_complete;
 
   always_ff @(posedge clk_core or negedge rst_n)
@@ -271,12 +301,33 @@ module occ_loader
       reload_done <= 1'b0;
 
   // CENTRE AND STAGING STATE
+  // A reload needs a full staging register, so the centre did not move at the
+  // edge before it, and the rewound centres are taken from registers loaded
+  // every cycle. This keeps reload, which comes late, out of the adders.
+  logic [IDX_BITS-1:0] centre_back;
+  logic [IDX_BITS-1:0] centre_far_back;
+
+  always_ff @(posedge clk_core or negedge rst_n)
+    if (!rst_n) begin
+      centre_back     <= -IDX_BITS'(LEAD);
+      centre_far_back <= IDX_BITS'(LEAD);
+    end else begin
+      centre_back     <= centre - IDX_BITS'(LEAD);
+      centre_far_back <= centre_far - IDX_BITS'(LEAD);
+    end
+
+  always_ff @(posedge clk_core)
+    assert (!reload || (centre_back == centre - IDX_BITS'(LEAD) &&
+                        centre_far_back == centre_far - IDX_BITS'(LEAD)));
+
   always_ff @(posedge clk_core or negedge rst_n)
     if (!rst_n) begin
       centre      <= '0;
+      centre_far  <= IDX_BITS'(2 * LEAD);
       stage_frame <= '0;
-      stage_row   <= '0;
+      stage_block <= '0;
       stage_col   <= 8'(LEAD);
+      stage_first <= 1'b1;
       stage_rows  <= FIRST_ROWS;
       next_frame  <= '0;
       next_row    <= '0;
@@ -286,8 +337,10 @@ module occ_loader
       loading     <= 1'b0;
       stage_valid <= '0;
     end else if (reload) begin
-      centre      <= centre - IDX_BITS'(LEAD);
+      centre      <= centre_back;
+      centre_far  <= centre_far_back;
       stage_col   <= '0;
+      stage_first <= 1'b0;
       next_frame  <= stage_frame;
       next_row    <= '0;
       next_col    <= 8'd1;
@@ -296,14 +349,16 @@ module occ_loader
       stage_valid <= '0;
     end else if (advance) begin
       centre      <= centre + IDX_BITS'(1);
+      centre_far  <= centre_far + IDX_BITS'(1);
       stage_frame <= next_frame;
-      stage_row   <= next_row;
+      stage_block <= next_row[8:1];
       stage_col   <= next_col;
+      stage_first <= next_row == 9'd0 && next_col == 8'(LEAD);
       stage_rows  <= next_rows;
       next_frame  <= after_frame;
       next_row    <= after_row;
       next_col    <= after_col;
-      next_rows   <= clamped_rows(after_row[8:1], next_height);
+      next_rows   <= after_rows;
       stage_full  <= 1'b0;
       loading     <= fill_start;
       stage_valid <= '0;
@@ -332,7 +387,7 @@ module occ_loader
       logic [1:0] age;
       age = stage_frame - slot_frame[s];
       slot_release[s] = slot_busy[s] && slot_complete[s] &&
-                        (age == 2'd1 || (age == 2'd0 && {1'b0, slot_row[s]} + 9'd2 < {1'b0, stage_row[8:1]}));
+                        (age == 2'd1 || (age == 2'd0 && {1'b0, slot_row[s]} + 9'd2 < {1'b0, stage_block}));
     end
 
 endmodule

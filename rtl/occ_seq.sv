@@ -186,40 +186,76 @@ module occ_seq
 
   // The request_ctx is loaded whenever no sub-block is issuing, to keep req_strobe off its enable.
   always_ff @(posedge clk_core)
-    if (!iss_valid || iss_pair == 3'd7)
+    if (cand_idle)
       iss_ctx <= request_ctx;
 
-  // CANDIDATE WINDOW TARGET
-  assign cand_idle   = !iss_valid || iss_pair == 3'd7;
-  assign cand_target = cand_idle ? centre : iss_ctx.centre;
-
-  // PROJECTION WINDOW TARGET
-  // A sub-block stays pending until its window read of pair 7, which follows
-  // its last issue by WINDOW_READ_OFFSET cycles.
+  // WINDOW TARGETS
+  // The targets are registered, so the loaders compare flip-flops. Their next
+  // values are prepared for both levels of req_strobe, which comes late from
+  // its pin and only selects one of them.
+  // A sub-block stays pending for the projection windows until its window read
+  // of pair 7, which follows its last issue by WINDOW_READ_OFFSET cycles.
+  logic                           iss_last;
+  logic [IDX_BITS-1:0]            iss_centre_next;
   logic [TAIL-1:0]                tail_valid;
   logic [TAIL-1:0][IDX_BITS-1:0] tail_centre;
+  logic [TAIL-1:0]                tail_valid_next;
+  logic [TAIL-1:0][IDX_BITS-1:0] tail_centre_next;
+
+  assign iss_last        = iss_valid && iss_pair == 3'd7;
+  assign iss_centre_next = cand_idle ? centre : iss_ctx.centre;
+
+  always_comb begin
+    tail_valid_next[0]  = iss_last;
+    tail_centre_next[0] = iss_ctx.centre;
+    for (int i = 1; i < TAIL; i++) begin
+      tail_valid_next[i]  = tail_valid[i-1];
+      tail_centre_next[i] = tail_centre[i-1];
+    end
+  end
+
+  logic [1:0]                cand_idle_after;
+  logic [1:0][IDX_BITS-1:0] cand_target_after;
+  logic [1:0]                proj_idle_after;
+  logic [1:0][IDX_BITS-1:0] proj_target_after;
+
+  always_comb
+    for (int strobe = 0; strobe < 2; strobe++) begin
+      logic                processed;
+      logic                issuing;
+      logic [2:0]          pair;
+      logic [IDX_BITS-1:0] raster_centre;
+
+      processed     = strobe == 1 && kind == KIND_PROCESSED;
+      issuing       = processed || (iss_valid && !iss_last);
+      pair          = processed ? 3'd0 : iss_pair + 3'd1;
+      raster_centre = strobe == 1 && started && quad_x ? centre_plus : centre;
+
+      cand_idle_after[strobe]   = !issuing || pair == 3'd7;
+      cand_target_after[strobe] = cand_idle_after[strobe] ? raster_centre : iss_centre_next;
+      proj_idle_after[strobe]   = !issuing && tail_valid_next == '0;
+      proj_target_after[strobe] = issuing ? iss_centre_next : raster_centre;
+      for (int i = 0; i < TAIL; i++)
+        if (tail_valid_next[i])
+          proj_target_after[strobe] = tail_centre_next[i];
+    end
 
   always_ff @(posedge clk_core or negedge rst_n)
     if (!rst_n) begin
       tail_valid  <= '0;
       tail_centre <= '0;
+      cand_idle   <= 1'b1;
+      cand_target <= '0;
+      proj_idle   <= 1'b1;
+      proj_target <= '0;
     end else begin
-      tail_valid[0]  <= iss_valid && iss_pair == 3'd7;
-      tail_centre[0] <= iss_ctx.centre;
-      for (int i = 1; i < TAIL; i++) begin
-        tail_valid[i]  <= tail_valid[i-1];
-        tail_centre[i] <= tail_centre[i-1];
-      end
+      tail_valid  <= tail_valid_next;
+      tail_centre <= tail_centre_next;
+      cand_idle   <= cand_idle_after[req_strobe];
+      cand_target <= cand_target_after[req_strobe];
+      proj_idle   <= proj_idle_after[req_strobe];
+      proj_target <= proj_target_after[req_strobe];
     end
-
-  always_comb begin
-    proj_target = iss_valid ? iss_ctx.centre : centre;
-    for (int i = 0; i < TAIL; i++)
-      if (tail_valid[i])
-        proj_target = tail_centre[i];
-  end
-
-  assign proj_idle = !iss_valid && tail_valid == '0;
 
   // RESULT PIPE
   result_t                   taken;
