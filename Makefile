@@ -99,6 +99,22 @@ xcheck:
 coverage:
 	signoff run signoff/occ.toml --only lock,design,coverage -j 4 --out build/coverage
 
+# SIGN-OFF
+# The whole sign-off run on the routed design, then the project's own checks of
+# what it does not measure. Every step runs, and make fails if any failed.
+.PHONY: check-clocks check-final signoff
+check-clocks: final
+	CHECK_DB=$(FINAL_DB) $(OPENROAD) scripts/check_clocks.tcl
+
+check-final: final
+	CHECK_DB=$(FINAL_DB) $(OPENROAD) scripts/check_floorplan.tcl
+
+signoff: gds
+	@status=0; \
+	signoff run signoff/occ.toml -j $(NUM_CORES) --out build/signoff/occ || status=1; \
+	$(MAKE) --no-print-directory -k check-clocks check-final scan-shift xcheck || status=1; \
+	exit $$status
+
 # CONTINUOUS INTEGRATION
 .PHONY: ci
 ci:

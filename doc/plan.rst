@@ -168,7 +168,7 @@ The outline is a rectangle of 1.5:1 at 46% utilization, where utilization is sta
     south                     req, res (ECO revision)   fab_out
 
 - The previous field's SRAMs form a strip along the north edge from the west corner, pins facing south, with the previous window directly south of it.
-- The current and next fields' SRAMs form a stack on the west edge from the south corner, in pairs whose pin edges face a shared 80 um channel. The stack is about 970 um high and leaves room above it for the ingest unit and pins.
+- The current and next fields' SRAMs form a stack on the west edge from the south corner, in pairs whose pin edges face a shared 100 um channel. The stack is about 1,030 um high and leaves room above it for the ingest unit and pins.
 - The next window sits east of the next-field SRAMs, and the candidate window, address generators and testers between the two windows.
 - The feedthrough band runs north to south through the east gap beside the SRAM strip, whose width is the core width less about 1,800 um. ``fab_in`` sits at the east end of the north edge at a 1.44 um pitch and ``fab_out`` directly below it on the south edge. The band's flip-flops are placed in a region at mid height, and the bus never crosses an SRAM. With 136 pins at 1.44 um the band needs about 200 um, so the gap must be at least 250 um. Below that the pins go to 0.96 um on alternate Metal2 and Metal4 tracks, a 131 um band.
 - The decision unit and the request and result registers sit in the south-east, near both revisions' pins, with about 15% free area kept there for the ECO.

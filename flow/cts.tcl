@@ -102,6 +102,94 @@ dict for {name entry} $sram_clocks {
 global_connect
 detailed_placement
 
+# CLOCK GATE DELAY
+# The tree builder hangs the clock gates on a tree of their own, so the gated
+# window and candidate flops arrive well before the ungated ones. Each gate gets
+# a chain of buffers ahead of its clock pin that makes up the difference in mean
+# arrival at the slow corner.
+set_propagated_clock [all_clocks]
+estimate_parasitics -placement
+sta::worst_slack_cmd max
+
+proc rise_arrival {pin_name} {
+  set path [sta::vertex_worst_arrival_path_rf [lindex [[get_pins $pin_name] vertices] 0] rise max]
+  if {$path eq "NULL"} {
+    return ""
+  }
+  return [expr {[$path arrival] * 1e9}]
+}
+
+# Clock pins of the flops and SRAMs below a net, through buffers, stopping at gates.
+proc clock_sinks {net} {
+  set sinks {}
+  set nets [list $net]
+  while {[llength $nets]} {
+    set nets [lassign $nets net]
+    if {$net eq "NULL"} {
+      continue
+    }
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} {
+        continue
+      }
+      set inst [$iterm getInst]
+      set master [[$inst getMaster] getName]
+      if {[string match sg13g2_buf_* $master]} {
+        lappend nets [[$inst findITerm X] getNet]
+      } elseif {$master ne "sg13g2_slgcp_1"} {
+        lappend sinks [$inst getName]/[[$iterm getMTerm] getName]
+      }
+    }
+  }
+  return $sinks
+}
+
+proc mean_arrival {pins} {
+  set total 0.0
+  set count 0
+  foreach pin $pins {
+    set arrival [rise_arrival $pin]
+    if {$arrival ne ""} {
+      set total [expr {$total + $arrival}]
+      incr count
+    }
+  }
+  if {$count == 0} {
+    error "cts: no clock arrival at [lindex $pins 0] and the rest"
+  }
+  return [expr {$total / $count}]
+}
+
+set ungated_mean [mean_arrival [clock_sinks [[$block findBTerm clk_core] getNet]]]
+set delay_master [[ord::get_db] findMaster $gate_delay_buffer]
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] getName] ne "sg13g2_slgcp_1"} {
+    continue
+  }
+  set gate [$inst getName]
+  set gated_mean [mean_arrival [clock_sinks [[$inst findITerm GCLK] getNet]]]
+  set stages [expr {int(($ungated_mean - $gated_mean) / $gate_delay_step)}]
+  set clock_pin [$inst findITerm CLK]
+  set feed [$clock_pin getNet]
+  for {set stage 0} {$stage < $stages} {incr stage} {
+    set buffer [odb::dbInst_create $block $delay_master ${gate}_clkdly_$stage]
+    set net [odb::dbNet_create $block ${gate}_clkdly_$stage]
+    $net setSigType CLOCK
+    [$buffer findITerm A] connect $feed
+    [$buffer findITerm X] connect $net
+    $buffer setLocation {*}[$inst getLocation]
+    $buffer setPlacementStatus PLACED
+    set feed $net
+  }
+  if {$stages > 0} {
+    $clock_pin disconnect
+    $clock_pin connect $feed
+  }
+  puts [format "clock gate %s: flops %.3f ns against %.3f ns ungated, %d delay buffers" $gate $gated_mean $ungated_mean $stages]
+}
+global_connect
+detailed_placement
+
 # PORT BUDGETS AND REPAIR
 # The SDC is read again with the tree built, so that port budgets count from the
 # mean register arrival.

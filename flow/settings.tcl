@@ -15,7 +15,7 @@ set dont_use_cells {sg13g2_lgcp_1 sg13g2_sighold sg13g2_slgcp_1 sg13g2_dfrbp_2}
 
 # FLOORPLAN
 set target_utilization 0.46
-set growth_allowance 1.15                 ;# clock tree, timing and hold repair
+set growth_allowance 1.28                 ;# placement repair, clock tree and hold repair
 set aspect_ratio 1.5
 # Core width and height in um, fixed at RTL freeze. While empty, the core is
 # sized from the netlist to the target utilization.
@@ -30,7 +30,7 @@ set track_y 0.42
 # MACROS
 set macro_halo 5.0
 set strip_gap 5.0                         ;# between the previous-field SRAMs
-set pair_channel 80.0                     ;# pin channel inside a stacked pair
+set pair_channel 100.0                    ;# pin channel inside a stacked pair
 set pair_gap 10.0                         ;# between stacked pairs
 set fbuf_band 30.0                        ;# read register band under the north strip
 
@@ -61,6 +61,8 @@ set clock_root_buffer sg13g2_buf_16
 set clock_cluster_size 8                  ;# the kit's fanout limit
 set clock_cluster_diameter 60.0
 set clock_buffer_distance 150.0
+set gate_delay_buffer sg13g2_buf_2
+set gate_delay_step 0.10                   ;# ns, one sg13g2_buf_2 at the slow corner
 set hold_margin 0.05
 
 # ROUTING

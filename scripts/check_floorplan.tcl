@@ -362,6 +362,9 @@ set south [expr {($core_y0 + $core_y1) / 2}]
 set used 0.0
 set decide_cells 0
 foreach inst [$block getInsts] {
+  if {[string match sg13g2_fill* [[$inst getMaster] getName]]} {
+    continue
+  }
   set box [$inst getBBox]
   set x0 [expr {max([um [$box xMin]], $east)}]
   set y1 [expr {min([um [$box yMax]], $south)}]
