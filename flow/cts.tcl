@@ -168,7 +168,7 @@ foreach inst [$block getInsts] {
   }
   set gate [$inst getName]
   set gated_mean [mean_arrival [clock_sinks [[$inst findITerm GCLK] getNet]]]
-  set stages [expr {int(($ungated_mean - $gated_mean) / $gate_delay_step)}]
+  set stages [expr {round(($ungated_mean - $gated_mean) / $gate_delay_step)}]
   set clock_pin [$inst findITerm CLK]
   set feed [$clock_pin getNet]
   for {set stage 0} {$stage < $stages} {incr stage} {

@@ -17,7 +17,7 @@ detailed_route \
   -or_seed $route_seed \
   -output_drc $report_dir/route_drc.rpt \
   -output_maze $report_dir/route_maze.log \
-  -droute_end_iter 64 \
+  -droute_end_iter $route_iterations \
   -verbose 1
 
 # ANTENNAS
@@ -29,7 +29,7 @@ while {[check_antennas -report_file $report_dir/antenna.rpt] && $antenna_rounds 
   detailed_route \
     -or_seed $route_seed \
     -output_drc $report_dir/route_drc.rpt \
-    -droute_end_iter 64 \
+    -droute_end_iter $route_iterations \
     -verbose 1
   incr antenna_rounds
 }

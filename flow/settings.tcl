@@ -60,7 +60,7 @@ set clock_buffers {sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16}
 set clock_root_buffer sg13g2_buf_16
 set clock_cluster_size 8                  ;# the kit's fanout limit
 set clock_cluster_diameter 60.0
-set clock_buffer_distance 150.0
+set clock_buffer_distance 250.0
 set gate_delay_buffer sg13g2_buf_2
 set gate_delay_step 0.10                   ;# ns, one sg13g2_buf_2 at the slow corner
 set hold_margin 0.05
@@ -72,3 +72,4 @@ set layer_adjustments {Metal2 0.35 Metal3 0.3 Metal4 0.15 Metal5 0.15}
 set fill_cells {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
 set antenna_cell sg13g2_antennanp
 set route_seed 42
+set route_iterations 20                   ;# the last few markers stopped moving after 14
