@@ -26,6 +26,24 @@ D       B, root buffers moved next to the clock pin      3.085          1.458, 1
 
 Times are in ns. D is the flow's setting. Moving the clk_fab root to its pin as well raised the fabric insertion delay from 0.85 to 1.62 ns, because the feedthrough flops sit at mid height far from the north-edge pin, so only the clk_core root is moved. The insertion and skew targets (2.7 ns, 0.6 ns) are still missed. The spread comes from the far corner's long leaf net and from the gated window rows, whose flops arrive about 0.4 ns before the ungated ones.
 
+Clock gate delay and buffer distance
+------------------------------------
+
+The gates hang on a tree of their own, so their flops arrived about 0.4 ns before the ungated ones. The tree stage now puts a chain of sg13g2_buf_2 ahead of each gate's clock pin, as many as the difference in mean arrival at the slow corner calls for (0.10 ns each). On the placed design of commit 871158c, with 150 um between buffers, that moved skew from 1.051, 0.859 and 0.748 ns to 0.751, 0.667 and 0.613 ns (slow, typical, fast), hold buffers from 2,105 to 716, and post-tree WNS from +0.068 to +0.598 ns.
+
+The outline then grew with the growth allowance (commit f584bc9), and insertion delay rose to 3.001 ns. The trials below ran on that placed design:
+
+======= ================================================ ============== ===================== ============ =========
+Trial   Change                                           Insertion slow Skew slow, typ, fast  Hold buffers Tree WNS
+======= ================================================ ============== ===================== ============ =========
+E       150 um between buffers, gate delays truncated    3.001          0.898, 0.845, 0.797   1,185        +0.079
+F       250 um                                           2.381          0.755, 0.652, 0.588   609          +0.302
+G       350 um                                           2.241          0.781, 0.683, 0.616   433          +0.357
+H       250 um, gate delays rounded                      2.381          0.739, 0.642, 0.584   528          +0.302
+======= ================================================ ============== ===================== ============ =========
+
+Times are in ns. Fewer, longer-spaced buffers shorten the tree, because a tree buffer costs more than the wire between two of them. H is the flow's setting. It meets the insertion target and the fast-corner skew, and misses skew by 0.14 ns at the slow corner and 0.04 ns at the typical one. The latest sinks are the north-west SRAM (2.381 ns) and the read registers under it and under the two south SRAMs of the stack (2.25 to 2.32 ns), where the tree cannot place buffers over the macros. The earliest are ungated ingest and window flops at 1.64 ns.
+
 Global route
 ------------
 

@@ -50,7 +50,7 @@ flow_with_listed_misses() {
       unlisted=1
     fi
   done < <(grep -oE '^FAIL [a-z_ ]+:' build/ci/flow_make.log | sed -E 's/^FAIL ([a-z_ ]+):/\1/; s/ /_/g')
-  grep -qE '^make: \*\*\* \[Makefile:[0-9]+: (synth|floorplan|global_place|place|check-flow|check-cases|early)\]' build/ci/flow_make.log && unlisted=1
+  grep -qE '^make(\[[0-9]+\])?: \*\*\* \[Makefile:[0-9]+: (synth|floorplan|global_place|place|check-flow|check-cases|early)\]' build/ci/flow_make.log && unlisted=1
   return $unlisted
 }
 step flow flow_with_listed_misses
