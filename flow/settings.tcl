@@ -68,7 +68,7 @@ set hold_margin 0.05
 # ROUTING
 set min_signal_layer Metal2
 set max_signal_layer Metal5
-set layer_adjustments {Metal2 0.35 Metal3 0.3 Metal4 0.15 Metal5 0.15}
+set layer_adjustments {Metal2 0.35 Metal3 0.15 Metal4 0.15 Metal5 0.05}
 set fill_cells {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
 set antenna_cell sg13g2_antennanp
 set route_seed 42
