@@ -16,7 +16,7 @@ FLOORPLAN_DB := $(BUILD_DIR)/floorplan.odb
 GLOBAL_DB := $(BUILD_DIR)/global_place.odb
 PLACED_DB := $(BUILD_DIR)/placed.odb
 
-.PHONY: synth floorplan global_place place cts global_route route final gds picture ci-flow check-flow check-floorplan check-cases early
+.PHONY: synth floorplan global_place place cts global_route route final gds picture picture-gds ci-flow check-flow check-floorplan check-cases early
 
 # SYNTHESIS
 synth:
@@ -66,9 +66,14 @@ gds: final
 	  flow/stream.sh
 
 # LAYOUT PICTURE
-picture: place
-	PICTURE_DB=$(PLACED_DB) PICTURE_BOXES=$(BUILD_DIR)/placed.boxes $(OPENROAD) flow/picture.tcl
+# Placement by unit after the clock tree, and the routed layout from the GDS.
+picture: cts
+	PICTURE_DB=$(CTS_DB) PICTURE_BOXES=$(BUILD_DIR)/placed.boxes $(OPENROAD) flow/picture.tcl
 	PICTURE_BOXES=$(BUILD_DIR)/placed.boxes PICTURE_PNG=$(BUILD_DIR)/placed.png klayout -zz -r flow/picture.py
+
+picture-gds: gds
+	PICTURE_GDS=$(FINAL_GDS) PICTURE_LYP=$(FLOW_HOME)/platforms/ihp-sg13g2/sg13g2.lyp \
+	  PICTURE_PNG=$(BUILD_DIR)/routed.png klayout -zz -r flow/picture_gds.py
 
 # FLOW CHECKS
 check-flow: place

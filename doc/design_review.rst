@@ -35,8 +35,8 @@ The plan was reviewed before any design work by reviewers who had no part in it 
    * - DR5
      - Each window row gate drives about 450 flip-flops two or three buffer levels below it, so its clock pin is 0.75 to 0.9 ns ahead of them and skew over a set that includes gate pins can never meet 0.6 ns.
      - medium
-     - Insertion delay and skew are measured over flip-flop and SRAM clock pins. Gate pins are left to sign-off's gating checks.
-     - clock-target script on the tree and final databases
+     - Insertion delay and skew are measured over flip-flop and SRAM clock pins. Gate pins are left to sign-off's gating checks. The tree stage adds buffers ahead of each gate's clock pin so that its flops' mean arrival matches the ungated flops'.
+     - ``scripts/check_clocks.tcl`` on the tree and final databases, which prints each gate's arrival beside its flops (``runs/2026-12-22-clock-and-route-trials.rst``)
    * - DR6
      - The request is launched at edge R-1, sampled at R, and ``res_valid`` loaded at R+15 and captured at R+16. The plan called this 15 cycles with three in reserve.
      - medium
