@@ -173,7 +173,7 @@ foreach inst [$block getInsts] {
   set feed [$clock_pin getNet]
   for {set stage 0} {$stage < $stages} {incr stage} {
     set buffer [odb::dbInst_create $block $delay_master ${gate}_clkdly_$stage]
-    set net [odb::dbNet_create $block ${gate}_clkdly_$stage]
+    set net [odb::dbNet_create $block ${gate}_clkdly_net_$stage]
     $net setSigType CLOCK
     [$buffer findITerm A] connect $feed
     [$buffer findITerm X] connect $net
