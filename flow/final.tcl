@@ -11,6 +11,17 @@ read_constraints
 check_placement -verbose
 check_antennas -report_file $report_dir/final_antenna.rpt
 
+# NAMES
+# A net named like an instance makes the written Verilog declare a wire and a
+# cell alike, which Yosys rejects, so such a net is renamed.
+set block [ord::get_db_block]
+foreach net [$block getNets] {
+  if {[$block findInst [$net getName]] ne "NULL"} {
+    puts "net [$net getName] renamed, an instance has its name"
+    $net rename [$net getName]_net
+  }
+}
+
 # VIEWS
 # The database and the DEF are written before extraction, which drops the
 # router's patches.
