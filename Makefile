@@ -16,7 +16,7 @@ FLOORPLAN_DB := $(BUILD_DIR)/floorplan.odb
 GLOBAL_DB := $(BUILD_DIR)/global_place.odb
 PLACED_DB := $(BUILD_DIR)/placed.odb
 
-.PHONY: synth floorplan global_place place cts global_route route final gds picture picture-gds ci-flow check-flow check-floorplan check-cases early
+.PHONY: synth floorplan global_place place cts global_route route antenna final gds picture picture-gds ci-flow check-flow check-floorplan check-cases early
 
 # SYNTHESIS
 synth:
@@ -54,11 +54,17 @@ route: global_route
 	@$(STAGE) detail_route $(ROUTED_DB) $(GLOBAL_ROUTE_DB) flow/detail_route.tcl $(OPEN_SCRIPTS) -- \
 	  $(OPENROAD) flow/detail_route.tcl
 
+# ANTENNA REPAIR
+ANTENNA_DB := $(BUILD_DIR)/antenna.odb
+antenna: route
+	@$(STAGE) antenna $(ANTENNA_DB) $(ROUTED_DB) flow/antenna.tcl $(OPEN_SCRIPTS) -- \
+	  $(OPENROAD) flow/antenna.tcl
+
 # FINAL VIEWS AND GDS
 FINAL_DB := $(BUILD_DIR)/final/occ.odb
 FINAL_GDS := $(BUILD_DIR)/final/occ.gds
-final: route
-	@$(STAGE) final $(FINAL_DB) $(ROUTED_DB) flow/final.tcl $(OPEN_SCRIPTS) -- \
+final: antenna
+	@$(STAGE) final $(FINAL_DB) $(ANTENNA_DB) flow/final.tcl $(OPEN_SCRIPTS) -- \
 	  $(OPENROAD) flow/final.tcl
 
 gds: final

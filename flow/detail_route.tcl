@@ -12,26 +12,13 @@ dict for {layer adjustment} $layer_adjustments {
 }
 
 # DETAILED ROUTE
-# The guides are kept in the database, so the router starts from them.
+# The guides are kept in the database, so the router starts from them. The
+# routed database is written before antenna repair, which is a stage of its own.
 detailed_route \
   -or_seed $route_seed \
   -output_drc $report_dir/route_drc.rpt \
   -output_maze $report_dir/route_maze.log \
   -droute_end_iter $route_iterations \
   -verbose 1
-
-# ANTENNAS
-set antenna_rounds 0
-while {[check_antennas -report_file $report_dir/antenna.rpt] && $antenna_rounds < 3} {
-  remove_fillers
-  repair_antennas $antenna_cell -ratio_margin 10
-  filler_placement $fill_cells
-  detailed_route \
-    -or_seed $route_seed \
-    -output_drc $report_dir/route_drc.rpt \
-    -droute_end_iter $route_iterations \
-    -verbose 1
-  incr antenna_rounds
-}
 global_connect
 write_db $build_dir/detail_route.odb

@@ -73,3 +73,5 @@ set fill_cells {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
 set antenna_cell sg13g2_antennanp
 set route_seed 42
 set route_iterations 20                   ;# the last few markers stopped moving after 14
+set antenna_repair_rounds 2
+set antenna_route_iterations 10
