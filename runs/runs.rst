@@ -1,8 +1,20 @@
 Runs
 ====
 
-==================== ============= ================ ============ ========= ======== === ================================
-Run                  Stage reached WNS clk_core (ns) TNS (ns)     Hold      Overflow DRC Area
-==================== ============= ================ ============ ========= ======== === ================================
-2026-12-22 trial     detail place  -2.108           -78.1        not run   not run  not 923,397 um2 cells at synthesis, 1,039,127 placed; core 2256.00 x 1504.44 um
-==================== ============= ================ ============ ========= ======== === ================================
+Setup slack is clk_core at the slow corner. Before the clock tree it is taken with ideal clocks, after it with propagated clocks, and at global route with the router's parasitic estimate. Area is standard cells without fill.
+
+================ ======= ============= ========= ========= ========= ======== ========== ==================================
+Run              Commit  Stage reached WNS (ns)  TNS (ns)  Hold      Overflow DRC        Area (um2), core (um)
+================ ======= ============= ========= ========= ========= ======== ========== ==================================
+trial, REACH 12  cb5b272 detail place  -2.108    -78.1     not run   not run  not run    1,039,127 placed, 2256.00 x 1504.44
+REACH sweep      00a0b81 synthesis     not run   not run   not run   not run  not run    640,224 to 778,504 at synthesis
+REACH 8          d74460e detail place  -1.179    -6.0      not run   not run  not run    867,401 placed, 2225.76 x 1485.54
+REACH 8          90ef22a detail route  -2.070    -93.3     repaired  0        7 at stop  987,511 after the tree
+placement fixes  871158c clock tree    +0.068    0         repaired  22       not run    1,005,811 after the tree
+gate delays      a11e6e7 global route  not run   not run   repaired  142      not run    after the tree, 2316.96 x 1546.02
+layer budget     94b2f48 detail route  -0.127    -0.1      repaired  0        10         981,888 after the tree, 2316.96 x 1546.02
+================ ======= ============= ========= ========= ========= ======== ========== ==================================
+
+Records: ``2026-12-22-trial.rst``, ``2026-12-22-reach-sweep.rst``, ``2026-12-22-placement-timing.rst``, ``2026-12-22-clock-and-route-trials.rst`` and ``2026-12-22-first-full-pass.rst``.
+
+For 90ef22a and 94b2f48 the slack is global route's, and no routed database was saved (``2026-12-22-first-full-pass.rst``). The 90ef22a route was stopped in detailed routing after 23 iterations, with 7 markers left since iteration 14, and wrote no database.
