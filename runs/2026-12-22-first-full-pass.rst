@@ -40,6 +40,8 @@ The iterations took 4 to 13 minutes each, about 2 hours in all, with 5.58 m of w
 
 Most markers in the first iterations were Metal2 shorts. Global route had left Metal2 with a 0.35 adjustment and the dense gather and window region packed at a placement density of 0.60, so the next things to try are a lower density in that region and the SRAM pair channels fenced for their wrappers, both judged at global route by overflow and at the first router iterations by marker count.
 
+One trial of the lower density was made on commit a33e1a6 with a placement density of 0.50 in place of 0.60, and stopped after two router iterations. Placed WNS was +0.106 ns, +0.363 ns after the tree and -0.120 ns at global route, which had no overflow and 6.84 m of wire. The router's markers were 39,855 and 19,971 after the first two iterations, against 43,792 and 23,491 at 0.60, about 10 to 15% fewer. The setting was not changed on that one trial.
+
 Netlist checks on the global-route database
 --------------------------------------------
 
