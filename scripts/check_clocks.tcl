@@ -93,28 +93,51 @@ foreach inst [[ord::get_db_block] getInsts] {
 }
 
 set problems {}
+
+# Latest and earliest arrival of a clock's sinks at a corner.
+proc spread {pins corner} {
+  global problems clock
+  set early ""
+  set late ""
+  foreach pin $pins {
+    set low [arrival $pin $corner min]
+    set high [arrival $pin $corner max]
+    if {$low eq "" || $high eq ""} {
+      lappend problems "$clock $corner: no clock arrival at [get_full_name $pin]"
+      continue
+    }
+    if {$early eq "" || $low < [lindex $early 0]} {
+      set early [list $low [get_full_name $pin]]
+    }
+    if {$late eq "" || $high > [lindex $late 0]} {
+      set late [list $high [get_full_name $pin]]
+    }
+  }
+  return [list $early $late]
+}
+
+# INSERTION DELAY AND SKEW
+# Insertion delay is the latest arrival with the constraints' 5% late derate on
+# cells and wires. Skew is the spread of the tree's own arrivals at each corner,
+# read with the derate taken off: the timing checks apply the derate to every
+# path, launch and capture alike, so counting it in skew too would count it twice.
+set insertion {}
+foreach clock [lsort [dict keys $sinks]] {
+  foreach corner [dict keys $corner_libs] {
+    dict set insertion $clock $corner [lindex [spread [dict get $sinks $clock] $corner] 1]
+  }
+}
+unset_timing_derate
+sta::worst_slack_cmd max
 foreach clock [lsort [dict keys $sinks]] {
   set pins [dict get $sinks $clock]
   foreach corner [dict keys $corner_libs] {
-    set early ""
-    set late ""
-    foreach pin $pins {
-      set low [arrival $pin $corner min]
-      set high [arrival $pin $corner max]
-      if {$low eq "" || $high eq ""} {
-        lappend problems "$clock $corner: no clock arrival at [get_full_name $pin]"
-        continue
-      }
-      if {$early eq "" || $low < [lindex $early 0]} {
-        set early [list $low [get_full_name $pin]]
-      }
-      if {$late eq "" || $high > [lindex $late 0]} {
-        set late [list $high [get_full_name $pin]]
-      }
-    }
-    set skew [expr {[lindex $late 0] - [lindex $early 0]}]
-    puts [format "CLOCK %-8s %-4s sinks %5d  insertion %.3f ns (%s)  earliest %.3f ns (%s)  skew %.3f ns" \
-      $clock $corner [llength $pins] [lindex $late 0] [lindex $late 1] [lindex $early 0] [lindex $early 1] $skew]
+    set late [dict get $insertion $clock $corner]
+    lassign [spread $pins $corner] early nominal_late
+    set skew [expr {[lindex $nominal_late 0] - [lindex $early 0]}]
+    puts [format "CLOCK %-8s %-4s sinks %5d  insertion %.3f ns (%s)  nominal %.3f to %.3f ns (%s to %s)  skew %.3f ns" \
+      $clock $corner [llength $pins] [lindex $late 0] [lindex $late 1] \
+      [lindex $early 0] [lindex $nominal_late 0] [lindex $early 1] [lindex $nominal_late 1] $skew]
     if {$corner eq "slow" && [lindex $late 0] > $insertion_limit} {
       lappend problems [format "%s: insertion delay %.3f ns at the slow corner exceeds %.1f ns" $clock [lindex $late 0] $insertion_limit]
     }
