@@ -120,7 +120,12 @@ check-clocks: final
 check-final: final
 	CHECK_DB=$(FINAL_DB) $(OPENROAD) scripts/check_floorplan.tcl
 
-signoff: gds
+# The static IR drop's feed points follow the final grid.
+.PHONY: power-sources
+power-sources: final
+	SOURCES_DB=$(FINAL_DB) $(OPENROAD) scripts/power_sources.tcl
+
+signoff: gds power-sources
 	@status=0; \
 	signoff run signoff/occ.toml -j $(NUM_CORES) --out build/signoff/occ || status=1; \
 	$(MAKE) --no-print-directory -k check-clocks check-final scan-shift xcheck || status=1; \

@@ -1,4 +1,4 @@
-include = "signoff/occ.limits.toml"
+include = ["signoff/occ.limits.toml", "signoff/occ.power.toml"]
 design = "design.json"
 patience = 4
 
