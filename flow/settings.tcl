@@ -17,9 +17,9 @@ set dont_use_cells {sg13g2_lgcp_1 sg13g2_sighold sg13g2_slgcp_1 sg13g2_dfrbp_2}
 set target_utilization 0.46
 set growth_allowance 1.28                 ;# placement repair, clock tree and hold repair
 set aspect_ratio 1.5
-# Core width and height in um, fixed at RTL freeze. While empty, the core is
-# sized from the netlist to the target utilization.
-set core_size {}
+# Core width and height in um, fixed at RTL freeze: the values that the netlist
+# gave to the target utilization above (die 2337.12 x 1568.70 um with the margins).
+set core_size {2316.96 1546.02}
 set core_margin_x 10.08                   ;# 21 Metal2 tracks
 set core_margin_y 11.34                   ;# 3 rows
 set row_height 3.78
