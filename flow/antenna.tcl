@@ -7,11 +7,20 @@ dict for {layer adjustment} $layer_adjustments {
 }
 
 # ANTENNAS
-# Global route repairs antennas by its own estimate. Those that the routed wires
-# still break get diodes, after the fill is taken out to make room, and the
-# router runs again on the changed nets with fewer iterations.
+# Global route put diodes on every net that its estimate found within 30% of the
+# limit. A detailed_route on the routed database does not keep the routed wires
+# as they are: after 271 diodes the first pass's rerun began again at 19,376
+# markers, and on the flow's small gcd design an unchanged routed database gave
+# 25 markers at the rerun's first iteration where its own route had ended at 0.
+# A round here would cost about as long as the first route (2 hours), so the routed
+# wires are checked and reported, and the nets still over the limit stand as a
+# listed miss. With post_route_rounds above 0 the loop repairs them: the fill is
+# taken out to make room, diodes go in, and the router runs again with
+# antenna_route_iterations (settings.tcl) at most. antenna_repair_rounds in
+# settings.tcl is not read while this holds.
+set post_route_rounds 0
 set antenna_rounds 0
-while {[check_antennas -report_file $report_dir/antenna_$antenna_rounds.rpt] && $antenna_rounds < $antenna_repair_rounds} {
+while {[check_antennas -report_file $report_dir/antenna_$antenna_rounds.rpt] && $antenna_rounds < $post_route_rounds} {
   remove_fillers
   repair_antennas $antenna_cell -ratio_margin 10
   filler_placement $fill_cells
