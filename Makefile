@@ -125,9 +125,11 @@ check-final: final
 power-sources: final
 	SOURCES_DB=$(FINAL_DB) $(OPENROAD) scripts/power_sources.tcl
 
+# SIGNOFF_ARGS=--record renews runs/signoff.csv from this run.
+SIGNOFF_ARGS ?=
 signoff: gds power-sources
 	@status=0; \
-	signoff run signoff/occ.toml -j $(NUM_CORES) --out build/signoff/occ || status=1; \
+	signoff run signoff/occ.toml -j $(NUM_CORES) --out build/signoff/occ $(SIGNOFF_ARGS) || status=1; \
 	$(MAKE) --no-print-directory -k check-clocks check-final scan-shift xcheck || status=1; \
 	exit $$status
 

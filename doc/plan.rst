@@ -153,7 +153,7 @@ Both trees are built within the kit's fanout limit of 8, with the SRAM clock pin
 Floorplan
 ---------
 
-The outline is a rectangle of 1.5:1 at 46% utilization, where utilization is standard-cell area without fill plus macro area over core area. The nine SRAMs take 637,650 um2 (596.48 x 118.78 um each), and the standard cells are estimated at 750,000 to 850,000 um2, so the core is about 3.0 to 3.2 mm2. The outline is sized from the netlist's cell area after scan replacement, grown by 15% for the clock tree and repair, and is fixed at RTL freeze. At ``REACH`` 8 that gives a core of 2,225.76 x 1,485.54 um and an east gap of 421 um.
+The outline is a rectangle of 1.5:1 at 46% utilization, where utilization is standard-cell area without fill plus macro area over core area. The nine SRAMs take 637,650 um2 (596.48 x 118.78 um each), and the standard cells are estimated at 750,000 to 850,000 um2, so the core is about 3.0 to 3.2 mm2. The outline was sized from the netlist's cell area after scan replacement, grown by 28% for placement repair, the clock tree and hold repair, and is fixed at RTL freeze (commit 85c1e61, ``core_size`` in ``flow/settings.tcl``): a core of 2,316.96 x 1,546.02 um in a die of 2,337.12 x 1,568.70 um, with an east gap of 512.5 um at ``REACH`` 8.
 
 .. code-block:: text
 

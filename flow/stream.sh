@@ -18,6 +18,9 @@ cp "$platform/lef/sg13g2_tech.lef" "$final/klayout_tech.lef"
   --map-files "$platform/sg13g2.map"
 
 # STREAM
+# The SRAM's GDS holds these bit-kit cells empty, so the merge would count them
+# as missing; the flow's platform allows the same names.
+export GDS_ALLOW_EMPTY='RM_IHPSG13_\dP_BITKIT_16x2_(CORNER|EDGE_TB|LE_con_corner|LE_con_edge_lr|LE_con_tap_lr|POWER_ramtap|TAP|TAP_LR)'
 klayout -zz \
   -rd design_name=occ \
   -rd in_def="$final/occ.def" \
