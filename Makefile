@@ -16,7 +16,7 @@ FLOORPLAN_DB := $(BUILD_DIR)/floorplan.odb
 GLOBAL_DB := $(BUILD_DIR)/global_place.odb
 PLACED_DB := $(BUILD_DIR)/placed.odb
 
-.PHONY: synth floorplan global_place place cts global_route route antenna eco final gds picture picture-gds ci-flow check-flow check-floorplan check-cases early
+.PHONY: synth floorplan global_place place cts global_route route antenna final gds picture picture-gds ci-flow check-flow check-floorplan check-cases early
 
 # SYNTHESIS
 synth:
@@ -60,18 +60,11 @@ antenna: route
 	@$(STAGE) antenna $(ANTENNA_DB) $(ROUTED_DB) flow/antenna.tcl $(OPEN_SCRIPTS) -- \
 	  $(OPENROAD) flow/antenna.tcl
 
-# ECO ON THE ROUTED DATABASE
-# The router's markers are an input: the ECO reroutes the signal nets they name.
-ECO_DB := $(BUILD_DIR)/eco.odb
-eco: antenna
-	@$(STAGE) eco $(ECO_DB) $(ANTENNA_DB) $(BUILD_DIR)/reports/route_drc.rpt flow/eco.tcl $(OPEN_SCRIPTS) -- \
-	  $(OPENROAD) flow/eco.tcl
-
 # FINAL VIEWS AND GDS
 FINAL_DB := $(BUILD_DIR)/final/occ.odb
 FINAL_GDS := $(BUILD_DIR)/final/occ.gds
-final: eco
-	@$(STAGE) final $(FINAL_DB) $(ECO_DB) flow/final.tcl $(OPEN_SCRIPTS) -- \
+final: antenna
+	@$(STAGE) final $(FINAL_DB) $(ANTENNA_DB) flow/final.tcl $(OPEN_SCRIPTS) -- \
 	  $(OPENROAD) flow/final.tcl
 
 gds: final

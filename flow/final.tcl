@@ -1,6 +1,6 @@
 source [file join [file dirname [info script]] open.tcl]
 
-read_db $build_dir/eco.odb
+read_db $build_dir/antenna.odb
 read_constraints
 source $platform_dir/setRC.tcl
 set_propagated_clock [all_clocks]
