@@ -13,8 +13,12 @@ REACH 8          90ef22a detail route  -2.070    -93.3     repaired  0        7 
 placement fixes  871158c clock tree    +0.068    0         repaired  22       not run    1,005,811 after the tree
 gate delays      a11e6e7 global route  not run   not run   repaired  142      not run    after the tree, 2316.96 x 1546.02
 layer budget     94b2f48 detail route  -0.127    -0.1      repaired  0        10         981,888 after the tree, 2316.96 x 1546.02
+first routed     3258ec8 sign-off      -0.499    -1.4      -0.108    0        2 (M2.b)   984,746 at sign-off, 2316.96 x 1546.02
+ECO trial        ba52a22 ECO route     -0.502    -1.4      -0.108    0        37 shorts  stopped, taken out in ff57674
 ================ ======= ============= ========= ========= ========= ======== ========== ==================================
 
-Records: ``2026-12-22-trial.rst``, ``2026-12-22-reach-sweep.rst``, ``2026-12-22-placement-timing.rst``, ``2026-12-22-clock-and-route-trials.rst`` and ``2026-12-22-first-full-pass.rst``.
+Records: ``2026-12-22-trial.rst``, ``2026-12-22-reach-sweep.rst``, ``2026-12-22-placement-timing.rst``, ``2026-12-22-clock-and-route-trials.rst``, ``2026-12-22-first-full-pass.rst`` and ``2026-12-23-routed-pass.rst``.
+
+For 3258ec8 and the ECO trial the figures are sign-off's, from its own extraction at the slow corner (setup) and the worst corner (hold); the DRC column is sign-off's KLayout deck for 3258ec8 and sign-off's routing check for the trial. 3258ec8 ran at 12 threads, the earlier runs at 8.
 
 For 90ef22a and 94b2f48 the slack is global route's, and no routed database was saved (``2026-12-22-first-full-pass.rst``). The 90ef22a route was stopped in detailed routing after 23 iterations, with 7 markers left since iteration 14, and wrote no database.
