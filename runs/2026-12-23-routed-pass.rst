@@ -52,9 +52,15 @@ The run wrote ``runs/signoff.csv``. Both modes, ``func`` and ``shift``, were tim
                        capacitance: 10 pins at slow, worst u_loader_prev/gain8203/X 376.9 fF (at most 300); SRAM A_DOUT[21] 79.9 fF (at most 64) at typical
                        fanout: clkbuf_0_clk_fab/X 32 and clkbuf_0_u_candwin/window_clk/X 16 (at most 8), every corner
 
-The setup misses and the worst slews lie in ``u_gather_prev_1`` beside the router's shorts, and one short joins ``u_gather_prev_0/net10156`` to a window row clock, so these are expected to move once the shorts are gone. The hold misses are SRAM data-in pins, whose library hold time is 0.39 ns at the fast corner. The fanout misses are two clock-tree root buffers: the tree's cluster size of 8 binds the leaves only.
+The setup misses and the worst slews come from one net, ``u_gather_prev_1/_0015_``: a sg13g2_nor3_2 at (1508, 718) um drives five pins up to (1920, 975) um, 365 fF at the slow corner. The two worst capacitance pins are alike: ``u_loader_prev/gain8203`` (sg13g2_buf_1) drives five mux inputs from x = 1334 to 2043 um, and ``u_ingest/_1850_`` (sg13g2_nor2_2) drives ``write_enable[7]`` 680 um south to the SRAM stack. Placement-stage repair did not buffer these nets, so its wire estimate falls well short of the routed wire here. The hold misses are SRAM data-in pins, whose library hold time is 0.39 ns at the fast corner. The fanout misses are two clock-tree root buffers: the tree's cluster size of 8 binds the leaves only.
 
-The project's own checks in the same ``make signoff`` all passed on the final database:
+With these rows in ``signoff/pending``, the whole run was repeated on the same build at commit 7a01681 (``signoff run signoff/occ.toml -j 12 --out build/signoff/occ``, 1,808 s) and read the same figures::
+
+    SIGNOFF OPEN occ (not signed off): 23 passed; open: routing, antenna, drc, lvs, slack, clocks, electrical; not applicable: frozen, rebuilt, levels, faults
+
+Its record check compared 17 figures with ``runs/signoff.csv`` and passed. Mutants: 29 of 30 caught (96.7%), 20 of 20 in control. Coverage: 100% of 679 lines and 244 of 245 branches (not ``rtl/occ_rstsync.sv`` line 22).
+
+The project's own checks in the first ``make signoff`` all passed on the final database:
 
 - ``scripts/check_clocks.tcl``: clk_core insertion 2.395 ns at the slow corner (limit 2.7), skew 0.544, 0.501 and 0.474 ns at the slow, typical and fast corners (limit 0.6); clk_fab insertion 0.978 ns, skew 0.065 to 0.073 ns. Each clock gate's arrival is printed beside its flops (1.03 to 1.17 ns at the gate, 1.74 to 2.04 ns at its flops).
 - ``scripts/check_floorplan.tcl``: utilization 45.21%, ratio 1.4987, east gap 512.18 um, pin edges and bit order, scan chains 911 x 8 and 136, all 9 checks passed.
