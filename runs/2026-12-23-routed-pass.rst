@@ -70,7 +70,7 @@ The project's own checks in the first ``make signoff`` all passed on the final d
 Antenna repair after routing
 ----------------------------
 
-The antenna stage was to repair the routed wires and route again. The router does not keep routed wires when it is started again in a new session: on the flow's small gcd design an unchanged routed database gave 25 markers at the rerun's first iteration (its own route ended at 0), and in the 94b2f48 pass a rerun after 271 diodes began at 19,376 markers. Within one session a second ``detailed_route`` is incremental: on gcd it started at 0 markers even after the fill was taken out and put back. Here, with no session that still holds the router, a round would cost as much as the first route, so the antenna stage only checks and reports. A later pass can repair antennas in the route stage's own session, with the fill placed after routing.
+The antenna stage was to repair the routed wires and route again. The router does not keep routed wires when it is started again in a new session: on the flow's small gcd design an unchanged routed database gave 25 markers at the rerun's first iteration (its own route ended at 0). Within one session and with no other change, a second ``detailed_route`` on gcd started at 0 markers, even after the fill was taken out and put back. But in the 94b2f48 pass, where ``repair_antennas`` and the rerun followed the route in the same session, the rerun after 271 diodes began at 19,376 markers, so the repair itself sends the router back over much of the block; why was not looked into further. A round would cost about as long as the first route, so the antenna stage only checks and reports. Diodes placed by the flow's own script in the route stage's session, or fewer long nets left to repair after global route, are the candidates for the next pass.
 
 A stricter copy of the kit's antenna deck (the sed recipe of the closing notes, which no longer counts a diode that only a higher metal joins) ran on the GDS of 3258ec8 in 12 minutes and marked 1,728 items: 360 gates on each of Metal4, Metal5, TopMetal1 and TopMetal2, 222 on Metal3 and 66 on Metal2. 56 of the 360 lie within 25 um of the die edge, at the pins. The others were not sorted further; the kit notes name SRAM pins, whose LEF carries no antenna values, as the usual cause. No diode has been put beside the SRAM pins. The command, run outside the repository::
 
