@@ -42,7 +42,7 @@ The design is not signed off. The whole sign-off run on the routed design of com
 ## What is closed and open
 - Closed: specification and review table, reference model and cases, the full RTL at REACH 8, the self-checking testbench (twelve runs, all pass), mutants and coverage (in CI), constraints for `func` and `shift`, and every flow stage from synthesis to GDS, which ran from an empty build folder in 98 minutes. A whole `signoff run` in both modes has completed on the routed full-size design; lock, design, size, bench, structure, placement, grid, crossings, equiv, coverage, macros, parasitics, corners, gatesim, mutants, constrained, exceptions, sdc, power, rtl, ir and goals pass, and record against `runs/signoff.csv` in the repeated run. Clock insertion delay and skew meet their targets on the final database. The own checks exist, each fails on a bad input and each passed in `make signoff`: flow and floorplan checks, the clock-target script, the scan shift simulation and the four-state reset simulation. RTL freeze is declared (above).
 - Open, each in `signoff/pending` with its figure: 5 router shorts (routing, LVS) and 2 Metal2 spacing markers (DRC); 160 nets over the antenna limit, because a router rerun after antenna repair on the routed database went back over much of the block (about 2 hours), so the antenna stage only reports; setup at the slow corner (-0.499 ns, a weak gate on a 365 fF net in `u_gather_prev_1`) and hold at SRAM data-in pins (-0.108 ns); slew and capacitance on a few tens of pins; two clock-tree root buffers over the fanout of 8; one clock pin at 174 ps slew. A scripted ECO on the routed database was tried twice and made routing worse (commit ba52a22, taken out in ff57674), so no ECO is applied; see `runs/2026-12-23-routed-pass.rst`.
-- Open, not covered by sign-off: no antenna diode stands beside the SRAM pins, whose LEF has no antenna values; a stricter copy of the kit's antenna deck marks 1,728 items on the GDS (same record). The flow's own final timing line does not read the extracted parasitics. Hand-off views (LEF abstract, Liberty per corner) are not built. The ECO revision has not started.
+- Open, not covered by sign-off: no antenna diode stands beside the SRAM pins, whose LEF has no antenna values; a stricter copy of the kit's antenna deck marks 1,728 items on the GDS (same record). One mutant survives, in the reload condition of the current field's loader (`doc/verification.rst`, Mutants): the bench has no run that makes the reload depend on rows 0 to 2 being complete. The flow's own final timing line does not read the extracted parasitics. Hand-off views (LEF abstract, Liberty per corner) are not built. The ECO revision has not started.
 
 ## Use
 The test command is `make ci` (run by `.ci/run`). It needs the machine's `signoff` command, which is the project's sign-off, as well as OpenROAD, Yosys with read_slang, Verilator, Icarus Verilog, KLayout, ORFS in `$FLOW_HOME` and the IHP SG13G2 kit in `$PDK_ROOT`. Make `build/` a link to a folder under /var/cache before building. `make gds` builds the routed design and its GDS, and `make signoff` runs the whole sign-off and the project's own checks on it; `make signoff SIGNOFF_ARGS=--record` also renews `runs/signoff.csv`.
