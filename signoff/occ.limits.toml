@@ -84,3 +84,10 @@ max = 18
 figure = "macro_area_um2"      # nine 596.48 x 118.78 um SRAMs
 min = 637000
 max = 638300
+
+# OUTLINE
+# 1.5:1 at 46% utilization, fixed at RTL freeze: die 2337.12 x 1568.70 um
+[[goal]]
+figure = "die_area_um2"
+min = 3660000
+max = 3672000
