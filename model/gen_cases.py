@@ -23,6 +23,7 @@ CANDIDATE_LEAD = 3
 SLOTS = 6
 ERROR_QUIET = 160          # no request this long after the earliest take of a bad word
 FRAME_END_MARGIN = 200     # a late word must be in this long before its frame ends
+REQUIRED_BIT = 87          # expectation bit: the result must be in the must-not-flag zone
 
 
 # SCENES
@@ -253,6 +254,7 @@ class SegmentResult:
     end: int
     counts: dict
     zones: list            # estimated underrun zone of each request, None where the rules do not apply
+    required: set = field(default_factory=set)   # requests that the bench must find in the must-not-flag zone
 
 
 def build_segment(frames, requests, reach, discard_words=(), spacing=None, end=None, release=None):
@@ -414,12 +416,14 @@ def check_frame_ends(items, takes, raster):
 
 
 def require_clean(name, segment, first=0, last=None):
-    # Requests that the run list wants unflagged must sit in the must-not-flag zone by the estimate.
+    # Requests that the run list wants unflagged must sit in the must-not-flag zone by the estimate, and
+    # their lines are marked so that the bench checks the zone on the edges it sees.
     last = len(segment.zones) if last is None else last
     unclean = [index for index, zone in enumerate(segment.zones)
                if first <= index < last and zone in ("must", "free")]
     if unclean:
         raise ModelError(f"{name}: {len(unclean)} requests from {unclean[0]} on may be flagged")
+    segment.required.update(index for index in range(first, last) if segment.zones[index] == "clean")
 
 
 def regular(start, count, spacing=8):
@@ -615,7 +619,38 @@ def run_late_row(reach):
     requests = before + regular(pause_start + 4000, total_subblocks(configs[3:]))
     segment = build_segment(frames, requests, reach, release=hold_rows)
     require_clean("late_row", segment, len(before), len(before) + 2 * 2 * configs[3].width)
-    return [segment]
+    return [segment, current_reload_segment(reach)]
+
+
+# RELOAD OF THE CANDIDATE WINDOW
+# After a reset, current-field rows 0 to 3 of frame 0 take slots 0 to 3, and rows 0 and 1 of frame 1 take
+# slots 4 and 5 while frame 0 is read. The last beat of row 1 is held until the candidate loader has staged
+# the first columns of frame 1, so those columns hold row 1 as invalid. Row 2 then takes slot 0, freed in
+# the last block row of frame 0, and completes before the window reaches the first position of frame 1.
+# Only the reload, which waits for rows 0 to 2 in their slots, makes the first sub-block row valid.
+RELOAD_TAIL = 8            # last requests of frame 0, spaced out so that the loader stages frame 1 early
+RELOAD_TAIL_SPACING = 100
+RELOAD_ROW_BACK = 250      # row 1 completes this long before the last request of frame 0
+
+
+def current_reload_segment(reach):
+    rng = random.Random(110)
+    configs = linked([(16, 4)] * 2, [(100, 4, 3), (170, 3, 4)])
+    scene = random_scene(rng, 16, 4, bodies=2)
+    frames = frame_plans(rng, configs, [scene, scene.advanced(1)])
+    count = total_subblocks(configs[:1])
+    before = from_deltas(600, [8] * (count - RELOAD_TAIL - 1) + [RELOAD_TAIL_SPACING] * RELOAD_TAIL)
+    pause_start = before[-1]
+    requests = before + regular(pause_start + 2000, total_subblocks(configs[1:]))
+
+    def hold_row(items, raster):
+        for item in items:
+            if (item.kind, item.frame, item.field, item.row, item.last) == ("row", 1, CURRENT, 1, True):
+                item.release = pause_start - RELOAD_ROW_BACK
+
+    segment = build_segment(frames, requests, reach, release=hold_row)
+    require_clean("late_row reload", segment, len(before), len(before) + 4 * reach + 8)
+    return segment
 
 
 # PATTERN FRAMES OF LATE_ROW
@@ -788,7 +823,8 @@ def write_run(folder, segments):
         lines = {
             "beats": [f"{(gap << 64) | (tag << 48) | word:020x}" for (gap, word), tag in zip(segment.beats, segment.tags)],
             "reqs": [f"{time:08x}" for time in segment.requests],
-            "expect": [f"{expectation.line():032x}" for expectation in segment.expectations],
+            "expect": [f"{expectation.line() | (index in segment.required) << REQUIRED_BIT:032x}"
+                       for index, expectation in enumerate(segment.expectations)],
             "end": [f"{segment.end:08x}"],
         }
         for name, text in lines.items():

@@ -64,6 +64,13 @@ def drop_expect(files):
     files["expect"].pop()
 
 
+def required_too_early(files):
+    # The first requests move to cycle 200, too soon after the rows they need for the must-not-flag zone,
+    # which their lines still require.
+    files["reqs"] = [f"{int(line, 16) - 600:08x}" for line in files["reqs"]]
+    files["expect"][:40] = [f"{int(line, 16) | 1 << 87:032x}" for line in files["expect"][:40]]
+
+
 # name: (change, run name, text the failure must contain)
 CASES = {
     "control": (None, "control", None),
@@ -75,6 +82,7 @@ CASES = {
     "short_line": (short_line, "short_line", "7 characters, 8 hex digits expected"),
     "order": (swap_requests, "order", "not strictly increasing"),
     "count": (drop_expect, "count", "256 requests but 255 expected results"),
+    "required": (required_too_early, "required", "requires the must-not-flag zone"),
 }
 
 

@@ -28,6 +28,7 @@ module occ_tb;
   localparam int    SHOW_LIMIT      = 12;
   localparam int    NO_REQ          = -1;
   localparam int    PROBE_REQ       = -2;
+  localparam int    REQUIRED_BIT    = 87;              // expectation bit: the run requires the must-not-flag zone
 
   // Back-to-back read conflicts can refuse a beat inside a row for a few edges. More than eight in a row
   // cannot come from the five row reads of one window column, so the bench takes it as a stall.
@@ -301,8 +302,13 @@ module occ_tb;
       int           n     = int'(line[111:96]);
       int           row   = int'(line[95:88]);
       logic [47:0]  word  = line[47:0];
-      if (line[87:79] != '0 || line[63:48] != '0) begin
+      if (line[86:79] != '0 || line[63:48] != '0) begin
         file_error = $sformatf("segment %0d expect %0d: reserved bits set", segment, k);
+        return 0;
+      end
+      if (line[REQUIRED_BIT] && (line[127:112] >= 16'hFFFE || word[2:0] != 3'b000)) begin
+        file_error = $sformatf("segment %0d expect %0d: the must-not-flag zone is required of a request that is not processed",
+                               segment, k);
         return 0;
       end
       if (line[127:112] >= 16'hFFFE) continue;
@@ -630,6 +636,9 @@ module occ_tb;
       must_flag = (config_taken >= entry.taken_at) || (latest >= entry.taken_at);
       must_not  = bound_set && (config_taken <= entry.taken_at - CFG_SETTLE) && (latest < bound);
       zone = must_flag ? ZONE_FLAG : must_not ? ZONE_CLEAN : ZONE_EITHER;
+      if (entry.line[REQUIRED_BIT] && zone != ZONE_CLEAN)
+        fail($sformatf("%s (frame %0d position %0d): the case file requires the must-not-flag zone, the edges give %s",
+                       where, frame, entry.n, zone_name(zone)));
 
       case (zone)
         ZONE_FLAG:  ok = (got == underrun_word);
