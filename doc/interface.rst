@@ -197,7 +197,7 @@ A processed request is answered with the underrun flag when its frame's configur
 The windows read each row from the field buffers a fixed distance ahead of the raster, so the outcome depends on when the rows arrived. Let ``T(n)`` be the edge at which the request at raster position ``n`` was taken, counting positions across frame ends and including early requests, and let a row's completion time be the edge at which its last beat was taken.
 
 - The result must carry the underrun flag if a row that it reads completed at or after its own request edge, or if its frame's configuration word was taken at or after that edge.
-- The result must not carry it if its frame's configuration word was taken at least 4 cycles before its request and every row that it reads completed before the reference edge ``B(n)``, which is defined in two cases. When the request at position ``m = n - 4*REACH - 8`` exists and every two consecutive requests from ``m`` to ``n`` are 8 to 16 cycles apart, ``B(n) = T(m)``. When position ``n`` lies among the first ``4*REACH + 8`` of its frame, the frame's first request ``f`` came at least ``16*(REACH + 2)`` cycles after the request before it (or was the first since the reset), and every two consecutive requests from ``f`` to ``n`` are 8 to 16 cycles apart, ``B(n) = T(f) - 16*(REACH + 2)``. Early requests void the guarantee for the next ``4*REACH + 8`` positions, because the windows must then catch up with the raster.
+- The result must not carry it if its frame's configuration word was taken at least 4 cycles before its request and every row that it reads completed before the reference edge ``B(n)``, which is defined in two cases. When the request at position ``m = n - 4*REACH - 8`` exists and every two consecutive requests from ``m`` to ``n`` are 8 to 16 cycles apart, ``B(n) = T(m)``. When position ``n`` lies among the first ``4*REACH + 8`` of its frame, the frame's first request ``f`` came at least ``16*(REACH + 2)`` cycles after the request before it (or was the first since the reset), and every two consecutive requests from ``f`` to ``n`` are 8 to 16 cycles apart, ``B(n) = T(f) - 16*(REACH + 2)``. In this second case rows 0, 1 and 2 of every field of the frame must also have completed before ``B(n)``, whether the request reads them or not, because the windows are reloaded only once all three are in. This holds for the first request after a core reset as well, which may come at any time but is guaranteed only from ``16*(REACH + 2)`` cycles after the edge that follows the last of these nine rows. Early requests void the guarantee for the next ``4*REACH + 8`` positions, because the windows must then catch up with the raster.
 - Otherwise, and between these bounds, either outcome is allowed, and an unflagged result is the one computed above. An underrun result is ``{2'b11, 42'b0, frame_start, 3'b001}``.
 
 When the raster waits at the start of a frame, the block reloads the windows once the first three rows of every field have completed, so rows that arrive in the gap between frames serve the frame's first request. The reload takes at most ``8*(REACH + 2)`` cycles.

@@ -257,7 +257,7 @@ class SegmentResult:
     required: set = field(default_factory=set)   # requests that the bench must find in the must-not-flag zone
 
 
-def build_segment(frames, requests, reach, discard_words=(), spacing=None, end=None, release=None):
+def build_segment(frames, requests, reach, discard_words=(), spacing=None, end=None, release=None, margin=48):
     items = stream_items(frames, discard_words)
     if spacing:
         for item, gap in zip(items, spacing):
@@ -284,7 +284,7 @@ def build_segment(frames, requests, reach, discard_words=(), spacing=None, end=N
         end = requests[-1] + SEGMENT_TAIL if requests else SEGMENT_TAIL
         last_take = max((take for take in takes if take != INFINITY), default=0)
         end = max(end, last_take + 2)
-    zones = estimate_zones(segment, items, takes, reach)
+    zones = estimate_zones(segment, items, takes, reach, margin)
     return SegmentResult(beats, segment.stream.tags, requests, segment.expectations, end, segment.counts(), zones)
 
 
@@ -383,6 +383,8 @@ def estimate_zones(segment, items, takes, reach, margin=48):
             pause = INFINITY if index == 0 else placed[start].time - all_times[index - 1]
             if pause >= 16 * (reach + 2) and max_spacing(placed, start, position) <= 16:
                 bound = placed[start].time - 16 * (reach + 2)
+                latest = max([latest] + [completion.get((expectation.frame, field_index, row), INFINITY)
+                                         for field_index in range(3) for row in range(3)])
         clean = configured <= time - 4 - margin and latest < bound - margin
         zones.append("clean" if clean else "free")
     return zones
@@ -619,7 +621,7 @@ def run_late_row(reach):
     requests = before + regular(pause_start + 4000, total_subblocks(configs[3:]))
     segment = build_segment(frames, requests, reach, release=hold_rows)
     require_clean("late_row", segment, len(before), len(before) + 2 * 2 * configs[3].width)
-    return [segment, current_reload_segment(reach)]
+    return [segment, current_reload_segment(reach)] + first_request_segments(reach)
 
 
 # RELOAD OF THE CANDIDATE WINDOW
@@ -651,6 +653,40 @@ def current_reload_segment(reach):
     segment = build_segment(frames, requests, reach, release=hold_row)
     require_clean("late_row reload", segment, len(before), len(before) + 4 * reach + 8)
     return segment
+
+
+# FIRST REQUEST AFTER A RESET
+# One 64x4 frame from an eager DMA, so that rows 0 to 2 of the next field complete last, at beat 288, while
+# the first sub-blocks read only its row 0. The first request comes at 350, then exactly at the bound of
+# the interface (16*(REACH + 2) cycles after the edge that follows the last of rows 0 to 2), then one cycle
+# before it. Only the request at the bound is guaranteed unflagged.
+FIRST_REQUEST_EARLY = 350
+
+
+def rows_ready(frames, reach):
+    items = stream_items(frames)
+    sizes = [(plan.config.width, plan.config.height) for plan in frames]
+    _, takes = estimate_takes(items, Raster(sizes, [], 0), reach)
+    return max(take for item, take in zip(items, takes) if item.kind == "row" and item.last and item.row <= 2)
+
+
+def first_request_segments(reach):
+    configs = linked([(64, 4)], [(128, 4, 3)])
+    bound = None
+    segments = []
+    for name in ("early", "bound", "before bound"):
+        rng = random.Random(111)
+        frames = frame_plans(rng, configs, [random_scene(rng, 64, 4, bodies=2)])
+        bound = rows_ready(frames, reach) + 1 + 16 * (reach + 2)
+        first = {"early": FIRST_REQUEST_EARLY, "bound": bound, "before bound": bound - 1}[name]
+        # The estimate is exact here, because no window reads a field's buffers before its rows 0 to 2 are in.
+        segment = build_segment(frames, regular(first, total_subblocks(configs)), reach, margin=0)
+        if name == "bound":
+            require_clean("late_row first request", segment, 0, 4 * reach + 8)
+        elif any(zone == "clean" for zone in segment.zones[:4 * reach + 8]):
+            raise ModelError(f"late_row first request at {first}: the first sub-blocks are in the must-not-flag zone")
+        segments.append(segment)
+    return segments
 
 
 # PATTERN FRAMES OF LATE_ROW

@@ -608,6 +608,7 @@ module occ_tb;
       int          row           = int'(entry.line[95:88]);
       int          config_taken  = cfg_edge.exists(frame) ? cfg_edge[frame] : NONE;
       int          latest        = -NONE;
+      int          needed        = -NONE;
       int          first         = entry.position - LEAD;
       int          bound         = -NONE;
       bit          bound_set     = 1'b0;
@@ -623,6 +624,7 @@ module occ_tb;
             int done = row_edge.exists(key) ? row_edge[key] : NONE;
             if (done > latest) latest = done;
           end
+      needed = latest;
 
       if (first >= 0 && big_gaps_q[entry.position] == big_gaps_q[first]) begin
         bound     = position_edge_q[first];
@@ -631,10 +633,18 @@ module occ_tb;
                    big_gaps_q[entry.position] == big_gaps_q[frame_first_position[frame]]) begin
         bound     = frame_first_edge[frame] - RELOAD_GAP;
         bound_set = 1'b1;
+
+        // The reload at a frame start waits for rows 0 to 2 of each field, read or not.
+        for (int field = 0; field < 3; field++)
+          for (int first_row = 0; first_row < 3; first_row++) begin
+            int key  = row_key(frame, field, first_row);
+            int done = row_edge.exists(key) ? row_edge[key] : NONE;
+            if (done > needed) needed = done;
+          end
       end
 
       must_flag = (config_taken >= entry.taken_at) || (latest >= entry.taken_at);
-      must_not  = bound_set && (config_taken <= entry.taken_at - CFG_SETTLE) && (latest < bound);
+      must_not  = bound_set && (config_taken <= entry.taken_at - CFG_SETTLE) && (needed < bound);
       zone = must_flag ? ZONE_FLAG : must_not ? ZONE_CLEAN : ZONE_EITHER;
       if (entry.line[REQUIRED_BIT] && zone != ZONE_CLEAN)
         fail($sformatf("%s (frame %0d position %0d): the case file requires the must-not-flag zone, the edges give %s",
