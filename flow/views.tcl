@@ -1,0 +1,60 @@
+source [file join [file dirname [info script]] settings.tcl]
+source [file join [file dirname [info script]] views_corners.tcl]
+
+set views_dir $::env(VIEWS_DIR)
+set work_dir $views_dir/work
+file mkdir $views_dir/spef $work_dir
+
+read_db $::env(VIEWS_DB)
+set block [ord::get_db_block]
+if {[$block getName] ne "occ"} {
+  error "views: the database holds [$block getName], not occ"
+}
+
+# NETLIST WITH SUPPLY PINS
+write_verilog -include_pwr_gnd $views_dir/occ.pg.v
+
+# PARASITICS
+# The kit's OpenRCX deck holds a single model (DensityModel 0) and no minimum
+# or maximum RC variant, so one extraction serves all three corners.
+set rcx_rules $::env(PDK_ROOT)/ihp-sg13g2/libs.tech/librelane/openrcx/IHP_rcx_patterns.rules
+define_process_corner -ext_model_index 0 nominal
+extract_parasitics -ext_model_file $rcx_rules
+write_spef $work_dir/occ.spef
+foreach corner $view_corners {
+  file copy -force $work_dir/occ.spef $views_dir/spef/occ_$corner.spef
+}
+
+# LEF ABSTRACT
+# Metal1 to Metal5 are blocked over the whole outline. TopMetal1 holds only the
+# supply stripes, which are the block's pins, so its obstruction is dropped to
+# leave them open to the chip's TopVia2.
+write_abstract_lef -bloat_occupied_layers $work_dir/occ.abstract.lef
+set lines [split [read_text $work_dir/occ.abstract.lef] \n]
+set kept {}
+set in_obs 0
+set skipping 0
+set dropped {}
+foreach line $lines {
+  if {[regexp {^\s*OBS\s*$} $line]} {
+    set in_obs 1
+  } elseif {$in_obs && [regexp {^\s*END\s*$} $line]} {
+    set in_obs 0
+    set skipping 0
+  } elseif {$in_obs && [regexp {^\s*LAYER\s+(\S+)} $line -> layer]} {
+    set skipping [expr {$layer ni {Metal1 Metal2 Metal3 Metal4 Metal5}}]
+    if {$skipping} {
+      lappend dropped $layer
+    }
+  }
+  if {!$skipping} {
+    lappend kept $line
+  }
+}
+if {$dropped ne "TopMetal1"} {
+  error "views: expected to drop the TopMetal1 obstruction alone, dropped {$dropped}"
+}
+set channel [open $views_dir/occ.lef w]
+puts -nonewline $channel [join $kept \n]
+close $channel
+puts "views: LEF abstract written, obstruction on $dropped dropped"
