@@ -28,14 +28,61 @@ foreach corner $view_corners {
 # LEF ABSTRACT
 # Metal1 to Metal5 are blocked over the whole outline. TopMetal1 holds only the
 # supply stripes, which are the block's pins, so its obstruction is dropped to
-# leave them open to the chip's TopVia2.
+# leave them open to the chip's TopVia2. Signals route no higher than Metal5,
+# and every TopMetal1 shape of the supply nets, via tops included, must lie
+# inside a pin, so that the dropped obstruction hides no metal.
+set top_layer [[[ord::get_db] getTech] findLayer TopMetal1]
+set shapes_checked 0
+foreach supply {VDD VSS} {
+  set pins {}
+  foreach bpin [[$block findBTerm $supply] getBPins] {
+    foreach box [$bpin getBoxes] {
+      lappend pins [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+    }
+  }
+  foreach swire [[$block findNet $supply] getSWires] {
+    foreach box [$swire getWires] {
+      set rects {}
+      if {[$box isVia]} {
+        set via [$box getTechVia]
+        if {$via eq "NULL"} {
+          set via [$box getBlockVia]
+        }
+        lassign [$box getViaXY] via_x via_y
+        foreach via_box [$via getBoxes] {
+          if {[$via_box getTechLayer] eq $top_layer} {
+            lappend rects [list [expr {[$via_box xMin] + $via_x}] [expr {[$via_box yMin] + $via_y}] \
+              [expr {[$via_box xMax] + $via_x}] [expr {[$via_box yMax] + $via_y}]]
+          }
+        }
+      } elseif {[$box getTechLayer] eq $top_layer} {
+        lappend rects [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+      }
+      foreach rect $rects {
+        lassign $rect x1 y1 x2 y2
+        incr shapes_checked
+        set inside 0
+        foreach pin $pins {
+          lassign $pin px1 py1 px2 py2
+          if {$x1 >= $px1 && $y1 >= $py1 && $x2 <= $px2 && $y2 <= $py2} {
+            set inside 1
+            break
+          }
+        }
+        if {!$inside} {
+          error "views: $supply has TopMetal1 metal at {$rect} outside its pins"
+        }
+      }
+    }
+  }
+}
+
 write_abstract_lef -bloat_occupied_layers $work_dir/occ.abstract.lef
-set lines [split [read_text $work_dir/occ.abstract.lef] \n]
 set kept {}
 set in_obs 0
 set skipping 0
 set dropped {}
-foreach line $lines {
+foreach line [split [read_text $work_dir/occ.abstract.lef] \n] {
   if {[regexp {^\s*OBS\s*$} $line]} {
     set in_obs 1
   } elseif {$in_obs && [regexp {^\s*END\s*$} $line]} {
@@ -57,4 +104,4 @@ if {$dropped ne "TopMetal1"} {
 set channel [open $views_dir/occ.lef w]
 puts -nonewline $channel [join $kept \n]
 close $channel
-puts "views: LEF abstract written, obstruction on $dropped dropped"
+puts "views: LEF abstract written, TopMetal1 obstruction dropped, $shapes_checked supply shapes on TopMetal1 inside the pins"
