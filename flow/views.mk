@@ -102,7 +102,8 @@ check-views: views
 # against the ECO edges, and the SDC step on a mode SDC naming a missing port.
 VIEWS_BAD := $(VIEWS_DIR)/check/bad
 check-views-bad-input:
-	@mkdir -p $(VIEWS_BAD)/sdc; status=0; \
+	@test -f $(VIEWS_DIR)/check/slow_1p08V_125C.ref || { echo "bad inputs: run make check-views first"; exit 1; }; \
+	mkdir -p $(VIEWS_BAD)/sdc; status=0; \
 	awk 'index($$0, "pin(\"req_strobe\")") { pin = 1 } \
 	  pin && /timing_type : setup_rising/ { arc = 1 } \
 	  arc && /values\(/ { split($$0, parts, "\""); sub(/"[^"]*"/, sprintf("\"%.5f\"", parts[2] + 0.05)); arc = 0; pin = 0; changed++ } \
