@@ -59,6 +59,142 @@ fab_out      out       3.1 ns   3.1 ns
 
 The drivers are modelled as ``sg13g2_buf_4`` and the loads as 10 fF.
 
+Hand-off views
+--------------
+
+Each revision's views are built by one make target from that revision's final database, GDS, netlist and SDC folder. The Makefile takes the rules with ``include flow/views.mk``. ``make views`` builds the base revision into ``build/views/base``, and ``make views VIEWS_REVISION=eco`` the ECO revision into ``build/views/eco``. The views are built, not committed.
+
+========================================= =================================================================
+File under the revision's folder          Content
+========================================= =================================================================
+``occ.gds``                               GDS, copied
+``occ.v``                                 routed netlist without supply pins, copied
+``occ.pg.v``                              routed netlist with ``VDD`` and ``VSS``, written from the database
+``spef/occ_CORNER.spef``                  parasitics of the routed wires, one file for each corner
+``sdc/func.sdc``, ``sdc/shift.sdc``       each mode's constraints as plain SDC commands
+``occ.lef``                               LEF abstract
+``lib/occ_CORNER.lib``                    Liberty timing model of mode ``func``, one for each corner
+========================================= =================================================================
+
+The corners are ``slow_1p08V_125C``, ``typ_1p20V_25C`` and ``fast_1p32V_m40C``. The SRAM has no view at -40C, so the fast corner takes its ``fast_1p32V_m55C`` view, as the flow does.
+
+=================== =========================== ================================
+Variable            Base (default)              ECO revision
+=================== =========================== ================================
+``VIEWS_REVISION``  ``base``                    ``eco``
+``VIEWS_DB``        ``build/occ/final/occ.odb`` ``build/occ_eco/final/occ.odb``
+``VIEWS_GDS``       ``build/occ/final/occ.gds`` ``build/occ_eco/final/occ.gds``
+``VIEWS_NETLIST``   ``build/occ/final/occ.v``   ``build/occ_eco/final/occ.v``
+``VIEWS_SDC_DIR``   ``constraints``             ``build/occ_eco/final``
+``VIEWS_DIR``       ``build/views/base``        ``build/views/eco``
+``VIEWS_THREADS``   3                           3
+=================== =========================== ================================
+
+The SDC folder must hold ``func.sdc`` and ``shift.sdc``. Each step is an OpenROAD session on the full design, and the rules run them one at a time.
+
+How they are built
+~~~~~~~~~~~~~~~~~~
+
+- Parasitics are extracted once by OpenRCX with the kit's ``IHP_rcx_patterns.rules``. That deck holds a single model and no minimum or maximum RC variant, so the three SPEF files are the same extraction under the corners' names, and the corners differ only in the cell and SRAM Liberty. Sign-off extracts its own parasitics, so its slack need not match figures taken from these files.
+- Each mode's SDC is read with all three corners loaded and the clock tree marked as built, so every port budget refers to the register nearest the mean clock arrival at all corners. OpenSTA's ``write_sdc`` then writes it as plain commands, with the budgets' reference registers named as pins. A warning while the SDC is read stops the step.
+- The LEF abstract comes from ``write_abstract_lef -bloat_occupied_layers``, which blocks Metal1 to Metal5 over the whole outline. Its TopMetal1 obstruction is dropped, so that TopMetal1 holds only the supply pins. Before that the step checks that every TopMetal1 shape of ``VDD`` and ``VSS``, via tops included, lies inside a supply pin. Signals route no higher than Metal5.
+- Each Liberty view is written by ``write_timing_model`` in an OpenROAD session of its own, with only that corner's cell and SRAM Liberty loaded and that corner's SPEF read. No other corner's delays can then enter it. The constraints are those of ``sdc/func.sdc`` without ``set_driving_cell`` and ``set_load``, written to the build folder. The tool counts a driving cell at the clock port into every arc, and it keeps the SDC's port load inside each clock-to-output arc while the arc's table adds the top's load again. A trial slow view written with the 10 fF load still in place read 41 to 53 ps above the block's own clock-to-output, and the comparison below failed on 372 of 1,116 arcs (a trial on the routed database of commit 3258ec8, run by hand with the load left in).
+- The supply ports, which ``write_timing_model`` writes as plain inputs, become ``pg_pin`` groups with a ``voltage_map`` at the corner's voltage. The cell's ``area`` attribute gets the semicolon that the writer leaves out.
+
+Checks
+~~~~~~
+
+``make check-views`` runs every check and fails if any fails. The figures are from the views of commit bba9d6b, built from the routed database of commit 3258ec8 (its ``build/occ/final``) with ``make views check-views`` and ``VIEWS_DB``, ``VIEWS_GDS`` and ``VIEWS_NETLIST`` pointing there. The views took 3 min 52 s at 3 threads and the checks 2 min 55 s.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 52 30
+
+   * - Check
+     - What
+     - Result
+   * - LEF and Liberty read back
+     - OpenROAD reads the LEF and every Liberty view (``flow/views_readback.tcl``): class BLOCK, ``VDD`` and ``VSS`` on TopMetal1 alone, every signal pin on its revision's edge on Metal2 to Metal5, Metal1 to Metal5 blocked over the whole outline and no other obstruction, and each view with exactly the LEF's signal pins in the same directions
+     - pass: 396 signal pins, 30 ``VDD`` and 31 ``VSS`` stripes
+   * - Supply shapes
+     - every TopMetal1 shape of ``VDD`` and ``VSS`` inside a supply pin, in the layout step
+     - 11,014 shapes, all inside
+   * - Netlist and SPEF
+     - OpenSTA links ``occ.v`` and reads each corner's SPEF, and every driver with a load must be annotated
+     - 650 drivers without parasitics, none with a load (clock-tree dummy loads and one tie cell)
+   * - Mode SDC
+     - OpenSTA reads ``sdc/func.sdc`` and ``sdc/shift.sdc`` on the netlist with the slow SPEF without a message
+     - func: setup -0.016 ns, hold -0.149 ns. shift: setup 2.855 ns, hold -0.149 ns
+   * - Port arcs
+     - ``scripts/check_views.tcl`` and ``scripts/check_views.py``, below
+     - 1,116 arcs at each corner, largest difference 0.50, 0.44 and 0.38 ps (slow, typ, fast)
+
+The readback expects these edges:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Pins
+     - Base
+     - ECO revision
+   * - ``ingest_data``, ``ingest_valid``, ``ingest_ready``
+     - west
+     - west
+   * - ``fab_in``, ``clk_fab``, ``rst_fab_n``
+     - north
+     - north
+   * - ``fab_out``
+     - south
+     - south
+   * - ``req_strobe``, ``res_valid``, ``res_data``
+     - east
+     - south, east half
+   * - ``clk_core``, ``rst_core_n``, ``scan_en``, ``test_mode``, ``scan_in``, ``scan_out``
+     - east
+     - east
+
+The port arcs are compared with the block's own timing at the same corner. OpenSTA times ``occ.v`` with the corner's SPEF and the view's ``func`` constraints under the conditions that ``write_timing_model`` uses: no derate, no clock uncertainty and no driving cell, each input launched at zero on its clock, and each output required at the ideal clock edge with a 10 fF load. The setup arc is then the period less the setup slack, the hold arc the negated hold slack, and the clock-to-output arc the period less the slack. From the view, a check arc is its scalar value, and a clock-to-output arc is its table at 10 fF plus the pin's own capacitance, which OpenSTA adds to the load of the net that the pin drives. The arcs are setup and hold, rise and fall, of ``req_strobe``, ``ingest_data``, ``ingest_valid`` and ``fab_in``, and rising and falling clock-to-output of ``res_valid``, ``res_data``, ``ingest_ready`` and ``fab_out``. A difference above 10 ps, a tenth of the step in which the budgets are given, fails the check, and so does an arc missing on either side or a line that cannot be parsed.
+
+=========================================== ========== ========== ==========
+View arc (ns)                               slow       typ        fast
+=========================================== ========== ========== ==========
+``req_strobe`` setup, rising input          1.1305     0.6564     0.3758
+``req_strobe`` hold, rising input           -0.1591    -0.0595    0.0163
+``ingest_data[0]`` setup, rising input      -0.4719    -0.3543    -0.2817
+``ingest_data[0]`` hold, rising input       0.6075     0.4361     0.3367
+``fab_in[0]`` setup, rising input           0.2202     0.1150     0.0679
+``res_data[0]`` clock-to-output, rising     2.0566     1.3508     0.9542
+``ingest_ready`` clock-to-output, rising    4.0096     2.6125     1.7850
+``fab_out[0]`` clock-to-output, rising      1.1948     0.7650     0.5204
+largest difference to the block (ps)        0.50       0.44       0.38
+=========================================== ========== ========== ==========
+
+``make check-views-bad-input`` shows each check failing on a bad input in the build folder. A copy of the slow view whose ``req_strobe`` setup arc is 50 ps larger fails the comparison on that arc alone. The base LEF checked against the ECO revision's edges fails on 50 pins (``req_strobe``, ``res_valid`` and ``res_data``). A copy of ``sdc/func.sdc`` with an input delay on a port that does not exist stops the SDC read. The supply-shape check stopped the layout step on a copy of the database from which the ``VSS`` pin had been removed (run by hand).
+
+Timing the block at the top
+~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+- The views contain the block's clock tree. Each clock pin carries ``min_clock_tree_path`` and ``max_clock_tree_path`` arcs, and every setup, hold and clock-to-output arc counts from the clock pin, so it includes the insertion delay. The top must time the block with propagated clocks and balance its own tree against these latencies. With an ideal clock at the top, OpenSTA takes that latency out of the clock-to-output arcs again, as a small wrapper around the slow view showed (run by hand).
+- The arcs carry no on-chip variation derate and no clock uncertainty. The top applies its own, to the check arcs too.
+- The arcs assume an ideal transition at every input, including the clock pins. The top times its drivers into the pin capacitance that the view gives.
+- The Liberty views are written in mode ``func``, where ``scan_en`` and ``test_mode`` are held at 0, so these two pins have no arcs. Shift mode is timed from the netlist, the SPEF and ``sdc/shift.sdc``.
+- ``sdc/func.sdc`` and ``sdc/shift.sdc`` are the block's own constraints. They name pins inside the block (the budgets' reference registers) and serve to time the block alone, not as part of the top's SDC.
+- ``VDD`` and ``VSS`` are ``pg_pin`` groups in the Liberty views at 1.08, 1.20 and 1.32 V, ports of ``occ.pg.v`` and absent from ``occ.v``.
+
+================ ================== ================== ==================
+Clock (ns)       slow               typ                fast
+================ ================== ================== ==================
+``clk_core``     1.270 to 1.683     0.855 to 1.187     0.621 to 0.905
+``clk_fab``      0.443 to 0.555     0.291 to 0.409     0.202 to 0.326
+================ ================== ================== ==================
+
+The table gives the rising-edge clock tree path of each view, least to greatest, from the same build.
+
+Revisions
+~~~~~~~~~
+
+The same target builds both revisions, each from its own database, netlist and SDC folder. The top takes the base revision until the revised top floorplan is approved, and the ECO revision after that. In the ECO revision ``req_strobe``, ``res_valid`` and ``res_data`` sit on the east half of the south edge, with a request input delay of 4.1 ns and a result output delay of 3.9 ns. Its netlist, SPEF and Liberty views carry the ECO's added and resized cells, while the clock tree, SRAM placement and feedthrough registers are those of the base. Each revision's LEF is checked against its own edges, and its arcs against its own timing.
+
 Power
 -----
 
