@@ -1,0 +1,483 @@
+source [file join [file dirname [info script]] open.tcl]
+
+# INPUTS
+# The round serves any routed database, so the databases and the constraints are
+# named by the environment: ECO_INPUT_DB, ECO_OUTPUT_DB, ECO_SDC, and optionally
+# ECO_EDITS (a Tcl file sourced in place of the default repair) and ECO_MARKERS
+# (a router report whose signal nets are routed again).
+set eco_script [file normalize [info script]]
+set input_db $::env(ECO_INPUT_DB)
+set output_db $::env(ECO_OUTPUT_DB)
+set sdc_file $::env(ECO_SDC)
+set edits_file [expr {[info exists ::env(ECO_EDITS)] ? $::env(ECO_EDITS) : ""}]
+set marker_file [expr {[info exists ::env(ECO_MARKERS)] ? $::env(ECO_MARKERS) : ""}]
+set threads [expr {[info exists ::env(NUM_CORES)] ? $::env(NUM_CORES) : 4}]
+set rc_rules $::env(PDK_ROOT)/ihp-sg13g2/libs.tech/librelane/openrcx/IHP_rcx_patterns.rules
+set eco_prefix $report_dir/[file rootname [file tail $output_db]]
+
+# EXTRACTION SESSION
+# Extraction rewrites every wire of the block and drops the router's patches, so
+# a database is extracted in a session of its own and only its SPEF comes back.
+if {[info exists ::env(ECO_EXTRACT_SPEF)]} {
+  read_db $input_db
+  define_process_corner -ext_model_index 0 X
+  extract_parasitics -ext_model_file $rc_rules
+  write_spef $::env(ECO_EXTRACT_SPEF)
+  exit
+}
+
+proc extract_spef {db spef} {
+  global eco_script threads
+  exec env ECO_INPUT_DB=$db ECO_EXTRACT_SPEF=$spef \
+    openroad -no_init -threads $threads -exit $eco_script >@ stdout 2>@ stderr
+  if {![file exists $spef]} {
+    error "eco: extraction of $db wrote no $spef"
+  }
+  read_spef -corner slow $spef
+  read_spef -corner fast $spef
+}
+
+proc read_eco_constraints {} {
+  global sdc_file eco_sdc_messages
+  uplevel #0 [list tee -variable eco_sdc_messages -quiet [list read_sdc $sdc_file]]
+  puts $eco_sdc_messages
+  if {[regexp -line {^\[(?:WARNING|ERROR) [A-Z]+-[0-9]+\].*$} $eco_sdc_messages]} {
+    error "eco: warnings while reading $sdc_file"
+  }
+}
+
+# SNAPSHOTS
+# Each cell by master, place and orientation, each net by its pins, and each
+# routed net by the path, points and vias of its wire. Patch rectangles are
+# counted, not compared, since the decoder gives no coordinates for them.
+proc cell_state {} {
+  set state [dict create]
+  foreach inst [[ord::get_db_block] getInsts] {
+    dict set state [$inst getName] [list [[$inst getMaster] getName] {*}[$inst getLocation] [$inst getOrient]]
+  }
+  return $state
+}
+
+proc net_pins {} {
+  set state [dict create]
+  foreach net [[ord::get_db_block] getNets] {
+    if {[$net isSpecial] || [$net getSigType] in {POWER GROUND}} {
+      continue
+    }
+    set pins {}
+    foreach iterm [$net getITerms] {
+      set inst [$iterm getInst]
+      lappend pins [list [$inst getName] [[$iterm getMTerm] getName] [[$inst getMaster] getName] {*}[$inst getLocation] [$inst getOrient]]
+    }
+    foreach bterm [$net getBTerms] {
+      set box [$bterm getBBox]
+      lappend pins [list [$bterm getName] [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+    }
+    dict set state [$net getName] [lsort $pins]
+  }
+  return $state
+}
+
+proc wire_shapes {} {
+  set decoder [odb::dbWireDecoder]
+  set state [dict create]
+  foreach net [[ord::get_db_block] getNets] {
+    set wire [$net getWire]
+    if {$wire eq "NULL"} {
+      continue
+    }
+    $decoder begin $wire
+    set text {}
+    while {[set op [$decoder next]] != $odb::dbWireDecoder_END_DECODE} {
+      switch $op \
+        $odb::dbWireDecoder_PATH - $odb::dbWireDecoder_JUNCTION - $odb::dbWireDecoder_SHORT - $odb::dbWireDecoder_VWIRE {
+          append text " [[$decoder getLayer] getName]"
+        } $odb::dbWireDecoder_POINT {
+          append text " [$decoder getPoint]"
+        } $odb::dbWireDecoder_POINT_EXT {
+          append text " [$decoder getPoint_ext]"
+        } $odb::dbWireDecoder_VIA {
+          append text " [[$decoder getVia] getName]"
+        } $odb::dbWireDecoder_TECH_VIA {
+          append text " [[$decoder getTechVia] getName]"
+        } $odb::dbWireDecoder_RECT {
+          append text " rect"
+        }
+    }
+    dict set state [$net getName] $text
+  }
+  return $state
+}
+
+# Worst slack, total negative slack and failing endpoints of setup and hold at
+# each corner, with the slew and capacitance violations. The fanout count is left
+# out, since sta::max_fanout_violation_count crashed (signal 11 in CheckFanouts).
+proc timing_figures {} {
+  set figures [dict create]
+  foreach corner {slow fast} {
+    foreach {check delay} {setup max hold min} {
+      set worst ""
+      foreach path [find_timing_paths -scenes $corner -path_delay $delay -group_path_count 1 -sort_by_slack] {
+        set slack [get_property $path slack]
+        if {$worst eq "" || $slack < $worst} {
+          set worst $slack
+        }
+      }
+      set tns 0.0
+      set failing [find_timing_paths -scenes $corner -path_delay $delay -slack_max 0.0 \
+        -group_path_count 100000 -endpoint_path_count 1 -unique_paths_to_endpoint]
+      foreach path $failing {
+        set tns [expr {$tns + [get_property $path slack]}]
+      }
+      dict set figures $check $corner [list $worst $tns [llength $failing]]
+    }
+  }
+  dict set figures slew [sta::max_slew_violation_count]
+  dict set figures capacitance [sta::max_capacitance_violation_count]
+  return $figures
+}
+
+proc count_markers {report} {
+  if {![file exists $report]} {
+    error "eco: router report $report is missing"
+  }
+  set fh [open $report]
+  set count [regexp -all -line {^violation type:} [read $fh]]
+  close $fh
+  return $count
+}
+
+# READ
+read_db $input_db
+read_eco_constraints
+source $platform_dir/setRC.tcl
+set_dont_use $dont_use_cells
+set_propagated_clock [all_clocks]
+set ::clock_tree_built 1
+read_eco_constraints
+set_routing_layers -signal $min_signal_layer-$max_signal_layer -clock $min_signal_layer-$max_signal_layer
+dict for {layer adjustment} $layer_adjustments {
+  set_global_routing_layer_adjustment $layer $adjustment
+}
+set block [ord::get_db_block]
+set start_time [clock seconds]
+
+# PARASITICS BEFORE
+extract_spef $input_db $eco_prefix.before.spef
+set figures_before [timing_figures]
+set wires_before [wire_shapes]
+puts "ECO read and extracted in [expr {[clock seconds] - $start_time}] s"
+
+# OPEN THE ROUND
+remove_fillers
+set cells_before [cell_state]
+set instance_classes [dict create]
+foreach inst [$block getInsts] {
+  dict incr instance_classes [[$inst getMaster] getType]
+}
+set pins_before [net_pins]
+global_route -start_incremental -allow_congestion
+
+# Untouched nets keep the extracted parasitics, and changed nets are estimated
+# from their Steiner trees. The global-route source stopped repair_design on a net
+# whose guides miss one of its pins (RSZ-0074).
+est::set_parasitics_src placement
+
+# EDITS
+# The placement repair left long nets on weak drivers that only the routed wire
+# shows, so the default edits are the usual repairs on the extracted parasitics.
+# Sign-off's slow corner takes the maximum RC, which the kit's rules give here at
+# nominal, so setup is repaired with a margin.
+set eco_setup_margin 0.10
+set eco_hold_margin 0.03
+
+# Nets that break the fanout limit of 8 only through their antenna diodes are
+# left alone, since sign-off does not count diodes: repair_design put a buffer on
+# each of 174 such nets of the first routed pass.
+proc diode_fanout_nets {} {
+  global antenna_cell
+  set nets {}
+  foreach net [[ord::get_db_block] getNets] {
+    if {[$net isSpecial] || [$net getSigType] ne "SIGNAL" || [$net isDoNotTouch]} {
+      continue
+    }
+    set loads 0
+    set diodes 0
+    foreach iterm [$net getITerms] {
+      if {[$iterm isInputSignal]} {
+        if {[[[$iterm getInst] getMaster] getName] eq $antenna_cell} {
+          incr diodes
+        } else {
+          incr loads
+        }
+      }
+    }
+    if {$diodes && $loads <= 8 && $loads + $diodes > 8} {
+      lappend nets $net
+    }
+  }
+  return $nets
+}
+
+proc eco_repair {} {
+  global eco_setup_margin eco_hold_margin
+  set held [diode_fanout_nets]
+  puts "ECO repair_design leaves [llength $held] nets over the fanout limit through diodes alone"
+  foreach net $held {
+    $net setDoNotTouch 1
+  }
+  repair_design
+  foreach net $held {
+    $net setDoNotTouch 0
+  }
+  repair_timing -setup -setup_margin $eco_setup_margin -max_passes 50
+  repair_timing -hold -hold_margin $eco_hold_margin
+}
+
+if {$edits_file ne ""} {
+  source $edits_file
+} else {
+  eco_repair
+}
+
+# LEGALIZE
+# Only new, resized and moved cells may move: every other cell is locked for the
+# legalizer and placed again after it. A new cell joins the fence of the cells it
+# connects, so that the legalizer keeps it beside them.
+set locked {}
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {[dict exists $cells_before $name] && [dict get $cells_before $name] eq [list [[$inst getMaster] getName] {*}[$inst getLocation] [$inst getOrient]]} {
+    if {[$inst getPlacementStatus] eq "PLACED"} {
+      $inst setPlacementStatus LOCKED
+      lappend locked $inst
+    }
+  } elseif {![dict exists $cells_before $name] && [$inst getGroup] eq "NULL"} {
+    set groups {}
+    foreach iterm [$inst getITerms] {
+      set net [$iterm getNet]
+      if {$net eq "NULL" || [$net getSigType] in {POWER GROUND}} {
+        continue
+      }
+      foreach other [$net getITerms] {
+        set group [[$other getInst] getGroup]
+        if {$group ne "NULL" && [lsearch -exact $groups [$group getName]] < 0} {
+          lappend groups [$group getName]
+        }
+      }
+    }
+    if {[llength $groups] == 1} {
+      [$block findGroup [lindex $groups 0]] addInst $inst
+    }
+  }
+}
+detailed_placement
+foreach inst $locked {
+  $inst setPlacementStatus PLACED
+}
+check_placement -verbose
+
+# CHANGED CELLS
+set added {}
+set resized {}
+set moved {}
+set removed {}
+set cells_after [cell_state]
+dict for {name state} $cells_after {
+  if {![dict exists $cells_before $name]} {
+    lappend added $name
+    continue
+  }
+  set old [dict get $cells_before $name]
+  if {[lindex $old 0] ne [lindex $state 0]} {
+    lappend resized $name
+  }
+  if {[lrange $old 1 end] ne [lrange $state 1 end]} {
+    lappend moved $name
+  }
+}
+dict for {name state} $cells_before {
+  if {![dict exists $cells_after $name]} {
+    lappend removed $name
+  }
+}
+
+# CHANGED NETS
+# A net whose pins changed, whose cells moved or were resized, or which the
+# router's markers name loses its wire. All other nets keep their wires and their
+# guides, and the router in its first passes routes only the nets without wires.
+set pins_after [net_pins]
+set changed_nets [dict create]
+dict for {name pins} $pins_after {
+  if {![dict exists $pins_before $name]} {
+    dict set changed_nets $name new
+  } elseif {[dict get $pins_before $name] ne $pins} {
+    dict set changed_nets $name pins
+  }
+}
+if {$marker_file ne ""} {
+  if {![file exists $marker_file]} {
+    error "eco: router report $marker_file is missing"
+  }
+  set fh [open $marker_file]
+  foreach {-> names} [regexp -all -inline -line {^\s*srcs:\s*(.*)$} [read $fh]] {
+    foreach {-> name} [regexp -all -inline {net:(\S+)} $names] {
+      set net [$block findNet $name]
+      if {$net eq "NULL"} {
+        set net [$block findNet [string map {\\ ""} $name]]
+      }
+      if {$net eq "NULL"} {
+        error "eco: net $name of $marker_file is not in the database"
+      }
+      # A clock net keeps its wire: its partner in the marker is routed again.
+      if {[$net getSigType] ne "CLOCK" && ![dict exists $changed_nets [$net getName]]} {
+        dict set changed_nets [$net getName] marker
+      }
+    }
+  }
+  close $fh
+}
+set removed_nets 0
+dict for {name pins} $pins_before {
+  if {![dict exists $pins_after $name]} {
+    incr removed_nets
+  }
+}
+dict for {name reason} $changed_nets {
+  set wire [[$block findNet $name] getWire]
+  if {$wire ne "NULL"} {
+    odb::dbWire_destroy $wire
+  }
+}
+puts "ECO cells: [llength $added] added, [llength $resized] resized, [llength $moved] moved, [llength $removed] removed"
+puts "ECO nets: [dict size $changed_nets] to route, $removed_nets removed"
+
+# ROUTE
+# Congested gcells are left to the detailed router: the default 50 rounds of the
+# global router's congestion loop took 12 minutes on the full design.
+global_route -end_incremental -allow_congestion -congestion_iterations 3
+dict for {name reason} $changed_nets {
+  set net [$block findNet $name]
+  if {[$net getITermCount] + [$net getBTermCount] > 1 && [llength [$net getGuides]] == 0} {
+    error "eco: net $name has no guides after the incremental global route"
+  }
+}
+detailed_route \
+  -or_seed $route_seed \
+  -output_drc $eco_prefix.route_drc.rpt \
+  -droute_end_iter $route_iterations \
+  -verbose 1
+set route_markers [count_markers $eco_prefix.route_drc.rpt]
+
+# ANTENNAS
+# Rerouted long nets can break the antenna rule again, so diodes and a reroute
+# follow until the check is clean, for a few rounds at most. Congested gcells
+# must not send other nets back to the router, hence -allow_congestion.
+set eco_antenna_rounds [expr {[info exists ::env(ECO_ANTENNA_ROUNDS)] ? $::env(ECO_ANTENNA_ROUNDS) : 2}]
+set antenna_round 0
+set antenna_before [check_antennas -report_file $eco_prefix.antenna_0.rpt]
+set antenna_nets $antenna_before
+while {$antenna_nets && $antenna_round < $eco_antenna_rounds} {
+  incr antenna_round
+  repair_antennas $antenna_cell -ratio_margin 10 -allow_congestion
+  detailed_route \
+    -or_seed $route_seed \
+    -output_drc $eco_prefix.route_drc.rpt \
+    -droute_end_iter $antenna_route_iterations \
+    -verbose 1
+  set route_markers [count_markers $eco_prefix.route_drc.rpt]
+  set antenna_nets [check_antennas -report_file $eco_prefix.antenna_$antenna_round.rpt]
+}
+
+# FILL AND WRITE
+filler_placement $fill_cells
+global_connect
+check_placement -verbose
+set open_nets 0
+foreach net [$block getNets] {
+  if {![$net isSpecial] && [$net getSigType] ni {POWER GROUND} && [$net getWire] eq "NULL" \
+      && [$net getITermCount] + [$net getBTermCount] > 1} {
+    puts "ECO net [$net getName] has no wire"
+    incr open_nets
+  }
+}
+write_db $output_db
+
+# KEPT WIRES
+# Every net that the round did not hand to the router must keep its wire exactly.
+# Diodes of the antenna rounds change their nets' pins, so those count as routed.
+set pins_final [net_pins]
+set wires_after [wire_shapes]
+set kept 0
+set kept_changed {}
+dict for {name shapes} $wires_before {
+  if {[dict exists $changed_nets $name] || ![dict exists $pins_final $name]} {
+    continue
+  }
+  if {[dict get $pins_final $name] ne [dict get $pins_before $name]} {
+    dict set changed_nets $name antenna
+    continue
+  }
+  incr kept
+  if {![dict exists $wires_after $name] || [dict get $wires_after $name] ne $shapes} {
+    lappend kept_changed $name
+  }
+}
+
+# PARASITICS AFTER
+extract_spef $output_db $eco_prefix.after.spef
+set figures_after [timing_figures]
+
+# REPORT
+set lines {}
+lappend lines "ECO round: $input_db to $output_db"
+lappend lines "constraints $sdc_file, edits [expr {$edits_file eq "" ? "repair_design, repair_timing -setup and -hold" : $edits_file}]"
+lappend lines "instances before the round, fill excluded: [dict size $cells_before] ([join [lsort -stride 2 -index 0 $instance_classes] {, }])"
+lappend lines "cells added [llength $added], resized [llength $resized], moved [llength $moved], removed [llength $removed]"
+lappend lines "nets routed again [dict size $changed_nets], removed $removed_nets"
+lappend lines "nets kept [expr {$kept - [llength $kept_changed]}] of $kept, kept nets whose wires changed [llength $kept_changed]"
+lappend lines "router markers $route_markers, antenna rounds $antenna_round, antenna nets $antenna_before before and $antenna_nets after"
+lappend lines "nets without wire $open_nets"
+lappend lines ""
+lappend lines [format "%-12s %-6s %10s %10s %8s %10s %10s %8s" check corner wns_before tns_before ends wns_after tns_after ends]
+foreach check {setup hold} {
+  foreach corner {slow fast} {
+    lassign [dict get $figures_before $check $corner] wns tns count
+    lassign [dict get $figures_after $check $corner] wns_after tns_after count_after
+    lappend lines [format "%-12s %-6s %10.3f %10.3f %8d %10.3f %10.3f %8d" $check $corner $wns $tns $count $wns_after $tns_after $count_after]
+  }
+}
+foreach check {slew capacitance} {
+  lappend lines [format "%-12s %-6s %10d %10s %8s %10d" $check all [dict get $figures_before $check] - - [dict get $figures_after $check]]
+}
+set fh [open $eco_prefix.txt w]
+puts $fh [join $lines \n]
+close $fh
+puts [join $lines \n]
+
+set fh [open $eco_prefix.cells.txt w]
+foreach {kind names} [list added $added resized $resized moved $moved removed $removed] {
+  foreach name $names {
+    puts $fh "$kind $name"
+  }
+}
+close $fh
+set fh [open $eco_prefix.nets.txt w]
+dict for {name reason} $changed_nets {
+  puts $fh "$reason $name"
+}
+foreach name $kept_changed {
+  puts $fh "kept_changed $name"
+}
+close $fh
+report_stage [file rootname [file tail $output_db]]
+
+# CHECKS
+# The round fails if it left a net open, or moved a wire that it was to keep.
+set eco_kept_changes_allowed [expr {[info exists ::env(ECO_KEPT_CHANGES)] ? $::env(ECO_KEPT_CHANGES) : 0}]
+if {$open_nets} {
+  error "eco: $open_nets nets have no wire"
+}
+if {[llength $kept_changed] > $eco_kept_changes_allowed} {
+  error "eco: [llength $kept_changed] kept nets have changed wires (at most $eco_kept_changes_allowed), listed in $eco_prefix.nets.txt"
+}
