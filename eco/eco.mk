@@ -1,0 +1,41 @@
+# ECO REVISION
+# The request and result pins move to the south edge under the revision's
+# budgets. The round starts from the base's final database and writes the
+# revision's antenna-stage database, so that flow/final.tcl and flow/stream.sh
+# build its views unchanged under build/occ_eco.
+ECO_BUILD_DIR := build/occ_eco
+ECO_SDC := eco/occ_eco.sdc
+ECO_ROUTED_DB := $(ECO_BUILD_DIR)/antenna.odb
+ECO_FINAL_DB := $(ECO_BUILD_DIR)/final/occ.odb
+ECO_FINAL_GDS := $(ECO_BUILD_DIR)/final/occ.gds
+ECO_SCRIPTS := flow/eco.tcl eco/edits.tcl eco/pins.tcl $(ECO_SDC) eco/func.sdc eco/shift.sdc $(OPEN_SCRIPTS)
+
+.PHONY: eco-sdc eco-route eco-final eco-gds eco-check-clocks eco-signoff
+
+eco-sdc:
+	python3 eco/make_sdc.py --check
+
+eco-route: final eco-sdc
+	@BUILD_DIR=$(ECO_BUILD_DIR) $(STAGE) eco $(ECO_ROUTED_DB) $(FINAL_DB) $(ECO_SCRIPTS) -- \
+	  env ECO_INPUT_DB=$(FINAL_DB) ECO_OUTPUT_DB=$(ECO_ROUTED_DB) ECO_SDC=$(ECO_SDC) ECO_EDITS=eco/edits.tcl \
+	  $(OPENROAD) flow/eco.tcl
+
+eco-final: eco-route
+	@BUILD_DIR=$(ECO_BUILD_DIR) $(STAGE) final $(ECO_FINAL_DB) $(ECO_ROUTED_DB) flow/final.tcl $(OPEN_SCRIPTS) -- \
+	  $(OPENROAD) flow/final.tcl
+
+eco-gds: eco-final
+	@BUILD_DIR=$(ECO_BUILD_DIR) $(STAGE) gds $(ECO_FINAL_GDS) $(ECO_FINAL_DB) flow/stream.sh -- \
+	  flow/stream.sh
+
+# CHECKS
+# The frozen check's except list must name the cells of this round.
+eco-check-clocks: eco-final
+	CHECK_DB=$(ECO_FINAL_DB) $(OPENROAD) scripts/check_clocks.tcl
+
+eco-signoff: eco-gds
+	@status=0; \
+	python3 eco/frozen_except.py --check || status=1; \
+	signoff run signoff/occ_eco.toml -j $(NUM_CORES) --out build/signoff/occ_eco $(SIGNOFF_ARGS) || status=1; \
+	$(MAKE) --no-print-directory -k eco-check-clocks || status=1; \
+	exit $$status

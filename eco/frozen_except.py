@@ -1,0 +1,49 @@
+#!/usr/bin/env python3
+import argparse
+import pathlib
+import re
+import sys
+
+ROOT = pathlib.Path(__file__).resolve().parent.parent
+CONFIG = ROOT / "signoff" / "occ_eco.toml"
+REPORT = ROOT / "build" / "occ_eco" / "reports" / "antenna.cells.txt"
+
+# Cells that the round adds, moves or removes may differ from the base's placement.
+KINDS = ("added", "moved", "removed")
+
+
+def cells(report):
+    names = []
+    for number, line in enumerate(report.read_text().splitlines(), 1):
+        kind, _, name = line.partition(" ")
+        if kind not in KINDS + ("resized",) or not name:
+            sys.exit(f"frozen_except: {report}:{number}: unreadable line '{line}'")
+        if kind in KINDS and name not in names:
+            names.append(name)
+    return names
+
+
+def main():
+    parser = argparse.ArgumentParser()
+    parser.add_argument("--report", type=pathlib.Path, default=REPORT)
+    parser.add_argument("--config", type=pathlib.Path, default=CONFIG)
+    parser.add_argument("--check", action="store_true", help="fail when the configuration differs")
+    args = parser.parse_args()
+
+    names = cells(args.report)
+    text = args.config.read_text()
+    body = "".join(f'  "{name}",\n' for name in names)
+    block = f"except = [\n{body}]" if names else "except = []"
+    new, count = re.subn(r"^except = \[[^\]]*\]", lambda _: block, text, flags=re.M)
+    if count != 1:
+        sys.exit(f"frozen_except: {args.config} holds {count} except lists, expected one")
+    if args.check:
+        if new != text:
+            sys.exit(f"frozen_except: the except list of {args.config} differs from {args.report}")
+    else:
+        args.config.write_text(new)
+    print(f"frozen_except: {len(names)} cells")
+
+
+if __name__ == "__main__":
+    main()
