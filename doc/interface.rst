@@ -255,3 +255,30 @@ buffer write against a window read on one SRAM      the read goes first, the wri
 result of the last sub-block of frame k-2           leaves before the configuration word of frame k is taken, in the same or a later cycle
 request and core reset in the same cycle            the request is lost
 =================================================== ================================================================================
+
+ECO revision pins and budgets
+-----------------------------
+
+In the base revision the request and result pins sit on the east edge, in its south part. In the ECO revision the interpolator lies below the block, so these 50 pins move to the east half of the south edge, west of ``fab_out`` and 40 um clear of its westmost pin (``fab_out[0]`` at x = 2,112.38 um). Every other pin keeps its place.
+
+The pins are on Metal2 at y = 0, 0.2 um wide and 0.8 um deep, 3.84 um apart (eight Metal2 tracks). From west to east they run ``res_data[47]`` down to ``res_data[0]``, then ``res_valid`` and ``req_strobe``:
+
+================ ============================ ======================================
+Port             x of the pin centre (um)     Span (um)
+================ ============================ ======================================
+res_data[i]      1,884.00 + 3.84 * (47 - i)   1,884.00 (bit 47) to 2,064.48 (bit 0)
+res_valid        2,068.32
+req_strobe       2,072.16
+================ ============================ ======================================
+
+The revision's budgets count from the mean clock arrival at the block's registers, as the base's do. They apply in functional mode. In shift mode every port keeps its 12 ns budget.
+
+============ ========= ======== ============
+Port         Direction Base     ECO revision
+============ ========= ======== ============
+req_strobe   in        3.4 ns   4.1 ns
+res_valid    out       3.0 ns   3.9 ns
+res_data     out       3.0 ns   3.9 ns
+============ ========= ======== ============
+
+The revision changes no port's function, width or timing relation to clk_core. Its constraints are ``eco/occ_eco.sdc``, generated from ``constraints/occ.sdc`` by ``eco/make_sdc.py``.
