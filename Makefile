@@ -3,10 +3,14 @@ SHELL := /bin/bash
 # FLOW SETTINGS
 export BUILD_DIR := build/occ
 export NUM_CORES ?= 8
+# Each stage runs at a fixed thread count, so that a rerun repeats it exactly.
+PLACE_CORES ?= 6
+ROUTE_CORES ?= 12
 export REACH ?= $(shell sed -n "s/.*OCC_REACH *= *\([0-9]*\).*/\1/p" rtl/occ_pkg.sv)
 export RTL_FILES := $(shell python3 -c "import json; print(' '.join(json.load(open('design.json'))['files']))")
 
-OPENROAD := openroad -no_init -threads $(NUM_CORES) -exit
+OPENROAD := openroad -no_init -threads $(PLACE_CORES) -exit
+ROUTE_OPENROAD := openroad -no_init -threads $(ROUTE_CORES) -exit
 STAGE := flow/stage.sh
 SDC := constraints/occ.sdc
 OPEN_SCRIPTS := flow/open.tcl flow/settings.tcl flow/report.tcl $(SDC)
@@ -52,20 +56,20 @@ global_route: cts
 
 route: global_route
 	@$(STAGE) detail_route $(ROUTED_DB) $(GLOBAL_ROUTE_DB) flow/detail_route.tcl $(OPEN_SCRIPTS) -- \
-	  $(OPENROAD) flow/detail_route.tcl
+	  $(ROUTE_OPENROAD) flow/detail_route.tcl
 
 # ANTENNA REPAIR
 ANTENNA_DB := $(BUILD_DIR)/antenna.odb
 antenna: route
 	@$(STAGE) antenna $(ANTENNA_DB) $(ROUTED_DB) flow/antenna.tcl $(OPEN_SCRIPTS) -- \
-	  $(OPENROAD) flow/antenna.tcl
+	  $(ROUTE_OPENROAD) flow/antenna.tcl
 
 # FINAL VIEWS AND GDS
 FINAL_DB := $(BUILD_DIR)/final/occ.odb
 FINAL_GDS := $(BUILD_DIR)/final/occ.gds
 final: antenna
 	@$(STAGE) final $(FINAL_DB) $(ANTENNA_DB) flow/final.tcl $(OPEN_SCRIPTS) -- \
-	  $(OPENROAD) flow/final.tcl
+	  $(ROUTE_OPENROAD) flow/final.tcl
 
 gds: final
 	@$(STAGE) gds $(FINAL_GDS) $(FINAL_DB) flow/stream.sh -- \
@@ -137,3 +141,6 @@ signoff: gds power-sources
 .PHONY: ci
 ci:
 	scripts/ci.sh
+
+# HAND-OFF VIEWS
+include flow/views.mk

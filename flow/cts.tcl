@@ -53,9 +53,10 @@ foreach port_name {clk_core} {
   }
 }
 
-# Each SRAM gets a buffer of its own beside the leaf buffer that clocks most of
-# its wrapper's read registers, fed from that buffer's input, so the SRAM is
-# clocked with those registers.
+# Each SRAM gets a buffer of its own, fed from the input of the leaf buffer that
+# clocks most of its wrapper's read registers, so the SRAM is clocked with those
+# registers. The buffer stands at the SRAM clock pin, because beside the leaf its
+# long output net gave one pin 174 ps of slew at the typical corner.
 proc wrapper_leaf_buffer {wrapper} {
   set counts {}
   foreach inst [[ord::get_db_block] getInsts] {
@@ -95,10 +96,95 @@ dict for {name entry} $sram_clocks {
   [$buffer findITerm A] connect $feed
   [$buffer findITerm X] connect $clock_net
   $pin connect $clock_net
-  $buffer setLocation {*}[$leaf getLocation]
+  set sram [$block findInst $name]
+  set pin_box [$pin getBBox]
+  set sram_box [$sram getBBox]
+  set x [expr {([$pin_box xMin] + [$pin_box xMax]) / 2}]
+  if {[$pin_box yMin] - [$sram_box yMin] < [$sram_box yMax] - [$pin_box yMax]} {
+    set y [expr {[$sram_box yMin] - round(($macro_halo + $row_height) * $dbu)}]
+  } else {
+    set y [expr {[$sram_box yMax] + round($macro_halo * $dbu)}]
+  }
+  $buffer setLocation $x $y
   $buffer setPlacementStatus PLACED
-  puts "SRAM $name: clock from [$feed getName], beside [$leaf getName]"
+  puts "SRAM $name: clock from [$feed getName], buffer at its clock pin"
 }
+global_connect
+detailed_placement
+
+# CLOCK FANOUT
+# The tree builder left root buffers with up to 32 loads. Each clock net over the
+# kit's fanout limit is split by bisection of its loads' area, with a buffer of the
+# driver's type at the centre of each part.
+proc clock_load_groups {loads limit} {
+  if {[llength $loads] <= $limit} {
+    return [list $loads]
+  }
+  set xs {}
+  set ys {}
+  foreach iterm $loads {
+    lassign [$iterm getAvgXY] found x y
+    lappend xs $x
+    lappend ys $y
+  }
+  set width [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]}]
+  set height [expr {[tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
+  set keyed {}
+  foreach iterm $loads x $xs y $ys {
+    lappend keyed [list [expr {$width >= $height ? $x : $y}] $iterm]
+  }
+  set sorted {}
+  foreach item [lsort -real -index 0 $keyed] {
+    lappend sorted [lindex $item 1]
+  }
+  set half [expr {[llength $sorted] / 2}]
+  return [concat [clock_load_groups [lrange $sorted 0 [expr {$half - 1}]] $limit] \
+    [clock_load_groups [lrange $sorted $half end] $limit]]
+}
+
+set split_nets 0
+foreach net [$block getNets] {
+  if {[$net getSigType] ne "CLOCK"} {
+    continue
+  }
+  set driver ""
+  set loads {}
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      set driver [$iterm getInst]
+    } else {
+      lappend loads $iterm
+    }
+  }
+  if {$driver eq "" || [llength $loads] <= $clock_max_fanout} {
+    continue
+  }
+  set master [$driver getMaster]
+  set part 0
+  foreach group [clock_load_groups $loads $clock_max_fanout] {
+    set name [$driver getName]_split_$part
+    set buffer [odb::dbInst_create $block $master $name]
+    set part_net [odb::dbNet_create $block ${name}_net]
+    $part_net setSigType CLOCK
+    [$buffer findITerm A] connect $net
+    [$buffer findITerm X] connect $part_net
+    set x 0
+    set y 0
+    foreach iterm $group {
+      lassign [$iterm getAvgXY] found load_x load_y
+      incr x $load_x
+      incr y $load_y
+      $iterm disconnect
+      $iterm connect $part_net
+    }
+    $buffer setLocation [expr {$x / [llength $group]}] [expr {$y / [llength $group]}]
+    $buffer setPlacementStatus PLACED
+    incr part
+  }
+  puts "clock net [$net getName]: [llength $loads] loads split over $part buffers"
+  incr split_nets
+}
+puts "clock nets split: $split_nets"
 global_connect
 detailed_placement
 
@@ -197,6 +283,7 @@ set_propagated_clock [all_clocks]
 set ::clock_tree_built 1
 read_constraints
 estimate_parasitics -placement
+repair_design -max_wire_length $max_wire_length
 repair_timing -setup -skip_last_gasp
 repair_timing -hold -hold_margin $hold_margin
 detailed_placement

@@ -12,13 +12,31 @@ dict for {layer adjustment} $layer_adjustments {
 }
 
 # DETAILED ROUTE
-# The guides are kept in the database, so the router starts from them. The
-# routed database is written before antenna repair, which is a stage of its own.
+# The guides are kept in the database, so the router starts from them.
 detailed_route \
   -or_seed $route_seed \
   -output_drc $report_dir/route_drc.rpt \
   -output_maze $report_dir/route_maze.log \
   -droute_end_iter $route_iterations \
   -verbose 1
+
+# ANTENNAS
+# Each round is run in this session, so that the router keeps its state and routes
+# again only what the diodes disturbed.
+set antenna_round 0
+while {[check_antennas -report_file $report_dir/antenna_$antenna_round.rpt] > 0 && $antenna_round < $antenna_repair_rounds} {
+  incr antenna_round
+  remove_fillers
+  repair_antennas $antenna_cell -ratio_margin 10
+  filler_placement $fill_cells
+  global_connect
+  detailed_route \
+    -or_seed $route_seed \
+    -output_drc $report_dir/route_drc_$antenna_round.rpt \
+    -droute_end_iter $antenna_route_iterations \
+    -verbose 1
+}
+puts "antenna rounds after routing: $antenna_round"
+
 global_connect
 write_db $build_dir/detail_route.odb

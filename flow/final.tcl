@@ -38,4 +38,5 @@ write_verilog -include_pwr_gnd $final_dir/occ.pg.v
 define_process_corner -ext_model_index 0 X
 extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
 write_spef $final_dir/occ.spef
+read_corner_spef $final_dir/occ.spef
 report_stage final

@@ -6,9 +6,11 @@ source $platform_dir/setRC.tcl
 set_dont_use $dont_use_cells
 
 # GLOBAL PLACEMENT
-# Timing-driven mode is left off. With the scan inputs still open it changed
-# neither wirelength nor slack in a trial on this netlist.
-global_placement -density $place_density -skip_io -routability_driven
+# The pins are fixed at the floorplan and placed with the cells, so that the port
+# registers and buffers are pulled to their edges. Timing-driven mode is left off.
+# With the scan inputs still open it changed neither wirelength nor slack in a
+# trial on this netlist.
+global_placement -density $place_density -routability_driven
 
 # SCAN CHAINS
 source [file join [file dirname [info script]] scan_stitch.tcl]

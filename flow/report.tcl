@@ -36,7 +36,7 @@ proc path_table {group count} {
 proc report_stage {stage} {
   global report_dir
   set summary [open $report_dir/$stage.timing.txt w]
-  puts $summary "stage $stage, slow corner, ideal clocks"
+  puts $summary "stage $stage, setup at the slow corner"
   puts $summary [format "%-12s %9s %11s %9s" group wns_ns tns_ns endpoints]
   foreach group {clk_core clk_fab asynchronous {path delay}} {
     lassign [group_slack $group] wns tns count
@@ -48,6 +48,14 @@ proc report_stage {stage} {
     puts $summary [format "%-12s %9s %11.3f %9d" [string map {" " _} $group] $wns_text $tns $count]
     puts [format "TIMING %s %s wns %s tns %.3f endpoints %d" $stage [string map {" " _} $group] $wns_text $tns $count]
   }
+  set hold_paths [find_timing_paths -path_delay min -group_path_count 1]
+  if {[llength $hold_paths]} {
+    set hold [format %.3f [get_property [lindex $hold_paths 0] slack]]
+  } else {
+    set hold -
+  }
+  puts $summary "hold wns $hold ns, every corner"
+  puts "TIMING $stage hold wns $hold"
   foreach group {clk_core clk_fab} {
     puts $summary "\nworst $group paths: slack, stages, start -> end"
     puts $summary [join [path_table $group 20] \n]
@@ -56,4 +64,23 @@ proc report_stage {stage} {
 
   report_checks -path_delay max -group_path_count 3 -fields {slew cap fanout} -digits 3 > $report_dir/$stage.paths.txt
   report_check_types -max_slew -max_capacitance -max_fanout -violators > $report_dir/$stage.electrical.txt
+}
+
+# Reads an extracted SPEF for each corner. Sign-off times the slow corner with 12%
+# more wire capacitance than nominal and the fast corner with 12% less, so the
+# corner copies carry that factor in their capacitance unit.
+proc read_corner_spef {spef} {
+  foreach {corner factor} {slow 1.12 fast 0.88} {
+    set source [open $spef]
+    set copy [open $spef.$corner w]
+    while {[gets $source line] >= 0} {
+      if {[regexp {^\*C_UNIT\s+([0-9.eE+-]+)\s+(\S+)} $line -> value unit]} {
+        set line "*C_UNIT [expr {$value * $factor}] $unit"
+      }
+      puts $copy $line
+    }
+    close $source
+    close $copy
+    read_spef -corner $corner $spef.$corner
+  }
 }

@@ -48,7 +48,7 @@ set sram_m5_width 2.0
 set sram_m5_pitch 20.0
 
 # PLACEMENT
-set place_density 0.60
+set place_density 0.50
 set fab_region_height 120.0
 set decide_width 300.0
 set decide_occupancy 0.5
@@ -60,18 +60,30 @@ set clock_buffers {sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16}
 set clock_root_buffer sg13g2_buf_16
 set clock_cluster_size 8                  ;# the kit's fanout limit
 set clock_cluster_diameter 60.0
-set clock_buffer_distance 250.0
+set clock_buffer_distance 100.0
+set clock_max_fanout 8
 set gate_delay_buffer sg13g2_buf_2
 set gate_delay_step 0.10                   ;# ns, one sg13g2_buf_2 at the slow corner
 set hold_margin 0.05
 
+# REPAIR
+# A sg13g2_buf_2 at the slow corner drives 1000 um of average wire (0.173 fF/um)
+# with a 0.57 ns output slew, and a buf_1 with 1.13 ns. A limit of 400 um put 6,889
+# buffers on 3,019 nets after the tree, and global route no longer cleared its
+# overflow.
+set max_wire_length 1000.0
+
 # ROUTING
 set min_signal_layer Metal2
 set max_signal_layer Metal5
+# Reductions of 0.45 on Metal2 and 0.3 on Metal3 moved 9% of their demand up to
+# Metal4 and Metal5, but repair at global route then stalled in the incremental
+# router for over ten minutes, where these values took one.
 set layer_adjustments {Metal2 0.35 Metal3 0.15 Metal4 0.15 Metal5 0.05}
 set fill_cells {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
 set antenna_cell sg13g2_antennanp
 set route_seed 42
 set route_iterations 20                   ;# the last few markers stopped moving after 14
-set antenna_repair_rounds 2
+set antenna_margin 50                     ;# percent, at global route
+set antenna_repair_rounds 4
 set antenna_route_iterations 10
