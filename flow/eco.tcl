@@ -3,8 +3,9 @@ source [file join [file dirname [info script]] open.tcl]
 # INPUTS
 # The round serves any routed database, so the databases and the constraints are
 # named by the environment: ECO_INPUT_DB, ECO_OUTPUT_DB, ECO_SDC, and optionally
-# ECO_EDITS (a Tcl file sourced in place of the default repair) and ECO_MARKERS
-# (a router report whose signal nets are routed again).
+# ECO_EDITS (a Tcl file sourced in place of the default repair), ECO_MARKERS
+# (a router report whose signal nets are routed again), ECO_ROUTE_ITERATIONS and
+# ECO_ANTENNA_ROUNDS.
 set eco_script [file normalize [info script]]
 set input_db $::env(ECO_INPUT_DB)
 set output_db $::env(ECO_OUTPUT_DB)
@@ -12,6 +13,7 @@ set sdc_file $::env(ECO_SDC)
 set edits_file [expr {[info exists ::env(ECO_EDITS)] ? $::env(ECO_EDITS) : ""}]
 set marker_file [expr {[info exists ::env(ECO_MARKERS)] ? $::env(ECO_MARKERS) : ""}]
 set threads [expr {[info exists ::env(NUM_CORES)] ? $::env(NUM_CORES) : 4}]
+set eco_route_iterations [expr {[info exists ::env(ECO_ROUTE_ITERATIONS)] ? $::env(ECO_ROUTE_ITERATIONS) : $route_iterations}]
 set rc_rules $::env(PDK_ROOT)/ihp-sg13g2/libs.tech/librelane/openrcx/IHP_rcx_patterns.rules
 set eco_prefix $report_dir/[file rootname [file tail $output_db]]
 
@@ -365,7 +367,7 @@ dict for {name reason} $changed_nets {
 detailed_route \
   -or_seed $route_seed \
   -output_drc $eco_prefix.route_drc.rpt \
-  -droute_end_iter $route_iterations \
+  -droute_end_iter $eco_route_iterations \
   -verbose 1
 set route_markers [count_markers $eco_prefix.route_drc.rpt]
 
@@ -436,7 +438,7 @@ lappend lines "instances before the round, fill excluded: [dict size $cells_befo
 lappend lines "cells added [llength $added], resized [llength $resized], moved [llength $moved], removed [llength $removed]"
 lappend lines "nets routed again [dict size $changed_nets], removed $removed_nets"
 lappend lines "nets kept [expr {$kept - [llength $kept_changed]}] of $kept, kept nets whose wires changed [llength $kept_changed]"
-lappend lines "router markers $route_markers, antenna rounds $antenna_round, antenna nets $antenna_before before and $antenna_nets after"
+lappend lines "router iterations $eco_route_iterations, markers $route_markers, antenna rounds $antenna_round of $eco_antenna_rounds, antenna nets $antenna_before before and $antenna_nets after"
 lappend lines "nets without wire $open_nets"
 lappend lines ""
 lappend lines [format "%-12s %-6s %10s %10s %8s %10s %10s %8s" check corner wns_before tns_before ends wns_after tns_after ends]
