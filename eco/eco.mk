@@ -8,9 +8,10 @@ ECO_SDC := eco/occ_eco.sdc
 ECO_ROUTED_DB := $(ECO_BUILD_DIR)/antenna.odb
 ECO_FINAL_DB := $(ECO_BUILD_DIR)/final/occ.odb
 ECO_FINAL_GDS := $(ECO_BUILD_DIR)/final/occ.gds
+ECO_NETS_REPORT := $(ECO_BUILD_DIR)/reports/antenna.nets.txt
 ECO_SCRIPTS := flow/eco.tcl eco/edits.tcl eco/pins.tcl $(ECO_SDC) eco/func.sdc eco/shift.sdc $(OPEN_SCRIPTS)
 
-.PHONY: eco-sdc eco-route eco-final eco-gds eco-check-clocks eco-signoff
+.PHONY: eco-sdc eco-route eco-final eco-gds eco-check-wires eco-check-clocks eco-signoff
 
 eco-sdc:
 	python3 eco/make_sdc.py --check
@@ -29,7 +30,16 @@ eco-gds: eco-final
 	  flow/stream.sh
 
 # CHECKS
-# The frozen check's except list must name the cells of this round.
+# The frozen check's except list must name the cells of this round. Every net
+# that the round did not route again must keep its wire, and the nets report
+# names each one that did not (kept_changed).
+eco-check-wires: eco-route
+	@test -f $(ECO_NETS_REPORT) || { echo "eco-check-wires: $(ECO_NETS_REPORT) is missing"; exit 1; }
+	@kept=$$(grep -c '^kept_changed ' $(ECO_NETS_REPORT)); \
+	echo "eco-check-wires: $$kept kept nets with changed wires in $(ECO_NETS_REPORT)"; \
+	grep '^kept_changed ' $(ECO_NETS_REPORT) | head -20; \
+	test $$kept -eq 0
+
 eco-check-clocks: eco-final
 	CHECK_DB=$(ECO_FINAL_DB) $(OPENROAD) scripts/check_clocks.tcl
 
@@ -37,5 +47,5 @@ eco-signoff: eco-gds
 	@status=0; \
 	python3 eco/frozen_except.py --check || status=1; \
 	signoff run signoff/occ_eco.toml -j $(NUM_CORES) --out build/signoff/occ_eco $(SIGNOFF_ARGS) || status=1; \
-	$(MAKE) --no-print-directory -k eco-check-clocks || status=1; \
+	$(MAKE) --no-print-directory -k eco-check-wires eco-check-clocks || status=1; \
 	exit $$status
