@@ -8,7 +8,7 @@ Sizes
 
 A 1920x1080 picture has 240 x 135 blocks and 480 x 270 = 129,600 sub-blocks. At one sub-block per 8 cycles a frame takes 1,036,800 cycles, 7.80 ms, so the block runs at 128.3 frames per second at 133 MHz. At 120 Hz a frame period is 1,108,333 cycles, which leaves about 71,500 cycles between frames.
 
-A block vector has a 10-bit horizontal and an 8-bit vertical component in quarter-pel, so it reaches plus or minus 16 block columns and plus or minus 4 block rows. The windows reach plus or minus ``REACH`` columns and plus or minus 2 rows, and projections beyond them are clamped. ``REACH`` is a parameter of ``occ`` with its default in ``occ_pkg``. The trial synthesis set it to 8, the value from 8 to 16 that comes nearest the cell estimate.
+A block vector has a 10-bit horizontal and an 8-bit vertical component in quarter-pel, so it reaches plus or minus 16 block columns and plus or minus 4 block rows. The windows reach plus or minus ``REACH`` columns and plus or minus 2 rows, and projections beyond them are clamped. ``REACH`` is a parameter of ``occ`` with its default in ``occ_pkg``. The trial synthesis set it to 8, the value from 8 to 16 that comes nearest the cell estimate. The frozen RTL is verified for ``REACH`` 8 to 13 only. From 14 on, a loader can walk past the end of a row in a 16-block-wide frame before it knows the frame width, and the testbench fails (``verification.rst``). The fix changes the ``REACH`` 8 netlist, so it waits for a new RTL release, and 14 to 16 are a limit of this one.
 
 Units
 -----

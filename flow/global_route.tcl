@@ -77,12 +77,18 @@ detailed_placement
 global_route -end_incremental -congestion_report_file $report_dir/congestion_repair_design.rpt
 
 # TIMING REPAIR
+# Nets that the repair changes are estimated from placement. With the router as
+# the source, hold repair routed and legalized again after every few buffers, at
+# about a minute each, for 154 endpoints. The router does not know the new nets,
+# so the design is legalized and routed again in full, which takes about a minute.
 estimate_parasitics -global_routing
+est::set_parasitics_src placement
 repair_timing -setup -skip_last_gasp
 repair_timing -hold -hold_margin $hold_margin
-global_route -start_incremental
 detailed_placement
-global_route -end_incremental -congestion_report_file $report_dir/congestion_repair_timing.rpt
+pin_access
+global_route -congestion_iterations 100 -congestion_report_file $report_dir/congestion_repair_timing.rpt -verbose
+estimate_parasitics -global_routing
 
 # ANTENNAS
 repair_antennas $antenna_cell -iterations 5 -ratio_margin $antenna_margin
