@@ -1,0 +1,207 @@
+include = ["signoff/occ.limits.toml", "signoff/occ.power.toml"]
+design = "design.json"
+patience = 4
+
+[files]
+synth = "build/occ/synth/occ.synth.v"
+odb = "build/occ_eco/final/occ.odb"
+gds = "build/occ_eco/final/occ.gds"
+
+[[mode]]
+name = "func"
+sdc = ["eco/func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["eco/shift.sdc"]
+
+[[macro]]
+name = "RM_IHPSG13_1P_256x48_c2_bm_bist"
+
+# SCAN
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "scan flops replace the plain ones at the floorplan and the chains are stitched after global placement"
+
+# RESETS
+[[crossing]]
+scheme = "reset"
+from = ["rst_core_n", "rst_fab_n"]
+modes = ["func"]
+reason = "asynchronous reset pins, asserted at once and released through occ_rstsync in each domain"
+
+[[crossing]]
+scheme = "other"
+from = ["rst_core_n", "rst_fab_n"]
+modes = ["shift"]
+reason = "test_mode bypasses the reset synchronizers so that the tester drives each domain's reset from its pin"
+
+[power]
+workload = "test=workload"
+
+# REVISION BUDGETS
+[[timing.port]]
+name = "req_*"
+modes = ["func"]
+input_ns = [0.0, 4.1]
+
+[[timing.port]]
+name = "res_*"
+modes = ["func"]
+output_ns = [0.0, 3.9]
+
+# FROZEN BASE
+# The revision starts from the base's final database. Only the cells that the
+# round adds or moves may differ in placement; except is written by
+# eco/frozen_except.py from the round's cell report.
+[frozen]
+start = "build/occ/final/occ.odb"
+keep = ["ports", "logic", "clock_tree", "outline", "placement"]
+reason = "pin and timing ECO of the revision: buffers, resized and moved cells on the request, result and repaired paths"
+except = [
+  "hold13402",
+  "u_window_next/hold13401",
+  "hold13400",
+  "hold13399",
+  "hold13398",
+  "hold13397",
+  "hold13396",
+  "hold13395",
+  "hold13394",
+  "hold13393",
+  "hold13392",
+  "hold13391",
+  "hold13390",
+  "hold13389",
+  "u_window_next/hold13388",
+  "u_window_next/hold13387",
+  "hold13386",
+  "hold13385",
+  "hold13384",
+  "u_window_prev/hold13383",
+  "hold13382",
+  "hold13381",
+  "u_window_next/hold13380",
+  "hold13379",
+  "hold13378",
+  "u_window_next/hold13377",
+  "hold13376",
+  "hold13375",
+  "hold13374",
+  "hold13373",
+  "hold13372",
+  "hold13371",
+  "u_window_next/hold13370",
+  "hold13369",
+  "hold13368",
+  "hold13367",
+  "hold13366",
+  "hold13365",
+  "hold13364",
+  "hold13363",
+  "hold13362",
+  "hold13361",
+  "hold13360",
+  "hold13359",
+  "hold13358",
+  "hold13357",
+  "hold13356",
+  "hold13355",
+  "hold13354",
+  "hold13353",
+  "hold13352",
+  "hold13351",
+  "hold13350",
+  "hold13349",
+  "hold13348",
+  "hold13347",
+  "hold13346",
+  "hold13345",
+  "hold13344",
+  "u_window_next/hold13343",
+  "hold13342",
+  "hold13341",
+  "hold13340",
+  "hold13339",
+  "hold13338",
+  "hold13337",
+  "hold13336",
+  "u_window_next/hold13335",
+  "hold13334",
+  "hold13332",
+  "u_window_next/hold13331",
+  "hold13330",
+  "hold13329",
+  "hold13328",
+  "u_fbuf_prev_2/hold13327",
+  "u_loader_next/rebuffer13326",
+  "u_loader_next/rebuffer13325",
+  "rebuffer13324",
+  "rebuffer13323",
+  "rebuffer13322",
+  "rebuffer13321",
+  "rebuffer13320",
+  "max_cap13319",
+  "wire13318",
+  "u_gather_next_1/wire13317",
+  "output7542",
+  "output7541",
+  "output7540",
+  "output7539",
+  "output7538",
+  "output7537",
+  "output7536",
+  "output7535",
+  "output7534",
+  "output7533",
+  "output7532",
+  "output7531",
+  "output7530",
+  "output7529",
+  "output7528",
+  "output7527",
+  "output7526",
+  "output7525",
+  "output7524",
+  "output7523",
+  "output7522",
+  "output7521",
+  "output7520",
+  "output7519",
+  "output7518",
+  "output7517",
+  "output7516",
+  "output7515",
+  "output7514",
+  "output7513",
+  "output7512",
+  "output7511",
+  "output7510",
+  "output7509",
+  "output7508",
+  "output7507",
+  "output7506",
+  "output7505",
+  "output7504",
+  "output7503",
+  "output7502",
+  "output7501",
+  "output7500",
+  "output7499",
+  "output7498",
+  "output7497",
+  "output7496",
+  "output7495",
+  "output7494",
+  "input7343",
+]
+
+# ECO SIZE
+# At most 3% of the base's 54,008 standard-cell instances (53,483 logic and clock
+# cells and 525 antenna diodes; fill excluded, and the flow places no taps).
+[[goal]]
+figure = "eco_cells"
+value = "cells_added + cells_moved"
+max = 1620
