@@ -20,7 +20,7 @@ FLOORPLAN_DB := $(BUILD_DIR)/floorplan.odb
 GLOBAL_DB := $(BUILD_DIR)/global_place.odb
 PLACED_DB := $(BUILD_DIR)/placed.odb
 
-.PHONY: synth floorplan global_place place cts global_route route antenna final gds picture picture-gds ci-flow check-flow check-floorplan check-cases early
+.PHONY: synth floorplan global_place place cts global_route route antenna eco final gds picture picture-gds ci-flow check-flow check-floorplan check-cases early
 
 # SYNTHESIS
 synth:
@@ -64,12 +64,22 @@ antenna: route
 	@$(STAGE) antenna $(ANTENNA_DB) $(ROUTED_DB) flow/antenna.tcl $(OPEN_SCRIPTS) -- \
 	  $(ROUTE_OPENROAD) flow/antenna.tcl
 
+# ECO ROUND
+# Hold, the last setup paths, slew, capacitance, antennas and router markers are
+# repaired on the routed database, and only the nets that the round changes are
+# routed again.
+ECO_DB := $(BUILD_DIR)/eco.odb
+eco: antenna
+	@$(STAGE) eco $(ECO_DB) $(ANTENNA_DB) $(BUILD_DIR)/reports/route_drc.rpt flow/eco.tcl $(OPEN_SCRIPTS) -- \
+	  env ECO_INPUT_DB=$(ANTENNA_DB) ECO_OUTPUT_DB=$(ECO_DB) ECO_SDC=$(SDC) ECO_MARKERS=$(BUILD_DIR)/reports/route_drc.rpt \
+	  $(ROUTE_OPENROAD) flow/eco.tcl
+
 # FINAL VIEWS AND GDS
 FINAL_DB := $(BUILD_DIR)/final/occ.odb
 FINAL_GDS := $(BUILD_DIR)/final/occ.gds
-final: antenna
-	@$(STAGE) final $(FINAL_DB) $(ANTENNA_DB) flow/final.tcl $(OPEN_SCRIPTS) -- \
-	  $(ROUTE_OPENROAD) flow/final.tcl
+final: eco
+	@$(STAGE) final $(FINAL_DB) $(ECO_DB) flow/final.tcl $(OPEN_SCRIPTS) -- \
+	  env FINAL_INPUT_DB=$(ECO_DB) $(ROUTE_OPENROAD) flow/final.tcl
 
 gds: final
 	@$(STAGE) gds $(FINAL_GDS) $(FINAL_DB) flow/stream.sh -- \
@@ -129,18 +139,31 @@ check-final: final
 power-sources: final
 	SOURCES_DB=$(FINAL_DB) $(OPENROAD) scripts/power_sources.tcl
 
-# SIGNOFF_ARGS=--record renews runs/signoff.csv from this run.
+# The stricter antenna deck sees nets into the SRAMs, whose pins carry no
+# antenna values.
+.PHONY: check-antenna-strict
+check-antenna-strict: gds
+	scripts/check_antenna_strict.sh $(FINAL_GDS) $(BUILD_DIR)/antenna_strict
+
+# SIGNOFF_ARGS=--record renews runs/signoff.csv from this run. Both revisions
+# and their hand-off views are built and checked.
 SIGNOFF_ARGS ?=
 signoff: gds power-sources
 	@status=0; \
 	signoff run signoff/occ.toml -j $(NUM_CORES) --out build/signoff/occ $(SIGNOFF_ARGS) || status=1; \
-	$(MAKE) --no-print-directory -k check-clocks check-final scan-shift xcheck || status=1; \
+	$(MAKE) --no-print-directory -k check-clocks check-final scan-shift xcheck check-antenna-strict || status=1; \
+	$(MAKE) --no-print-directory eco-signoff || status=1; \
+	$(MAKE) --no-print-directory views check-views VIEWS_REVISION=base || status=1; \
+	$(MAKE) --no-print-directory views check-views VIEWS_REVISION=eco || status=1; \
 	exit $$status
 
 # CONTINUOUS INTEGRATION
 .PHONY: ci
 ci:
 	scripts/ci.sh
+
+# ECO REVISION
+include eco/eco.mk
 
 # HAND-OFF VIEWS
 include flow/views.mk

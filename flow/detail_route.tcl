@@ -20,23 +20,12 @@ detailed_route \
   -droute_end_iter $route_iterations \
   -verbose 1
 
-# ANTENNAS
-# Each round is run in this session, so that the router keeps its state and routes
-# again only what the diodes disturbed.
-set antenna_round 0
-while {[check_antennas -report_file $report_dir/antenna_$antenna_round.rpt] > 0 && $antenna_round < $antenna_repair_rounds} {
-  incr antenna_round
-  remove_fillers
-  repair_antennas $antenna_cell -ratio_margin 10
-  filler_placement $fill_cells
-  global_connect
-  detailed_route \
-    -or_seed $route_seed \
-    -output_drc $report_dir/route_drc_$antenna_round.rpt \
-    -droute_end_iter $antenna_route_iterations \
-    -verbose 1
-}
-puts "antenna rounds after routing: $antenna_round"
-
 global_connect
 write_db $build_dir/detail_route.odb
+
+# ANTENNAS
+# A round of repair_antennas and detailed_route in this session began again at
+# 18,035 markers, close to a second full route of 40 minutes, so nets over the
+# limit are repaired by the ECO stage, which routes again only the nets that its
+# diodes touch. The count after routing is reported here.
+check_antennas -report_file $report_dir/antenna_0.rpt

@@ -1,6 +1,11 @@
 source [file join [file dirname [info script]] open.tcl]
 
-read_db $build_dir/antenna.odb
+# The base takes the ECO round's database, the ECO revision its own round's.
+if {[info exists ::env(FINAL_INPUT_DB)]} {
+  read_db $::env(FINAL_INPUT_DB)
+} else {
+  read_db $build_dir/antenna.odb
+}
 read_constraints
 source $platform_dir/setRC.tcl
 set_propagated_clock [all_clocks]
