@@ -35,8 +35,7 @@ proc extract_spef {db spef} {
   if {![file exists $spef]} {
     error "eco: extraction of $db wrote no $spef"
   }
-  read_spef -corner slow $spef
-  read_spef -corner fast $spef
+  read_corner_spef $spef
 }
 
 proc read_eco_constraints {} {
@@ -188,9 +187,9 @@ est::set_parasitics_src placement
 # EDITS
 # The placement repair left long nets on weak drivers that only the routed wire
 # shows, so the default edits are the usual repairs on the extracted parasitics.
-# Sign-off's slow corner takes the maximum RC, which the kit's rules give here at
-# nominal, so setup is repaired with a margin.
-set eco_setup_margin 0.10
+# The SPEF carries the corners' capacitance as sign-off takes it, and setup keeps
+# a small margin for the rerouted nets' estimate.
+set eco_setup_margin 0.05
 set eco_hold_margin 0.03
 
 # Nets that break the fanout limit of 8 only through their antenna diodes are
@@ -241,6 +240,13 @@ if {$edits_file ne ""} {
 } else {
   eco_repair
 }
+
+# ANTENNA DIODES
+# Diodes for the nets over the limit on the routed wires go in with the edits, so
+# that their nets are routed again in the round's one route. In the routing stage,
+# a round of repair_antennas and detailed_route in one session sent the router
+# back over the whole block (18,035 markers in its first pass).
+repair_antennas $antenna_cell -ratio_margin 10 -diode_only -allow_congestion
 
 # LEGALIZE
 # Only new, resized and moved cells may move: every other cell is locked for the
@@ -381,7 +387,7 @@ set antenna_before [check_antennas -report_file $eco_prefix.antenna_0.rpt]
 set antenna_nets $antenna_before
 while {$antenna_nets && $antenna_round < $eco_antenna_rounds} {
   incr antenna_round
-  repair_antennas $antenna_cell -ratio_margin 10 -allow_congestion
+  repair_antennas $antenna_cell -ratio_margin 10 -diode_only -allow_congestion
   detailed_route \
     -or_seed $route_seed \
     -output_drc $eco_prefix.route_drc.rpt \
