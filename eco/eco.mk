@@ -19,11 +19,11 @@ eco-sdc:
 eco-route: final eco-sdc
 	@BUILD_DIR=$(ECO_BUILD_DIR) $(STAGE) eco $(ECO_ROUTED_DB) $(FINAL_DB) $(ECO_SCRIPTS) -- \
 	  env ECO_INPUT_DB=$(FINAL_DB) ECO_OUTPUT_DB=$(ECO_ROUTED_DB) ECO_SDC=$(ECO_SDC) ECO_EDITS=eco/edits.tcl \
-	  $(OPENROAD) flow/eco.tcl
+	  $(ROUTE_OPENROAD) flow/eco.tcl
 
 eco-final: eco-route
 	@BUILD_DIR=$(ECO_BUILD_DIR) $(STAGE) final $(ECO_FINAL_DB) $(ECO_ROUTED_DB) flow/final.tcl $(OPEN_SCRIPTS) -- \
-	  $(OPENROAD) flow/final.tcl
+	  $(ROUTE_OPENROAD) flow/final.tcl
 
 eco-gds: eco-final
 	@BUILD_DIR=$(ECO_BUILD_DIR) $(STAGE) gds $(ECO_FINAL_GDS) $(ECO_FINAL_DB) flow/stream.sh -- \
