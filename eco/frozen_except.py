@@ -8,15 +8,17 @@ ROOT = pathlib.Path(__file__).resolve().parent.parent
 CONFIG = ROOT / "signoff" / "occ_eco.toml"
 REPORT = ROOT / "build" / "occ_eco" / "reports" / "antenna.cells.txt"
 
-# Cells that the round adds, moves or removes may differ from the base's placement.
-KINDS = ("added", "moved", "removed")
+# Cells that the round moves or removes differ from the base's placement. Added
+# cells change nothing that was there, and sign-off fails an except name that
+# matches no change, so they are left out.
+KINDS = ("moved", "removed")
 
 
 def cells(report):
     names = []
     for number, line in enumerate(report.read_text().splitlines(), 1):
         kind, _, name = line.partition(" ")
-        if kind not in KINDS + ("resized",) or not name:
+        if kind not in KINDS + ("added", "resized") or not name:
             sys.exit(f"frozen_except: {report}:{number}: unreadable line '{line}'")
         if kind in KINDS and name not in names:
             names.append(name)

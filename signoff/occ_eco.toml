@@ -53,99 +53,13 @@ modes = ["func"]
 output_ns = [0.0, 3.9]
 
 # FROZEN BASE
-# The revision starts from the base's final database. Only the cells that the
-# round adds or moves may differ in placement; except is written by
-# eco/frozen_except.py from the round's cell report.
+# The revision starts from the base's final database. The cells that the round
+# moves are excepted, written by eco/frozen_except.py from its cell report.
 [frozen]
 start = "build/occ/final/occ.odb"
 keep = ["ports", "logic", "clock_tree", "outline", "placement"]
-reason = "pin and timing ECO of the revision: buffers, resized and moved cells on the request, result and repaired paths"
+reason = "pin and timing ECO of the revision: the port buffers move beside the request and result pins on the south edge"
 except = [
-  "hold13402",
-  "u_window_next/hold13401",
-  "hold13400",
-  "hold13399",
-  "hold13398",
-  "hold13397",
-  "hold13396",
-  "hold13395",
-  "hold13394",
-  "hold13393",
-  "hold13392",
-  "hold13391",
-  "hold13390",
-  "hold13389",
-  "u_window_next/hold13388",
-  "u_window_next/hold13387",
-  "hold13386",
-  "hold13385",
-  "hold13384",
-  "u_window_prev/hold13383",
-  "hold13382",
-  "hold13381",
-  "u_window_next/hold13380",
-  "hold13379",
-  "hold13378",
-  "u_window_next/hold13377",
-  "hold13376",
-  "hold13375",
-  "hold13374",
-  "hold13373",
-  "hold13372",
-  "hold13371",
-  "u_window_next/hold13370",
-  "hold13369",
-  "hold13368",
-  "hold13367",
-  "hold13366",
-  "hold13365",
-  "hold13364",
-  "hold13363",
-  "hold13362",
-  "hold13361",
-  "hold13360",
-  "hold13359",
-  "hold13358",
-  "hold13357",
-  "hold13356",
-  "hold13355",
-  "hold13354",
-  "hold13353",
-  "hold13352",
-  "hold13351",
-  "hold13350",
-  "hold13349",
-  "hold13348",
-  "hold13347",
-  "hold13346",
-  "hold13345",
-  "hold13344",
-  "u_window_next/hold13343",
-  "hold13342",
-  "hold13341",
-  "hold13340",
-  "hold13339",
-  "hold13338",
-  "hold13337",
-  "hold13336",
-  "u_window_next/hold13335",
-  "hold13334",
-  "hold13332",
-  "u_window_next/hold13331",
-  "hold13330",
-  "hold13329",
-  "hold13328",
-  "u_fbuf_prev_2/hold13327",
-  "u_loader_next/rebuffer13326",
-  "u_loader_next/rebuffer13325",
-  "rebuffer13324",
-  "rebuffer13323",
-  "rebuffer13322",
-  "rebuffer13321",
-  "rebuffer13320",
-  "max_cap13319",
-  "wire13318",
-  "u_gather_next_1/wire13317",
   "output7542",
   "output7541",
   "output7540",
