@@ -1,9 +1,10 @@
 #!/usr/bin/env bash
 # Usage: scripts/check_antenna_strict.sh GDS OUT_DIR
 set -euo pipefail
-gds=$1
-out=$2
-mkdir -p "$out"
+mkdir -p "$2"
+# KLayout resolves a relative report path from the layout's folder.
+gds=$(realpath "$1")
+out=$(realpath "$2")
 
 # STRICT DECK
 # The kit's deck counts a gate as protected when any diode joins its net, even
