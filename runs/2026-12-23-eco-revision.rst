@@ -134,3 +134,33 @@ What was not run or stays open
 - On gcd, ``repair_timing -setup`` stopped with RSZ-0074 when it rebuffered along the global route's trees. The round was not rerun there with a different move sequence.
 - ``sta::max_fanout_violation_count`` crashed (signal 11), so the round's report has no fanout count.
 - Drc, lvs, antenna, power, ir and the function and logic groups other than frozen were not run on the revision.
+
+Revision on the closure base
+----------------------------
+
+``make eco-gds`` then built the revision from the final database of the closure pass (flow of commit 5e5b6b4, ``2026-12-23-closure-pass.rst``), with the round's defaults (20 router passes, at most 2 antenna rounds) at 12 threads. The eco stage took 1,020 s, final 71 s and the GDS 8 s::
+
+    instances before the round, fill excluded: 56346 (BLOCK, 9, CORE, 54962, CORE_ANTENNACELL, 1375)
+    cells added 27, resized 1, moved 50, removed 1
+    nets routed again 155, removed 1
+    nets kept 54604 of 54730, kept nets whose wires changed 126
+    router iterations 20, markers 0, antenna rounds 1 of 2, antenna nets 1 before and 0 after
+
+    check        corner wns_before tns_before     ends  wns_after  tns_after     ends
+    setup        slow       -0.763     -1.648       13     -0.847     -0.947        2
+    hold         fast        0.020      0.000        0      0.028      0.000        0
+    slew         all            17          -        -          6
+    capacitance  all            18          -        -         18
+
+The router's markers were ``676 220 213 17 11 11 0`` and, in the antenna round for one net, ``35 0``. Added and moved cells come to 77, 0.14% of the base's standard-cell instances, against the 3% bound. ``eco/frozen_except.py`` rewrote the except list from this round's cell report (51 cells). The setup miss at the slow corner is the base's, on the window-to-gather select paths, and the revision's ports meet their budgets at every corner (``eco/port_slack.tcl`` on the revision's final database with the SPEF of ``flow/final.tcl``):
+
+================= ============ ============ =========== ==========
+Corner            req_strobe   req_strobe   res_*       res_*
+                  setup (ns)   hold (ns)    setup (ns)  hold (ns)
+================= ============ ============ =========== ==========
+slow_1p08V_125C   +0.343       +0.869       +2.729      +0.358
+typ_1p20V_25C     +1.467       +0.518       +2.992      +0.209
+fast_1p32V_m40C   +2.104       +0.306       +3.132      +0.129
+================= ============ ============ =========== ==========
+
+The sign-off run on this build (``make eco-signoff``) read the goal's earlier bound of 1,620 cells, 3% of the first base's 54,008 instances. The bound now follows the closure base, 3% of 56,337 or 1,690; the round's 77 cells pass both.

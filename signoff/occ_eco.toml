@@ -110,12 +110,13 @@ except = [
   "output7495",
   "output7494",
   "input7343",
+  "u_seq/gain12643",
 ]
 
 # ECO SIZE
-# At most 3% of the base's 54,008 standard-cell instances (53,483 logic and clock
-# cells and 525 antenna diodes; fill excluded, and the flow places no taps).
+# At most 3% of the base's 56,337 standard-cell instances (54,962 logic and clock
+# cells and 1,375 antenna diodes; fill excluded, and the flow places no taps).
 [[goal]]
 figure = "eco_cells"
 value = "cells_added + cells_moved"
-max = 1620
+max = 1690
