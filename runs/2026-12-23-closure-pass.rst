@@ -1,7 +1,7 @@
 Closure pass
 ============
 
-The flow of commits 3fe4144 to 3b1c1a4 (the changes of ``2026-12-23-global-route-trials.rst``, the routed database written before antennas, the ECO stage in make) was built with ``make gds`` into an empty build folder, placement stages at 6 threads and routing stages at 12 (``PLACE_CORES`` and ``ROUTE_CORES``). Two stages were rerun after a fault, as told below.
+The flow of commits 3fe4144 to 5e5b6b4 (the changes of ``2026-12-23-global-route-trials.rst``, the routed database written before antennas, the ECO stage in make) was built with ``make gds`` into an empty build folder, placement stages at 6 threads and routing stages at 12 (``PLACE_CORES`` and ``ROUTE_CORES``). Two stages were rerun after a fault, as told below.
 
 Stage times
 -----------
@@ -64,3 +64,20 @@ The ECO stage (``flow/eco.tcl``) ran on ``antenna.odb`` with the router's report
 The added cells are 249 hold buffers, 54 buffers of ``repair_design``, 11 setup buffers and 364 diodes. The router's markers were ``9737 1972 1692 339 177 155 35 31 31 0`` in the round's route (25 minutes) and ``1912 340 240 92 76 76 0`` in its one antenna round (31 minutes, 14 of them in one stubborn-tile pass), after which no net was over the limit. The antenna round, like the one in the routing stage, sent the router well beyond the 14 nets, so 1,451 kept nets had their wires changed.
 
 Setup was repaired to +0.065 ns on the resizer's estimate, and the routed select nets then read -0.763 ns. The resizer estimates a changed net from its Steiner tree, and the rerouted select nets in the crowded gather region came out longer. This is the one setup miss left, on 4 endpoints.
+
+Sign-off and own checks
+-----------------------
+
+``signoff run signoff/occ.toml -j 10 --out build/signoff/occ --record`` on this build, with the pending list of commit ab47ca0, took about 38 minutes (DRC 2,060 s)::
+
+    SIGNOFF FAIL occ (not signed off): 22 passed; failed: routing, antenna, drc, lvs, slack, clocks, electrical
+    figures: ... cell_area_um2=1.0195e+06 wire_length_um=5.8922e+06 power_mw=63.017 setup_slack_ns=-0.76332 hold_slack_ns=0.020234
+
+Routing, antenna, DRC, LVS, hold, the clock-pin slew and the tree's fanout failed only on pending rows that no longer matched a failure, so those rows are gone. What fails is setup at the slow corner (-0.763 ns, 4 of 15,392 endpoints) and slew and capacitance: 17 pins over at the slow corner, led by the SRAM data inputs ``u_fbuf_cur_0/u_sram/A_DIN[10]`` and ``u_fbuf_cur_1/u_sram/A_DIN[10]`` at 1.249 ns against the SRAM's 0.595, and 18 pins over capacitance, led by ``gain10710/X`` at 386 fF. IR drop was 0.296% and power 63.0 mW. A repeat of the run with the renewed list was started; its verdict is in the README if it finished.
+
+The own checks on the final database and netlist (``make -k check-clocks check-final scan-shift xcheck check-antenna-strict``):
+
+- ``scripts/check_clocks.tcl``: skew 0.399, 0.402 and 0.401 ns at slow, typical and fast, but insertion 2.825 ns at the slow corner against 2.7 (at ``u_fbuf_next_2/read_data[0]``), a miss. The tree builder's 100 um buffer distance puts chains of four ``buf_16`` on the trunks (``clkbuf_1_0_0`` to ``clkbuf_1_0_3``). The first pass, at 250 um, had 2.395 ns.
+- ``scripts/check_floorplan.tcl``: utilization 46.05%, outline, macros, pins, the fabric band, scan chains and layers pass. The south-east region fails on two wire-length buffers of ``u_decide`` outside the quarter.
+- Scan shift through all nine chains and the four-state reset simulation pass.
+- The stricter antenna deck, in 13 minutes: 28 markers, the worst at a ratio of 200.4, none above 220 (1,728 on the GDS of 3258ec8, 1,282 of them above 220). Its first run wrote no report, because KLayout took the relative report path from the layout's folder, and the check failed as it should. The script now passes absolute paths.
