@@ -1,11 +1,11 @@
 # HAND-OFF VIEWS
 # One revision's views from its final database, GDS, netlist and SDC folder.
 # The base revision is the default; VIEWS_REVISION=eco takes build/occ_eco/final
-# and the SDC written beside it. Every source can be given on its own.
+# and the revision's SDC in eco/. Every source can be given on its own.
 VIEWS_REVISION ?= base
 ifeq ($(VIEWS_REVISION),eco)
 VIEWS_SOURCE ?= build/occ_eco/final
-VIEWS_SDC_DIR ?= $(VIEWS_SOURCE)
+VIEWS_SDC_DIR ?= eco
 else
 VIEWS_SOURCE ?= build/occ/final
 VIEWS_SDC_DIR ?= constraints
