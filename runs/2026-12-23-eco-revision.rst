@@ -164,3 +164,10 @@ fast_1p32V_m40C   +2.104       +0.306       +3.132      +0.129
 ================= ============ ============ =========== ==========
 
 The sign-off run on this build (``make eco-signoff``) read the goal's earlier bound of 1,620 cells, 3% of the first base's 54,008 instances. The bound now follows the closure base, 3% of 56,337 or 1,690; the round's 77 cells pass both.
+
+``make eco-signoff`` on this build ran sign-off in about 33 minutes (DRC 1,907 s)::
+
+    SIGNOFF FAIL occ_eco (not signed off): 26 passed; failed: routing, slack, clocks, electrical, record
+    figures: ... cell_area_um2=1.02e+06 power_mw=63.013 setup_slack_ns=-0.84733 hold_slack_ns=0.02821
+
+Frozen (6 of 6, with the 51 cells of the except list), goals (with the cell bound), DRC, LVS, antenna, hold and IR pass. Routing, clocks and part of electrical failed only on pending rows of the earlier build, which are now replaced. What fails is setup at the slow corner (-0.847 ns, 2 endpoints, the base's select paths), slew on 6 pins and capacitance on 18 at the slow corner, and the record check, because ``runs/signoff.csv`` has no row for ``occ_eco`` and the run was made without ``--record``. Its own checks fail as listed: ``make eco-check-wires`` on 126 kept nets, and ``scripts/check_clocks.tcl`` on the frozen tree's insertion delay of 2.825 ns.

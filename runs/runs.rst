@@ -17,7 +17,7 @@ first routed     3258ec8 sign-off      -0.499    -1.4      -0.108    0        2 
 ECO trial        ba52a22 ECO route     -0.502    -1.4      -0.108    0        37 shorts  stopped, taken out in ff57674
 GRT trials       aacafa0 global route  +0.050    0         repaired  0        not run    see the trial record
 closure pass     5e5b6b4 sign-off      -0.763    -1.2      +0.020    0        0          1,019,539 at sign-off, 2316.96 x 1546.02
-ECO revision     ab47ca0 sign-off      -0.847    -0.9      met       0        ECO_DRC_T  77 cells added or moved
+ECO revision     ab47ca0 sign-off      -0.847    -0.9      met       0        0          77 cells added or moved
 ================ ======= ============= ========= ========= ========= ======== ========== ==================================
 
 Records: ``2026-12-22-trial.rst``, ``2026-12-22-reach-sweep.rst``, ``2026-12-22-placement-timing.rst``, ``2026-12-22-clock-and-route-trials.rst``, ``2026-12-22-first-full-pass.rst``, ``2026-12-23-routed-pass.rst``, ``2026-12-23-global-route-trials.rst``, ``2026-12-23-closure-pass.rst`` and ``2026-12-23-eco-revision.rst``. The closure pass and the ECO revision ran their routing stages at 12 threads and their placement stages at 6.

@@ -47,7 +47,7 @@ The ECO revision moves `req_strobe`, `res_valid` and `res_data` to the east half
 | res_* setup, slow / typ / fast | 3.9 ns budget | +2.729 / +2.992 / +3.132 ns | same |
 | clk_core setup, slow corner | 0 | -0.847 ns, a miss (2 endpoints, the base's select paths) | sign-off slack |
 | Hold, routing, antenna, LVS | | pass | sign-off |
-| DRC | 0 | ECO_DRC | sign-off drc |
+| DRC | 0 | clean | sign-off drc |
 | Router markers after the round | 0 | 0, 155 nets routed, 126 kept nets changed by the router (a miss of `make eco-check-wires`) | ECO round report |
 
 The base's `req_*` and `res_*` port entries come first in the configuration through the included limits file, so they may bind ahead of the revision's 4.1 and 3.9 ns entries. The SDC that sign-off read carries the revision's budgets, and `eco/port_slack.tcl` checks them.
