@@ -73,7 +73,7 @@ Sign-off and own checks
     SIGNOFF FAIL occ (not signed off): 22 passed; failed: routing, antenna, drc, lvs, slack, clocks, electrical
     figures: ... cell_area_um2=1.0195e+06 wire_length_um=5.8922e+06 power_mw=63.017 setup_slack_ns=-0.76332 hold_slack_ns=0.020234
 
-Routing, antenna, DRC, LVS, hold, the clock-pin slew and the tree's fanout failed only on pending rows that no longer matched a failure, so those rows are gone. What fails is setup at the slow corner (-0.763 ns, 4 of 15,392 endpoints) and slew and capacitance: 17 pins over at the slow corner, led by the SRAM data inputs ``u_fbuf_cur_0/u_sram/A_DIN[10]`` and ``u_fbuf_cur_1/u_sram/A_DIN[10]`` at 1.249 ns against the SRAM's 0.595, and 18 pins over capacitance, led by ``gain10710/X`` at 386 fF. IR drop was 0.296% and power 63.0 mW. A repeat of the run with the renewed list was started; its verdict is in the README if it finished.
+Routing, antenna, DRC, LVS, hold, the clock-pin slew and the tree's fanout failed only on pending rows that no longer matched a failure, so those rows are gone. What fails is setup at the slow corner (-0.763 ns, 4 of 15,392 endpoints) and slew and capacitance: 17 pins over at the slow corner, led by the SRAM data inputs ``u_fbuf_cur_0/u_sram/A_DIN[10]`` and ``u_fbuf_cur_1/u_sram/A_DIN[10]`` at 1.249 ns against the SRAM's 0.595, and 18 pins over capacitance, led by ``gain10710/X`` at 386 fF. IR drop was 0.296% and power 63.0 mW. A repeat of the run with the renewed list was started and had not finished when this record was written.
 
 The own checks on the final database and netlist (``make -k check-clocks check-final scan-shift xcheck check-antenna-strict``):
 

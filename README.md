@@ -10,7 +10,7 @@ The picture is the routed GDS of the base revision built from commit 5e5b6b4 (`m
 RTL freeze is declared at commit 85c1e61, which fixes the outline: die 2337.12 x 1568.70 um, core 2316.96 x 1546.02 um (`core_size` in `flow/settings.tcl`). The RTL has not changed since. After freeze an RTL change needs a reason from a report, a review or a failing test, recorded in `runs/`. The frozen RTL is verified for REACH 8 to 13. At 14 to 16 a loader walks past the end of a row in 16-wide frames, and the fix changes the REACH 8 netlist, so it is not applied (`doc/verification.rst`).
 
 ## Status
-The design is not signed off. The base revision was built from an empty build folder with the flow of commit 5e5b6b4, and its whole sign-off run (`signoff run signoff/occ.toml -j 10 --record`, with the pending list of commit ab47ca0) ended SIGNOFF FAIL. Apart from pending rows that no longer failed (routing, antenna, DRC, LVS, hold, clock slew and fanout all pass now), the misses that remain are setup at the slow corner on 4 endpoints and slew and capacitance on a few tens of pins, and two own checks miss: clock insertion delay and the decision unit's region. The pending list now holds exactly these (`signoff/pending`), and a repeat of the run with it was started (REPEAT). The figures below come from that run and from the own checks run beside it on the same build (`runs/2026-12-23-closure-pass.rst`) unless the table names another.
+The design is not signed off. The base revision was built from an empty build folder with the flow of commit 5e5b6b4, and its whole sign-off run (`signoff run signoff/occ.toml -j 10 --record`, with the pending list of commit ab47ca0) ended SIGNOFF FAIL. Apart from pending rows that no longer failed (routing, antenna, DRC, LVS, hold, clock slew and fanout all pass now), the misses that remain are setup at the slow corner on 4 endpoints and slew and capacitance on a few tens of pins, and two own checks miss: clock insertion delay and the decision unit's region. The pending list now holds exactly these (`signoff/pending`), and a repeat of the run with it was started but had not finished when this was written, so no SIGNOFF OPEN verdict is on record for it. The figures below come from that run and from the own checks run beside it on the same build (`runs/2026-12-23-closure-pass.rst`) unless the table names another.
 
 | Target | Limit | Base revision | Source |
 |---|---|---|---|
@@ -53,7 +53,7 @@ The ECO revision moves `req_strobe`, `res_valid` and `res_data` to the east half
 The base's `req_*` and `res_*` port entries come first in the configuration through the included limits file, so they may bind ahead of the revision's 4.1 and 3.9 ns entries. The SDC that sign-off read carries the revision's budgets, and `eco/port_slack.tcl` checks them.
 
 ## What is closed and open
-- Closed: specification and review table, reference model and cases, the full RTL at REACH 8, the self-checking testbench (twelve runs, all pass, with the reload and first-request segments of `late_row` and the fabric probe after each core reset), mutants (30 of 30) and coverage in CI, constraints for `func` and `shift`, and every flow stage from synthesis to GDS with an ECO round in make. On the base revision sign-off's routing, antenna, DRC, LVS, hold, IR, clock-pin slew and clock-tree fanout checks pass, as do scan shift, the four-state reset simulation, utilization, outline, pin edges, the fabric band, clock skew and the stricter antenna deck. The ECO revision is built by script from the base's final database and passes sign-off's frozen, routing, antenna, LVS and hold checks, with its ports inside the new budgets at every corner. The hand-off views (GDS, netlists, SPEF and Liberty per corner, SDC per mode, LEF abstract) are built by `make views` and checked by `make check-views` (`doc/integration.rst`). CI (`make ci`) passed on commit ab47ca0 in a clean worktree with an empty HOME in 12.5 minutes.
+- Closed: specification and review table, reference model and cases, the full RTL at REACH 8, the self-checking testbench (twelve runs, all pass, with the reload and first-request segments of `late_row` and the fabric probe after each core reset), mutants (30 of 30) and coverage in CI, constraints for `func` and `shift`, and every flow stage from synthesis to GDS with an ECO round in make. On the base revision sign-off's routing, antenna, DRC, LVS, hold, IR, clock-pin slew and clock-tree fanout checks pass, as do scan shift, the four-state reset simulation, utilization, outline, pin edges, the fabric band, clock skew and the stricter antenna deck. The ECO revision is built by script from the base's final database and passes sign-off's frozen, routing, antenna, LVS and hold checks, with its ports inside the new budgets at every corner. The hand-off views (GDS, netlists, SPEF and Liberty per corner, SDC per mode, LEF abstract) are built by `make views` and checked by `make check-views` (`doc/integration.rst`). CI (`make ci`) passed on commits ab47ca0 and 2236e9d in clean worktrees with an empty HOME, in about 12.5 minutes; later commits change only documents, records and the pending list.
 - Open on the base revision, each in `signoff/pending` with its figure: setup at the slow corner, -0.763 ns on 4 window-to-gather select paths, which the ECO round's Steiner estimate put at +0.065 ns before routing; slew at SRAM data inputs and capacitance on a few repair buffers; clock insertion delay 2.825 ns against 2.7 (the 100 um buffer spacing that cleared the root fanout added repeaters on the trunks); two wire-length buffers of the decision unit outside the south-east quarter.
 - Open on the ECO revision: the base's setup miss (-0.847 ns on 2 endpoints), slew and capacitance, the frozen tree's insertion delay, and 126 kept nets whose wires the router changed.
 - Not run: `make signoff` did not run as one command from a clean checkout. Its parts ran on the same build at commits 5e5b6b4 to 6269d88: the base's sign-off, the own checks, `make eco-gds`, `make eco-signoff` and the views of both revisions, each named in the run records. Release 1.0 is not declared, since neither revision is signed off.
