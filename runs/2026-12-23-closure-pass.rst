@@ -81,3 +81,18 @@ The own checks on the final database and netlist (``make -k check-clocks check-f
 - ``scripts/check_floorplan.tcl``: utilization 46.05%, outline, macros, pins, the fabric band, scan chains and layers pass. The south-east region fails on two wire-length buffers of ``u_decide`` outside the quarter.
 - Scan shift through all nine chains and the four-state reset simulation pass.
 - The stricter antenna deck, in 13 minutes: 28 markers, the worst at a ratio of 200.4, none above 220 (1,728 on the GDS of 3258ec8, 1,282 of them above 220). Its first run wrote no report, because KLayout took the relative report path from the layout's folder, and the check failed as it should. The script now passes absolute paths.
+
+Hand-off views
+--------------
+
+``make views check-views VIEWS_REVISION=base`` and then ``VIEWS_REVISION=eco`` ran on this build and on the ECO revision built from it (the revision's SDC folder was first taken from its database folder, where no SDC lies, and the target stopped with no rule for ``sdc/func.sdc``; commit 2236e9d points it at ``eco/``). Each revision's layout step took under 30 s, each SDC mode about 45 s and each corner's Liberty view about 20 s. Both ended::
+
+    VIEWS READBACK PASS
+    CHECK VIEWS PASS: 1116 arcs within 10 ps      (slow, typical and fast)
+
+At the slow corner of the base the largest differences were -0.50 ps on ``fab_out`` clock-to-output and 0.01 ps on the setup and hold arcs. OpenSTA on the views' nominal SPEF read setup -0.319 ns (base) and -0.397 ns (ECO revision) in ``func``, against sign-off's -0.763 and -0.847 ns with the slow corner's capacitance (``doc/integration.rst``).
+
+CI
+--
+
+``.ci/run`` passed in clean worktrees with an empty HOME on commits ab47ca0 and 2236e9d, each in about 12.5 minutes (``failed steps: none``, ``5 passed, 0 failed``).

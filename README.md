@@ -37,7 +37,7 @@ The design is not signed off. The base revision was built from an empty build fo
 | Scan shift, four-state reset simulation | pass | pass on the final netlist | `make scan-shift xcheck` |
 | Detailed routing time | | 42 minutes at 12 threads (91 before) | flow, commit 5e5b6b4 |
 
-The ECO revision moves `req_strobe`, `res_valid` and `res_data` to the east half of the south edge and raises their budgets to 4.1 and 3.9 ns. `make eco-gds` built it from the base's final database above as a scripted round (`eco/`, `flow/eco.tcl`), and its own sign-off configuration is `signoff/occ_eco.toml` (`runs/2026-12-23-eco-revision.rst`).
+The ECO revision moves `req_strobe`, `res_valid` and `res_data` to the east half of the south edge and raises their budgets to 4.1 and 3.9 ns. `make eco-gds` built it from the base's final database above as a scripted round (`eco/`, `flow/eco.tcl`, scripts of commit ab47ca0), and its own sign-off configuration is `signoff/occ_eco.toml`. The figures below come from `make eco-signoff` on that build (`runs/2026-12-23-eco-revision.rst`).
 
 | Target | Limit | ECO revision | Source |
 |---|---|---|---|
@@ -53,7 +53,7 @@ The ECO revision moves `req_strobe`, `res_valid` and `res_data` to the east half
 The base's `req_*` and `res_*` port entries come first in the configuration through the included limits file, so they may bind ahead of the revision's 4.1 and 3.9 ns entries. The SDC that sign-off read carries the revision's budgets, and `eco/port_slack.tcl` checks them.
 
 ## What is closed and open
-- Closed: specification and review table, reference model and cases, the full RTL at REACH 8, the self-checking testbench (twelve runs, all pass, with the reload and first-request segments of `late_row` and the fabric probe after each core reset), mutants (30 of 30) and coverage in CI, constraints for `func` and `shift`, and every flow stage from synthesis to GDS with an ECO round in make. On the base revision sign-off's routing, antenna, DRC, LVS, hold, IR, clock-pin slew and clock-tree fanout checks pass, as do scan shift, the four-state reset simulation, utilization, outline, pin edges, the fabric band, clock skew and the stricter antenna deck. The ECO revision is built by script from the base's final database and passes sign-off's frozen, routing, antenna, LVS and hold checks, with its ports inside the new budgets at every corner. The hand-off views (GDS, netlists, SPEF and Liberty per corner, SDC per mode, LEF abstract) are built by `make views` and checked by `make check-views`, which passed for both revisions with every one of 1,116 port arcs within 10 ps (`doc/integration.rst`). CI (`make ci`) passed on commits ab47ca0 and 2236e9d in clean worktrees with an empty HOME, in about 12.5 minutes; later commits change only documents, records and the pending list.
+- Closed: specification and review table, reference model and cases, the full RTL at REACH 8, the self-checking testbench (twelve runs, all pass, with the reload and first-request segments of `late_row` and the fabric probe after each core reset), mutants (30 of 30) and coverage in CI, constraints for `func` and `shift`, and every flow stage from synthesis to GDS with an ECO round in make. On the base revision sign-off's routing, antenna, DRC, LVS, hold, IR, clock-pin slew and clock-tree fanout checks pass, as do scan shift, the four-state reset simulation, utilization, outline, pin edges, the fabric band, clock skew and the stricter antenna deck. The ECO revision is built by script from the base's final database and passes sign-off's frozen, routing, antenna, LVS and hold checks, with its ports inside the new budgets at every corner. The hand-off views (GDS, netlists, SPEF and Liberty per corner, SDC per mode, LEF abstract) are built by `make views` and checked by `make check-views`, which passed for both revisions built from commit 5e5b6b4's base with every one of 1,116 port arcs within 10 ps (`doc/integration.rst`, `runs/2026-12-23-closure-pass.rst`). CI (`make ci`) passed on commits ab47ca0 and 2236e9d in clean worktrees with an empty HOME, in about 12.5 minutes; later commits change only documents, records and the pending list.
 - Open on the base revision, each in `signoff/pending` with its figure: setup at the slow corner, -0.763 ns on 4 window-to-gather select paths, which the ECO round's Steiner estimate put at +0.065 ns before routing; slew at SRAM data inputs and capacitance on a few repair buffers; clock insertion delay 2.825 ns against 2.7 (the 100 um buffer spacing that cleared the root fanout added repeaters on the trunks); two wire-length buffers of the decision unit outside the south-east quarter.
 - Open on the ECO revision: the base's setup miss (-0.847 ns on 2 endpoints), slew and capacitance, the frozen tree's insertion delay, and 126 kept nets whose wires the router changed.
 - Not run: `make signoff` did not run as one command from a clean checkout. Its parts ran on the same build at commits 5e5b6b4 to 6269d88: the base's sign-off, the own checks, `make eco-gds`, `make eco-signoff` and the views of both revisions, each named in the run records. Release 1.0 is not declared, since neither revision is signed off.
