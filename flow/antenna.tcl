@@ -2,7 +2,7 @@ source [file join [file dirname [info script]] open.tcl]
 
 read_db $build_dir/detail_route.odb
 read_constraints
-source $platform_dir/setRC.tcl
+set_wire_parasitics
 set_propagated_clock [all_clocks]
 set ::clock_tree_built 1
 read_constraints

@@ -2,7 +2,7 @@ source [file join [file dirname [info script]] open.tcl]
 
 read_db $build_dir/placed.odb
 read_constraints
-source $platform_dir/setRC.tcl
+set_wire_parasitics
 set_dont_use $dont_use_cells
 set block [ord::get_db_block]
 set dbu [$block getDefUnits]
@@ -286,6 +286,7 @@ estimate_parasitics -placement
 repair_design -max_wire_length $max_wire_length
 repair_timing -setup -skip_last_gasp
 repair_timing -hold -hold_margin $hold_margin
+join_fences
 detailed_placement
 optimize_mirroring
 check_placement -verbose

@@ -2,7 +2,7 @@ source [file join [file dirname [info script]] open.tcl]
 
 read_db $build_dir/global_place.odb
 read_constraints
-source $platform_dir/setRC.tcl
+set_wire_parasitics
 set_dont_use $dont_use_cells
 
 # DETAILED PLACEMENT
@@ -11,6 +11,7 @@ estimate_parasitics -placement
 
 # SETUP REPAIR
 repair_timing -setup -skip_last_gasp
+join_fences
 detailed_placement
 optimize_mirroring
 check_placement -verbose

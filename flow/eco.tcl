@@ -151,7 +151,7 @@ proc count_markers {report} {
 # READ
 read_db $input_db
 read_eco_constraints
-source $platform_dir/setRC.tcl
+set_wire_parasitics
 set_dont_use $dont_use_cells
 set_propagated_clock [all_clocks]
 set ::clock_tree_built 1

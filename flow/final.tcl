@@ -7,7 +7,7 @@ if {[info exists ::env(FINAL_INPUT_DB)]} {
   read_db $build_dir/antenna.odb
 }
 read_constraints
-source $platform_dir/setRC.tcl
+set_wire_parasitics
 set_propagated_clock [all_clocks]
 set ::clock_tree_built 1
 read_constraints

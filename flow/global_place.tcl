@@ -2,7 +2,7 @@ source [file join [file dirname [info script]] open.tcl]
 
 read_db $build_dir/floorplan.odb
 read_constraints
-source $platform_dir/setRC.tcl
+set_wire_parasitics
 set_dont_use $dont_use_cells
 
 # GLOBAL PLACEMENT

@@ -2,7 +2,7 @@ source [file join [file dirname [info script]] open.tcl]
 
 read_db $build_dir/cts.odb
 read_constraints
-source $platform_dir/setRC.tcl
+set_wire_parasitics
 set_dont_use $dont_use_cells
 set_propagated_clock [all_clocks]
 set ::clock_tree_built 1
@@ -73,6 +73,7 @@ report_stage global_route_unrepaired
 # so that the router sees every new buffer on a legal site.
 repair_design -max_wire_length $max_wire_length
 global_route -start_incremental
+join_fences
 detailed_placement
 global_route -end_incremental -congestion_report_file $report_dir/congestion_repair_design.rpt
 
@@ -85,6 +86,7 @@ estimate_parasitics -global_routing
 est::set_parasitics_src placement
 repair_timing -setup -skip_last_gasp
 repair_timing -hold -hold_margin $hold_margin
+join_fences
 detailed_placement
 pin_access
 global_route -congestion_iterations 100 -congestion_report_file $report_dir/congestion_repair_timing.rpt -verbose

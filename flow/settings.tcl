@@ -60,11 +60,21 @@ set clock_buffers {sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16}
 set clock_root_buffer sg13g2_buf_16
 set clock_cluster_size 8                  ;# the kit's fanout limit
 set clock_cluster_diameter 60.0
-set clock_buffer_distance 100.0
+# The root buffers stand every 200 um: at 100 um the trunks carried repeater chains,
+# 19 buffers deep, and insertion reached 2.825 ns against 2.7 (closure pass).
+set clock_buffer_distance 200.0
 set clock_max_fanout 8
 set gate_delay_buffer sg13g2_buf_2
 set gate_delay_step 0.10                   ;# ns, one sg13g2_buf_2 at the slow corner
 set hold_margin 0.05
+
+# WIRE PARASITICS
+# Estimates are scaled to what sign-off sees. On the routed block of the closure
+# pass, extracted wire capacitance exceeded the placement estimate by 15% (1.2 to
+# 1.3 times on nets over 100 fF, against the global-route estimate as well), and
+# sign-off takes 1.12 times the extracted value at the slow corner and 0.88 times
+# at the fast one. Hold keeps the kit's values, so its repair is not optimistic.
+set wire_capacitance_scale {slow 1.30 fast 1.00}
 
 # REPAIR
 # A sg13g2_buf_2 at the slow corner drives 1000 um of average wire (0.173 fF/um)
