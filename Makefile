@@ -20,7 +20,7 @@ FLOORPLAN_DB := $(BUILD_DIR)/floorplan.odb
 GLOBAL_DB := $(BUILD_DIR)/global_place.odb
 PLACED_DB := $(BUILD_DIR)/placed.odb
 
-.PHONY: synth floorplan global_place place cts global_route route antenna eco final gds picture picture-gds ci-flow check-flow check-floorplan check-cases early
+.PHONY: synth floorplan global_place place cts global_route route antenna eco eco2 final gds picture picture-gds ci-flow check-flow check-floorplan check-cases early
 
 # SYNTHESIS
 synth:
@@ -68,18 +68,27 @@ antenna: route
 # Hold, the last setup paths, slew, capacitance, antennas and router markers are
 # repaired on the routed database, and only the nets that the round changes are
 # routed again.
+# The second round repairs what the first one's routed wires still show, on their
+# extracted parasitics, and takes the antenna diodes; it routes nothing when the
+# first round left nothing to repair.
 ECO_DB := $(BUILD_DIR)/eco.odb
+ECO2_DB := $(BUILD_DIR)/eco2.odb
 eco: antenna
 	@$(STAGE) eco $(ECO_DB) $(ANTENNA_DB) $(BUILD_DIR)/reports/route_drc.rpt flow/eco.tcl $(OPEN_SCRIPTS) -- \
 	  env ECO_INPUT_DB=$(ANTENNA_DB) ECO_OUTPUT_DB=$(ECO_DB) ECO_SDC=$(SDC) ECO_MARKERS=$(BUILD_DIR)/reports/route_drc.rpt \
+	  ECO_ANTENNA_ROUNDS=0 $(ROUTE_OPENROAD) flow/eco.tcl
+
+eco2: eco
+	@$(STAGE) eco2 $(ECO2_DB) $(ECO_DB) $(BUILD_DIR)/reports/eco.route_drc.rpt flow/eco.tcl $(OPEN_SCRIPTS) -- \
+	  env ECO_INPUT_DB=$(ECO_DB) ECO_OUTPUT_DB=$(ECO2_DB) ECO_SDC=$(SDC) ECO_MARKERS=$(BUILD_DIR)/reports/eco.route_drc.rpt \
 	  $(ROUTE_OPENROAD) flow/eco.tcl
 
 # FINAL VIEWS AND GDS
 FINAL_DB := $(BUILD_DIR)/final/occ.odb
 FINAL_GDS := $(BUILD_DIR)/final/occ.gds
-final: eco
-	@$(STAGE) final $(FINAL_DB) $(ECO_DB) flow/final.tcl $(OPEN_SCRIPTS) -- \
-	  env FINAL_INPUT_DB=$(ECO_DB) $(ROUTE_OPENROAD) flow/final.tcl
+final: eco2
+	@$(STAGE) final $(FINAL_DB) $(ECO2_DB) flow/final.tcl $(OPEN_SCRIPTS) -- \
+	  env FINAL_INPUT_DB=$(ECO2_DB) $(ROUTE_OPENROAD) flow/final.tcl
 
 gds: final
 	@$(STAGE) gds $(FINAL_GDS) $(FINAL_DB) flow/stream.sh -- \

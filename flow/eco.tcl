@@ -188,8 +188,9 @@ est::set_parasitics_src placement
 # The placement repair left long nets on weak drivers that only the routed wire
 # shows, so the default edits are the usual repairs on the extracted parasitics.
 # The SPEF carries the corners' capacitance as sign-off takes it, and setup keeps
-# a small margin for the rerouted nets' estimate.
-set eco_setup_margin 0.05
+# a margin for the rerouted nets' estimate: in the closure pass, a margin of 0.05 ns
+# on unscaled estimates predicted +0.065 ns where the routed paths read -0.763.
+set eco_setup_margin 0.10
 set eco_hold_margin 0.03
 
 # Nets that break the fanout limit of 8 only through their antenna diodes are
@@ -227,11 +228,14 @@ proc eco_repair {} {
   foreach net $held {
     $net setDoNotTouch 1
   }
-  repair_design
+  # Slew and capacitance keep a tenth in reserve for the rerouted nets.
+  repair_design -slew_margin 10 -cap_margin 10
   foreach net $held {
     $net setDoNotTouch 0
   }
-  repair_timing -setup -setup_margin $eco_setup_margin -max_passes 50
+  # A pin swap leaves the routed wires as they are but re-estimates their nets from
+  # Steiner trees, which read shorter than the routed wires, so it is left out.
+  repair_timing -setup -setup_margin $eco_setup_margin -max_passes 50 -skip_pin_swap
   repair_timing -hold -hold_margin $eco_hold_margin
 }
 
@@ -370,11 +374,18 @@ dict for {name reason} $changed_nets {
     error "eco: net $name has no guides after the incremental global route"
   }
 }
-detailed_route \
-  -or_seed $route_seed \
-  -output_drc $eco_prefix.route_drc.rpt \
-  -droute_end_iter $eco_route_iterations \
-  -verbose 1
+# A round that changed no cell and no net has nothing to route: the router's first
+# passes would still take about ten minutes over the whole block.
+if {[dict size $changed_nets] || [llength $added] || [llength $removed]} {
+  detailed_route \
+    -or_seed $route_seed \
+    -output_drc $eco_prefix.route_drc.rpt \
+    -droute_end_iter $eco_route_iterations \
+    -verbose 1
+} else {
+  puts "ECO round changed nothing: no detailed route"
+  close [open $eco_prefix.route_drc.rpt w]
+}
 set route_markers [count_markers $eco_prefix.route_drc.rpt]
 
 # ANTENNAS
