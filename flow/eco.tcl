@@ -239,6 +239,18 @@ proc eco_repair {} {
   repair_timing -hold -hold_margin $eco_hold_margin
 }
 
+# The round's detailed routes go through eco_detailed_route, which an edits file
+# may replace, for example with a route that holds the wires of the kept nets.
+# changed_nets names the nets that the round hands to the router.
+proc eco_detailed_route {report iterations} {
+  global route_seed
+  detailed_route \
+    -or_seed $route_seed \
+    -output_drc $report \
+    -droute_end_iter $iterations \
+    -verbose 1
+}
+
 if {$edits_file ne ""} {
   source $edits_file
 } else {
@@ -377,11 +389,7 @@ dict for {name reason} $changed_nets {
 # A round that changed no cell and no net has nothing to route: the router's first
 # passes would still take about ten minutes over the whole block.
 if {[dict size $changed_nets] || [llength $added] || [llength $removed]} {
-  detailed_route \
-    -or_seed $route_seed \
-    -output_drc $eco_prefix.route_drc.rpt \
-    -droute_end_iter $eco_route_iterations \
-    -verbose 1
+  eco_detailed_route $eco_prefix.route_drc.rpt $eco_route_iterations
 } else {
   puts "ECO round changed nothing: no detailed route"
   close [open $eco_prefix.route_drc.rpt w]
@@ -399,11 +407,7 @@ set antenna_nets $antenna_before
 while {$antenna_nets && $antenna_round < $eco_antenna_rounds} {
   incr antenna_round
   repair_antennas $antenna_cell -ratio_margin 10 -diode_only -allow_congestion
-  detailed_route \
-    -or_seed $route_seed \
-    -output_drc $eco_prefix.route_drc.rpt \
-    -droute_end_iter $antenna_route_iterations \
-    -verbose 1
+  eco_detailed_route $eco_prefix.route_drc.rpt $antenna_route_iterations
   set route_markers [count_markers $eco_prefix.route_drc.rpt]
   set antenna_nets [check_antennas -report_file $eco_prefix.antenna_$antenna_round.rpt]
 }

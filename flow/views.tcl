@@ -16,13 +16,29 @@ write_verilog -include_pwr_gnd $views_dir/occ.pg.v
 
 # PARASITICS
 # The kit's OpenRCX deck holds a single model (DensityModel 0) and no minimum
-# or maximum RC variant, so one extraction serves all three corners.
+# or maximum RC variant, so one extraction serves all three corners, each with
+# the capacitance unit scaled as sign-off scales it (view_capacitance).
 set rcx_rules $::env(PDK_ROOT)/ihp-sg13g2/libs.tech/librelane/openrcx/IHP_rcx_patterns.rules
 define_process_corner -ext_model_index 0 nominal
 extract_parasitics -ext_model_file $rcx_rules
 write_spef $work_dir/occ.spef
 foreach corner $view_corners {
-  file copy -force $work_dir/occ.spef $views_dir/spef/occ_$corner.spef
+  set factor [dict get $view_capacitance $corner]
+  set source [open $work_dir/occ.spef]
+  set copy [open $views_dir/spef/occ_$corner.spef w]
+  set units 0
+  while {[gets $source line] >= 0} {
+    if {[regexp {^\*C_UNIT\s+([0-9.eE+-]+)\s+(\S+)} $line -> value unit]} {
+      set line "*C_UNIT [expr {$value * $factor}] $unit"
+      incr units
+    }
+    puts $copy $line
+  }
+  close $source
+  close $copy
+  if {$units != 1} {
+    error "views: $units C_UNIT lines in $work_dir/occ.spef, expected one"
+  }
 }
 
 # LEF ABSTRACT

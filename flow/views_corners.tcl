@@ -13,6 +13,8 @@ set view_libs [dict create \
     $platform_dir/lib/sg13g2_stdcell_fast_1p32V_m40C.lib \
     $sram_dir/lib/${sram_master}_fast_1p32V_m55C.lib]]
 set view_modes {func shift}
+# Capacitance of each corner against the extracted value, as sign-off takes it.
+set view_capacitance {slow_1p08V_125C 1.12 typ_1p20V_25C 1.0 fast_1p32V_m40C 0.88}
 
 proc corner_libs {corner} {
   global view_libs
