@@ -155,14 +155,34 @@ check-antenna-strict: gds
 	scripts/check_antenna_strict.sh $(FINAL_GDS) $(BUILD_DIR)/antenna_strict
 
 # SIGNOFF_ARGS=--record renews runs/signoff.csv from this run. Both revisions
-# and their hand-off views are built and checked.
+# and their hand-off views are built and checked. The base's sign-off and own
+# checks, the ECO revision with its sign-off and views, and the base's views run
+# side by side, each with its log in build/signoff/logs.
 SIGNOFF_ARGS ?=
+SIGNOFF_LOGS := build/signoff/logs
+.PHONY: signoff-base signoff-eco
 signoff: gds power-sources
+	@mkdir -p $(SIGNOFF_LOGS); \
+	$(MAKE) --no-print-directory signoff-base >$(SIGNOFF_LOGS)/base.log 2>&1 & base=$$!; \
+	$(MAKE) --no-print-directory signoff-eco >$(SIGNOFF_LOGS)/eco.log 2>&1 & eco=$$!; \
+	$(MAKE) --no-print-directory views check-views VIEWS_REVISION=base >$(SIGNOFF_LOGS)/views_base.log 2>&1 & views=$$!; \
+	status=0; \
+	for job in base:$$base eco:$$eco views_base:$$views; do \
+	  if wait $${job#*:}; then echo "signoff part $${job%%:*}: passed"; \
+	  else echo "signoff part $${job%%:*}: FAILED, see $(SIGNOFF_LOGS)/$${job%%:*}.log"; status=1; fi; \
+	done; \
+	grep -H "^SIGNOFF \|^CHECK VIEWS\|^eco-check-wires:" $(SIGNOFF_LOGS)/*.log; \
+	exit $$status
+
+signoff-base:
 	@status=0; \
 	signoff run signoff/occ.toml -j $(NUM_CORES) --out build/signoff/occ $(SIGNOFF_ARGS) || status=1; \
 	$(MAKE) --no-print-directory -k check-clocks check-final scan-shift xcheck check-antenna-strict || status=1; \
+	exit $$status
+
+signoff-eco:
+	@status=0; \
 	$(MAKE) --no-print-directory eco-signoff || status=1; \
-	$(MAKE) --no-print-directory views check-views VIEWS_REVISION=base || status=1; \
 	$(MAKE) --no-print-directory views check-views VIEWS_REVISION=eco || status=1; \
 	exit $$status
 
