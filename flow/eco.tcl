@@ -221,8 +221,103 @@ proc diode_fanout_nets {} {
   return $nets
 }
 
+# Slew and capacitance violators on the routed wires, as pin names. repair_design
+# estimates each net it visits from its Steiner tree, which misses the detours
+# around the SRAMs (up to 6 times the estimate), so it passes such nets as clean.
+proc electrical_violators {} {
+  set pins [dict create]
+  foreach check {-max_slew -max_capacitance} {
+    uplevel #0 [list tee -variable ::eco_check_text -quiet [list report_check_types $check -violators -digits 4]]
+    foreach line [split $::eco_check_text \n] {
+      if {[regexp {^(\S+)\s+[-0-9.]+\s+[-0-9.]+\s+[-0-9.]+ \(VIOLATED\)} $line -> pin]} {
+        dict set pins $pin $check
+      } elseif {[regexp {VIOLATED} $line]} {
+        error "eco: unparsed line of report_check_types: $line"
+      }
+    }
+  }
+  if {[dict size $pins] == 0 && [sta::max_slew_violation_count] + [sta::max_capacitance_violation_count] > 0} {
+    error "eco: the violation counts are not zero, but no violator was read"
+  }
+  return $pins
+}
+
+# Each violating net gets a stronger driver of the same function, or, where the
+# driver is an SRAM or has no stronger variant, a buffer beside the driver. A
+# slew violation at an SRAM input gets a buffer beside that input alone.
+# insert_buffer crashed (signal 11) when it named the new cell itself.
+proc eco_name {prefix kind index} {
+  set block [ord::get_db_block]
+  set name ${prefix}_${kind}_$index
+  while {[$block findInst $name] ne "NULL" || [$block findNet $name] ne "NULL"} {
+    append name _
+  }
+  return $name
+}
+
+proc fix_electrical_violators {} {
+  global dont_use_cells eco_prefix
+  set prefix eco_[file tail $eco_prefix]_electrical
+  set block [ord::get_db_block]
+  set dbu [$block getDefUnits]
+  set upsized 0
+  set buffered 0
+  set done [dict create]
+  dict for {pin_name check} [electrical_violators] {
+    set pin [get_pins $pin_name]
+    set iterm [sta::sta_to_db_pin $pin]
+    set net [$iterm getNet]
+    if {$net eq "NULL" || [$net getSigType] ne "SIGNAL" || [dict exists $done [$net getName]]} {
+      continue
+    }
+    dict set done [$net getName] 1
+    set driver ""
+    foreach other [$net getITerms] {
+      if {[$other isOutputSignal]} {
+        set driver $other
+      }
+    }
+    if {$driver eq ""} {
+      continue
+    }
+    set driver_inst [$driver getInst]
+    set master [$driver_inst getMaster]
+    set load_inst [$iterm getInst]
+    if {[$iterm isInputSignal] && [[$load_inst getMaster] isBlock]} {
+      lassign [$iterm getAvgXY] -> x y
+      incr buffered
+      insert_buffer -net [get_nets [$net getName]] -load_pins [list $pin] -buffer_cell sg13g2_buf_4 \
+        -location [list [expr {$x / double($dbu)}] [expr {$y / double($dbu)}]] \
+        -buffer_name [eco_name $prefix buffer $buffered] -net_name [eco_name $prefix net $buffered]
+      continue
+    }
+    set stronger ""
+    if {![$master isBlock] && [regexp {^(.*_)([0-9]+)$} [$master getName] -> family size]} {
+      foreach target [list [expr {$size * 4}] [expr {$size * 2}]] {
+        set candidate $family$target
+        if {$target <= 8 && $candidate ni $dont_use_cells && [[ord::get_db] findMaster $candidate] ne "NULL"} {
+          set stronger $candidate
+          break
+        }
+      }
+    }
+    if {$stronger ne ""} {
+      $driver_inst swapMaster [[ord::get_db] findMaster $stronger]
+      incr upsized
+    } else {
+      lassign [$driver getAvgXY] -> x y
+      incr buffered
+      insert_buffer -net [get_nets [$net getName]] -buffer_cell sg13g2_buf_8 \
+        -location [list [expr {$x / double($dbu)}] [expr {$y / double($dbu)}]] \
+        -buffer_name [eco_name $prefix buffer $buffered] -net_name [eco_name $prefix net $buffered]
+    }
+  }
+  puts "ECO electrical fixes on the routed wires: $upsized drivers upsized, $buffered buffers"
+}
+
 proc eco_repair {} {
   global eco_setup_margin eco_hold_margin
+  fix_electrical_violators
   set held [diode_fanout_nets]
   puts "ECO repair_design leaves [llength $held] nets over the fanout limit through diodes alone"
   foreach net $held {
