@@ -180,12 +180,14 @@ Closure
 
 The flow repairs where each estimate is good enough to act on, and the last repairs are an ECO round on the routed database.
 
+- Every estimate before extraction takes the platform's wire resistance and capacitance with the capacitance scaled by 1.30 at the slow corner and left as it is at the fast corner. On the routed block of the first closure pass the extracted wire capacitance was 15% above the placement estimate (1.2 to 1.3 times on nets over 100 fF), and sign-off takes 1.12 times the extracted value at the slow corner, so 1.15 x 1.12 = 1.29. Without the scaling, global route read +0.050 ns and the routed block -0.839 ns. With it, global route reads -0.126 ns after repair and the routed block +0.253 ns.
 - Global placement sees the fixed pins, so the ingest, result and feedthrough registers are pulled to their edges. The target density is 0.50, against a standard-cell utilization of about 33% of the free core, which gives the window and gather region room while keeping the gather wires short (0.42 cost 0.14 ns at the tree).
 - After the tree, ``repair_design`` runs with a maximum wire length of 1000 um, over which a ``sg13g2_buf_2`` at the slow corner passes 0.57 ns of slew, then setup and hold repair. At global route the same repairs run on the router's parasitics, with a full reroute after them.
-- Clock buffers stand at most 100 um apart, and a clock net over the fanout of 8 is split by bisection of its loads. Each SRAM clock buffer stands at its SRAM clock pin, which keeps that pin's slew within 150 ps at the typical corner. The shorter buffer distance puts repeater chains on the trunks, and insertion rose from 2.395 ns to 2.825 ns at the slow corner, which misses the 2.7 ns target. Skew fell to 0.40 ns.
+- Clock buffers stand at most 200 um apart, and a clock net over the fanout of 8 is split by bisection of its loads. Each SRAM clock buffer stands at its SRAM clock pin, which keeps that pin's slew within 150 ps at the typical corner. At 100 um the trunks carried repeater chains and insertion was 2.825 ns at the slow corner, against the 2.7 ns target.
 - A ``sg13g2_antennanp`` stands beside each untied SRAM signal input (531 diodes), since the SRAM LEF carries no antenna values. Global route repairs antennas with a 50% ratio margin.
 - The routed database is written straight after detailed routing. A second ``detailed_route`` in the same session begins again over most of the block, so the nets still over the antenna limit go to the ECO round.
-- The ECO round (``flow/eco.tcl``) reads the extracted SPEF with 12% more capacitance at the slow corner and 12% less at the fast, as sign-off does, repairs design rules, setup (0.05 ns margin) and hold (0.03 ns), adds diodes, legalizes with every unchanged cell locked and routes only the nets whose pins or cells changed.
+- The ECO round (``flow/eco.tcl``) reads the extracted SPEF with 12% more capacitance at the slow corner and 12% less at the fast, as sign-off does. It first gives each net that breaks a slew or capacitance limit on its routed wire a stronger driver, or a buffer beside its SRAM pin or driver, because ``repair_design`` judges a net it visits by its Steiner estimate and misses the detours around the SRAMs. Then it repairs design rules with 10% margins, setup with a 0.10 ns margin and without pin swaps (a swap re-estimates an unchanged wire from its Steiner tree), and hold with 0.03 ns. It adds diodes, legalizes with every unchanged cell locked and routes only the nets whose pins or cells changed.
+- Two rounds run. The second repairs what the first one's routed wires still show and takes the antenna diodes, so the antenna reroute of the first round is saved.
 
 Global-route layer reductions stay at 0.35 on Metal2, 0.15 on Metal3 and Metal4 and 0.05 on Metal5. Larger ones moved demand off Metal2 and Metal3 but stalled repair in the incremental router. Detailed routing then takes about 42 minutes at 12 threads.
 
