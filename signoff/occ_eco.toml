@@ -110,13 +110,12 @@ except = [
   "output7495",
   "output7494",
   "input7343",
-  "u_seq/gain12643",
 ]
 
 # ECO SIZE
-# At most 3% of the base's 56,337 standard-cell instances (54,962 logic and clock
-# cells and 1,375 antenna diodes; fill excluded, and the flow places no taps).
+# At most 3% of the base's 55,617 standard-cell instances (54,273 logic and clock
+# cells and 1,344 antenna diodes; fill excluded, and the flow places no taps).
 [[goal]]
 figure = "eco_cells"
 value = "cells_added + cells_moved"
-max = 1690
+max = 1668
