@@ -1,16 +1,16 @@
 name,figure,value
 occ,bench_latency_cycles,16
 occ,bench_subblock_cycles,8
-occ,cell_area_um2,1.01954e+06
+occ,cell_area_um2,1.00928e+06
 occ,core_area_um2,3.58207e+06
 occ,die_area_um2,3.66624e+06
-occ,excepted_endpoints,3431
+occ,excepted_endpoints,3427
 occ,exceptions,7
-occ,hold_slack_ns,0.020234
+occ,hold_slack_ns,0.032963
 occ,max_delays_ns,46
 occ,period_ns,7.518
-occ,power_mw,63.0173
-occ,setup_slack_ns,-0.763318
+occ,power_mw,60.3537
+occ,setup_slack_ns,0.261748
 occ,synth_cells,40603
-occ,timed_endpoints,34583
-occ,wire_length_um,5.89222e+06
+occ,timed_endpoints,34581
+occ,wire_length_um,5.86343e+06
