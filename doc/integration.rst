@@ -95,7 +95,7 @@ The SDC folder must hold ``func.sdc`` and ``shift.sdc``. Each step is an OpenROA
 How they are built
 ~~~~~~~~~~~~~~~~~~
 
-- Parasitics are extracted once by OpenRCX with the kit's ``IHP_rcx_patterns.rules``. That deck holds a single model and no minimum or maximum RC variant, so the three SPEF files are the same extraction under the corners' names, and the corners differ only in the cell and SRAM Liberty. Sign-off times the slow corner with 12% more wire capacitance than nominal and the fast corner with 12% less, and the flow's own stages do the same, but these files and the Liberty views made from them are nominal. On the base of commit 5e5b6b4 the slow view's setup reads -0.319 ns where sign-off reads -0.763 ns, so the slow view is optimistic. The port arcs were not compared at the corners' capacitance.
+- Parasitics are extracted once by OpenRCX with the kit's ``IHP_rcx_patterns.rules``. That deck holds a single model and no minimum or maximum RC variant, so each corner's SPEF is that extraction with its capacitance unit scaled as sign-off scales it: 1.12 at the slow corner, 1.0 at the typical and 0.88 at the fast. The Liberty view of each corner is written from its own SPEF, so the views and sign-off see the same wire load.
 - Each mode's SDC is read with all three corners loaded and the clock tree marked as built, so every port budget refers to the register nearest the mean clock arrival at all corners. OpenSTA's ``write_sdc`` then writes it as plain commands, with the budgets' reference registers named as pins. A warning while the SDC is read stops the step.
 - The LEF abstract comes from ``write_abstract_lef -bloat_occupied_layers``, which blocks Metal1 to Metal5 over the whole outline. Its TopMetal1 obstruction is dropped, so that TopMetal1 holds only the supply pins. Before that the step checks that every TopMetal1 shape of ``VDD`` and ``VSS``, via tops included, lies inside a supply pin. Signals route no higher than Metal5.
 - Each Liberty view is written by ``write_timing_model`` in an OpenROAD session of its own, with only that corner's cell and SRAM Liberty loaded and that corner's SPEF read. No other corner's delays can then enter it. The constraints are those of ``sdc/func.sdc`` without ``set_driving_cell`` and ``set_load``, written to the build folder. The tool counts a driving cell at the clock port into every arc, and it keeps the SDC's port load inside each clock-to-output arc while the arc's table adds the top's load again. A trial slow view written with the 10 fF load still in place read 41 to 53 ps above the block's own clock-to-output, and the comparison below failed on 372 of 1,116 arcs (a trial on the routed database of commit 3258ec8, run by hand with the load left in).

@@ -39,7 +39,7 @@ These trials were not carried further, because the old base keeps the 100 um clo
 Full run
 --------
 
-The flow of commit FILLCOMMIT was built with ``make gds`` into an empty build folder, with the synthesis netlist of the closure pass (its inputs are unchanged), placement stages at 6 threads and routing stages at 12. Beside the estimate scaling it puts clock buffers every 200 um instead of 100, lets repair cells named inside a fenced module join its fence, and runs two ECO rounds. Detailed routing shared the machine with the ECO trial above for most of its run.
+The flow of commit 8c2c3fa was built with ``make gds`` into an empty build folder, with the synthesis netlist of the closure pass (its inputs are unchanged), placement stages at 6 threads and routing stages at 12. Beside the estimate scaling it puts clock buffers every 200 um instead of 100, lets repair cells named inside a fenced module join its fence, and runs two ECO rounds. Detailed routing shared the machine with the ECO trial above for most of its run.
 
 ============== ======== =================================================================
 Stage          Time (s) Result
@@ -52,8 +52,8 @@ global_route   419      0 overflow, WNS -0.734 ns before and -0.134 ns after rep
 detail_route   3,350    4 markers after 21 iterations, 5.849 m of wire
 antenna        60       routed WNS +0.253 ns, extracted with the corners' capacitance
 eco            2,019    see below
-eco2           FILLECO2
-final          FILLFINAL
+eco2           1,522    see below
+final          63       SPEF and netlist, then ``make gds`` in 7 s
 ============== ======== =================================================================
 
 The routed slack is now better than the global-route figure, where before it was 0.9 ns worse. Detailed routing's markers after each iteration were::
@@ -75,4 +75,68 @@ The first ECO round fixed 21 violators on the routed wires (6 drivers upsized, 1
     slew         all            13          -        -          0
     capacitance  all            14          -        -          0
 
-FILLREST
+The second round found no violator on the routed wires and nothing for setup, added 3 hold buffers against the fast corner's +0.013 ns, and routed the 2 markers' nets and the 17 antenna nets (36 cells added, 24 nets routed, one antenna round for the last net)::
+
+    check        corner wns_before tns_before     ends  wns_after  tns_after     ends
+    setup        slow        0.257      0.000        0      0.262      0.000        0
+    hold         fast        0.013      0.000        0      0.033      0.000        0
+    slew         all             0          -        -          0
+    capacitance  all             0          -        -          0
+
+Its router took ``1028 140 98 24 24 5 5 4 4 3 2 2 0`` markers to zero, and the antenna round ``96 14 23 10 10 0``.
+
+Sign-off of the base
+--------------------
+
+``make signoff-base SIGNOFF_ARGS=--record`` at commit 70227c7 (sign-off -j 8, 1,797 s for the DRC deck, the longest check)::
+
+    FAIL  electrical   17 of 19 items passed
+        fail capacitance/func/slow_1p08V_125C: 1 pins over; worst u_fbuf_prev_0/u_sram/A_DOUT[17] 64.58 fF (at most 64)
+    PASS  slack        39 of 39 items passed
+    figures: period_ns=7.518 setup_slack_ns=0.26175 hold_slack_ns=0.032963
+    SIGNOFF FAIL occ (not signed off): 28 passed; failed: electrical
+
+The one pin is an SRAM output 0.9% over its limit. The round's own extraction read it within the limit, and the round's targeted fixes take only violators, so it had no margin. It is in ``signoff/pending``, and ``signoff run --only electrical,slack`` then read it as open. The own checks on the same build all passed::
+
+    CLOCK clk_core slow sinks  7306  insertion 2.433 ns skew 0.421 ns
+    check_floorplan: 9 passed, 0 failed
+    south-east quarter: 65.0% free, 1529 decision cells
+    PASS scan_shift: 9 chains shift from scan_in to scan_out on build/occ/final/occ.v
+    antenna: 0 markers, 0 above a ratio of 220
+
+The insertion figure is the script's placement estimate with the late derate. With the final SPEF of each corner it reads 2.145 ns. The closure pass read 2.825 ns by the same script.
+
+============================ ============ ============
+Figure (sign-off)            Closure pass Estimate pass
+============================ ============ ============
+Setup, slow (ns)             -0.763       +0.262
+Hold, worst (ns)             +0.020       +0.033
+Slew violators, slow         17           0
+Capacitance violators, slow  18           1
+Cell area (um2)              1,019,539    1,009,278
+Power, typical (mW)          63.0         60.4
+Clock insertion, own (ns)    2.825        2.433
+============================ ============ ============
+
+ECO revision
+------------
+
+``make eco-gds`` on this base took 422 s for the round (router markers ``297 125 121 13 13 0``)::
+
+    cells added 2, resized 0, moved 50, removed 0
+    nets routed again 102, removed 0
+    nets kept 53996 of 54051, kept nets whose wires changed 55
+
+``eco/frozen_except.py`` rewrote the except list (50 cells), and the cell bound is now 3% of the base's 55,617 standard-cell instances (1,668). ``make signoff-eco SIGNOFF_ARGS=--record`` at commit c9b580b: ECOVERDICT
+
+``eco/port_slack.tcl`` on the revision's final database with the final SPEF of each corner reads req_strobe at -0.001 ns at the slow corner, +1.271 ns at typical and +1.997 ns at fast, and the result ports at +2.791, +3.039 and +3.161 ns. Sign-off, with the revision's 4.1 ns entry applied to ``req_strobe``, reads +0.061 ns on the same paths (``u_seq/col[1]``). The two differ by 62 ps, and the cause was not traced. The port script's figure is a miss by 1 ps.
+
+Held wires
+----------
+
+The round's router also changes wires of nets that it was not given. A route that held every kept net was tried on the revision's round: each held net was made special with its wire copied into special shapes, its stored pin access points cleared and its wire detached from the net for the route. It kept all 54,687 held wires unchanged and routed the 239 nets of that trial, but 70 markers were left (64 Metal2 shorts, 3 spacing, 3 Metal4 shorts) between 35 rerouted and 36 kept nets, where kept Metal2 wires cover the new and moved cells' pins. A second call in the same session reported each marker twice, since the router keeps its state between calls. The trial was not taken into the flow, and the kept-wire check of the revision stays open.
+
+Not run
+-------
+
+``make signoff`` did not run as one command, and ``signoff run --release`` did not run. The base was not rerouted a third time for the 0.58 fF miss.
