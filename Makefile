@@ -20,7 +20,7 @@ FLOORPLAN_DB := $(BUILD_DIR)/floorplan.odb
 GLOBAL_DB := $(BUILD_DIR)/global_place.odb
 PLACED_DB := $(BUILD_DIR)/placed.odb
 
-.PHONY: synth floorplan global_place place cts global_route route antenna eco eco2 eco3 final gds picture picture-gds ci-flow check-flow check-floorplan check-cases early
+.PHONY: synth floorplan global_place place cts global_route route antenna eco eco2 final gds picture picture-gds ci-flow check-flow check-floorplan check-cases early
 
 # SYNTHESIS
 synth:
@@ -86,17 +86,9 @@ eco2: eco
 # FINAL VIEWS AND GDS
 FINAL_DB := $(BUILD_DIR)/final/occ.odb
 FINAL_GDS := $(BUILD_DIR)/final/occ.gds
-# The third round takes the pins that lie within 3% of a slew or capacitance
-# limit on the second round's wires.
-ECO3_DB := $(BUILD_DIR)/eco3.odb
-eco3: eco2
-	@$(STAGE) eco3 $(ECO3_DB) $(ECO2_DB) $(BUILD_DIR)/reports/eco2.route_drc.rpt flow/eco.tcl flow/eco_margin.tcl $(OPEN_SCRIPTS) -- \
-	  env ECO_INPUT_DB=$(ECO2_DB) ECO_OUTPUT_DB=$(ECO3_DB) ECO_SDC=$(SDC) ECO_MARKERS=$(BUILD_DIR)/reports/eco2.route_drc.rpt \
-	  ECO_EDITS=flow/eco_margin.tcl $(ROUTE_OPENROAD) flow/eco.tcl
-
-final: eco3
-	@$(STAGE) final $(FINAL_DB) $(ECO3_DB) flow/final.tcl $(OPEN_SCRIPTS) -- \
-	  env FINAL_INPUT_DB=$(ECO3_DB) $(ROUTE_OPENROAD) flow/final.tcl
+final: eco2
+	@$(STAGE) final $(FINAL_DB) $(ECO2_DB) flow/final.tcl $(OPEN_SCRIPTS) -- \
+	  env FINAL_INPUT_DB=$(ECO2_DB) $(ROUTE_OPENROAD) flow/final.tcl
 
 gds: final
 	@$(STAGE) gds $(FINAL_GDS) $(FINAL_DB) flow/stream.sh -- \
