@@ -127,7 +127,12 @@ ECO revision
     nets routed again 102, removed 0
     nets kept 53996 of 54051, kept nets whose wires changed 55
 
-``eco/frozen_except.py`` rewrote the except list (50 cells), and the cell bound is now 3% of the base's 55,617 standard-cell instances (1,668). ``make signoff-eco SIGNOFF_ARGS=--record`` at commit c9b580b: ECOVERDICT
+``eco/frozen_except.py`` rewrote the except list (50 cells), and the cell bound is now 3% of the base's 55,617 standard-cell instances (1,668). ``make signoff-eco SIGNOFF_ARGS=--record`` at commit c9b580b: every check passed but electrical, on the base's one SRAM output::
+
+    fail capacitance/func/slow_1p08V_125C: 1 pins over; worst u_fbuf_prev_0/u_sram/A_DOUT[17] 64.58 fF (at most 64)
+    SIGNOFF FAIL occ_eco (not signed off): 29 passed; failed: electrical
+
+Its pending row was added after the run had started. The views of both revisions passed ``make check-views`` (1,116 arcs within 10 ps). The kept-wire and clock checks of the revision did not run, because a third ECO round, committed during the run and withdrawn after, made their make call rebuild the base.
 
 ``eco/port_slack.tcl`` on the revision's final database with the final SPEF of each corner reads req_strobe at -0.001 ns at the slow corner, +1.271 ns at typical and +1.997 ns at fast, and the result ports at +2.791, +3.039 and +3.161 ns. Sign-off, with the revision's 4.1 ns entry applied to ``req_strobe``, reads +0.061 ns on the same paths (``u_seq/col[1]``). The two differ by 62 ps, and the cause was not traced. The port script's figure is a miss by 1 ps.
 
@@ -139,4 +144,8 @@ The round's router also changes wires of nets that it was not given. A route tha
 Not run
 -------
 
-``make signoff`` did not run as one command, and ``signoff run --release`` did not run. The base was not rerouted a third time for the 0.58 fF miss.
+A third ECO round (``flow/eco_margin.tcl``, commit 99cdef0) judged the violators with 3% more capacitance at the slow corner. It put one buffer on the SRAM output and 3 more from ``repair_design``, then stopped on its own check::
+
+    Error: eco.tcl, 483 eco: net u_gather_next_1/net13975 has no guides after the incremental global route
+
+It was reverted (1a70eae), and the miss stays pending after this one attempt. ``make signoff`` did not run as one command, and ``signoff run --release`` did not run.
