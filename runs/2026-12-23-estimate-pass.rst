@@ -149,3 +149,11 @@ A third ECO round (``flow/eco_margin.tcl``, commit 99cdef0) judged the violators
     Error: eco.tcl, 483 eco: net u_gather_next_1/net13975 has no guides after the incremental global route
 
 It was reverted (1a70eae), and the miss stays pending after this one attempt. ``make signoff`` did not run as one command, and ``signoff run --release`` did not run.
+
+Continuous integration
+----------------------
+
+``.ci/run`` on commit e007eb7, in a clean worktree with an empty HOME, took about 15 minutes and ended::
+
+    failed steps: none
+    5 passed, 0 failed

@@ -57,6 +57,7 @@ The ECO revision moves `req_strobe`, `res_valid` and `res_data` to the east half
 - Open on the ECO revision: the base's SRAM output capacitance (sign-off read SIGNOFF FAIL on it alone, before its pending row was added), 55 kept nets whose wires the router changed, and `eco/port_slack.tcl` reading req_strobe 1 ps short at the slow corner where sign-off reads +0.061 ns. `make eco-check-wires` and `make eco-check-clocks` did not run in this pass, because a third ECO round committed during the run made their make call rebuild the base and stop; the round report gives the 55 nets, and the revision keeps the base's tree.
 - Tried and withdrawn: a third ECO round that took pins within 3% of a limit (flow/eco_margin.tcl, commit 99cdef0, reverted in 1a70eae) stopped on its own check, a net with no guides after the incremental global route.
 - Not run: `make signoff` did not run as one command from a clean checkout. Its three parts ran as their own make targets on one build: `make signoff-base` at commit 70227c7, then `make signoff-eco SIGNOFF_ARGS=--record` and `make views check-views VIEWS_REVISION=base` at commit c9b580b (views of both revisions: CHECK VIEWS PASS, 1,116 arcs within 10 ps), after the ECO revision's except list had been regenerated from its round (a list that can only follow the build). Release 1.0 is not declared and `signoff run --release` has not run, since neither revision is signed off.
+- CI: `.ci/run` passed on commit e007eb7 in a clean worktree with an empty HOME, in about 15 minutes (`failed steps: none`, 5 passed). This commit changes only this file and the run record.
 - Weaknesses: the flow's per-stage hold line reads only the first path group's worst path, so hold figures come from sign-off and the ECO report. The settings key `antenna_repair_rounds` is no longer read. The ECO rounds' router also changes the wires of nets it was not given (1,028 and 124 in the base's rounds).
 
 ## Use
