@@ -74,12 +74,12 @@ antenna: route
 ECO_DB := $(BUILD_DIR)/eco.odb
 ECO2_DB := $(BUILD_DIR)/eco2.odb
 eco: antenna
-	@$(STAGE) eco $(ECO_DB) $(ANTENNA_DB) $(BUILD_DIR)/reports/route_drc.rpt flow/eco.tcl $(OPEN_SCRIPTS) -- \
+	@$(STAGE) eco $(ECO_DB) $(ANTENNA_DB) $(BUILD_DIR)/reports/route_drc.rpt flow/eco.tcl flow/macro_pins.tcl $(OPEN_SCRIPTS) -- \
 	  env ECO_INPUT_DB=$(ANTENNA_DB) ECO_OUTPUT_DB=$(ECO_DB) ECO_SDC=$(SDC) ECO_MARKERS=$(BUILD_DIR)/reports/route_drc.rpt \
 	  ECO_ANTENNA_ROUNDS=0 $(ROUTE_OPENROAD) flow/eco.tcl
 
 eco2: eco
-	@$(STAGE) eco2 $(ECO2_DB) $(ECO_DB) $(BUILD_DIR)/reports/eco.route_drc.rpt flow/eco.tcl $(OPEN_SCRIPTS) -- \
+	@$(STAGE) eco2 $(ECO2_DB) $(ECO_DB) $(BUILD_DIR)/reports/eco.route_drc.rpt flow/eco.tcl flow/macro_pins.tcl $(OPEN_SCRIPTS) -- \
 	  env ECO_INPUT_DB=$(ECO_DB) ECO_OUTPUT_DB=$(ECO2_DB) ECO_SDC=$(SDC) ECO_MARKERS=$(BUILD_DIR)/reports/eco.route_drc.rpt \
 	  $(ROUTE_OPENROAD) flow/eco.tcl
 
@@ -87,7 +87,7 @@ eco2: eco
 FINAL_DB := $(BUILD_DIR)/final/occ.odb
 FINAL_GDS := $(BUILD_DIR)/final/occ.gds
 final: eco2
-	@$(STAGE) final $(FINAL_DB) $(ECO2_DB) flow/final.tcl $(OPEN_SCRIPTS) -- \
+	@$(STAGE) final $(FINAL_DB) $(ECO2_DB) flow/final.tcl flow/macro_pins.tcl $(OPEN_SCRIPTS) -- \
 	  env FINAL_INPUT_DB=$(ECO2_DB) $(ROUTE_OPENROAD) flow/final.tcl
 
 gds: final

@@ -9,7 +9,7 @@ ECO_ROUTED_DB := $(ECO_BUILD_DIR)/antenna.odb
 ECO_FINAL_DB := $(ECO_BUILD_DIR)/final/occ.odb
 ECO_FINAL_GDS := $(ECO_BUILD_DIR)/final/occ.gds
 ECO_NETS_REPORT := $(ECO_BUILD_DIR)/reports/antenna.nets.txt
-ECO_SCRIPTS := flow/eco.tcl eco/edits.tcl eco/pins.tcl $(ECO_SDC) eco/func.sdc eco/shift.sdc $(OPEN_SCRIPTS)
+ECO_SCRIPTS := flow/eco.tcl flow/macro_pins.tcl eco/edits.tcl eco/pins.tcl $(ECO_SDC) eco/func.sdc eco/shift.sdc $(OPEN_SCRIPTS)
 
 .PHONY: eco-sdc eco-route eco-final eco-gds eco-check-wires eco-check-clocks eco-signoff
 

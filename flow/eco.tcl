@@ -1,4 +1,5 @@
 source [file join [file dirname [info script]] open.tcl]
+source [file join [file dirname [info script]] macro_pins.tcl]
 
 # INPUTS
 # The round serves any routed database, so the databases and the constraints are
@@ -239,7 +240,11 @@ proc electrical_violators {} {
   if {[dict size $pins] == 0 && [sta::max_slew_violation_count] + [sta::max_capacitance_violation_count] > 0} {
     error "eco: the violation counts are not zero, but no violator was read"
   }
-  return $pins
+  # The listing leaves out limits set on a Liberty bus, such as the SRAM's A_DOUT,
+  # so the nets of macro pins are checked one by one (macro_pins.tcl).
+  set macro_pins [macro_pin_violators]
+  puts "ECO macro pins over a limit: [dict size $macro_pins] ([dict keys $macro_pins])"
+  return [dict merge $pins $macro_pins]
 }
 
 # Each violating net gets a stronger driver of the same function, or, where the

@@ -1,4 +1,5 @@
 source [file join [file dirname [info script]] open.tcl]
+source [file join [file dirname [info script]] macro_pins.tcl]
 
 # The base takes the ECO round's database, the ECO revision its own round's.
 if {[info exists ::env(FINAL_INPUT_DB)]} {
@@ -45,3 +46,4 @@ extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
 write_spef $final_dir/occ.spef
 read_corner_spef $final_dir/occ.spef
 report_stage final
+report_macro_pins $report_dir/final.electrical.txt
