@@ -9,9 +9,9 @@ ECO_ROUTED_DB := $(ECO_BUILD_DIR)/antenna.odb
 ECO_FINAL_DB := $(ECO_BUILD_DIR)/final/occ.odb
 ECO_FINAL_GDS := $(ECO_BUILD_DIR)/final/occ.gds
 ECO_NETS_REPORT := $(ECO_BUILD_DIR)/reports/antenna.nets.txt
-ECO_SCRIPTS := flow/eco.tcl flow/macro_pins.tcl eco/edits.tcl eco/pins.tcl $(ECO_SDC) eco/func.sdc eco/shift.sdc $(OPEN_SCRIPTS)
+ECO_SCRIPTS := flow/eco.tcl flow/macro_pins.tcl eco/edits.tcl eco/held_route.tcl eco/pins.tcl $(ECO_SDC) eco/func.sdc eco/shift.sdc $(OPEN_SCRIPTS)
 
-.PHONY: eco-sdc eco-route eco-final eco-gds eco-check-wires eco-check-clocks eco-signoff
+.PHONY: eco-sdc eco-route eco-final eco-gds eco-check-wires eco-check-clocks eco-check-pins eco-port-slack eco-scan-shift eco-xcheck eco-signoff
 
 eco-sdc:
 	python3 eco/make_sdc.py --check
@@ -43,9 +43,26 @@ eco-check-wires: eco-route
 eco-check-clocks: eco-final
 	CHECK_DB=$(ECO_FINAL_DB) $(OPENROAD) scripts/check_clocks.tcl
 
+# The new pin map, the other ports and the outline against the base.
+eco-check-pins: eco-final
+	CHECK_DB=$(ECO_FINAL_DB) CHECK_BASE_DB=$(FINAL_DB) $(OPENROAD) scripts/check_eco_pins.tcl
+
+# Request and result port slack at each corner under the revision's budgets.
+eco-port-slack: eco-final
+	PORT_DB=$(ECO_FINAL_DB) PORT_SPEF=$(ECO_BUILD_DIR)/reports/antenna.after.spef \
+	  PORT_WORK=$(ECO_BUILD_DIR)/port_slack $(OPENROAD) eco/port_slack.tcl
+
+# Scan shift through the nine chains and the four-state reset run on the
+# revision's netlist, with their work folders under its build folder.
+eco-scan-shift: eco-final
+	BUILD_DIR=$(ECO_BUILD_DIR) scripts/scan_shift.sh $(ECO_BUILD_DIR)/final/occ.v
+
+eco-xcheck: eco-final
+	BUILD_DIR=$(ECO_BUILD_DIR) scripts/xcheck.sh $(ECO_BUILD_DIR)/final/occ.v
+
 eco-signoff: eco-gds
 	@status=0; \
 	python3 eco/frozen_except.py --check || status=1; \
 	signoff run signoff/occ_eco.toml -j $(NUM_CORES) --out build/signoff/occ_eco $(SIGNOFF_ARGS) || status=1; \
-	$(MAKE) --no-print-directory -k eco-check-wires eco-check-clocks || status=1; \
+	$(MAKE) --no-print-directory -k eco-check-wires eco-check-clocks eco-check-pins eco-port-slack eco-scan-shift eco-xcheck || status=1; \
 	exit $$status

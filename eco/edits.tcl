@@ -29,3 +29,7 @@ foreach name $eco_ports {
 # The budgets leave 3.4 ns of the period to the request input and 3.6 ns to the
 # result outputs. The usual repairs buffer and size the paths on the new wires.
 eco_repair
+
+# ROUTE
+# The round's routes hold every kept wire (held_route.tcl).
+source [file join [file dirname [info script]] held_route.tcl]

@@ -1,46 +1,105 @@
+# Worst setup and hold slack of the ECO revision's request input and result
+# outputs at each corner, under the revision's SDC (4.1 ns in, 3.9 ns out).
+#
+# Each corner is timed in a session of its own, as sign-off times it: the SDC
+# counts the port budgets from the registers' mean clock arrival
+# (at_mean_arrival), and with all three corners loaded in one session that
+# reference came from one corner for all of them, so req_strobe read -0.001 ns
+# at the slow corner where sign-off read +0.061 ns. The SPEF is one extraction
+# with the kit's rules that sign-off uses (PORT_SPEF, for example the round's
+# antenna.after.spef), its capacitance scaled for each corner as sign-off scales
+# it. The script prints a table and exits 1 if any slack is negative.
 source [file join [file dirname [info script]] .. flow settings.tcl]
+source [file join [file dirname [info script]] .. flow views_corners.tcl]
 
-set design $::env(PORT_DB)
-set spef_dir $::env(PORT_SPEF_DIR)
-
-# CORNERS
-set corner_libs [dict create \
-  slow_1p08V_125C [list $platform_dir/lib/sg13g2_stdcell_slow_1p08V_125C.lib $sram_dir/lib/${sram_master}_slow_1p08V_125C.lib] \
-  typ_1p20V_25C [list $platform_dir/lib/sg13g2_stdcell_typ_1p20V_25C.lib $sram_dir/lib/${sram_master}_typ_1p20V_25C.lib] \
-  fast_1p32V_m40C [list $platform_dir/lib/sg13g2_stdcell_fast_1p32V_m40C.lib $sram_dir/lib/${sram_master}_fast_1p32V_m55C.lib]]
-define_corners {*}[dict keys $corner_libs]
-dict for {corner libs} $corner_libs {
-  foreach lib $libs {
-    read_liberty -corner $corner $lib
+foreach variable {PORT_DB PORT_SPEF} {
+  if {![info exists ::env($variable)] || ![file exists $::env($variable)]} {
+    puts "FAIL port_slack: $variable is not set or names no file"
+    exit 1
   }
 }
-read_db $design
-set ::clock_tree_built 1
-set occ_mode func
-read_sdc [file join [file dirname [info script]] occ_eco.sdc]
-set_propagated_clock [all_clocks]
-dict for {corner libs} $corner_libs {
-  set spef [file join $spef_dir $corner.spef]
-  if {![file exists $spef]} {
-    error "port_slack: missing $spef"
-  }
-  read_spef -corner $corner $spef
-}
+set port_script [file normalize [info script]]
+set port_labels {req_strobe {req_strobe -from} res_* {{res_valid res_data[*]} -to}}
 
-# PORT SLACK
-# Worst setup and hold slack of the request input and the result outputs.
-puts [format "%-16s %-10s %8s %8s" corner ports setup hold]
-dict for {corner libs} $corner_libs {
-  foreach {label ports direction} {req_strobe req_strobe -from res_* {res_valid res_data[*]} -to} {
+# ONE CORNER
+if {[info exists ::env(PORT_CORNER)]} {
+  set corner $::env(PORT_CORNER)
+  foreach lib [corner_libs $corner] {
+    read_liberty $lib
+  }
+  read_db $::env(PORT_DB)
+  set scaled $::env(PORT_WORK)/$corner.spef
+  set source [open $::env(PORT_SPEF)]
+  set copy [open $scaled w]
+  set units 0
+  while {[gets $source line] >= 0} {
+    if {[regexp {^\*C_UNIT\s+([0-9.eE+-]+)\s+(\S+)} $line -> value unit]} {
+      set line "*C_UNIT [expr {$value * [dict get $view_capacitance $corner]}] $unit"
+      incr units
+    }
+    puts $copy $line
+  }
+  close $source
+  close $copy
+  if {$units != 1} {
+    puts "FAIL port_slack: $units C_UNIT lines in $::env(PORT_SPEF)"
+    exit 1
+  }
+  set ::clock_tree_built 1
+  set occ_mode func
+  read_sdc [file join [file dirname $port_script] occ_eco.sdc]
+  set_propagated_clock [all_clocks]
+  read_spef $scaled
+  foreach {label spec} $port_labels {
+    lassign $spec ports direction
     set slacks {}
     foreach delay {max min} {
-      set paths [find_timing_paths $direction [get_ports $ports] -scenes $corner -path_delay $delay \
+      set paths [find_timing_paths $direction [get_ports $ports] -path_delay $delay \
         -group_path_count 1 -sort_by_slack]
       if {[llength $paths] == 0} {
-        error "port_slack: no $delay path $direction $ports at $corner"
+        puts "FAIL port_slack: no $delay path $direction $ports at $corner"
+        exit 1
       }
       lappend slacks [format %.3f [get_property [lindex $paths 0] slack]]
     }
-    puts [format "%-16s %-10s %8s %8s" $corner $label {*}$slacks]
+    puts [format "PORT %-16s %-10s %8s %8s" $corner $label {*}$slacks]
+  }
+  exit 0
+}
+
+# EVERY CORNER
+if {[info exists ::env(PORT_WORK)]} {
+  set work $::env(PORT_WORK)
+} else {
+  set work [file join [file dirname $::env(PORT_DB)] port_slack]
+}
+file mkdir $work
+set rows {}
+foreach corner $view_corners {
+  if {[catch {exec env PORT_CORNER=$corner PORT_WORK=$work openroad -no_init -exit $port_script 2>@1} output]} {
+    puts $output
+    puts "FAIL port_slack: the session for $corner failed"
+    exit 1
+  }
+  set found [regexp -all -inline -line {^PORT .*$} $output]
+  if {[llength $found] != [dict size $port_labels]} {
+    puts $output
+    puts "FAIL port_slack: [llength $found] port lines from the session for $corner"
+    exit 1
+  }
+  lappend rows {*}$found
+}
+puts [format "%-16s %-10s %8s %8s" corner ports setup hold]
+set negative 0
+foreach row $rows {
+  lassign $row -> corner label setup hold
+  puts [format "%-16s %-10s %8s %8s" $corner $label $setup $hold]
+  if {$setup < 0 || $hold < 0} {
+    incr negative
   }
 }
+if {$negative} {
+  puts "FAIL port_slack: $negative negative slacks"
+  exit 1
+}
+puts "PASS port_slack: request and result ports meet the revision's budgets at every corner"
