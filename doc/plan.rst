@@ -188,6 +188,7 @@ The flow repairs where each estimate is good enough to act on, and the last repa
 - The routed database is written straight after detailed routing. A second ``detailed_route`` in the same session begins again over most of the block, so the nets still over the antenna limit go to the ECO round.
 - The ECO round (``flow/eco.tcl``) reads the extracted SPEF with 12% more capacitance at the slow corner and 12% less at the fast, as sign-off does. It first gives each net that breaks a slew or capacitance limit on its routed wire a stronger driver, or a buffer beside its SRAM pin or driver, because ``repair_design`` judges a net it visits by its Steiner estimate and misses the detours around the SRAMs. Then it repairs design rules with 10% margins, setup with a 0.10 ns margin and without pin swaps (a swap re-estimates an unchanged wire from its Steiner tree), and hold with 0.03 ns. It adds diodes, legalizes with every unchanged cell locked and routes only the nets whose pins or cells changed.
 - Two rounds run. The second repairs what the first one's routed wires still show and takes the antenna diodes, so the antenna reroute of the first round is saved.
+- The round also checks the net of every macro pin on its own (``report_check_types -net``, ``flow/macro_pins.tcl``). OpenSTA's violator listing and its violation counts leave out a limit that the Liberty sets on a bus rather than on its bits, as the SRAM sets 64 fF on ``A_DOUT``, while sign-off's worst-pin report applies it: on the build of 8c2c3fa sign-off read ``u_fbuf_prev_0/u_sram/A_DOUT[17]`` at 64.58 fF where the round listed no violator. The per-net check found six SRAM pins on the routed wires of the next build, and each got a buffer beside its pin. The final stage appends the same check to its electrical report.
 
 Global-route layer reductions stay at 0.35 on Metal2, 0.15 on Metal3 and Metal4 and 0.05 on Metal5. Larger ones moved demand off Metal2 and Metal3 but stalled repair in the incremental router. Detailed routing then takes about 42 minutes at 12 threads.
 
@@ -195,6 +196,8 @@ ECO revision
 ------------
 
 After netlist freeze the request and result pins move to the east half of the south edge, with a request input delay of 4.1 ns and a result output delay of 3.9 ns. The ECO is a timing and pin ECO on the routed base: pins moved by script, buffers added or cells resized, routing repaired incrementally, with the clock tree, SRAM placement and feedthrough flip-flops unchanged and at most 3% of standard-cell instances added or moved.
+
+The router's repair passes also rewrite wires of nets that it was not given (55 such nets, among them clock leaf and root nets, on the revision built from 8c2c3fa), although wire type FIXED and ``dont_touch`` are set. The revision's routes therefore go through ``eco/held_route.tcl``: for each route every kept net is made special, its wire copied into special shapes and detached, and its guides put aside, so that the router sees it as fixed metal; afterwards the net gets its own wire and guides back. Held in full, kept Metal2 wires over the new and moved cells' pins left 70 markers. A signal or clock net whose Metal1 or Metal2 wire, or a via from Metal1, lies over a new, moved or resized cell is therefore routed again in the first route and named in the round's nets report with the reason ``over_cell``. On the trial from the base of 8c2c3fa that released 50 nets, the route ended at 0 markers, and all 54,000 kept nets kept their wires exactly.
 
 Verification
 ------------
