@@ -106,6 +106,8 @@ Checks
 
 ``make check-views`` runs every check and fails if any fails. The figures are from the views of commit bba9d6b, built from the routed database of commit 3258ec8 (its ``build/occ/final``) with ``make views check-views`` and ``VIEWS_DB``, ``VIEWS_GDS`` and ``VIEWS_NETLIST`` pointing there. The views took 3 min 52 s at 3 threads and the checks 2 min 55 s.
 
+In the release run of commit dc35e34 every check passed on both revisions. The read-back passed, ``sdc/func.sdc`` read setup 0.240 ns and hold 0.210 ns on the base (0.059 and 0.210 ns on the ECO revision) at the slow corner, and all 1,116 arcs of each corner agreed within 0.01 ps on the base and 0.10 ps on the ECO revision.
+
 .. list-table::
    :header-rows: 1
    :widths: 18 52 30

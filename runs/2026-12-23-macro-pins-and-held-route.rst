@@ -1,7 +1,7 @@
 SRAM output capacitance and the ECO revision's kept wires
 =========================================================
 
-The build of 8c2c3fa (``2026-12-23-estimate-pass.rst``) left two items open: sign-off read ``u_fbuf_prev_0/u_sram/A_DOUT[17]`` at 64.58 fF against the SRAM's 64 fF at the slow corner, and the ECO revision's router changed the wires of 55 nets that the round had not given it. This record gives the cause and the fix of each, the runs that tried them, and the release run of commit e15e9d9.
+The build of 8c2c3fa (``2026-12-23-estimate-pass.rst``) left two items open: sign-off read ``u_fbuf_prev_0/u_sram/A_DOUT[17]`` at 64.58 fF against the SRAM's 64 fF at the slow corner, and the ECO revision's router changed the wires of 55 nets that the round had not given it. This record gives the cause and the fix of each and the runs that tried them. The release run that signed both revisions off is in ``2026-12-23-release-run.rst``.
 
 SRAM output capacitance
 -----------------------

@@ -21,9 +21,12 @@ ECO revision     ab47ca0 sign-off      -0.847    -0.9      met       0        0 
 ECO trial, old   63a5201 ECO route     +0.119    0         +0.030    0        0          13 electrical violators left
 estimate pass    8c2c3fa sign-off      +0.262    0         +0.033    0        0          1,009,278 at sign-off, 2316.96 x 1546.02
 ECO revision 2   c9b580b sign-off      met       0         met       0        0          52 cells added or moved
+macro pins       10dc8fd sign-off      +0.240    0         +0.037    0        not run    electrical and slack only
+release run      dc35e34 sign-off      +0.240    0         +0.037    0        0          1,009,300 at sign-off, 2316.96 x 1546.02
+release, ECO     dc35e34 sign-off      +0.058    0         +0.037    0        0          51 cells added or moved
 ================ ======= ============= ========= ========= ========= ======== ========== ==================================
 
-Records: ``2026-12-22-trial.rst``, ``2026-12-22-reach-sweep.rst``, ``2026-12-22-placement-timing.rst``, ``2026-12-22-clock-and-route-trials.rst``, ``2026-12-22-first-full-pass.rst``, ``2026-12-23-routed-pass.rst``, ``2026-12-23-global-route-trials.rst``, ``2026-12-23-closure-pass.rst``, ``2026-12-23-eco-revision.rst`` and ``2026-12-23-estimate-pass.rst``. The closure pass and the ECO revision ran their routing stages at 12 threads and their placement stages at 6.
+Records: ``2026-12-22-trial.rst``, ``2026-12-22-reach-sweep.rst``, ``2026-12-22-placement-timing.rst``, ``2026-12-22-clock-and-route-trials.rst``, ``2026-12-22-first-full-pass.rst``, ``2026-12-23-routed-pass.rst``, ``2026-12-23-global-route-trials.rst``, ``2026-12-23-closure-pass.rst``, ``2026-12-23-eco-revision.rst``, ``2026-12-23-estimate-pass.rst``, ``2026-12-23-macro-pins-and-held-route.rst`` and ``2026-12-23-release-run.rst``. The closure pass and the ECO revision ran their routing stages at 12 threads and their placement stages at 6.
 
 For 3258ec8, the ECO trial, the closure pass and the ECO revision the figures are sign-off's, from its own extraction at the slow corner (setup) and the worst corner (hold); the DRC column is sign-off's KLayout deck for 3258ec8 and sign-off's routing check for the trial. 3258ec8 ran at 12 threads, the earlier runs at 8.
 

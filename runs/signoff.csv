@@ -1,32 +1,32 @@
 name,figure,value
 occ,bench_latency_cycles,16
 occ,bench_subblock_cycles,8
-occ,cell_area_um2,1.00928e+06
+occ,cell_area_um2,1.00933e+06
 occ,core_area_um2,3.58207e+06
 occ,die_area_um2,3.66624e+06
 occ,excepted_endpoints,3427
 occ,exceptions,7
-occ,hold_slack_ns,0.032963
+occ,hold_slack_ns,0.036816
 occ,max_delays_ns,46
 occ,period_ns,7.518
-occ,power_mw,60.3537
-occ,setup_slack_ns,0.261748
+occ,power_mw,60.3532
+occ,setup_slack_ns,0.239677
 occ,synth_cells,40603
 occ,timed_endpoints,34581
-occ,wire_length_um,5.86343e+06
+occ,wire_length_um,5.86358e+06
 occ_eco,bench_latency_cycles,16
 occ_eco,bench_subblock_cycles,8
-occ_eco,cell_area_um2,1.00931e+06
+occ_eco,cell_area_um2,1.00936e+06
 occ_eco,core_area_um2,3.58207e+06
 occ_eco,die_area_um2,3.66624e+06
 occ_eco,eco_cells,51
 occ_eco,excepted_endpoints,3427
 occ_eco,exceptions,7
-occ_eco,hold_slack_ns,0.032815
+occ_eco,hold_slack_ns,0.036816
 occ_eco,max_delays_ns,46
 occ_eco,period_ns,7.518
-occ_eco,power_mw,60.3473
-occ_eco,setup_slack_ns,0.06088
+occ_eco,power_mw,60.348
+occ_eco,setup_slack_ns,0.057856
 occ_eco,synth_cells,40603
 occ_eco,timed_endpoints,34581
 occ_eco,wire_length_um,5.85492e+06
