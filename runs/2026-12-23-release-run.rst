@@ -114,7 +114,18 @@ On the release run's build, ``signoff run signoff/occ.toml --release -j 6 --out 
 
 Release 1.0 of both revisions is tagged ``v1.0``, on the commit that records this run.
 
+After the run
+-------------
+
+The release run did not check the revision's utilization. ``scripts/check_eco_pins.tcl`` now also holds it within 2 points of 46%, counted as ``check_floorplan.tcl`` counts it, and ``make eco-check-pins`` on the run's build read::
+
+    eco utilization 45.78%, base 45.77%
+    PASS eco utilization: within 2.0 points of 46.0%
+    CHECK ECO PINS PASS
+
+A copy of the script with a target of 40% failed on the same database (exit 1). The change touches no stage's inputs, so the rest of the run stands.
+
 Not checked
 -----------
 
-The base's ECO rounds do not hold wires, and their router changed 1,072 and 214 nets that it was not given. No check binds them on the base, which has no frozen start. The revision's utilization is not checked by a script of its own. The four-state reset run leaves ``scan_out`` unknown in ``func`` and does not sample it.
+The base's ECO rounds do not hold wires, and their router changed 1,072 and 214 nets that it was not given. No check binds them on the base, which has no frozen start. The four-state reset run leaves ``scan_out`` unknown in ``func`` and does not sample it.

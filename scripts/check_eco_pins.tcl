@@ -2,7 +2,8 @@
 # req_strobe, res_valid and res_data[47:0] on the south edge in its east half,
 # from west to east res_data[47] down to res_data[0], res_valid, req_strobe,
 # clear of fab_out, on Metal2; every other port where the base (CHECK_BASE_DB)
-# has it; the same die and core outline as the base. Prints PASS or FAIL lines
+# has it; the same die and core outline as the base; utilization within 2
+# points of 46%, as for the base. Prints PASS or FAIL lines
 # and exits 1 on any failure.
 source [file join [file dirname [info script]] .. flow settings.tcl]
 
@@ -50,12 +51,24 @@ proc read_layout {db} {
   set outline [list [$die xMin] [$die yMin] [$die xMax] [$die yMax] \
     [$core xMin] [$core yMin] [$core xMax] [$core yMax]]
   set die_x [expr {[$die xMax] / $dbu}]
+
+  # Fill, decap and antenna diodes are left out, as in check_floorplan.tcl.
+  set area 0.0
+  foreach inst [$block getInsts] {
+    set master [$inst getMaster]
+    if {[$master getType] in {CORE_SPACER CORE_ANTENNACELL} || [string match sg13g2_fill* [$master getName]] || [string match sg13g2_decap* [$master getName]]} {
+      continue
+    }
+    set area [expr {$area + [$master getWidth] / $dbu * [$master getHeight] / $dbu}]
+  }
+  set core_area [expr {([$core xMax] - [$core xMin]) / $dbu * ([$core yMax] - [$core yMin]) / $dbu}]
+  set utilization [expr {100.0 * $area / $core_area}]
   odb::dbDatabase_destroy $database
-  return [list $ports $outline $die_x]
+  return [list $ports $outline $die_x $utilization]
 }
 
-lassign [read_layout $::env(CHECK_DB)] ports outline die_x
-lassign [read_layout $::env(CHECK_BASE_DB)] base_ports base_outline -
+lassign [read_layout $::env(CHECK_DB)] ports outline die_x utilization
+lassign [read_layout $::env(CHECK_BASE_DB)] base_ports base_outline - base_utilization
 
 # NEW MAP
 set moved {}
@@ -123,6 +136,13 @@ if {[dict size $ports] != [dict size $base_ports]} {
 verdict "eco pins: every other port where the base has it" $problems
 verdict "eco outline: die and core as the base's" \
   [expr {$outline eq $base_outline ? {} : [list "outline $outline against $base_outline"]}]
+
+# UTILIZATION
+set utilization_target 46.0
+set utilization_tolerance 2.0
+puts [format "eco utilization %.2f%%, base %.2f%%" $utilization $base_utilization]
+verdict "eco utilization: within $utilization_tolerance points of $utilization_target%" \
+  [expr {abs($utilization - $utilization_target) <= $utilization_tolerance ? {} : [list [format "utilization %.2f%%" $utilization]]}]
 
 if {$failed} {
   puts "CHECK ECO PINS FAIL: $failed checks failed"

@@ -49,6 +49,7 @@ The ECO revision moves `req_strobe`, `res_valid` and `res_data` to the east half
 | req_strobe setup, slow / typ / fast | 4.1 ns budget | +0.058 / +1.311 / +2.018 ns (sign-off); +0.032 / +1.321 / +2.023 ns (`eco/port_slack.tcl`) | sign-off slack, `make eco-port-slack` |
 | res_* setup, slow / typ / fast | 3.9 ns budget | +2.761 / +2.989 / +3.136 ns | `make eco-port-slack` |
 | Pin map | east half of the south edge, in order | pass | `make eco-check-pins` |
+| Utilization | 46% | 45.78% (checked after the run, on its build) | `make eco-check-pins` |
 | Clock insertion and skew | 2.7 ns, 0.6 ns | 2.433 ns, 0.421 ns (slow) | `make eco-check-clocks` |
 | Slew, capacitance, routing, antenna, DRC, LVS, IR | | pass | sign-off |
 | Scan shift, four-state reset simulation | pass | pass on the revision's netlist | `make eco-scan-shift eco-xcheck` |
@@ -58,7 +59,7 @@ The ECO revision moves `req_strobe`, `res_valid` and `res_data` to the east half
 - Release: 1.0 is declared for both revisions and tagged `v1.0`. On the release run's build, `signoff run signoff/occ.toml --release` and `signoff run signoff/occ_eco.toml --release`, each with its own `--out`, ended SIGNOFF PASS (30 and 31 checks passed, the comparison with `runs/signoff.csv` included). In release mode sign-off's DRC ran without the kit's extra rules, which it leaves out of a release of over 10,000 cells (its note).
 - Open: nothing in `signoff/pending`. REACH 14 to 16 remain a limit of the frozen RTL (above).
 - CI: `.ci/run` passed on commit dc35e34 in a clean worktree with an empty HOME, in 13 minutes (`failed steps: none`, 5 passed). The commits after it change only documents, the run record and the layout pictures.
-- Weaknesses: the flow's per-stage hold line reads only the first path group's worst path, so hold figures come from sign-off and the ECO report. The settings key `antenna_repair_rounds` is no longer read. The base's two ECO rounds do not hold wires, and their router changed 1,072 and 214 nets that it was not given (the base has no frozen start, so no check binds them). The ECO revision's own checks have no utilization check of their own (the revision adds 2 cells to the base, whose utilization is checked). `eco/port_slack.tcl` reads `req_strobe` 26 ps below sign-off at the slow corner, from the round's SPEF before fill, and that rest was not traced. The four-state reset simulation leaves `scan_out` unknown in `func` mode and does not check it.
+- Weaknesses: the flow's per-stage hold line reads only the first path group's worst path, so hold figures come from sign-off and the ECO report. The settings key `antenna_repair_rounds` is no longer read. The base's two ECO rounds do not hold wires, and their router changed 1,072 and 214 nets that it was not given (the base has no frozen start, so no check binds them). `eco/port_slack.tcl` reads `req_strobe` 26 ps below sign-off at the slow corner, from the round's SPEF before fill, and that rest was not traced. The four-state reset simulation leaves `scan_out` unknown in `func` mode and does not check it.
 
 ## Use
 The test command is `make ci` (run by `.ci/run`). It needs the machine's `signoff` command, which is the project's sign-off, as well as OpenROAD, Yosys with read_slang, Verilator, Icarus Verilog, KLayout, ORFS in `$FLOW_HOME` and the IHP SG13G2 kit in `$PDK_ROOT`. Make `build/` a link to a folder under /var/cache before building.
