@@ -112,7 +112,7 @@ On the release run's build, ``signoff run signoff/occ.toml --release -j 6 --out 
     PASS  record       18 of 18 items passed, 0 s
     SIGNOFF PASS occ_eco: 31 passed; not applicable: rebuilt, levels, faults
 
-Release 1.0 of both revisions is tagged ``v1.0``, on the commit that records this run.
+Release 1.0 of both revisions is commit 351cb75, the commit that records this run of dc35e34.
 
 After the run
 -------------

@@ -56,7 +56,7 @@ The ECO revision moves `req_strobe`, `res_valid` and `res_data` to the east half
 
 ## What is closed and open
 - Closed: specification and review table, reference model and cases, the full RTL at REACH 8, the self-checking testbench, mutants and coverage in CI, constraints for `func` and `shift`, every flow stage from synthesis to GDS with two ECO rounds in make, the ECO revision with its held route, and the hand-off views of both revisions (`make views`, `make check-views`: 1,116 arcs within 10 ps at each corner). Both revisions are signed off (SIGNOFF PASS) from one clean `make signoff`.
-- Release: 1.0 is declared for both revisions and tagged `v1.0`. On the release run's build, `signoff run signoff/occ.toml --release` and `signoff run signoff/occ_eco.toml --release`, each with its own `--out`, ended SIGNOFF PASS (30 and 31 checks passed, the comparison with `runs/signoff.csv` included). In release mode sign-off's DRC ran without the kit's extra rules, which it leaves out of a release of over 10,000 cells (its note).
+- Release: 1.0 is commit 351cb75 for both revisions, the commit that records the release run of dc35e34. No claim here rests on a tag. On the release run's build, `signoff run signoff/occ.toml --release` and `signoff run signoff/occ_eco.toml --release`, each with its own `--out`, ended SIGNOFF PASS (30 and 31 checks passed, the comparison with `runs/signoff.csv` included). In release mode sign-off's DRC ran without the kit's extra rules, which it leaves out of a release of over 10,000 cells (its note).
 - Open: nothing in `signoff/pending`. REACH 14 to 16 remain a limit of the frozen RTL (above).
 - CI: `.ci/run` passed on commits dc35e34 and 351cb75 (the release record), each in a clean worktree with an empty HOME, in about 13 minutes (`failed steps: none`, 5 passed). The commits after 351cb75 change the ECO pin check, which CI does not run, and documents.
 - Weaknesses: the flow's per-stage hold line reads only the first path group's worst path, so hold figures come from sign-off and the ECO report. The settings key `antenna_repair_rounds` is no longer read. The base's two ECO rounds do not hold wires, and their router changed 1,072 and 214 nets that it was not given (the base has no frozen start, so no check binds them). `eco/port_slack.tcl` reads `req_strobe` 26 ps below sign-off at the slow corner, from the round's SPEF before fill, and that rest was not traced. The four-state reset simulation leaves `scan_out` unknown in `func` mode and does not check it.
