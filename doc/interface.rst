@@ -212,6 +212,8 @@ Configuration error
 
 A bad configuration word, or a raster that reaches the end of a frame whose configuration word has still not been taken, sets the configuration error state. From 4 cycles after that, every result is ``48'h000000000004``, and ``ingest_ready`` stays high and every beat is discarded. Only a core reset clears the state. Results of requests taken before the state was set are unchanged.
 
+A bad word can also be the first word after a core reset. It starts no raster, so a request taken before the edge that takes the word gives ``48'h000000000001``, one taken 4 or more cycles after that edge gives ``48'h000000000004``, and one taken at the edge or in the three cycles after it gives either word. The beats after the bad word are discarded like any others, a good configuration word among them included.
+
 Resets
 ------
 
@@ -253,7 +255,8 @@ third configuration word while two frames are open  waits with ``ingest_ready`` 
 row beat while the field's six row slots are full   waits with ``ingest_ready`` low until a slot is released
 buffer write against a window read on one SRAM      the read goes first, the write waits with ``ingest_ready`` low (at most 8 cycles)
 result of the last sub-block of frame k-2           leaves before the configuration word of frame k is taken, in the same or a later cycle
-request and core reset in the same cycle            the request is lost
+request in the cycle in which ``rst_core_n`` falls  the request is lost, because the edge that ends the cycle sees the reset, and no result appears for it during the reset or after the release
+bad configuration word first after a core reset     no raster starts, requests before the word's edge give ``48'h1`` and requests from 4 cycles after it ``48'h4`` (either word in between)
 =================================================== ================================================================================
 
 ECO revision pins and budgets
