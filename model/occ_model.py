@@ -23,6 +23,7 @@ NO_POSITION_WORD = FLAG_UNDERRUN
 NO_TAG = 0xFFFF
 NO_FRAME = 0xFFFF
 ERROR_FRAME = 0xFFFE
+LOST_FRAME = 0xFFFD              # request in the cycle in which the bench asserts the core reset
 CONFIG_FIELD = 3
 
 PREVIOUS, CURRENT, NEXT = 0, 1, 2
@@ -345,6 +346,7 @@ class Segment:
         stream = self.stream
         first_config = self.earliest[0] if self.words else None
         bad_time = self.earliest[stream.bad_beat] if stream.bad_beat is not None else None
+        bad_first = stream.bad_beat == 0
         expectations = []
         position = 0
         last_processed = None
@@ -356,6 +358,11 @@ class Segment:
                 last_unplaced = time
                 continue
             after_error = bad_time is not None and time >= bad_time
+
+            # A bad first word starts no raster, so nothing after it would take a position either.
+            if bad_first:
+                expectations.append(Expectation(time, ERROR_FRAME))
+                continue
 
             # A request with no position may or may not restart the spacing count, so keep clear of it.
             if position == 0 and last_unplaced is not None and time - last_unplaced < EARLY_SPACING:
@@ -411,10 +418,14 @@ class Segment:
 
     def counts(self):
         counts = {"requests": len(self.expectations), "no_position": 0, "error_frame": 0, "early": 0,
-                  "processed": 0, "missing": 0, "covered": 0, "uncovered": 0, "none": 0, "frame_start": 0}
+                  "processed": 0, "missing": 0, "lost": 0, "covered": 0, "uncovered": 0, "none": 0,
+                  "frame_start": 0}
         for expectation in self.expectations:
             if expectation.frame == ERROR_FRAME:
                 counts["error_frame"] += 1
+                continue
+            if expectation.frame == LOST_FRAME:
+                counts["lost"] += 1
                 continue
             counts[expectation.kind] += 1
             if expectation.label is not None:

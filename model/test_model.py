@@ -345,6 +345,31 @@ class Requests(unittest.TestCase):
         expectations = self.segment([20, 100, 106, 107, 300], words).expectations
         self.assertEqual([e.frame for e in expectations], [0, 0, 0, 0xFFFE, 0xFFFE])
 
+    def test_bad_first_word(self):
+        # Word 0 is 16x3 (height below 4), taken at cycle 10, and a good 16x4 frame follows it. No frame
+        # becomes known and every beat after the word is discarded. Requests at 5 and 10 are not after
+        # the word: no position, 0x1. Those at 11, 13 and 14 come after it, so they are marked 0xFFFE,
+        # keep 0x1 because no raster starts, and may come closer than 8 cycles to the others.
+        words = [model.Config(0, 0, 0, 16, 3, 16, 4).word()] + zero_stream(16, 4)
+        segment = self.segment([5, 10, 11, 13, 14], words)
+        self.assertEqual(segment.stream.frames, [])
+        self.assertEqual(segment.stream.tags[0], 0x301)      # frame 0, field 3, bad
+        self.assertEqual(segment.stream.tags[1:], [0xFFFF] * 97)
+        expectations = segment.expectations
+        self.assertEqual([e.frame for e in expectations], [0xFFFF, 0xFFFF, 0xFFFE, 0xFFFE, 0xFFFE])
+        self.assertEqual([e.word for e in expectations], [0x1] * 5)
+        self.assertEqual([e.position for e in expectations], [0] * 5)
+        counts = segment.counts()
+        self.assertEqual((counts["no_position"], counts["error_frame"], counts["frame_start"]), (2, 3, 0))
+
+    def test_bad_next_size_first(self):
+        # word 0 is 16x4 but announces 16x136, so it is bad and frame 0 stays unknown
+        words = [model.Config(0, 0, 0, 16, 4, 16, 136).word()] + zero_stream(16, 4)
+        segment = self.segment([10, 30], words)
+        self.assertEqual(segment.stream.bad_frame, 0)
+        self.assertEqual(segment.stream.frames, [])
+        self.assertEqual([(e.frame, e.word) for e in segment.expectations], [(0xFFFF, 0x1), (0xFFFE, 0x1)])
+
     def test_unknown_frame_is_refused(self):
         # a 16x4 frame with no next word: the raster cannot end frame 1 without its word
         times = [20 + 8 * k for k in range(512)]
