@@ -736,6 +736,18 @@ def bad_config_segment(rng, reach, configs, bad_word, bad_frame, bad_position, e
     return build_segment(frames, requests, reach, discard, spacing)
 
 
+# BAD FIRST WORD
+# Nothing is ahead of the first word after a core reset, so it is taken when offered and requests can
+# follow it closely. The bench decides the three cycles after it by the edge at which it sees the take.
+def bad_first_segment(rng, reach, bad_word, offer, requests):
+    good = linked([(16, 4)], [(rng.randint(0, 255), rng.randint(0, 15), rng.randint(0, 15))])
+    discard = [item.word for item in stream_items(frame_plans(rng, good, [random_scene(rng, 16, 4)]))]
+    discard += [rng.getrandbits(48) for _ in range(40)]
+    frames = [FramePlan(Config.from_word(bad_word), word=bad_word, release=offer)]
+    spacing = [0] + [rng.choice((0, 0, 1, 3)) for _ in discard]
+    return build_segment(frames, requests, reach, discard, spacing)
+
+
 def run_bad_config(reach):
     rng = random.Random(107)
 
@@ -749,7 +761,15 @@ def run_bad_config(reach):
 
     # no word for frame 1, then beats offered after the raster has left it
     third = raster_error_segment(rng, reach, Config(150, 4, 3, 16, 4, 16, 4), 64, 100)
-    return [first, second, third]
+
+    # a first word of height 3, offered at cycle 40, with a good 16x4 frame among the discarded beats
+    fourth = bad_first_segment(rng, reach, Config(30, 2, 5, 16, 3, 16, 4).word(), 40,
+                               regular(0, 6) + [41, 42, 43, 44] + regular(52, 60))
+
+    # a legal 16x4 first word that announces 16x136, offered at cycle 0
+    fifth = bad_first_segment(rng, reach, Config(200, 6, 1, 16, 4, 16, 136).word(), 0,
+                              [0, 3, 4] + regular(12, 40))
+    return [first, second, third, fourth, fifth]
 
 
 def run_reset_core(reach):
