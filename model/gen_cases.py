@@ -787,7 +787,16 @@ def run_reset_core(reach):
             requests = regular(first_request, total_subblocks(configs))
         spacing = [rng.randint(0, 8) for _ in stream_items(frames)]
         spacing[0] = 0
-        segments.append(build_segment(frames, requests, reach, spacing=spacing, end=end))
+        segment = build_segment(frames, requests, reach, spacing=spacing, end=end)
+
+        # The bench asserts the core reset in cycle end + 1, so a request there must be lost.
+        if end is not None:
+            segment.requests.append(end + 1)
+            segment.expectations.append(model.Expectation(end + 1, model.LOST_FRAME, word=0, kind="lost"))
+            segment.zones.append(None)
+            segment.counts["requests"] += 1
+            segment.counts["lost"] += 1
+        segments.append(segment)
     return segments
 
 

@@ -84,8 +84,8 @@ module occ_tb;
   // frames_late    late streams, requests before configuration
   // early          request bursts, window catch-up
   // late_row       late rows, one lane invalid, reload
-  // bad_config     bad words, configuration error
-  // reset_core     core resets in mid-traffic, first edges
+  // bad_config     bad words, bad first word, configuration error
+  // reset_core     core resets in mid-traffic, first edges, lost request
   // reset_fab      fabric resets in mid-traffic
   // backpressure   binding back-pressure
   // random_1       random sizes, rows in a frame gap
@@ -210,6 +210,7 @@ module occ_tb;
   int           config_words    = 0;
   int           frames_known    = 0;
   bit           segment_missing = 0;
+  bit           segment_lost    = 0;    // the last request meets the next core reset
   int           frame_width[int];
   int           frame_height[int];
 
@@ -225,6 +226,7 @@ module occ_tb;
     frame_height.delete();
 
     segment_missing = 1'b0;
+    segment_lost    = 1'b0;
     status = read_hex(segment_file(segment, "beats"), 20);
     if (status == 0) segment_missing = 1'b1;
     if (!file_read(status, segment_file(segment, "beats"))) return 0;
@@ -307,6 +309,18 @@ module occ_tb;
         file_error = $sformatf("segment %0d expect %0d: reserved bits set", segment, k);
         return 0;
       end
+
+      // lost in the core reset that follows
+      if (line[127:112] == 16'hFFFD) begin
+        if (k != expect_q.size() - 1 || int'(req_q[k]) != segment_end + 1 || line[111:0] != '0) begin
+          file_error = $sformatf("segment %0d expect %0d: a request lost in the core reset must be the last, at cycle %0d, with all other fields zero",
+                                 segment, k, segment_end + 1);
+          return 0;
+        end
+        segment_lost = 1'b1;
+        continue;
+      end
+
       if (line[REQUIRED_BIT] && (line[127:112] >= 16'hFFFE || word[2:0] != 3'b000)) begin
         file_error = $sformatf("segment %0d expect %0d: the must-not-flag zone is required of a request that is not processed",
                                segment, k);
@@ -401,6 +415,9 @@ module occ_tb;
   int fab_pulses         = 0;
   int core_releases      = 0;      // core resets released while the feedthrough runs
   int fab_probes         = 0;      // clk_fab edges checked right after those releases
+  int lost_planned       = 0;      // case file lines of requests lost in a core reset
+  int requests_at_reset  = 0;      // requests driven as rst_core_n falls
+  bit lost_watch         = 0;      // no result may come until the segment's first one is due
 
   function automatic int row_key(int frame, int field, int row);
     return frame*1024 + field*256 + row;
@@ -668,10 +685,15 @@ module occ_tb;
 
   function automatic void watch_results();
     if (res_valid) begin
-      if (pending_q.size() == 0)
+      if (lost_watch && (pending_q.size() == 0 || cycle < pending_q[0].taken_at + LATENCY - 1))
+        fail($sformatf("result %012h at cycle %0d after a core reset that met a request, before a result of the segment is due",
+                       res_data, cycle));
+      else if (pending_q.size() == 0)
         fail($sformatf("result %012h at cycle %0d with no request in flight", res_data, cycle));
-      else
+      else begin
+        lost_watch = 1'b0;
         check_result(pending_q.pop_front(), res_data);
+      end
     end else begin
       if (res_data !== '0)
         fail($sformatf("res_data %012h at cycle %0d while res_valid is low", res_data, cycle));
@@ -746,6 +768,10 @@ module occ_tb;
   task automatic assert_core_reset();
     #(core_period*0.15);
     rst_core_n = 1'b0;
+    if (req_strobe) begin
+      requests_at_reset++;
+      lost_watch = 1'b1;
+    end
     #0.01;
     check_quiet("at the core reset assertion");
   endtask
@@ -846,6 +872,11 @@ module occ_tb;
     end
     pending_q.delete();
 
+    // The request driven into the next edge meets the core reset.
+    if (!last && req_driven >= 0 && expect_q[req_driven][127:112] != 16'hFFFD)
+      fail($sformatf("request %0d at cycle %0d meets the core reset assertion, but the case file expects a result",
+                     req_driven, req_q[req_driven]));
+
     // A stream can only stall for good on frames that the requests never finish.
     if (lost == 0 && unplayed == 0 && left > 0 && error_from == NONE && raster_frame >= config_words)
       fail($sformatf("segment %0d: %0d beats never taken although the requests finished every frame", segment,
@@ -938,8 +969,8 @@ module occ_tb;
     if (finished) return;
     finished = 1'b1;
 
-    $display("requests: %0d scheduled, %0d taken, %0d ignored at edges 1 and 2, %0d not played, %0d lost in a reset",
-             requests_scheduled, requests_taken, requests_ignored, requests_unplayed, requests_lost);
+    $display("requests: %0d scheduled, %0d taken, %0d ignored at edges 1 and 2, %0d not played, %0d lost in a reset, %0d driven as it asserts",
+             requests_scheduled, requests_taken, requests_ignored, requests_unplayed, requests_lost, requests_at_reset);
     $display("results: %0d, labels none %0d covered %0d uncovered %0d unreliable %0d", results, label_count[0],
              label_count[1], label_count[2], label_count[3]);
     $display("flags: frame_start %0d cfg_error %0d early %0d underrun %0d", flag_count[3], flag_count[2],
@@ -978,6 +1009,7 @@ module occ_tb;
   // RUN
   task automatic run_cases();
     real total_cycles = 0.0;
+    bit  last_lost    = 0;
 
     if (!$value$plusargs("test=%s", test_name)) begin
       fail("no +test=NAME");
@@ -1001,10 +1033,17 @@ module occ_tb;
     while (load_segment(segment_count)) begin
       segment_ends.push_back(segment_end);
       total_cycles += real'(segment_end + RESET_CYCLES + 3 + 2*LATE_LIMIT + LATENCY);
+      lost_planned += segment_lost;
+      last_lost     = segment_lost;
       segment_count++;
     end
     if (segment_count == 0 || !segment_missing) begin
       fail(file_error);
+      return;
+    end
+    if (last_lost) begin
+      fail($sformatf("segment %0d: a request lost in a core reset, but no core reset follows the last segment",
+                     segment_count - 1));
       return;
     end
     watchdog_ns = 2.0*total_cycles*core_period + 10000.0;
@@ -1059,6 +1098,14 @@ module occ_tb;
     if (is_reset_core && (core_releases != segment_count - 1 || fab_probes != FAB_PROBE_EDGES*core_releases))
       fail($sformatf("%0d clk_fab edges probed after %0d core resets, %0d expected", fab_probes, core_releases,
                      FAB_PROBE_EDGES*(segment_count - 1)));
+
+    // requests in the cycle of a core reset assertion
+    if (requests_at_reset != lost_planned)
+      fail($sformatf("%0d requests driven as rst_core_n falls, the case files plan %0d", requests_at_reset,
+                     lost_planned));
+    if (is_reset_core && lost_planned != core_releases)
+      fail($sformatf("the case files plan %0d requests lost in a core reset, reset_core needs one at each of its %0d",
+                     lost_planned, core_releases));
   endtask
 
   initial begin
