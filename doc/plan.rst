@@ -128,6 +128,89 @@ The latency is 16 cycles by the count of ``interface.rst`` (request high in cycl
 
 The sequencer carries every taken request down a 15-stage pipe with its kind (processed, early, no position, configuration error) and its frame-start and last-of-frame marks. At F the result register is loaded from the decision unit for a processed request and from the fixed words of ``interface.rst`` otherwise. The last-of-frame mark releases the frame's configuration bank.
 
+Deepest paths
+-------------
+
+The two deepest clk_core paths of the base lie in stages I and T, 27 and 31 cells deep with the launch flip-flop counted. At global route they are the worst clk_core paths after repair. We split them by RTL function to see how much of the 7.518 ns period each part takes, so that a faster grade knows where to cut.
+
+- Stage I, ``u_seq/iss_ctx[50]`` to ``u_candwin/pair_cand[24]``. The launch bit is ``qy`` of the issued context and the capture bit is bit 0 of the odd candidate. ``iss_ctx`` takes the raster position at the request edge R (stage Q), and ``pair_cand`` takes pair 0 at R+1. The path spans exactly stage I and crosses no other register.
+- Stage T, ``u_tester/align_cand[88]`` to ``u_tester/test_agree_prev[1]``. The launch bit is bit 2 of the horizontal component of lane 1, in the copy that is aligned with the gather output at R+5+k. The result is registered at R+6+k, so the path spans exactly stage T.
+
+The figures come from the release build of commit dc35e34, read in a separate OpenROAD session through ``flow/open.tcl`` and ``constraints/occ.sdc``, both unchanged since that commit, as the flow reads them. Setup is timed at the slow corner with the late derate of 1.05. The global-route column is ``global_route.odb`` with the router's parasitics (``estimate_parasitics -global_routing``) and wire capacitance scaled by 1.30. The final column is ``final/occ.odb`` with the final SPEF at 1.12 times its extracted capacitance (``occ.spef.slow``). The session gave the stages' own worst clk_core slack, -0.134 ns at global route and +0.240 ns final. The paths were reported with ``report_checks -path_delay max -format full_clock_expanded -fields {input_pin slew cap fanout} -digits 4``.
+
+Synthesis leaves no source names on gates, so each cell was placed in a group by the register bits in its fan-in cone. Every row is a share of the period, and the rows add up to 7.518 ns within rounding. The capture clock insertion and the reconvergence pessimism are credits. A cell's delay includes the load of the net that it drives, and the wire row is the RC delay of the nets alone.
+
+Stage I, ``iss_ctx[50]`` to ``pair_cand[24]``:
+
+=================================================== ===== ============ ====== ======== ======
+Part                                                Cells Global route Share  Final    Share
+                                                          (ns)                (ns)
+=================================================== ===== ============ ====== ======== ======
+launch clock insertion                                    2.350        31.3%  1.883    25.0%
+clock-to-Q, ``iss_ctx``                             1     0.321        4.3%   0.311    4.1%
+``iss_ctx`` repair buffer at the top level          1     0.314        4.2%   0.277    3.7%
+row offset, bound flags and clamp to ``cand_row``   12    2.197        29.2%  1.734    23.1%
+row select repair buffers                           6     1.600        21.3%  1.513    20.1%
+candidate read mux, 5 x 5 entries                   7     2.240        29.8%  1.740    23.2%
+wires                                                     0.160        2.1%   0.099    1.3%
+library setup                                             0.517        6.9%   0.436    5.8%
+clock uncertainty                                         0.200        2.7%   0.200    2.7%
+capture clock insertion                                   -2.176       -28.9% -1.707   -22.7%
+clock reconvergence pessimism                             -0.073       -1.0%  -0.044   -0.6%
+slack                                                     -0.134       -1.8%  +1.076   +14.3%
+=================================================== ===== ============ ====== ======== ======
+
+Stage T, ``align_cand[88]`` to ``test_agree_prev[1]``:
+
+=================================================== ===== ============ ====== ======== ======
+Part                                                Cells Global route Share  Final    Share
+                                                          (ns)                (ns)
+=================================================== ===== ============ ====== ======== ======
+launch clock insertion                                    2.403        32.0%  1.887    25.1%
+clock-to-Q, ``align_cand``                          1     0.569        7.6%   0.559    7.4%
+``align_cand`` repair buffer                        1     0.651        8.7%   0.542    7.2%
+horizontal difference, carry to its sign            14    2.197        29.2%  1.732    23.0%
+sign fanout and negation to the absolute value      4     0.582        7.7%   0.491    6.5%
+sum of the horizontal and vertical distances        2     1.209        16.1%  1.049    13.9%
+compare with ``thr_agree``                          9     1.608        21.4%  1.282    17.1%
+wires                                                     0.077        1.0%   0.046    0.6%
+library setup                                             0.379        5.0%   0.362    4.8%
+clock uncertainty                                         0.200        2.7%   0.200    2.7%
+capture clock insertion                                   -2.115       -28.1% -1.686   -22.4%
+clock reconvergence pessimism                             -0.119       -1.6%  -0.083   -1.1%
+slack                                                     -0.125       -1.7%  +1.137   +15.1%
+=================================================== ===== ============ ====== ======== ======
+
+What the tables show:
+
+- Both paths are bound by logic depth and fanout. Wires take at most 2.1% of the period. The clock tree costs each path 0.10 to 0.17 ns, because the launch flip-flop is clocked later than the capture flip-flop.
+- In stage I, the decoded row select drives 247 gate inputs, most of them in the read mux, through 36 repair buffers. The path passes 6 of them. The final worst endpoint of the stage, ``iss_ctx[53]`` to ``pair_cand[38]`` at +0.618 ns, passes 8 that take 2.156 ns (28.7%). At the fanout limit of 8, a balanced tree for 247 loads needs three levels.
+- In stage T, the two gates of the sum (``sg13g2_xor2_1`` and ``sg13g2_xnor2_1``) each drive 35 to 55 fF and take 1.05 to 1.21 ns between them.
+- The paths are not closed by the ECO rounds. Those rounds changed no cell on either path, and the routed database before them (``antenna.odb`` with ``routed.spef`` at 1.12) already reads +1.073 and +1.134 ns on them, and +0.623 ns for the worst path of stage I. The cells are the same in both columns, and the difference lies in the estimate. Along the stage I path the loads add up to 1.20 pF at global route and 0.98 pF extracted, the net into ``pair_cand[24]`` is 124 fF against 62 fF, and the clock insertion of both paths is 0.43 to 0.52 ns lower at either end.
+
+The worst slack of the stages on either side, on the same two databases:
+
+=========================================== ==================================================== ============ ========
+Stage                                       Worst path                                           Global route Final
+                                                                                                 (ns)         (ns)
+=========================================== ==================================================== ============ ========
+Q, into ``iss_ctx``                         ``u_seq/frame[0]`` to ``iss_ctx[0]``                 +2.793       +3.146
+I                                           ``iss_ctx`` to ``pair_cand``                         -0.134       +0.618
+A1, out of ``pair_cand``                    ``pair_cand[39]`` to ``u_addrgen/prod_x[34]``        +1.089       +1.951
+G1 and G2 copies, into ``align_cand``       ``u_addrgen/read_cand[25]`` to ``align_cand[25]``    +5.885       +6.102
+G2, into the gather output                  ``row_slot`` to ``entry_vec`` in ``u_gather_*``      +1.536       +0.893
+T                                           ``align_cand`` to ``test_*``                         -0.125       +1.137
+D, out of ``test_agree_prev``               ``test_agree_prev[0]`` to ``u_decide/bg_cost[0]``    +2.034       +2.609
+=========================================== ==================================================== ============ ========
+
+Where time is left:
+
+- The bound flags of the row clamp depend only on the context (``row``, ``height``). The context is loaded at Q from ``request_ctx``, where 2.8 ns are left, so the flags can be formed ahead of ``iss_ctx``. Only the row offset (``iss_pair`` plus ``qy``) and the clamp select then remain in I. A1 has only 1.1 ns at global route, which leaves little room to move the tail of the read mux into it.
+- In T the distances are already registered (``test_dist_prev``, ``test_dist_next``), and D has 2.0 ns left at global route. The compare with ``thr_agree`` (9 cells, 1.3 to 1.6 ns) can move into D with ``thr_agree`` carried along, which leaves D about 0.4 ns at global route. The 6 ns of slack into ``align_cand`` cannot be used for the difference, because the other operand only arrives from G2.
+- On the final database, with the same uncertainty, slack converts one for one into period. The stage I path would limit at 6.90 ns and the stage T path at 6.38 ns. Before either of them, the A2 to G1 column select (``u_addrgen/read_col_prev`` to ``u_gather_prev_0``, +0.240 ns) limits at 7.28 ns.
+
+Only the worst path between each pair of register groups was taken apart, and only setup at the slow corner. Synthesis merges the last bits of the sum with the compare, so the split between those two rows is approximate.
+
 Decision
 --------
 
