@@ -133,6 +133,21 @@ xcheck:
 coverage:
 	signoff run signoff/occ.toml --only lock,design,coverage -j 4 --out build/coverage
 
+# DEEPEST PATHS
+# Stage budgets of the two deepest clk_core paths at global route, after routing
+# and final, at the slow corner (doc/plan.rst).
+DEEP_PATHS_OUT ?= $(BUILD_DIR)/deep_paths
+.PHONY: deep-paths
+deep-paths:
+	@mkdir -p $(DEEP_PATHS_OUT)
+	@for view in global_route routed final; do \
+	  PATHS_BUILD=$(BUILD_DIR) PATHS_VIEW=$$view PATHS_OUT=$(DEEP_PATHS_OUT) \
+	    $(OPENROAD) scripts/deep_paths.tcl >$(DEEP_PATHS_OUT)/$$view.log 2>&1 || { tail -20 $(DEEP_PATHS_OUT)/$$view.log; exit 1; }; \
+	  grep -h '^PATHS\|^TREE' $(DEEP_PATHS_OUT)/$$view.log; \
+	done
+	python3 scripts/deep_paths.py $(DEEP_PATHS_OUT) >$(DEEP_PATHS_OUT)/breakdown.txt
+	@grep -A14 '^issue_qy \|^tester ' $(DEEP_PATHS_OUT)/breakdown.txt
+
 # SIGN-OFF
 # The whole sign-off run on the routed design, then the project's own checks of
 # what it does not measure. Every step runs, and make fails if any failed.

@@ -136,7 +136,7 @@ The two deepest clk_core paths of the base lie in stages I and T, 27 and 31 cell
 - Stage I, ``u_seq/iss_ctx[50]`` to ``u_candwin/pair_cand[24]``. The launch bit is ``qy`` of the issued context and the capture bit is bit 0 of the odd candidate. ``iss_ctx`` takes the raster position at the request edge R (stage Q), and ``pair_cand`` takes pair 0 at R+1. The path spans exactly stage I and crosses no other register.
 - Stage T, ``u_tester/align_cand[88]`` to ``u_tester/test_agree_prev[1]``. The launch bit is bit 2 of the horizontal component of lane 1, in the copy that is aligned with the gather output at R+5+k. The result is registered at R+6+k, so the path spans exactly stage T.
 
-The figures come from the release build of commit dc35e34, read in a separate OpenROAD session through ``flow/open.tcl`` and ``constraints/occ.sdc``, both unchanged since that commit, as the flow reads them. Setup is timed at the slow corner with the late derate of 1.05. The global-route column is ``global_route.odb`` with the router's parasitics (``estimate_parasitics -global_routing``) and wire capacitance scaled by 1.30. The final column is ``final/occ.odb`` with the final SPEF at 1.12 times its extracted capacitance (``occ.spef.slow``). The session gave the stages' own worst clk_core slack, -0.134 ns at global route and +0.240 ns final. The paths were reported with ``report_checks -path_delay max -format full_clock_expanded -fields {input_pin slew cap fanout} -digits 4``.
+The figures come from the release build of commit dc35e34, read by ``make deep-paths`` (``scripts/deep_paths.tcl`` and ``scripts/deep_paths.py``) through ``flow/open.tcl`` and ``constraints/occ.sdc``, both unchanged since that commit, as the flow reads them. Setup is timed at the slow corner with the late derate of 1.05. The global-route column is ``global_route.odb`` with the router's parasitics (``estimate_parasitics -global_routing``) and wire capacitance scaled by 1.30. The final column is ``final/occ.odb`` with the final SPEF at 1.12 times its extracted capacitance (``occ.spef.slow``). The session gave the stages' own worst clk_core slack, -0.134 ns at global route and +0.240 ns final. The paths were reported with ``report_checks -path_delay max -format full_clock_expanded -fields {input_pin slew cap fanout} -digits 4``.
 
 Synthesis leaves no source names on gates, so each cell was placed in a group by the register bits in its fan-in cone. Every row is a share of the period, and the rows add up to 7.518 ns within rounding. The capture clock insertion and the reconvergence pessimism are credits. A cell's delay includes the load of the net that it drives, and the wire row is the RC delay of the nets alone.
 
