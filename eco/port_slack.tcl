@@ -4,8 +4,7 @@
 # Each corner is timed in a session of its own, as sign-off times it: the SDC
 # counts the port budgets from the registers' mean clock arrival
 # (at_mean_arrival), and with all three corners loaded in one session that
-# reference came from one corner for all of them, so req_strobe read -0.001 ns
-# at the slow corner where sign-off read +0.061 ns. The SPEF is one extraction
+# reference came from one corner for all of them. The SPEF is one extraction
 # with the kit's rules that sign-off uses (PORT_SPEF, for example the round's
 # antenna.after.spef), its capacitance scaled for each corner as sign-off scales
 # it. The script prints a table and exits 1 if any slack is negative.
@@ -45,11 +44,14 @@ if {[info exists ::env(PORT_CORNER)]} {
     puts "FAIL port_slack: $units C_UNIT lines in $::env(PORT_SPEF)"
     exit 1
   }
+  # The parasitics go in ahead of the SDC, as in sign-off. at_mean_arrival picks
+  # its reference register from the clock arrivals of the moment, and on bare
+  # wires it chose one that reads 26 ps late with the SPEF (slow corner).
+  read_spef $scaled
   set ::clock_tree_built 1
   set occ_mode func
   read_sdc [file join [file dirname $port_script] occ_eco.sdc]
   set_propagated_clock [all_clocks]
-  read_spef $scaled
   foreach {label spec} $port_labels {
     lassign $spec ports direction
     set slacks {}
