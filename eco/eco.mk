@@ -49,7 +49,7 @@ eco-check-pins: eco-final
 
 # Request and result port slack at each corner under the revision's budgets.
 eco-port-slack: eco-final
-	PORT_DB=$(ECO_FINAL_DB) PORT_SPEF=$(ECO_BUILD_DIR)/reports/antenna.after.spef \
+	PORT_DB=$(ECO_FINAL_DB) PORT_SPEF=$(ECO_BUILD_DIR)/final/occ.spef \
 	  PORT_WORK=$(ECO_BUILD_DIR)/port_slack $(OPENROAD) eco/port_slack.tcl
 
 # Scan shift through the nine chains and the four-state reset run on the

@@ -4,10 +4,10 @@
 # Each corner is timed in a session of its own, as sign-off times it: the SDC
 # counts the port budgets from the registers' mean clock arrival
 # (at_mean_arrival), and with all three corners loaded in one session that
-# reference came from one corner for all of them. The SPEF is one extraction
-# with the kit's rules that sign-off uses (PORT_SPEF, for example the round's
-# antenna.after.spef), its capacitance scaled for each corner as sign-off scales
-# it. The script prints a table and exits 1 if any slack is negative.
+# reference came from one corner for all of them. The SPEF (PORT_SPEF) is the
+# final stage's extraction of the timed database, with the rules that sign-off
+# uses, its capacitance scaled for each corner as sign-off scales it. The script
+# prints a table and exits 1 if any slack is negative.
 source [file join [file dirname [info script]] .. flow settings.tcl]
 source [file join [file dirname [info script]] .. flow views_corners.tcl]
 
