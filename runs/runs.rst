@@ -20,7 +20,7 @@ closure pass     5e5b6b4 sign-off      -0.763    -1.2      +0.020    0        0 
 ECO revision     ab47ca0 sign-off      -0.847    -0.9      met       0        0          77 cells added or moved
 ECO trial, old   63a5201 ECO route     +0.119    0         +0.030    0        0          13 electrical violators left
 estimate pass    8c2c3fa sign-off      +0.262    0         +0.033    0        0          1,009,278 at sign-off, 2316.96 x 1546.02
-ECO revision 2   c9b580b sign-off      met       0         met       0        0          52 cells added or moved
+ECO revision 2   c9b580b sign-off      met       0         met       0        0          51 cells added or moved
 macro pins       10dc8fd sign-off      +0.240    0         +0.037    0        not run    electrical and slack only
 release run      dc35e34 sign-off      +0.240    0         +0.037    0        0          1,009,300 at sign-off, 2316.96 x 1546.02
 release, ECO     dc35e34 sign-off      +0.058    0         +0.037    0        0          51 cells added or moved
