@@ -97,7 +97,7 @@ fast_1p32V_m40C  req_strobe  2.023    0.431
 fast_1p32V_m40C  res_*       3.136    0.146
 ================ =========== ======== ========
 
-Sign-off reads ``req_strobe`` at +0.058, +1.311 and +2.018 ns. The 26 ps at the slow corner between the two was not traced.
+Sign-off reads ``req_strobe`` at +0.058, +1.311 and +2.018 ns. The 26 ps at the slow corner between the two were traced after the run (below).
 
 Release
 -------
@@ -124,6 +124,39 @@ The release run did not check the revision's utilization. ``scripts/check_eco_pi
     CHECK ECO PINS PASS
 
 A copy of the script with a target of 40% failed on the same database (exit 1). The change touches no stage's inputs, so the rest of the run stands.
+
+The port script read its SDC before its SPEF. The SDC's ``at_mean_arrival clk_core`` picks the reference register of the port budgets from the clock arrivals known when it is read, so the script picked it on wires without parasitics, where sign-off reads its SPEF first. At the slow corner the script took ``u_window_prev/win_vec[1070]`` (clock arrival 1.9296 ns once the SPEF is loaded) and sign-off ``u_loader_next/stage_vec[25]`` (1.9038 ns), and these 25.8 ps are the whole gap. Data path and capture clock are the same to the last digit. The SPEF values, the capacitance scale (1.12, 1.0, 0.88), the standard-cell Liberty, the input driver and delay, and the path and endpoint were compared one at a time and are the same in both. The round's SPEF is extracted after fill (``Placed 162604 filler instances`` comes before ``Extract 54157 nets`` in the round's log), not before it as the README said.
+
+``eco/port_slack.tcl`` now reads the scaled SPEF ahead of the SDC, and ``make eco-port-slack`` gives it the final stage's ``final/occ.spef``, the extraction of the database that it times (the same values as the round's). Run on this build with its own work folder, it read:
+
+================ =========== ============= ============= ==============
+Corner           Ports       SDC first     SPEF first    Sign-off
+================ =========== ============= ============= ==============
+slow_1p08V_125C  req_strobe  +0.0321       +0.0579       +0.057856
+slow_1p08V_125C  res_*       +2.7609       +2.7352       +2.735151
+typ_1p20V_25C    req_strobe  +1.3215       +1.3108       +1.310805
+typ_1p20V_25C    res_*       +2.9888       +2.9994       +2.999436
+fast_1p32V_m40C  req_strobe  +2.0225       +2.0184       +2.018395
+fast_1p32V_m40C  res_*       +3.1365       +3.1406       +3.140603
+================ =========== ============= ============= ==============
+
+Hold on the same ports also agrees with sign-off within 0.1 ps. The changed script still fails with no SPEF (``FAIL port_slack: PORT_SPEF is not set or names no file``) and on a SPEF copy with a 6 PF unit (``FAIL port_slack: 3 negative slacks``). The flow's ECO round and final stage also read the SDC before the SPEF, so their own port figures may carry the same choice of reference register. That was not traced, and sign-off does not read them.
+
+Sign-off's frozen check counts 1 cell added where the round counts 2. The round's log names both::
+
+    [INFO RSZ-0038] Inserted 1 buffers in 3 nets.       wire13986, sg13g2_buf_8, on net13971
+    [INFO GRT-0015] Inserted 1 diodes.                  ANTENNA_814, sg13g2_antennanp, on net7516
+
+The cell that sign-off does not count is the antenna diode ``ANTENNA_814``. It is a physical-only cell (``CLASS CORE ANTENNACELL``) with one input pin and no output, so a comparison of the cells' connections has nothing of its own to match, and sign-off's electrical check also treats diodes apart (``note: antenna diodes count as capacitance, and not as fanout``). The check does count added buffers, since on the first ECO revision build the round added 85 buffers and no diode and sign-off gave ``cells_added 85``. Its placement figures count the diode, as ``placed_cells`` rises from 55,620 to 55,622 and the cell area by 29.03 um2 (the buffer's 23.59 and the diode's 5.44). The frozen report names no cell, so this is an inference from these reports. Sign-off's comparison code was not read, and the check was not run on a changed database. The nets reconcile exactly: the 148 nets with changed wires between the check's start and final DEF are sign-off's ``nets_rerouted``, and the round's 152 add the buffer's new net ``net13976`` and three nets released over a moved cell whose wires came back unchanged.
+
+=============== ================ ================================================
+Count           Round            Sign-off frozen
+=============== ================ ================================================
+Cells added     2                1 (``wire13986``, the diode left out)
+Cells moved     50               50
+Nets            152 routed       148 rerouted
+Added and moved 52               51, against 1,668
+=============== ================ ================================================
 
 Not checked
 -----------
