@@ -308,9 +308,13 @@ class Expectation:
     label: int | None = None
 
     def line(self):
+        # A 1080p frame has more positions than 16 bits hold, so bits 19:16 go to bits 51:48.
+        if not 0 <= self.position < 1 << 20:
+            raise ModelError(f"position {self.position} does not fit in 20 bits")
         previous, current, following = self.masks
-        return ((self.frame << 112) | (self.position << 96) | (self.block_row << 88) | (following << 74)
-                | (current << 69) | (previous << 64) | self.word)
+        return ((self.frame << 112) | ((self.position & 0xFFFF) << 96) | (self.block_row << 88)
+                | (following << 74) | (current << 69) | (previous << 64) | ((self.position >> 16) << 48)
+                | self.word)
 
 
 class Segment:

@@ -355,6 +355,11 @@ class Requests(unittest.TestCase):
         expectation = model.Expectation(0, 2, 0x123, 4, (0x04, 0x1E, 0x08), 0x541000000000)
         self.assertEqual(f"{expectation.line():032x}", "0002" "0123" "0400" "23c4" "0000" "5410" "0000" "0000")
 
+    def test_line_format_wide_position(self):
+        # position 129,599 = 0x1FA3F: bits 15:0 at 111:96, bits 19:16 at 51:48
+        expectation = model.Expectation(0, 4, 129599, 134, (0, 0, 0), 0)
+        self.assertEqual(f"{expectation.line():032x}", "0004" "fa3f" "8600" "0000" "0001" "0000" "0000" "0000")
+
 
 class Package(unittest.TestCase):
     def test_reach_line(self):
