@@ -3,6 +3,7 @@ import argparse
 import bisect
 import filecmp
 import random
+import shlex
 import sys
 import tempfile
 from dataclasses import dataclass, field
@@ -834,6 +835,117 @@ def run_random_2(reach):
     return [segment]
 
 
+# FULL PICTURE
+# Consecutive 1920x1080 frames. The centre index counts 2*W*H = 64,800 positions a frame, so five frames
+# cross four wraps of 65,536. The run is built into the build folder at run time, not into tests/cases.
+PICTURE_SIZE = (240, 135)
+PICTURE_FRAMES = 5
+PICTURE_START = 2400       # after rows 0 to 5 of every field of frame 0 and the preload
+PICTURE_SETTINGS = [(100, 3, 4), (0, 4, 3), (255, 2, 5), (170, 5, 2), (40, 6, 6)]
+CLAMPS = ("column reach low", "column reach high", "row reach low", "row reach high",
+          "left edge", "right edge", "top edge", "bottom edge")
+
+
+def picture_scene():
+    width, height = PICTURE_SIZE
+    bodies = [
+        Body(20.0, 10.0, 30, 20, 96, 8),
+        Body(150.0, 60.0, 40, 25, -120, -24),
+        Body(90.0, 100.0, 24, 18, 511, 127),
+        Body(180.0, 20.0, 20, 14, -512, -128),
+        Body(60.0, 40.0, 16, 12, 511, -128),
+        Body(200.0, 90.0, 18, 12, -512, 127),
+        Body(110.0, 55.0, 12, 30, 0, 64),
+    ]
+    # Bands of both signs at the left and right edges, from the top row to the bottom row, so that both
+    # fields are projected out of the picture at all four edges.
+    zones = [(0, 3, 511, 127), (4, 9, -512, -128), (230, 235, 511, 127), (236, 239, -512, -128)]
+    return Scene(width, height, (-20, 6), (0.25, 0.5), bodies, noise=0.02, zones=zones)
+
+
+def offset(quadrant, share, component):
+    return (4096 * quadrant + 2048 + share * component) >> 13
+
+
+def projection_clamps(frames, reach):
+    # Counts the clamps of the candidate at each sub-block's own block, one of its sixteen.
+    counts = {(field_index, name): 0 for field_index in (PREVIOUS, NEXT) for name in CLAMPS}
+    possible = set()
+    for plan in frames:
+        config = plan.config
+        width, height = config.width, config.height
+        shares = {PREVIOUS: -config.alpha, NEXT: 256 - config.alpha}
+        for field_index, share in shares.items():
+            low_column = min(offset(0, share, -512), offset(0, share, 511))
+            high_column = max(offset(1, share, -512), offset(1, share, 511))
+            low_row = min(offset(0, share, -128), offset(0, share, 127))
+            high_row = max(offset(1, share, -128), offset(1, share, 127))
+            for name, reachable in zip(CLAMPS, (low_column < -reach, high_column > reach, low_row < -2,
+                                                high_row > 2, low_column < 0, high_column > 0, low_row < 0,
+                                                high_row > 0)):
+                if reachable:
+                    possible.add((field_index, name))
+        for r in range(height):
+            for c, (vx, vy, _) in enumerate(plan.fields[CURRENT][r]):
+                for field_index, share in shares.items():
+                    for qy in (0, 1):
+                        dy = offset(qy, share, vy)
+                        if dy < -2 and r - 2 > 0:
+                            counts[(field_index, "row reach low")] += 1
+                        if dy > 2 and r + 2 < height - 1:
+                            counts[(field_index, "row reach high")] += 1
+                        if r + dy < 0 and r - 2 <= 0:
+                            counts[(field_index, "top edge")] += 1
+                        if r + dy > height - 1 and r + 2 >= height - 1:
+                            counts[(field_index, "bottom edge")] += 1
+                    for qx in (0, 1):
+                        dx = offset(qx, share, vx)
+                        if dx < -reach and c - reach > 0:
+                            counts[(field_index, "column reach low")] += 1
+                        if dx > reach and c + reach < width - 1:
+                            counts[(field_index, "column reach high")] += 1
+                        if c + dx < 0 and c - reach <= 0:
+                            counts[(field_index, "left edge")] += 1
+                        if c + dx > width - 1 and c + reach >= width - 1:
+                            counts[(field_index, "right edge")] += 1
+    return counts, possible
+
+
+def run_picture(reach, frame_count=PICTURE_FRAMES):
+    if not 1 <= frame_count <= len(PICTURE_SETTINGS):
+        raise ModelError(f"picture: 1 to {len(PICTURE_SETTINGS)} frames, not {frame_count}")
+    rng = random.Random(112)
+    configs = linked([PICTURE_SIZE] * frame_count, PICTURE_SETTINGS[:frame_count])
+    scene = picture_scene()
+    frames = frame_plans(rng, configs, [scene.advanced(index) for index in range(frame_count)])
+    requests = regular(PICTURE_START, total_subblocks(configs))
+    segment = build_segment(frames, requests, reach)
+
+    # every label of a clean result
+    counts = segment.counts
+    if min(counts["covered"], counts["uncovered"], counts["none"]) == 0:
+        raise ModelError(f"picture misses a label: {counts}")
+
+    # the whole vector range in the current field
+    seen_x = {vector[0] for plan in frames for row in plan.fields[CURRENT] for vector in row}
+    seen_y = {vector[1] for plan in frames for row in plan.fields[CURRENT] for vector in row}
+    extremes = [value for value, seen in ((-512, seen_x), (511, seen_x), (-128, seen_y), (127, seen_y))
+                if value not in seen]
+    if extremes:
+        raise ModelError(f"picture: no current-field vector component of {extremes}")
+
+    # every clamp that the frames' phases allow, in each projected field
+    clamps, possible = projection_clamps(frames, reach)
+    missing = sorted(f"{('previous', 'next')[field_index // 2]} {name}" for field_index, name in possible
+                     if clamps[(field_index, name)] == 0)
+    if missing:
+        raise ModelError(f"picture: no projection reaches {', '.join(missing)}")
+    segment.clamps = clamps
+
+    require_clean("picture", segment)
+    return [segment]
+
+
 RUNS = {
     "workload": run_workload,
     "edges": run_edges,
@@ -851,7 +963,9 @@ RUNS = {
 
 
 # FILES
-def write_run(folder, segments):
+def write_run(folder, segments, command=None):
+    # Files built at run time say which command made them, on a second comment line.
+    header = HEADER + (f"// command: {command}\n" if command else "")
     folder.mkdir(parents=True, exist_ok=True)
     for stale in folder.glob("seg*_*.hex"):
         stale.unlink()
@@ -864,14 +978,18 @@ def write_run(folder, segments):
             "end": [f"{segment.end:08x}"],
         }
         for name, text in lines.items():
-            (folder / f"seg{index}_{name}.hex").write_text(HEADER + "".join(line + "\n" for line in text))
+            (folder / f"seg{index}_{name}.hex").write_text(header + "".join(line + "\n" for line in text))
 
 
-def generate(root, names, reach):
+def generate(root, names, reach, frames=PICTURE_FRAMES, command=None):
     results = {}
     for name in names:
-        segments = RUNS[name](reach)
-        write_run(root / name, segments)
+        if name == "picture":
+            segments = run_picture(reach, frames)
+            write_run(root / name, segments, command)
+        else:
+            segments = RUNS[name](reach)
+            write_run(root / name, segments)
         results[name] = segments
     return results
 
@@ -914,12 +1032,18 @@ def main():
     parser.add_argument("--cases", default=str(CASES), help="case folder to write or compare")
     parser.add_argument("--runs", default=",".join(RUNS), help="comma-separated run names")
     parser.add_argument("--figures", action="store_true", help="print the per-run counts as an RST table")
+    parser.add_argument("--frames", type=int, default=PICTURE_FRAMES, help="frames of the picture run")
     arguments = parser.parse_args()
     names = arguments.runs.split(",")
-    unknown = [name for name in names if name not in RUNS]
+    unknown = [name for name in names if name not in RUNS and name != "picture"]
     if unknown:
         print(f"error: unknown run {', '.join(unknown)}", file=sys.stderr)
         return 2
+    if "picture" in names and (arguments.check or Path(arguments.cases).resolve() == CASES.resolve()):
+        print("error: the picture run is built into a folder of its own (--cases), never into tests/cases",
+              file=sys.stderr)
+        return 2
+    command = "python3 model/gen_cases.py " + shlex.join(sys.argv[1:])
 
     try:
         reach = model.default_reach()
@@ -934,7 +1058,7 @@ def main():
                 return 1
             print(f"PASS {len(names)} runs match the generator at REACH {reach}")
         else:
-            results = generate(Path(arguments.cases), names, reach)
+            results = generate(Path(arguments.cases), names, reach, arguments.frames, command)
     except ModelError as error:
         print(f"error: {error}", file=sys.stderr)
         return 1
