@@ -90,6 +90,7 @@ module occ_tb;
   // backpressure   binding back-pressure
   // random_1       random sizes, rows in a frame gap
   // random_2       late size-change word
+  // picture        full 1080p frames, centre index wraps (not in design.json)
 
   // RUN SETTINGS
   string test_name;
@@ -97,6 +98,8 @@ module occ_tb;
   int    seed          = 1;
   real   core_period   = 0.0;
   bit    is_workload   = 0;
+  bit    is_picture    = 0;
+  int    min_wraps     = 0;
   bit    is_reset_core = 0;
   bit    is_reset_fab  = 0;
   int    segment_count = 0;
@@ -165,6 +168,7 @@ module occ_tb;
         end
         continue;
       end
+      if (line.len() >= 2 && line.substr(0, 1) == "//") continue;
 
       if (line.len() != digits) begin
         file_error = $sformatf("%s line %0d: %0d characters, %0d hex digits expected", path, line_number,
@@ -191,6 +195,11 @@ module occ_tb;
       return -1;
     end
     return 1;
+  endfunction
+
+  // Bits 19:16 of a raster position sit in bits 51:48 of an expectation line.
+  function automatic int line_position(logic [127:0] line);
+    return int'({line[51:48], line[111:96]});
   endfunction
 
   function automatic bit file_read(int status, string path);
@@ -300,10 +309,10 @@ module occ_tb;
     foreach (expect_q[k]) begin
       logic [127:0] line  = expect_q[k];
       int           frame = int'(line[127:112]);
-      int           n     = int'(line[111:96]);
+      int           n     = line_position(line);
       int           row   = int'(line[95:88]);
       logic [47:0]  word  = line[47:0];
-      if (line[86:79] != '0 || line[63:48] != '0) begin
+      if (line[86:79] != '0 || line[63:52] != '0) begin
         file_error = $sformatf("segment %0d expect %0d: reserved bits set", segment, k);
         return 0;
       end
@@ -363,6 +372,9 @@ module occ_tb;
   int frame_first_edge[int];
   int frame_first_position[int];
   bit frame_first_after_gap[int];
+  int centre_base     = 0;       // centre index of the current frame's first position
+  logic [15:0] last_centre;
+  bit centre_seen     = 0;
 
   typedef struct packed {
     int           index;
@@ -401,6 +413,7 @@ module occ_tb;
   int fab_pulses         = 0;
   int core_releases      = 0;      // core resets released while the feedthrough runs
   int fab_probes         = 0;      // clk_fab edges checked right after those releases
+  int centre_wraps       = 0;
 
   function automatic int row_key(int frame, int field, int row);
     return frame*1024 + field*256 + row;
@@ -525,9 +538,18 @@ module occ_tb;
         frame_first_after_gap[raster_frame] = (last_req_edge == NONE) || (cycle - last_req_edge >= RELOAD_GAP);
       end
       // A line marked as after a bad word keeps its position but not its frame.
-      if ((case_frame != 16'hFFFE && int'(case_frame) != raster_frame) || int'(entry.line[111:96]) != raster_n)
+      if ((case_frame != 16'hFFFE && int'(case_frame) != raster_frame) || line_position(entry.line) != raster_n)
         fail($sformatf("request %0d at cycle %0d takes frame %0d position %0d, the case file has %0d and %0d",
-                       req_driven, cycle, raster_frame, raster_n, case_frame, entry.line[111:96]));
+                       req_driven, cycle, raster_frame, raster_n, case_frame, line_position(entry.line)));
+
+      // centre index as the plan counts it, modulo 65,536 since the reset
+      begin
+        int          width  = frame_width[raster_frame];
+        logic [15:0] centre = 16'(centre_base + (raster_n / (2*width))*width + (raster_n % (2*width))/2);
+        if (centre_seen && centre < last_centre) centre_wraps++;
+        last_centre = centre;
+        centre_seen = 1'b1;
+      end
 
       // frame end without its word
       if (raster_n == 4*frame_width[raster_frame]*frame_height[raster_frame] - 1) begin
@@ -536,6 +558,7 @@ module occ_tb;
           config_error_event(cycle, cycle);
         else if (taken == cycle)
           config_error_event(cycle, NONE);
+        centre_base += 2*frame_width[raster_frame]*frame_height[raster_frame];
         raster_frame++;
         raster_n = 0;
       end else begin
@@ -574,8 +597,8 @@ module occ_tb;
     last_result_cycle = run_cycle;
     if (got == word) matched_model++;
     if (got == word && got[2:0] == 3'b000) unflagged_matches++;
-    if (is_workload && got[2:0] != 3'b000)
-      fail($sformatf("%s: error flags %03b in the workload", where, got[2:0]));
+    if ((is_workload || is_picture) && got[2:0] != 3'b000)
+      fail($sformatf("%s: error flags %03b in the %s run", where, got[2:0], test_name));
 
     // configuration error by time
     if (entry.taken_at >= error_by + CFG_SETTLE) begin
@@ -791,6 +814,8 @@ module occ_tb;
     first_beat_edge = NONE;
     raster_frame    = 0;
     raster_n        = 0;
+    centre_base     = 0;
+    centre_seen     = 1'b0;
     last_req_edge   = NONE;
     cfg_edge.delete();
     row_edge.delete();
@@ -954,7 +979,11 @@ module occ_tb;
     $display("fabric: %0d clk_fab edges checked, %0d resets pulsed, %0d edges probed after %0d core resets", fab_checks,
              fab_pulses, fab_probes, core_releases);
 
-    if (is_workload) begin
+    $display("centre index wraps: %0d", centre_wraps);
+    if (centre_wraps < min_wraps)
+      fail($sformatf("%0d centre index wraps, +min_wraps=%0d", centre_wraps, min_wraps));
+
+    if (is_workload || is_picture) begin
       if (max_latency > 0) $display("FIGURE latency_cycles %0d", max_latency);
       else fail("no result to measure the latency");
       if (unflagged_matches >= 2)
@@ -990,6 +1019,8 @@ module occ_tb;
     if (!$value$plusargs("seed=%d", seed)) seed = 1;
     if (!$value$plusargs("cases=%s", case_dir)) case_dir = "tests/cases";
     is_workload   = (test_name == "workload");
+    is_picture    = (test_name == "picture");
+    if (!$value$plusargs("min_wraps=%d", min_wraps)) min_wraps = 0;
     is_reset_core = (test_name == "reset_core");
     is_reset_fab  = (test_name == "reset_fab");
     core_rng      = 64'h9E37_79B9_7F4A_7C15 ^ 64'(seed);
