@@ -20,7 +20,7 @@ FLOORPLAN_DB := $(BUILD_DIR)/floorplan.odb
 GLOBAL_DB := $(BUILD_DIR)/global_place.odb
 PLACED_DB := $(BUILD_DIR)/placed.odb
 
-.PHONY: synth floorplan global_place place cts global_route route antenna eco eco2 final gds picture picture-gds ci-flow check-flow check-floorplan check-cases early
+.PHONY: synth floorplan global_place place cts global_route route antenna eco eco2 final gds picture-placed picture-gds ci-flow check-flow check-floorplan check-cases early
 
 # SYNTHESIS
 synth:
@@ -96,7 +96,7 @@ gds: final
 
 # LAYOUT PICTURE
 # Placement by unit after the clock tree, and the routed layout from the GDS.
-picture: cts
+picture-placed: cts
 	PICTURE_DB=$(CTS_DB) PICTURE_BOXES=$(BUILD_DIR)/placed.boxes $(OPENROAD) flow/picture.tcl
 	PICTURE_BOXES=$(BUILD_DIR)/placed.boxes PICTURE_PNG=$(BUILD_DIR)/placed.png klayout -zz -r flow/picture.py
 
@@ -128,6 +128,17 @@ scan-shift:
 xcheck:
 	scripts/xcheck.sh $(NETLIST)
 
+# FULL PICTURE RUN
+# Five 1920x1080 frames from the generator's fixed seed through the bench, on
+# the RTL or on a netlist with the kit's cell and SRAM models.
+PICTURE_FRAMES ?= 5
+.PHONY: picture picture-netlist
+picture:
+	scripts/picture.sh --frames $(PICTURE_FRAMES)
+
+picture-netlist:
+	scripts/picture.sh --frames $(PICTURE_FRAMES) --netlist $(NETLIST)
+
 # COVERAGE
 .PHONY: coverage
 coverage:
@@ -156,8 +167,9 @@ check-antenna-strict: gds
 
 # SIGNOFF_ARGS=--record renews runs/signoff.csv from this run. Both revisions
 # and their hand-off views are built and checked. The base's sign-off and own
-# checks, the ECO revision with its sign-off and views, and the base's views run
-# side by side, each with its log in build/signoff/logs.
+# checks, the ECO revision with its sign-off and views, the base's views and the
+# full picture run on the RTL run side by side, each with its log in
+# build/signoff/logs.
 SIGNOFF_ARGS ?=
 SIGNOFF_LOGS := build/signoff/logs
 .PHONY: signoff-base signoff-eco
@@ -166,12 +178,13 @@ signoff: gds power-sources
 	$(MAKE) --no-print-directory signoff-base >$(SIGNOFF_LOGS)/base.log 2>&1 & base=$$!; \
 	$(MAKE) --no-print-directory signoff-eco >$(SIGNOFF_LOGS)/eco.log 2>&1 & eco=$$!; \
 	$(MAKE) --no-print-directory views check-views VIEWS_REVISION=base >$(SIGNOFF_LOGS)/views_base.log 2>&1 & views=$$!; \
+	$(MAKE) --no-print-directory picture >$(SIGNOFF_LOGS)/picture.log 2>&1 & picture=$$!; \
 	status=0; \
-	for job in base:$$base eco:$$eco views_base:$$views; do \
+	for job in base:$$base eco:$$eco views_base:$$views picture:$$picture; do \
 	  if wait $${job#*:}; then echo "signoff part $${job%%:*}: passed"; \
 	  else echo "signoff part $${job%%:*}: FAILED, see $(SIGNOFF_LOGS)/$${job%%:*}.log"; status=1; fi; \
 	done; \
-	grep -H "^SIGNOFF \|^CHECK VIEWS\|^eco-check-wires:" $(SIGNOFF_LOGS)/*.log; \
+	grep -H "^SIGNOFF \|^CHECK VIEWS\|^eco-check-wires:\|^PASS picture\|^FAIL picture" $(SIGNOFF_LOGS)/*.log; \
 	exit $$status
 
 signoff-base:

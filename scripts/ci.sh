@@ -33,6 +33,10 @@ step cases_current python3 model/gen_cases.py --check
 step signoff_function signoff run signoff/occ.toml --only lock,design,bench,mutants -j 8 --out build/ci/signoff_function
 step coverage make coverage
 
+# FULL PICTURE ON THE RTL
+# Five 1080p frames, about two minutes with the bench's build.
+step picture make picture
+
 # FLOW THROUGH PLACEMENT, FLOW CHECKS AND EARLY SIGN-OFF
 # A failed flow check counts as a listed miss only when its name stands in
 # signoff/pending under floorplan_*; any other failure fails the step.

@@ -1,5 +1,6 @@
 #!/bin/sh
 # Usage: tb/run.sh NAME [+plusarg ...]   or   tb/run.sh all
+# RTL_FILES replaces the sources of design.json, CELL_MODELS the kit's cell models.
 set -eu
 cd "$(dirname "$0")/.."
 
@@ -12,7 +13,7 @@ sram=$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_sram/verilog
 cells=$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_stdcell/verilog
 models="$sram/RM_IHPSG13_1P_256x48_c2_bm_bist.v $sram/RM_IHPSG13_1P_core_behavioral_bm_bist.v"
 if grep -q sg13g2_slgcp_1 $rtl; then
-  models="$models $cells/sg13g2_udp.v $cells/sg13g2_stdcell.v"
+  models="$models ${CELL_MODELS:-$cells/sg13g2_udp.v $cells/sg13g2_stdcell.v}"
 fi
 
 # BUILD
@@ -21,7 +22,7 @@ sources="$rtl tb/occ_tb.sv $models"
 if [ ! -x "$bin" ] || [ "$sources" != "$(cat "$out/obj/sources" 2>/dev/null)" ] ||
    [ -n "$(find $sources tb/run.sh -newer "$bin")" ]; then
   rm -rf "$out/obj"
-  verilator --binary --timing -j 2 -Wno-fatal -Wno-lint -Wno-style \
+  verilator --binary --timing -j ${BENCH_JOBS:-2} -Wno-fatal -Wno-lint -Wno-style \
     --top-module occ_tb -Mdir "$out/obj" +define+FUNCTIONAL $sources > "$out/logs/build.log" 2>&1 || {
       tail -40 "$out/logs/build.log"
       echo "build failed, see $out/logs/build.log"
