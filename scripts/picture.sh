@@ -49,14 +49,14 @@ generate_seconds=$(echo "$(date +%s.%N) - $start" | bc)
 cat "$out/generate.log"
 
 # CELL MODELS
-# Verilator ignores specify blocks, so the kit's delayed_* pins of $setuphold and
-# $recrem would stay undriven and no flop would leave reset. The run copy drops
-# the specify blocks and ties each delayed pin to its own pin.
+# Verilator leaves the delayed_RESET_B pins of the kit's $recrem checks undriven,
+# so no flop would leave reset. The run copy drops the specify blocks and ties
+# each delayed pin to its own pin.
 # Verilator evaluates the ihp_dff_r table of every flop in its active region, at
-# about 140 cycles a second on this netlist, and lets a flop clocked a delta later
-# take its neighbour's new value. The run copy therefore replaces that table with
-# scripts/picture_dff.v, a nonblocking edge-triggered block, and Icarus compares
-# the two on random input changes before the build.
+# about 140 cycles a second on this netlist, and the tables race on the clock
+# buffers unless their outputs are delayed. The run copy therefore replaces that
+# table with scripts/picture_dff.v, a nonblocking edge-triggered block, and
+# Icarus compares the two on random input changes before the build.
 if [[ -n $netlist ]]; then
   command -v iverilog >/dev/null && command -v vvp >/dev/null || fail "iverilog and vvp are needed for the table check"
   models=$out/models
