@@ -184,7 +184,8 @@ check-antenna-strict: gds
 # and their hand-off views are built and checked. The base's sign-off and own
 # checks, the ECO revision with its sign-off and views, the base's views and the
 # full picture run on the RTL run side by side, each with its log in
-# build/signoff/logs.
+# build/signoff/logs. Each revision's part ends with the picture on its final
+# netlist.
 SIGNOFF_ARGS ?=
 SIGNOFF_LOGS := build/signoff/logs
 .PHONY: signoff-base signoff-eco
@@ -206,12 +207,14 @@ signoff-base:
 	@status=0; \
 	signoff run signoff/occ.toml -j $(NUM_CORES) --out build/signoff/occ $(SIGNOFF_ARGS) || status=1; \
 	$(MAKE) --no-print-directory -k check-clocks check-final scan-shift xcheck check-antenna-strict || status=1; \
+	$(MAKE) --no-print-directory picture-netlist NETLIST=$(FINAL_DB:.odb=.v) || status=1; \
 	exit $$status
 
 signoff-eco:
 	@status=0; \
 	$(MAKE) --no-print-directory eco-signoff || status=1; \
 	$(MAKE) --no-print-directory views check-views VIEWS_REVISION=eco || status=1; \
+	$(MAKE) --no-print-directory picture-netlist NETLIST=$(ECO_FINAL_DB:.odb=.v) || status=1; \
 	exit $$status
 
 # CONTINUOUS INTEGRATION
