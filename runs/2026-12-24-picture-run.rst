@@ -36,6 +36,8 @@ ECO netlist  67.1 s     205.2 s     25.2 s      298.6 s    9 min 56 s  BENCH PAS
 
 Without load the RTL run took 47 s to generate and 45 s to simulate (commit 2373ff7, ``tb/run.sh`` directly), so ``make picture`` stays under three minutes and CI runs the five frames.
 
+``make signoff`` at commit c551a29 on the release build repeated all three as parts of its run, with the same counts, wraps and figures and ``BENCH PASS`` (simulation 58.5 s on the RTL, 295.8 and 277.0 s on the netlists, ``2026-12-24-release-1.0.1.rst``).
+
 Netlist simulator
 -----------------
 
@@ -57,7 +59,7 @@ Bad inputs
 Not checked
 -----------
 
-- ``make signoff`` and ``make ci`` were not run in full. ``make picture``, which both call, ran alone. The recipe of ``make signoff`` was played in a scratch folder with its other parts replaced by stubs, and it reported the picture part as passed, and as FAILED when the stub failed.
+- At commit 75bf642 ``make signoff`` and ``make ci`` were not run in full. Both ran later: ``make signoff`` at c551a29 and CI at 0a67ef1 (``2026-12-24-release-1.0.1.rst``).
 - The netlists ran with zero delay and the SRAM's functional view, so no timing is checked, and the replaced ``ihp_dff_r`` table is checked against the kit's only for 0 and 1 inputs. Verilator has two states, so X propagation is not checked either.
 - The one-frame run crosses no wrap and was not timed for CI, where the full run is used.
 - Label 11 does not occur, because the run allows no error flag.

@@ -10,7 +10,7 @@ The picture is the routed GDS of the base revision built by the release run of c
 RTL freeze is declared at commit 85c1e61, which fixes the outline: die 2337.12 x 1568.70 um, core 2316.96 x 1546.02 um (`core_size` in `flow/settings.tcl`). The RTL has not changed since. After freeze an RTL change needs a reason from a report, a review or a failing test, recorded in `runs/`. The frozen RTL is verified for REACH 8 to 13. At 14 to 16 a loader walks past the end of a row in 16-wide frames, and the fix changes the REACH 8 netlist, so it is not applied (`doc/verification.rst`).
 
 ## Status
-Both revisions are signed off. One `make signoff SIGNOFF_ARGS=--record` from a clean checkout of commit dc35e34, into an empty build folder, rebuilt the base revision from the RTL to GDS, built the ECO revision from it, and ended with SIGNOFF PASS for `occ` and for `occ_eco`, CHECK VIEWS PASS for both revisions' views, and every own check passing (`runs/2026-12-23-release-run.rst`). `signoff/pending` is empty. `runs/signoff.csv` is that run's record. The figures below come from that run unless the table names another source.
+Both revisions are signed off, and release 1.0.1 changes tests, checks and records only. The RTL, constraints, flow and ECO edits are release 1.0's (commit 351cb75), and the layouts are the ones that one `make signoff SIGNOFF_ARGS=--record` from a clean checkout of commit dc35e34 built into an empty build folder (`runs/2026-12-23-release-run.rst`). On that build, `make signoff SIGNOFF_ARGS=--record` at commit c551a29 found every flow stage up to date by its input hashes and ran the whole sign-off, the own checks, both views checks and the full picture again. It ended with SIGNOFF PASS for `occ` and for `occ_eco`, CHECK VIEWS PASS for both revisions, every own check passing, and the five-frame 1080p picture passing on the RTL and on both final netlists (`runs/2026-12-24-release-1.0.1.rst`). `runs/signoff.csv` came out of that run unchanged from release 1.0. `signoff/pending` is empty. The figures below come from the run of c551a29 unless the table names another source.
 
 | Target | Limit | Base revision | Source |
 |---|---|---|---|
@@ -18,6 +18,7 @@ Both revisions are signed off. One `make signoff SIGNOFF_ARGS=--record` from a c
 | Result latency | 18 cycles | 16 | sign-off bench |
 | Mutants caught | 85%, 70% in control | 100% (30 of 30), 100% in control (20 of 20) | sign-off mutants |
 | Line and branch coverage | 90% | 100%, 99.6% | sign-off coverage, and in CI |
+| Full 1080p picture, five frames | every result as the model, no flag | 648,000 results, 4 centre index wraps, 8.00 cycles, latency 16, on the RTL and both final netlists | `make picture`, `make picture-netlist` (in make signoff) |
 | Logic cells | about 31,000 | 40,603 after synthesis at REACH 8 (37,932 logic) | sign-off size |
 | clk_core setup, slow corner | 0 | +0.240 ns | sign-off slack |
 | Hold, every corner and mode | 0 | +0.037 ns worst (fast) | sign-off slack |
@@ -42,24 +43,25 @@ The ECO revision moves `req_strobe`, `res_valid` and `res_data` to the east half
 
 | Target | Limit | ECO revision | Source |
 |---|---|---|---|
-| Cells added or moved | 3% of 55,629 (1,668) | 51 (1 added, 50 moved) in sign-off's count, 2 added and 50 moved in the round's | sign-off frozen and goals, ECO round report |
+| Cells added or moved | 3% of 55,629 (1,668) | 51 (1 added, 50 moved) in sign-off's count, 2 added and 50 moved in the round's, whose antenna diode sign-off does not count | sign-off frozen and goals, ECO round report |
 | Frozen tree, SRAMs, feedthrough flops, logic, outline | unchanged | pass | sign-off frozen |
 | Kept wires | unchanged | 0 of 54,004 kept nets changed, 152 nets routed | `make eco-check-wires` |
 | clk_core setup and hold | 0 | setup +0.058 ns (slow), hold +0.037 ns (fast) | sign-off slack |
-| req_strobe setup, slow / typ / fast | 4.1 ns budget | +0.058 / +1.311 / +2.018 ns (sign-off); +0.032 / +1.321 / +2.023 ns (`eco/port_slack.tcl`) | sign-off slack, `make eco-port-slack` |
-| res_* setup, slow / typ / fast | 3.9 ns budget | +2.761 / +2.989 / +3.136 ns | `make eco-port-slack` |
+| req_strobe setup, slow / typ / fast | 4.1 ns budget | +0.058 / +1.311 / +2.018 ns | sign-off slack, and `make eco-port-slack` to the last digit |
+| res_* setup, slow / typ / fast | 3.9 ns budget | +2.735 / +2.999 / +3.141 ns | `make eco-port-slack` |
 | Pin map | east half of the south edge, in order | pass | `make eco-check-pins` |
-| Utilization | 46% | 45.78% (checked after the run, on its build) | `make eco-check-pins` |
+| Utilization | 46% | 45.78% | `make eco-check-pins` |
 | Clock insertion and skew | 2.7 ns, 0.6 ns | 2.433 ns, 0.421 ns (slow) | `make eco-check-clocks` |
 | Slew, capacitance, routing, antenna, DRC, LVS, IR | | pass | sign-off |
 | Scan shift, four-state reset simulation | pass | pass on the revision's netlist | `make eco-scan-shift eco-xcheck` |
 
 ## What is closed and open
-- Closed: specification and review table, reference model and cases, the full RTL at REACH 8, the self-checking testbench, mutants and coverage in CI, constraints for `func` and `shift`, every flow stage from synthesis to GDS with two ECO rounds in make, the ECO revision with its held route, and the hand-off views of both revisions (`make views`, `make check-views`: 1,116 arcs within 10 ps at each corner). Both revisions are signed off (SIGNOFF PASS) from one clean `make signoff`.
-- Release: 1.0 is commit 351cb75 for both revisions, the commit that records the release run of dc35e34. No claim here rests on a tag. On the release run's build, `signoff run signoff/occ.toml --release` and `signoff run signoff/occ_eco.toml --release`, each with its own `--out`, ended SIGNOFF PASS (30 and 31 checks passed, the comparison with `runs/signoff.csv` included). In release mode sign-off's DRC ran without the kit's extra rules, which it leaves out of a release of over 10,000 cells (its note).
+- Closed: specification and review table, reference model and cases, the full RTL at REACH 8, the self-checking testbench, mutants and coverage in CI, constraints for `func` and `shift`, every flow stage from synthesis to GDS with two ECO rounds in make, the ECO revision with its held route, and the hand-off views of both revisions (`make views`, `make check-views`: 1,116 arcs within 10 ps at each corner). Both revisions are signed off (SIGNOFF PASS).
+- Closed in 1.0.1: the full 1080p picture through the RTL and both final netlists (`doc/verification.rst`, Full picture), a bad first configuration word after a core reset (`bad_config`) and a request in the cycle in which `rst_core_n` falls (`reset_core`), the cause of the port script's 26 ps at `req_strobe` (it read the SDC before the SPEF, so `at_mean_arrival` chose its reference register on unloaded wires, now fixed), the cell that sign-off's frozen count leaves out (the antenna diode, `runs/2026-12-23-release-run.rst`), and the stage budgets of the two deepest clk_core paths (`doc/plan.rst`, Deepest paths). Those two paths already close on the routed database before the ECO rounds, and the negative slack at global route comes from its estimate.
+- Releases are named by commit, and no claim here rests on a tag. Release 1.0 is commit 351cb75, which records the release run of dc35e34. Release 1.0.1 is commit RELEASE_COMMIT, which records the run of c551a29. On the release build, `signoff run signoff/occ.toml --release` and `signoff run signoff/occ_eco.toml --release`, each with its own `--out`, ended SIGNOFF PASS at c551a29 (30 and 31 checks passed, the comparison with `runs/signoff.csv` included), as they had at 1.0. In release mode sign-off's DRC runs without the kit's extra rules, which it leaves out of a release of over 10,000 cells (its note).
 - Open: nothing in `signoff/pending`. REACH 14 to 16 remain a limit of the frozen RTL (above).
-- CI: `.ci/run` passed on commits dc35e34 and 351cb75 (the release record), each in a clean worktree with an empty HOME, in about 13 minutes (`failed steps: none`, 5 passed). The commits after 351cb75 change the ECO pin check, which CI does not run, and documents.
-- Weaknesses: the flow's per-stage hold line reads only the first path group's worst path, so hold figures come from sign-off and the ECO report. The settings key `antenna_repair_rounds` is no longer read. The base's two ECO rounds do not hold wires, and their router changed 1,072 and 214 nets that it was not given (the base has no frozen start, so no check binds them). `eco/port_slack.tcl` reads `req_strobe` 26 ps below sign-off at the slow corner, from the round's SPEF before fill, and that rest was not traced. The four-state reset simulation leaves `scan_out` unknown in `func` mode and does not check it.
+- CI: `.ci/run` passed on commit 0a67ef1 in a clean worktree with an empty HOME, in 699 s (`failed steps: none`, 6 passed, the picture step among them). It had passed on dc35e34 and 351cb75 before. The commits after 0a67ef1 change records and documents only.
+- Weaknesses: the netlist pictures run with zero delay, in two states, and with the kit's `ihp_dff_r` table replaced in the run copy by a nonblocking block that Icarus checks against it, because the table raced on the clock buffers and ran at about 140 cycles a second. The flow's per-stage hold line reads only the first path group's worst path, so hold figures come from sign-off and the ECO report. The settings key `antenna_repair_rounds` is no longer read. The base's two ECO rounds do not hold wires, and their router changed 1,072 and 214 nets that it was not given (the base has no frozen start, so no check binds them). The flow's ECO round and final stage read the SDC before the SPEF, and the ECO revision's final stage times against the base's SDC, so their own port figures are not sign-off's. The four-state reset simulation leaves `scan_out` unknown in `func` mode and does not check it. No result of the picture carries the label 11, which comes only with an error flag.
 
 ## Use
 The test command is `make ci` (run by `.ci/run`). It needs the machine's `signoff` command, which is the project's sign-off, as well as OpenROAD, Yosys with read_slang, Verilator, Icarus Verilog, KLayout, ORFS in `$FLOW_HOME` and the IHP SG13G2 kit in `$PDK_ROOT`. Make `build/` a link to a folder under /var/cache before building.
@@ -67,4 +69,7 @@ The test command is `make ci` (run by `.ci/run`). It needs the machine's `signof
 - `make gds` builds the base revision to its routed, ECO-repaired GDS. Placement stages run at `PLACE_CORES` (6) threads and routing stages at `ROUTE_CORES` (12); each stage reruns only when its inputs' content or its command changes.
 - `make eco-gds` builds the ECO revision from the base's final database (`eco/`).
 - `make views` and `make check-views` build and check one revision's hand-off views (`VIEWS_REVISION=base` or `eco`).
-- `make signoff` runs, side by side, the whole sign-off of the base, the project's own checks (clock targets, floorplan, scan shift, four-state reset simulation, the stricter antenna deck), the ECO revision's sign-off and checks, and both revisions' views. `make signoff SIGNOFF_ARGS=--record` also renews `runs/signoff.csv`.
+- `make picture` plays five 1920x1080 frames from the generator's fixed seed through the testbench on the RTL (about 2.5 minutes), and `make picture-netlist NETLIST=FILE` on a netlist with the kit's cell and SRAM models (about 10 minutes). `PICTURE_FRAMES=1` gives one frame.
+- `make deep-paths` reports the stage budgets of the two deepest clk_core paths from a build's databases.
+- `make signoff` runs, side by side, the whole sign-off of the base, the project's own checks (clock targets, floorplan, scan shift, four-state reset simulation, the stricter antenna deck), the ECO revision's sign-off and checks, both revisions' views, and the picture on the RTL and on each final netlist. `make signoff SIGNOFF_ARGS=--record` also renews `runs/signoff.csv`.
+- `make picture-placed` and `make picture-gds` draw the layout pictures.
