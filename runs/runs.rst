@@ -28,7 +28,7 @@ release 1.0.1    c551a29 sign-off      +0.240    0         +0.037    0        0 
 1.0.1, ECO       c551a29 sign-off      +0.058    0         +0.037    0        0          51 cells added or moved
 ================ ======= ============= ========= ========= ========= ======== ========== ==================================
 
-Records: ``2026-12-22-trial.rst``, ``2026-12-22-reach-sweep.rst``, ``2026-12-22-placement-timing.rst``, ``2026-12-22-clock-and-route-trials.rst``, ``2026-12-22-first-full-pass.rst``, ``2026-12-23-routed-pass.rst``, ``2026-12-23-global-route-trials.rst``, ``2026-12-23-closure-pass.rst``, ``2026-12-23-eco-revision.rst``, ``2026-12-23-estimate-pass.rst``, ``2026-12-23-macro-pins-and-held-route.rst``, ``2026-12-23-release-run.rst``, ``2026-12-24-picture-run.rst`` (simulation only) and ``2026-12-24-release-1.0.1.rst``. The closure pass and the ECO revision ran their routing stages at 12 threads and their placement stages at 6.
+Records: ``2026-12-22-trial.rst``, ``2026-12-22-reach-sweep.rst``, ``2026-12-22-placement-timing.rst``, ``2026-12-22-clock-and-route-trials.rst``, ``2026-12-22-first-full-pass.rst``, ``2026-12-23-routed-pass.rst``, ``2026-12-23-global-route-trials.rst``, ``2026-12-23-closure-pass.rst``, ``2026-12-23-eco-revision.rst``, ``2026-12-23-estimate-pass.rst``, ``2026-12-23-macro-pins-and-held-route.rst``, ``2026-12-23-release-run.rst``, ``2026-12-24-picture-run.rst`` (simulation only), ``2026-12-24-deep-paths.rst`` (timing reports only) and ``2026-12-24-release-1.0.1.rst``. The closure pass and the ECO revision ran their routing stages at 12 threads and their placement stages at 6.
 
 For 3258ec8, the ECO trial, the closure pass and the ECO revision the figures are sign-off's, from its own extraction at the slow corner (setup) and the worst corner (hold); the DRC column is sign-off's KLayout deck for 3258ec8 and sign-off's routing check for the trial. 3258ec8 ran at 12 threads, the earlier runs at 8.
 

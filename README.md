@@ -57,10 +57,10 @@ The ECO revision moves `req_strobe`, `res_valid` and `res_data` to the east half
 
 ## What is closed and open
 - Closed: specification and review table, reference model and cases, the full RTL at REACH 8, the self-checking testbench, mutants and coverage in CI, constraints for `func` and `shift`, every flow stage from synthesis to GDS with two ECO rounds in make, the ECO revision with its held route, and the hand-off views of both revisions (`make views`, `make check-views`: 1,116 arcs within 10 ps at each corner). Both revisions are signed off (SIGNOFF PASS).
-- Closed in 1.0.1: the full 1080p picture through the RTL and both final netlists (`doc/verification.rst`, Full picture), a bad first configuration word after a core reset (`bad_config`) and a request in the cycle in which `rst_core_n` falls (`reset_core`), the cause of the port script's 26 ps at `req_strobe` (it read the SDC before the SPEF, so `at_mean_arrival` chose its reference register on unloaded wires, now fixed), the cell that sign-off's frozen count leaves out (the antenna diode, `runs/2026-12-23-release-run.rst`), and the stage budgets of the two deepest clk_core paths (`doc/plan.rst`, Deepest paths). Those two paths already close on the routed database before the ECO rounds, and the negative slack at global route comes from its estimate.
+- Closed in 1.0.1: the full 1080p picture through the RTL and both final netlists (`doc/verification.rst`, Full picture), a bad first configuration word after a core reset (`bad_config`) and a request in the cycle in which `rst_core_n` falls (`reset_core`), the cause of the port script's 26 ps at `req_strobe` (it read the SDC before the SPEF, so `at_mean_arrival` chose its reference register on unloaded wires, now fixed), the cell that sign-off's frozen count leaves out (the antenna diode, `runs/2026-12-23-release-run.rst`), and the stage budgets of the two deepest clk_core paths (`doc/plan.rst`, Deepest paths, from `make deep-paths` on the dc35e34 release build, `runs/2026-12-24-deep-paths.rst`). Those two paths already close on the routed database before the ECO rounds, and the negative slack at global route comes from its estimate.
 - Releases are named by commit, and no claim here rests on a tag. Release 1.0 is commit 351cb75, which records the release run of dc35e34. Release 1.0.1 is commit 2ab69c9, which records the run of c551a29. On the release build, `signoff run signoff/occ.toml --release` and `signoff run signoff/occ_eco.toml --release`, each with its own `--out`, ended SIGNOFF PASS at c551a29 (30 and 31 checks passed, the comparison with `runs/signoff.csv` included), as they had at 1.0. In release mode sign-off's DRC runs without the kit's extra rules, which it leaves out of a release of over 10,000 cells (its note).
 - Open: nothing in `signoff/pending`. REACH 14 to 16 remain a limit of the frozen RTL (above).
-- CI: `.ci/run` passed on commits 0a67ef1 (699 s) and e68709f (750 s), each in a clean worktree with an empty HOME (`failed steps: none`, 6 passed, the picture step among them). It had passed on dc35e34 and 351cb75 before. Later commits change only this README line.
+- CI: `.ci/run` passed on commits 0a67ef1 (699 s) and e68709f (750 s), each in a clean worktree with an empty HOME (`failed steps: none`, 6 passed, the picture step among them). It had passed on dc35e34 and 351cb75 before. Later commits change only records and documents.
 - Weaknesses: the netlist pictures run with zero delay, in two states, and with the kit's `ihp_dff_r` table replaced in the run copy by a nonblocking block that Icarus checks against it, because the table raced on the clock buffers and ran at about 140 cycles a second. The flow's per-stage hold line reads only the first path group's worst path, so hold figures come from sign-off and the ECO report. The settings key `antenna_repair_rounds` is no longer read. The base's two ECO rounds do not hold wires, and their router changed 1,072 and 214 nets that it was not given (the base has no frozen start, so no check binds them). The flow's ECO round and final stage read the SDC before the SPEF, and the ECO revision's final stage times against the base's SDC, so their own port figures are not sign-off's. The four-state reset simulation leaves `scan_out` unknown in `func` mode and does not check it. No result of the picture carries the label 11, which comes only with an error flag.
 
 ## Use
