@@ -10,7 +10,16 @@ if {$occ_mode ni {func shift flow}} {
 set shift [expr {$occ_mode eq "shift"}]
 
 # CORE CLOCK
-set core_period [expr {$shift ? 40.0 : 7.518}]
+# The speed grade sets CORE_PERIOD_NS, as a sign-off mode variable or in the
+# flow's environment. Without it the period is the 133 MHz release's.
+if {![info exists CORE_PERIOD_NS]} {
+  if {[info exists ::env(CORE_PERIOD_NS)]} {
+    set CORE_PERIOD_NS $::env(CORE_PERIOD_NS)
+  } else {
+    set CORE_PERIOD_NS 7.518
+  }
+}
+set core_period [expr {$shift ? 40.0 : $CORE_PERIOD_NS}]
 create_clock -name clk_core -period $core_period [get_ports clk_core]
 set_clock_uncertainty -setup 0.20 [get_clocks clk_core]
 set_clock_uncertainty -hold 0.05 [get_clocks clk_core]
