@@ -10,7 +10,9 @@ PROJECT_ROOT := $(abspath $(dir $(lastword $(MAKEFILE_LIST)))/..)
 RTL_FILES ?= $(sort $(wildcard $(PROJECT_ROOT)/rtl/*.sv))
 export VERILOG_FILES = $(RTL_FILES)
 export SDC_FILE = $(PROJECT_ROOT)/constraints/occ.sdc
-export ABC_CLOCK_PERIOD_IN_PS = 7518
+# The speed grade exports CORE_PERIOD_NS, which the SDC reads as well.
+CORE_PERIOD_NS ?= 7.518
+export ABC_CLOCK_PERIOD_IN_PS = $(shell python3 -c "print(round($(CORE_PERIOD_NS) * 1000))")
 
 # SRAM VIEWS
 SRAM = RM_IHPSG13_1P_256x48_c2_bm_bist
