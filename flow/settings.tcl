@@ -95,5 +95,4 @@ set antenna_cell sg13g2_antennanp
 set route_seed 42
 set route_iterations 20                   ;# the last few markers stopped moving after 14
 set antenna_margin 50                     ;# percent, at global route
-set antenna_repair_rounds 4
 set antenna_route_iterations 10
