@@ -48,11 +48,17 @@ proc report_stage {stage} {
     puts $summary [format "%-12s %9s %11.3f %9d" [string map {" " _} $group] $wns_text $tns $count]
     puts [format "TIMING %s %s wns %s tns %.3f endpoints %d" $stage [string map {" " _} $group] $wns_text $tns $count]
   }
-  set hold_paths [find_timing_paths -path_delay min -group_path_count 1]
-  if {[llength $hold_paths]} {
-    set hold [format %.3f [get_property [lindex $hold_paths 0] slack]]
-  } else {
-    set hold -
+  # One path comes back for each path group, in group order, so the worst is
+  # taken over all of them.
+  set hold -
+  foreach path [find_timing_paths -path_delay min -group_path_count 1] {
+    set slack [get_property $path slack]
+    if {$hold eq "-" || $slack < $hold} {
+      set hold $slack
+    }
+  }
+  if {$hold ne "-"} {
+    set hold [format %.3f $hold]
   }
   puts $summary "hold wns $hold ns, every corner"
   puts "TIMING $stage hold wns $hold"
