@@ -98,6 +98,9 @@ def decompose(path, period):
             continue
         if first:
             first = False
+            if point["cell"] == "in":
+                add("input port", delay, point["pin"])
+                continue
             if point["pin"].startswith(start + "/"):
                 add("SRAM access" if "/u_sram/" in point["pin"] else "clock-to-Q", delay, point["cell"])
                 continue
