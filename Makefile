@@ -1,13 +1,39 @@
 SHELL := /bin/bash
 
+# SPEED GRADE
+# GRADE=150 builds the 150 MHz grade in its own folders, from the patched copy of
+# the RTL that its design file names and with the clk_core period given there.
+# Without GRADE the release is built.
+GRADE ?=
+ifeq ($(GRADE),)
+PART := occ
+DESIGN_FILE := design.json
+else
+PART := occ_$(GRADE)
+DESIGN_FILE := grade_$(GRADE)/design.json
+ifeq ($(wildcard $(DESIGN_FILE)),)
+$(error GRADE=$(GRADE) has no $(DESIGN_FILE))
+endif
+export CORE_PERIOD_NS := $(shell python3 -c "import json; print(next(c['period_ns'] for c in json.load(open('$(DESIGN_FILE)'))['clocks'] if c['port'] == 'clk_core'))")
+endif
+
+# A period other than the SDC's default goes on every stage's command line, so
+# that a change of period reruns the stages. The release's lines stay as they were.
+ifneq ($(CORE_PERIOD_NS),)
+PERIOD_SETTING := CORE_PERIOD_NS=$(CORE_PERIOD_NS)
+PERIOD_ENV := env $(PERIOD_SETTING)
+endif
+
 # FLOW SETTINGS
-export BUILD_DIR := build/occ
+export BUILD_DIR := build/$(PART)
 export NUM_CORES ?= 8
 # Each stage runs at a fixed thread count, so that a rerun repeats it exactly.
 PLACE_CORES ?= 6
 ROUTE_CORES ?= 12
-export REACH ?= $(shell sed -n "s/.*OCC_REACH *= *\([0-9]*\).*/\1/p" rtl/occ_pkg.sv)
-export RTL_FILES := $(shell python3 -c "import json; print(' '.join(json.load(open('design.json'))['files']))")
+export RTL_FILES := $(shell python3 -c "import json; print(' '.join(json.load(open('$(DESIGN_FILE)'))['files']))")
+# Read when synthesis starts, after the grade's copy of the RTL is made.
+REACH ?= $(shell sed -n "s/.*OCC_REACH *= *\([0-9]*\).*/\1/p" $(filter %/occ_pkg.sv,$(RTL_FILES)))
+SIGNOFF_CONFIG := signoff/$(PART).toml
 
 OPENROAD := openroad -no_init -threads $(PLACE_CORES) -exit
 ROUTE_OPENROAD := openroad -no_init -threads $(ROUTE_CORES) -exit
@@ -25,44 +51,44 @@ PLACED_DB := $(BUILD_DIR)/placed.odb
 # SYNTHESIS
 synth:
 	@$(STAGE) synth $(SYNTH_NETLIST) $(RTL_FILES) flow/config.mk flow/synth.sh $(SDC) -- \
-	  env REACH=$(REACH) flow/synth.sh
+	  env $(PERIOD_SETTING) REACH=$(REACH) flow/synth.sh
 
 # FLOORPLAN, SCAN FLOPS AND POWER GRID
 floorplan: synth
 	@$(STAGE) floorplan $(FLOORPLAN_DB) $(SYNTH_NETLIST) flow/floorplan.tcl flow/pins.tcl flow/pdn.tcl $(OPEN_SCRIPTS) -- \
-	  $(OPENROAD) flow/floorplan.tcl
+	  $(PERIOD_ENV) $(OPENROAD) flow/floorplan.tcl
 
 # PLACEMENT
 global_place: floorplan
 	@$(STAGE) global_place $(GLOBAL_DB) $(FLOORPLAN_DB) flow/global_place.tcl flow/scan_stitch.tcl $(OPEN_SCRIPTS) -- \
-	  $(OPENROAD) flow/global_place.tcl
+	  $(PERIOD_ENV) $(OPENROAD) flow/global_place.tcl
 
 place: global_place
 	@$(STAGE) detail_place $(PLACED_DB) $(GLOBAL_DB) flow/detail_place.tcl $(OPEN_SCRIPTS) -- \
-	  $(OPENROAD) flow/detail_place.tcl
+	  $(PERIOD_ENV) $(OPENROAD) flow/detail_place.tcl
 
 # CLOCK TREE
 CTS_DB := $(BUILD_DIR)/cts.odb
 cts: place
 	@$(STAGE) cts $(CTS_DB) $(PLACED_DB) flow/cts.tcl $(OPEN_SCRIPTS) -- \
-	  $(OPENROAD) flow/cts.tcl
+	  $(PERIOD_ENV) $(OPENROAD) flow/cts.tcl
 
 # ROUTING
 GLOBAL_ROUTE_DB := $(BUILD_DIR)/global_route.odb
 ROUTED_DB := $(BUILD_DIR)/detail_route.odb
 global_route: cts
 	@$(STAGE) global_route $(GLOBAL_ROUTE_DB) $(CTS_DB) flow/global_route.tcl $(OPEN_SCRIPTS) -- \
-	  $(OPENROAD) flow/global_route.tcl
+	  $(PERIOD_ENV) $(OPENROAD) flow/global_route.tcl
 
 route: global_route
 	@$(STAGE) detail_route $(ROUTED_DB) $(GLOBAL_ROUTE_DB) flow/detail_route.tcl $(OPEN_SCRIPTS) -- \
-	  $(ROUTE_OPENROAD) flow/detail_route.tcl
+	  $(PERIOD_ENV) $(ROUTE_OPENROAD) flow/detail_route.tcl
 
 # ANTENNA REPAIR
 ANTENNA_DB := $(BUILD_DIR)/antenna.odb
 antenna: route
 	@$(STAGE) antenna $(ANTENNA_DB) $(ROUTED_DB) flow/antenna.tcl $(OPEN_SCRIPTS) -- \
-	  $(ROUTE_OPENROAD) flow/antenna.tcl
+	  $(PERIOD_ENV) $(ROUTE_OPENROAD) flow/antenna.tcl
 
 # ECO ROUND
 # Hold, the last setup paths, slew, capacitance, antennas and router markers are
@@ -75,12 +101,12 @@ ECO_DB := $(BUILD_DIR)/eco.odb
 ECO2_DB := $(BUILD_DIR)/eco2.odb
 eco: antenna
 	@$(STAGE) eco $(ECO_DB) $(ANTENNA_DB) $(BUILD_DIR)/reports/route_drc.rpt flow/eco.tcl flow/macro_pins.tcl $(OPEN_SCRIPTS) -- \
-	  env ECO_INPUT_DB=$(ANTENNA_DB) ECO_OUTPUT_DB=$(ECO_DB) ECO_SDC=$(SDC) ECO_MARKERS=$(BUILD_DIR)/reports/route_drc.rpt \
+	  env $(PERIOD_SETTING) ECO_INPUT_DB=$(ANTENNA_DB) ECO_OUTPUT_DB=$(ECO_DB) ECO_SDC=$(SDC) ECO_MARKERS=$(BUILD_DIR)/reports/route_drc.rpt \
 	  ECO_ANTENNA_ROUNDS=0 $(ROUTE_OPENROAD) flow/eco.tcl
 
 eco2: eco
 	@$(STAGE) eco2 $(ECO2_DB) $(ECO_DB) $(BUILD_DIR)/reports/eco.route_drc.rpt flow/eco.tcl flow/macro_pins.tcl $(OPEN_SCRIPTS) -- \
-	  env ECO_INPUT_DB=$(ECO_DB) ECO_OUTPUT_DB=$(ECO2_DB) ECO_SDC=$(SDC) ECO_MARKERS=$(BUILD_DIR)/reports/eco.route_drc.rpt \
+	  env $(PERIOD_SETTING) ECO_INPUT_DB=$(ECO_DB) ECO_OUTPUT_DB=$(ECO2_DB) ECO_SDC=$(SDC) ECO_MARKERS=$(BUILD_DIR)/reports/eco.route_drc.rpt \
 	  $(ROUTE_OPENROAD) flow/eco.tcl
 
 # FINAL VIEWS AND GDS
@@ -88,11 +114,11 @@ FINAL_DB := $(BUILD_DIR)/final/occ.odb
 FINAL_GDS := $(BUILD_DIR)/final/occ.gds
 final: eco2
 	@$(STAGE) final $(FINAL_DB) $(ECO2_DB) flow/final.tcl flow/macro_pins.tcl $(OPEN_SCRIPTS) -- \
-	  env FINAL_INPUT_DB=$(ECO2_DB) $(ROUTE_OPENROAD) flow/final.tcl
+	  env $(PERIOD_SETTING) FINAL_INPUT_DB=$(ECO2_DB) $(ROUTE_OPENROAD) flow/final.tcl
 
 gds: final
 	@$(STAGE) gds $(FINAL_GDS) $(FINAL_DB) flow/stream.sh -- \
-	  flow/stream.sh
+	  $(PERIOD_ENV) flow/stream.sh
 
 # LAYOUT PICTURE
 # Placement by unit after the clock tree, and the routed layout from the GDS.
@@ -106,16 +132,22 @@ picture-gds: gds
 
 # FLOW CHECKS
 check-flow: place
-	$(OPENROAD) scripts/check_flow.tcl
+	CHECK_DB=$(PLACED_DB) $(OPENROAD) scripts/check_flow.tcl
 
 check-floorplan: place
-	$(OPENROAD) scripts/check_floorplan.tcl
+	CHECK_DB=$(PLACED_DB) CHECK_NETLIST=$(SYNTH_NETLIST) $(OPENROAD) scripts/check_floorplan.tcl
 
 check-cases: place
 	scripts/check_cases.sh
 
 early: place
-	signoff run signoff/occ.toml --early $(PLACED_DB) --out $(BUILD_DIR)/early
+	signoff run $(SIGNOFF_CONFIG) --early $(PLACED_DB) --out $(BUILD_DIR)/early
+
+# The grade's CI lane stops at global placement, after the scan chains are
+# stitched, to keep CI near its time.
+.PHONY: early-global
+early-global: global_place
+	signoff run $(SIGNOFF_CONFIG) --early $(GLOBAL_DB) --out $(BUILD_DIR)/early_global
 
 ci-flow: check-flow check-floorplan check-cases early
 
@@ -132,9 +164,10 @@ xcheck:
 # Five 1920x1080 frames from the generator's fixed seed through the bench, on
 # the RTL or on a netlist with the kit's cell and SRAM models.
 PICTURE_FRAMES ?= 5
+PICTURE_OUT := $(if $(GRADE),--out build/picture/$(PART)_frames$(PICTURE_FRAMES))
 .PHONY: picture picture-netlist
 picture:
-	scripts/picture.sh --frames $(PICTURE_FRAMES)
+	scripts/picture.sh --frames $(PICTURE_FRAMES) $(PICTURE_OUT)
 
 picture-netlist:
 	scripts/picture.sh --frames $(PICTURE_FRAMES) --netlist $(NETLIST)
@@ -187,7 +220,7 @@ check-clocks: final
 	CHECK_DB=$(FINAL_DB) $(OPENROAD) scripts/check_clocks.tcl
 
 check-final: final
-	CHECK_DB=$(FINAL_DB) $(OPENROAD) scripts/check_floorplan.tcl
+	CHECK_DB=$(FINAL_DB) CHECK_NETLIST=$(SYNTH_NETLIST) $(OPENROAD) scripts/check_floorplan.tcl
 
 # The static IR drop's feed points follow the final grid.
 .PHONY: power-sources
@@ -200,32 +233,44 @@ power-sources: final
 check-antenna-strict: gds
 	scripts/check_antenna_strict.sh $(FINAL_GDS) $(BUILD_DIR)/antenna_strict
 
-# SIGNOFF_ARGS=--record renews runs/signoff.csv from this run. Both revisions
-# and their hand-off views are built and checked. The base's sign-off and own
-# checks, the ECO revision with its sign-off and views, the base's views and the
-# full picture run on the RTL run side by side, each with its log in
-# build/signoff/logs. Each revision's part ends with the picture on its final
-# netlist.
+# SIGNOFF_ARGS=--record renews runs/signoff.csv from this run. make signoff runs
+# the release's part and then the 150 MHz grade's (make signoff-150). Each part
+# builds and checks both revisions and their hand-off views. Within a part the
+# base's sign-off and own checks, the ECO revision with its sign-off and views,
+# the base's views and the full picture on the RTL run side by side, each with
+# its log in build/signoff/logs (the grade's logs begin with occ_150_). Each
+# revision ends with the picture on its final netlist.
 SIGNOFF_ARGS ?=
 SIGNOFF_LOGS := build/signoff/logs
-.PHONY: signoff-base signoff-eco
-signoff: gds power-sources
+SIGNOFF_LOG := $(SIGNOFF_LOGS)/$(if $(GRADE),$(PART)_)
+.PHONY: signoff-part signoff-150 signoff-base signoff-eco
+signoff:
+	@status=0; \
+	$(MAKE) --no-print-directory signoff-part || status=1; \
+	$(MAKE) --no-print-directory signoff-150 || status=1; \
+	exit $$status
+
+signoff-150: grade-rtl
+	@$(MAKE) --no-print-directory signoff-part GRADE=150
+
+signoff-part: gds $(if $(GRADE),,power-sources)
 	@mkdir -p $(SIGNOFF_LOGS); \
-	$(MAKE) --no-print-directory signoff-base >$(SIGNOFF_LOGS)/base.log 2>&1 & base=$$!; \
-	$(MAKE) --no-print-directory signoff-eco >$(SIGNOFF_LOGS)/eco.log 2>&1 & eco=$$!; \
-	$(MAKE) --no-print-directory views check-views VIEWS_REVISION=base >$(SIGNOFF_LOGS)/views_base.log 2>&1 & views=$$!; \
-	$(MAKE) --no-print-directory picture >$(SIGNOFF_LOGS)/picture.log 2>&1 & picture=$$!; \
+	$(MAKE) --no-print-directory signoff-base >$(SIGNOFF_LOG)base.log 2>&1 & base=$$!; \
+	$(MAKE) --no-print-directory signoff-eco >$(SIGNOFF_LOG)eco.log 2>&1 & eco=$$!; \
+	$(MAKE) --no-print-directory views check-views VIEWS_REVISION=base >$(SIGNOFF_LOG)views_base.log 2>&1 & views=$$!; \
+	$(MAKE) --no-print-directory picture >$(SIGNOFF_LOG)picture.log 2>&1 & picture=$$!; \
 	status=0; \
 	for job in base:$$base eco:$$eco views_base:$$views picture:$$picture; do \
-	  if wait $${job#*:}; then echo "signoff part $${job%%:*}: passed"; \
-	  else echo "signoff part $${job%%:*}: FAILED, see $(SIGNOFF_LOGS)/$${job%%:*}.log"; status=1; fi; \
+	  if wait $${job#*:}; then echo "signoff part $(PART) $${job%%:*}: passed"; \
+	  else echo "signoff part $(PART) $${job%%:*}: FAILED, see $(SIGNOFF_LOG)$${job%%:*}.log"; status=1; fi; \
 	done; \
-	grep -H "^SIGNOFF \|^CHECK VIEWS\|^eco-check-wires:\|^PASS picture\|^FAIL picture" $(SIGNOFF_LOGS)/*.log; \
+	grep -H "^SIGNOFF \|^CHECK VIEWS\|^eco-check-wires:\|^PASS port_budgets\|^PASS picture\|^FAIL picture" \
+	  $(foreach log,base eco views_base picture,$(SIGNOFF_LOG)$(log).log); \
 	exit $$status
 
 signoff-base:
 	@status=0; \
-	signoff run signoff/occ.toml -j $(NUM_CORES) --out build/signoff/occ $(SIGNOFF_ARGS) || status=1; \
+	signoff run $(SIGNOFF_CONFIG) -j $(NUM_CORES) --out build/signoff/$(PART) $(SIGNOFF_ARGS) || status=1; \
 	$(MAKE) --no-print-directory -k check-clocks check-final scan-shift xcheck check-antenna-strict || status=1; \
 	$(MAKE) --no-print-directory picture-netlist NETLIST=$(FINAL_DB:.odb=.v) || status=1; \
 	exit $$status
@@ -236,6 +281,30 @@ signoff-eco:
 	$(MAKE) --no-print-directory views check-views VIEWS_REVISION=eco || status=1; \
 	$(MAKE) --no-print-directory picture-netlist NETLIST=$(ECO_FINAL_DB:.odb=.v) || status=1; \
 	exit $$status
+
+# SPEED GRADE TARGETS
+# make grade-TARGET makes TARGET for the 150 MHz grade. Its RTL is the frozen
+# RTL with grade_150/rtl.patch applied, copied again only when either changes.
+GRADE_RTL := build/occ_150/rtl
+GRADE_PATCH := grade_150/rtl.patch
+GRADE_TARGETS := synth floorplan global_place place cts global_route route antenna eco eco2 final gds \
+  early early-global check-clocks check-final scan-shift xcheck check-antenna-strict picture picture-netlist \
+  eco-route eco-final eco-gds eco-signoff eco-check-wires eco-check-clocks eco-check-pins eco-port-slack \
+  eco-port-budgets eco-scan-shift eco-xcheck views check-views
+.PHONY: grade-rtl grade-global-route $(addprefix grade-,$(GRADE_TARGETS))
+
+grade-rtl:
+	@BUILD_DIR=build/occ_150 $(STAGE) grade_rtl $(GRADE_RTL)/occ.sv $(wildcard rtl/*.sv) $(GRADE_PATCH) scripts/grade_rtl.sh -- \
+	  scripts/grade_rtl.sh $(GRADE_PATCH) $(GRADE_RTL)
+
+$(addprefix grade-,$(GRADE_TARGETS)): grade-%: grade-rtl
+	@$(MAKE) --no-print-directory $* GRADE=150
+
+grade-global-route: grade-global_route
+
+ifneq ($(GRADE),)
+synth picture picture-netlist: grade-rtl
+endif
 
 # CONTINUOUS INTEGRATION
 .PHONY: ci
