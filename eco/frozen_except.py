@@ -5,8 +5,6 @@ import re
 import sys
 
 ROOT = pathlib.Path(__file__).resolve().parent.parent
-CONFIG = ROOT / "signoff" / "occ_eco.toml"
-REPORT = ROOT / "build" / "occ_eco" / "reports" / "antenna.cells.txt"
 
 # Cells that the round moves or removes differ from the base's placement. Added
 # cells change nothing that was there, and sign-off fails an except name that
@@ -15,6 +13,8 @@ KINDS = ("moved", "removed")
 
 
 def cells(report):
+    if not report.is_file():
+        sys.exit(f"frozen_except: {report} is missing")
     names = []
     for number, line in enumerate(report.read_text().splitlines(), 1):
         kind, _, name = line.partition(" ")
@@ -27,10 +27,14 @@ def cells(report):
 
 def main():
     parser = argparse.ArgumentParser()
-    parser.add_argument("--report", type=pathlib.Path, default=REPORT)
-    parser.add_argument("--config", type=pathlib.Path, default=CONFIG)
+    parser.add_argument("--grade", help="speed grade, 150 for signoff/occ_150_eco.toml and build/occ_150_eco")
+    parser.add_argument("--report", type=pathlib.Path)
+    parser.add_argument("--config", type=pathlib.Path)
     parser.add_argument("--check", action="store_true", help="fail when the configuration differs")
     args = parser.parse_args()
+    name = f"occ_{args.grade}_eco" if args.grade else "occ_eco"
+    args.report = args.report or ROOT / "build" / name / "reports" / "antenna.cells.txt"
+    args.config = args.config or ROOT / "signoff" / f"{name}.toml"
 
     names = cells(args.report)
     text = args.config.read_text()
