@@ -1,19 +1,21 @@
 # HAND-OFF VIEWS
 # One revision's views from its final database, GDS, netlist and SDC folder.
 # The base revision is the default; VIEWS_REVISION=eco takes build/occ_eco/final
-# and the revision's SDC in eco/. Every source can be given on its own.
+# and the revision's SDC in eco/. Every source can be given on its own. With
+# GRADE=150 they come from build/occ_150 and build/occ_150_eco, and the SDC reads
+# the grade's period from CORE_PERIOD_NS.
 VIEWS_REVISION ?= base
 ifeq ($(VIEWS_REVISION),eco)
-VIEWS_SOURCE ?= build/occ_eco/final
+VIEWS_SOURCE ?= $(ECO_BUILD_DIR)/final
 VIEWS_SDC_DIR ?= eco
 else
-VIEWS_SOURCE ?= build/occ/final
+VIEWS_SOURCE ?= $(BUILD_DIR)/final
 VIEWS_SDC_DIR ?= constraints
 endif
 VIEWS_DB ?= $(VIEWS_SOURCE)/occ.odb
 VIEWS_GDS ?= $(VIEWS_SOURCE)/occ.gds
 VIEWS_NETLIST ?= $(VIEWS_SOURCE)/occ.v
-VIEWS_DIR ?= build/views/$(VIEWS_REVISION)
+VIEWS_DIR ?= build/views/$(if $(GRADE),$(PART)_)$(VIEWS_REVISION)
 VIEWS_THREADS ?= 3
 
 VIEWS_CORNERS := slow_1p08V_125C typ_1p20V_25C fast_1p32V_m40C
@@ -59,8 +61,10 @@ $(VIEWS_DIR)/occ.lef $(VIEWS_DIR)/occ.pg.v $(VIEWS_SPEF) &: $(VIEWS_DB) flow/vie
 	$(call views_run,layout,$(VIEWS_ENV) $(VIEWS_OPENROAD) flow/views.tcl)
 
 # MODE CONSTRAINTS
+# A grade's design file holds its period, so a change of period writes its mode
+# constraints again.
 $(VIEWS_DIR)/sdc/%.sdc $(VIEWS_DIR)/work/%.model.sdc: $(VIEWS_SDC_DIR)/%.sdc $(wildcard $(VIEWS_SDC_DIR)/*.sdc) \
-    $(VIEWS_SPEF) flow/views_sdc.tcl $(VIEWS_COMMON)
+    $(if $(GRADE),$(DESIGN_FILE)) $(VIEWS_SPEF) flow/views_sdc.tcl $(VIEWS_COMMON)
 	$(call views_run,sdc_$*,$(VIEWS_ENV) VIEWS_MODE=$* $(VIEWS_OPENROAD) flow/views_sdc.tcl)
 
 # TIMING VIEWS

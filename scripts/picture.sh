@@ -88,7 +88,15 @@ if [[ -n $netlist ]]; then
   grep -q '^dff table check: 20000 steps, [1-9][0-9]* rising clock edges, [1-9][0-9]* resets, 0 mismatches' \
     "$models/dff_check.log" || fail "the edge-triggered block differs from the kit's table, see $models/dff_check.log"
 
-  export RTL_FILES="rtl/occ_pkg.sv $netlist"
+  # The netlist takes its package from the sources that make names, so a grade
+  # runs with its own patched copy.
+  package=rtl/occ_pkg.sv
+  for file in ${RTL_FILES:-}; do
+    [[ $file == */occ_pkg.sv ]] && package=$file
+  done
+  [[ -f $package ]] || fail "missing $package"
+  echo "package: $package"
+  export RTL_FILES="$package $netlist"
   export CELL_MODELS="$models/sg13g2_udp_dff.v $models/sg13g2_stdcell_tied.v"
   export BENCH_JOBS=${BENCH_JOBS:-2}
 
