@@ -7,11 +7,7 @@ if {[info exists ::env(FINAL_INPUT_DB)]} {
 } else {
   read_db $build_dir/antenna.odb
 }
-read_constraints
 set_wire_parasitics
-set_propagated_clock [all_clocks]
-set ::clock_tree_built 1
-read_constraints
 
 # CHECKS
 check_placement -verbose
@@ -45,5 +41,14 @@ define_process_corner -ext_model_index 0 X
 extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
 write_spef $final_dir/occ.spef
 read_corner_spef $final_dir/occ.spef
+
+# TIMING
+# The SDC follows the SPEF, as in sign-off: at_mean_arrival picks the reference
+# register of the port budgets from the clock arrivals at the time it is read.
+# The ECO revision names its own SDC in FINAL_SDC.
+set final_sdc [expr {[info exists ::env(FINAL_SDC)] ? $::env(FINAL_SDC) : "$project_root/constraints/occ.sdc"}]
+set ::clock_tree_built 1
+read_constraints $final_sdc
+set_propagated_clock [all_clocks]
 report_stage final
 report_macro_pins $report_dir/final.electrical.txt

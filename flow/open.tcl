@@ -14,15 +14,18 @@ foreach lib $fast_libs {
   read_liberty -corner fast $lib
 }
 
-# Reads the SDC and stops on any warning, so that a pattern matching nothing fails the stage.
-proc read_constraints {} {
+# Reads an SDC and stops on any warning, so that a pattern matching nothing fails the stage.
+proc read_constraints {{sdc ""}} {
   global project_root sdc_messages
-  uplevel #0 [list tee -variable sdc_messages -quiet [list read_sdc $project_root/constraints/occ.sdc]]
+  if {$sdc eq ""} {
+    set sdc $project_root/constraints/occ.sdc
+  }
+  uplevel #0 [list tee -variable sdc_messages -quiet [list read_sdc $sdc]]
   set messages $sdc_messages
   puts $messages
   set warnings [regexp -all -inline -line {^\[(?:WARNING|ERROR) [A-Z]+-[0-9]+\].*$} $messages]
   if {[llength $warnings]} {
-    error "constraints: [llength $warnings] warnings while reading occ.sdc"
+    error "constraints: [llength $warnings] warnings while reading $sdc"
   }
 }
 # Per-layer and per-wire resistance and capacitance of the platform, with the
