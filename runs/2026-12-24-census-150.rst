@@ -117,5 +117,6 @@ Not checked
 -----------
 
 - Hold was timed only for ``win_vec`` into ``row_vec`` and into ``win_vec``. It was not timed at the SRAM inputs, so the claim that the delay cells on ``A_WEN`` and ``A_MEN`` exist for hold there is not confirmed.
+- The SDC is read before the SPEF, as in ``scripts/deep_paths.tcl``. Port delays are referenced to the register nearest the mean clock arrival, and with the SPEF read first another register can be chosen, which moves the port paths (request, ingest) by some tens of picoseconds. Sign-off reads the SPEF first, so its figures for those groups can differ from these.
 - The fixes are sized from these paths and none was tried. Where a fix moves a path into the next stage, the slack of that stage was not measured.
 - Only the worst path of each pair was taken apart. The hold paths and the fast corner were not included in the census itself.
