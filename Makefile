@@ -144,10 +144,10 @@ early: place
 	signoff run $(SIGNOFF_CONFIG) --early $(PLACED_DB) --out $(BUILD_DIR)/early
 
 # The grade's CI lane stops at global placement, after the scan chains are
-# stitched, to keep CI near its time.
+# stitched, and runs at 4 cores beside the release's flow to keep CI near its time.
 .PHONY: early-global
 early-global: global_place
-	signoff run $(SIGNOFF_CONFIG) --early $(GLOBAL_DB) --out $(BUILD_DIR)/early_global
+	signoff run $(SIGNOFF_CONFIG) --early $(GLOBAL_DB) -j 4 --out $(BUILD_DIR)/early_global
 
 ci-flow: check-flow check-floorplan check-cases early
 

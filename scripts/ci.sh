@@ -5,9 +5,10 @@ cd "$(dirname "$0")/.."
 
 log_dir=build/ci
 mkdir -p "$log_dir"
-passed=0
-failed=0
-failures=()
+# Each step's verdict goes to one file, so that steps run beside the main
+# sequence are counted too.
+results=$log_dir/steps.txt
+: >"$results"
 
 step() {
   local name=$1
@@ -15,15 +16,25 @@ step() {
   local start=$SECONDS
   echo "=== $name"
   if "$@" >"$log_dir/$name.log" 2>&1; then
-    passed=$((passed + 1))
-    echo "PASS $name ($((SECONDS - start)) s)"
+    echo "PASS $name ($((SECONDS - start)) s)" | tee -a "$results"
   else
-    failed=$((failed + 1))
-    failures+=("$name")
-    echo "FAIL $name ($((SECONDS - start)) s)"
+    echo "FAIL $name ($((SECONDS - start)) s)" | tee -a "$results"
   fi
   tail -n 25 "$log_dir/$name.log"
 }
+
+# SPEED GRADE 150
+# The grade's steps run beside the release's, with their output printed once
+# they are done: its patched RTL, its bench, and early sign-off on its database
+# after global placement.
+grade_steps=(grade_150_rtl grade_150_function grade_150_flow)
+grade_lane() {
+  step grade_150_rtl make grade-rtl
+  step grade_150_function signoff run signoff/occ_150.toml --only lock,design,bench -j 4 --out build/ci/signoff_150_function
+  step grade_150_flow make grade-early-global
+}
+grade_lane >"$log_dir/grade_150.out" 2>&1 &
+grade_pid=$!
 
 # MODEL AND CASES
 step model_selftest python3 model/test_model.py
@@ -59,6 +70,27 @@ flow_with_listed_misses() {
 }
 step flow flow_with_listed_misses
 
-echo "failed steps: ${failures[*]:-none}"
+wait "$grade_pid"
+cat "$log_dir/grade_150.out"
+for name in "${grade_steps[@]}"; do
+  grep -q "^[A-Z]* $name " "$results" || echo "FAIL $name (no result)" | tee -a "$results"
+done
+
+# REVISION PORT BUDGETS
+# The ECO revision SDC's request and result delays on each part's synthesized
+# netlist, and the check seen failing on its bad case.
+port_budgets() {
+  local status=0
+  make eco-port-budgets || status=1
+  make eco-port-budgets-case || status=1
+  make grade-eco-port-budgets || status=1
+  return $status
+}
+step port_budgets port_budgets
+
+failures=$(awk '$1 == "FAIL" { print $2 }' "$results" | paste -sd ' ')
+passed=$(grep -c '^PASS ' "$results")
+failed=$(grep -c '^FAIL ' "$results")
+echo "failed steps: ${failures:-none}"
 echo "$passed passed, $failed failed"
 [ "$failed" -eq 0 ]
