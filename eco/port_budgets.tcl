@@ -39,9 +39,8 @@ if {[regexp -line {^(Warning|Error).*$} $messages line]} {
 puts [format "clk_core period %.3f ns from %s" [get_property [get_clocks clk_core] period] $sdc_file]
 
 # REVISION BUDGETS
-# Sign-off binds the locked 3.4 and 3.0 ns port entries ahead of the revision's,
-# so this is the only check that holds the revision SDC to 4.1 and 3.9 ns. Each
-# delay is read from the timer's own path report at both edges.
+# Each delay is read from the timer's own path report, at both edges, because
+# the SDC can set them apart.
 set budgets {
   input  4.1 {req_strobe}
   output 3.9 {res_valid res_data[*]}
