@@ -15,6 +15,8 @@ ifeq ($(wildcard $(DESIGN_FILE)),)
 $(error GRADE=$(GRADE) has no $(DESIGN_FILE))
 endif
 export CORE_PERIOD_NS := $(shell python3 -c "import json; print(next(c['period_ns'] for c in json.load(open('$(DESIGN_FILE)'))['clocks'] if c['port'] == 'clk_core'))")
+# The grade's flow settings replace the release's values in flow/settings.tcl.
+export GRADE_SETTINGS := grade_$(GRADE)/settings.tcl
 endif
 
 # A period other than the SDC's default goes on every stage's command line, so
@@ -39,7 +41,7 @@ OPENROAD := openroad -no_init -threads $(PLACE_CORES) -exit
 ROUTE_OPENROAD := openroad -no_init -threads $(ROUTE_CORES) -exit
 STAGE := flow/stage.sh
 SDC := constraints/occ.sdc
-OPEN_SCRIPTS := flow/open.tcl flow/settings.tcl flow/report.tcl $(SDC)
+OPEN_SCRIPTS := flow/open.tcl flow/settings.tcl flow/report.tcl flow/rebuffer_chains.tcl $(SDC) $(GRADE_SETTINGS)
 
 SYNTH_NETLIST := $(BUILD_DIR)/synth/occ.synth.v
 FLOORPLAN_DB := $(BUILD_DIR)/floorplan.odb

@@ -55,7 +55,8 @@ foreach port_name {clk_core} {
 
 # Each SRAM gets a buffer of its own, fed from the input of the leaf buffer that
 # clocks most of its wrapper's read registers, so the SRAM is clocked with those
-# registers. The buffer stands at the SRAM clock pin, because beside the leaf its
+# registers. A feed level of 2 takes the input of the buffer above that leaf, which
+# clocks the SRAM one buffer earlier for its read access and its input hold. The buffer stands at the SRAM clock pin, because beside the leaf its
 # long output net gave one pin 174 ps of slew at the typical corner.
 proc wrapper_leaf_buffer {wrapper} {
   set counts {}
@@ -90,6 +91,13 @@ dict for {name entry} $sram_clocks {
   set wrapper [file dirname $name]
   set leaf [wrapper_leaf_buffer $wrapper]
   set feed [[$leaf findITerm A] getNet]
+  for {set level 1} {$level < $sram_clock_feed_level} {incr level} {
+    set driver [$feed getFirstOutput]
+    if {$driver eq "NULL" || ![string match clkbuf_* [[$driver getInst] getName]]} {
+      error "cts: no clock buffer $level levels above [$leaf getName]"
+    }
+    set feed [[[$driver getInst] findITerm A] getNet]
+  }
   set clock_net [odb::dbNet_create $block ${wrapper}_sram_clk]
   $clock_net setSigType CLOCK
   set buffer [odb::dbInst_create $block $sram_buffer_master ${wrapper}_sram_clkbuf]
@@ -285,6 +293,14 @@ read_constraints
 estimate_parasitics -placement
 repair_design -max_wire_length $max_wire_length
 repair_timing -setup -skip_last_gasp
+if {$rebuffer_chain_length > 0} {
+  source [file join [file dirname [info script]] rebuffer_chains.tcl]
+  if {[remove_rebuffer_chains $rebuffer_chain_length sg13g2_buf_1]} {
+    detailed_placement
+    estimate_parasitics -placement
+    repair_timing -setup -skip_last_gasp -skip_buffering
+  }
+}
 repair_timing -hold -hold_margin $hold_margin
 join_fences
 detailed_placement

@@ -11,6 +11,14 @@ estimate_parasitics -placement
 
 # SETUP REPAIR
 repair_timing -setup -skip_last_gasp
+if {$rebuffer_chain_length > 0} {
+  source [file join [file dirname [info script]] rebuffer_chains.tcl]
+  if {[remove_rebuffer_chains $rebuffer_chain_length sg13g2_buf_1]} {
+    detailed_placement
+    estimate_parasitics -placement
+    repair_timing -setup -skip_last_gasp -skip_buffering
+  }
+}
 join_fences
 detailed_placement
 optimize_mirroring

@@ -66,6 +66,7 @@ set clock_buffer_distance 200.0
 set clock_max_fanout 8
 set gate_delay_buffer sg13g2_buf_2
 set gate_delay_step 0.10                   ;# ns, one sg13g2_buf_2 at the slow corner
+set sram_clock_feed_level 1               ;# tree levels above the read registers' leaf buffer
 set hold_margin 0.05
 
 # WIRE PARASITICS
@@ -82,6 +83,7 @@ set wire_capacitance_scale {slow 1.30 fast 1.00}
 # buffers on 3,019 nets after the tree, and global route no longer cleared its
 # overflow.
 set max_wire_length 1000.0
+set rebuffer_chain_length 0               ;# chains of this many rebuffer cells are removed, 0 keeps them
 
 # ROUTING
 set min_signal_layer Metal2
@@ -96,3 +98,9 @@ set route_seed 42
 set route_iterations 20                   ;# the last few markers stopped moving after 14
 set antenna_margin 50                     ;# percent, at global route
 set antenna_route_iterations 10
+
+# SPEED GRADE
+# A grade's own settings, named by GRADE_SETTINGS, replace values above.
+if {[info exists ::env(GRADE_SETTINGS)] && $::env(GRADE_SETTINGS) ne ""} {
+  source $::env(GRADE_SETTINGS)
+}
