@@ -1,7 +1,7 @@
 ECO stage and the ECO revision
 ==============================
 
-``flow/eco.tcl`` is a round of repairs on a routed database, run as a stage of make. It reads the database and its constraints from the environment (``ECO_INPUT_DB``, ``ECO_OUTPUT_DB``, ``ECO_SDC``), so it serves the base flow after the antenna stage as well as the ECO revision, which starts from the base's final database. Both runs below started from the routed databases of commit 3258ec8 (``/var/cache/occ-r6``, copied before use).
+``flow/eco.tcl`` is a round of repairs on a routed database, run as a stage of make. It reads the database and its constraints from the environment (``ECO_INPUT_DB``, ``ECO_OUTPUT_DB``, ``ECO_SDC``), so it serves the base flow after the antenna stage as well as the ECO revision, which starts from the base's final database. Both runs below started from copies of the routed databases of the 3258ec8 build (``build/occ/antenna.odb`` and its router report ``build/occ/reports/route_drc.rpt``).
 
 The round
 ---------
@@ -28,9 +28,9 @@ Round on the routed base
 
 The first trial ran the default round on ``antenna.odb`` of 3258ec8 with the router's report as ``ECO_MARKERS``. It added 354 cells (217 of them fanout buffers on diode nets and 121 hold buffers) and handed 677 nets to the router. The global route then took 12 minutes. The detailed router's markers after passes 0 to 3 were 14,030, 2,945, 2,580 and 873, and the run was stopped. The second and third changes above come from this trial.
 
-The round as it stands then ran on the same database, at 4 threads, with the router bounded to passes 0 and 1 (``ECO_ROUTE_ITERATIONS=1``) and no antenna round, so that it fitted beside the revision's build. It took 732 s, 62 s of them for reading and extraction, and peaked at 5.1 GB::
+The round as it stands then ran on the same database, at 4 threads, with the router bounded to passes 0 and 1 (``ECO_ROUTE_ITERATIONS=1``) and no antenna round, so that it fitted beside the revision's build. It took 732 s, 62 s of them for reading and extraction, and peaked at 5.1 GB. Its build folder was a copy of the 3258ec8 build's ``build/occ`` (``...`` below)::
 
-    BUILD_DIR=/var/cache/occ-eco/r6/occ ECO_INPUT_DB=.../antenna.odb ECO_OUTPUT_DB=.../eco.odb \
+    BUILD_DIR=... ECO_INPUT_DB=.../antenna.odb ECO_OUTPUT_DB=.../eco.odb \
       ECO_SDC=constraints/occ.sdc ECO_MARKERS=.../route_drc.rpt ECO_ROUTE_ITERATIONS=1 ECO_ANTENNA_ROUNDS=0 \
       openroad -no_init -threads 4 -exit flow/eco.tcl
 

@@ -1,7 +1,7 @@
 Release run
 ===========
 
-This is the run that signs off both revisions. ``make signoff SIGNOFF_ARGS=--record`` ran from a clean checkout of commit dc35e34 into an empty build folder (a link to a new folder under /var/cache), with placement stages at 6 threads, routing stages at 12 and each sign-off at 8 cores. It rebuilt the base from the RTL to GDS, built the ECO revision from the base's final database, and ran both sign-offs, the own checks of both and the views of both. The flow files are those of e15e9d9, and the commits after it change only documents. An earlier start of the same command on e15e9d9 was cut off by a machine restart while it was in the sign-off parts, and its build folder was lost.
+This is the run that signs off both revisions. ``make signoff SIGNOFF_ARGS=--record`` ran from a clean checkout of commit dc35e34 into an empty build folder, with placement stages at 6 threads, routing stages at 12 and each sign-off at 8 cores. It rebuilt the base from the RTL to GDS, built the ECO revision from the base's final database, and ran both sign-offs, the own checks of both and the views of both. The flow files are those of e15e9d9, and the commits after it change only documents. An earlier start of the same command on e15e9d9 was cut off by a machine restart while it was in the sign-off parts, and its build folder was lost.
 
 Build
 -----

@@ -1,16 +1,16 @@
 Full picture run
 ================
 
-We ran five consecutive 1920x1080 frames through the RTL and through the final netlists of both revisions of the release build (commit dc35e34, ``/var/cache/occ-rel/build``). The code is that of commit 75bf642. The run, its checks and its make targets are described in ``doc/verification.rst`` (Full picture).
+We ran five consecutive 1920x1080 frames through the RTL and through the final netlists of both revisions of the dc35e34 release build (``build/occ/final/occ.v`` and ``build/occ_eco/final/occ.v``). The code is that of commit 75bf642. The run, its checks and its make targets are described in ``doc/verification.rst`` (Full picture).
 
 Commands
 --------
 
-The three runs ran at the same time on the shared machine, with two Verilator build jobs each::
+The three runs ran at the same time on the shared machine, with two Verilator build jobs each. The netlists are named by their paths in the release build::
 
     make picture
-    make picture-netlist NETLIST=/var/cache/occ-rel/build/occ/final/occ.v
-    make picture-netlist NETLIST=/var/cache/occ-rel/build/occ_eco/final/occ.v
+    make picture-netlist NETLIST=build/occ/final/occ.v
+    make picture-netlist NETLIST=build/occ_eco/final/occ.v
 
 Each prints the generator's count table, the testbench's summary and the times. The RTL run ended::
 
