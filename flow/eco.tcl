@@ -102,6 +102,40 @@ proc wire_shapes {} {
   return $state
 }
 
+# Each routed net's wire as boxes, a segment by its layer and a via by its name,
+# to locate where a wire changed.
+proc wire_boxes {} {
+  set iterator [odb::dbWirePathItr]
+  set path [odb::dbWirePath]
+  set path_shape [odb::dbWirePathShape]
+  set state [dict create]
+  foreach net [[ord::get_db_block] getNets] {
+    set wire [$net getWire]
+    if {$wire eq "NULL"} {
+      continue
+    }
+    set boxes {}
+    $iterator begin $wire
+    while {[$iterator getNextPath $path]} {
+      while {[$iterator getNextShape $path_shape]} {
+        set shape [$path_shape cget -shape]
+        if {[$shape isVia]} {
+          set via [$shape getTechVia]
+          if {$via eq "NULL"} {
+            set via [$shape getVia]
+          }
+          set layer [$via getName]
+        } else {
+          set layer [[$shape getTechLayer] getName]
+        }
+        lappend boxes [list $layer [$shape xMin] [$shape yMin] [$shape xMax] [$shape yMax]]
+      }
+    }
+    dict set state [$net getName] $boxes
+  }
+  return $state
+}
+
 # Worst slack, total negative slack and failing endpoints of setup and hold at
 # each corner, with the slew and capacitance violations. The fanout count is left
 # out, since sta::max_fanout_violation_count crashed (signal 11 in CheckFanouts).
@@ -170,6 +204,7 @@ if {!$spef_first} {
 }
 set figures_before [timing_figures]
 set wires_before [wire_shapes]
+set boxes_before [wire_boxes]
 puts "ECO read and extracted in [expr {[clock seconds] - $start_time}] s"
 
 # OPEN THE ROUND
@@ -549,6 +584,176 @@ dict for {name shapes} $wires_before {
   }
 }
 
+# CAUSES OF CHANGED WIRES
+# The router's repair passes also rewrite nets that it was not given, around
+# markers that are gone by the end. Each such net is put down to the first of
+# these found near the boxes of its wire that changed: none changed (the wire was
+# only written again), a marker of the router's reports, a new, moved, resized or
+# removed cell, a guide of a given net, or the wire of a given net. This section
+# only reports.
+set cause_distance 10.0                   ;# um
+set dbu [$block getDefUnits]
+set cause_reach [expr {round($cause_distance * $dbu)}]
+set cause_bin [expr {10 * $dbu}]
+
+# Labelled boxes {label x1 y1 x2 y2} in bins, each box in every bin within reach.
+proc cause_index {items reach} {
+  global cause_bin
+  set index [dict create]
+  foreach item $items {
+    lassign $item label x1 y1 x2 y2
+    for {set bx [expr {($x1 - $reach) / $cause_bin}]} {$bx <= ($x2 + $reach) / $cause_bin} {incr bx} {
+      for {set by [expr {($y1 - $reach) / $cause_bin}]} {$by <= ($y2 + $reach) / $cause_bin} {incr by} {
+        dict lappend index $bx,$by $item
+      }
+    }
+  }
+  return $index
+}
+
+# The label and distance of the nearest indexed box within reach of a box, or an
+# empty list.
+proc cause_nearest {index box reach} {
+  global cause_bin
+  lassign $box x1 y1 x2 y2
+  set best {}
+  for {set bx [expr {$x1 / $cause_bin}]} {$bx <= $x2 / $cause_bin} {incr bx} {
+    for {set by [expr {$y1 / $cause_bin}]} {$by <= $y2 / $cause_bin} {incr by} {
+      if {![dict exists $index $bx,$by]} {
+        continue
+      }
+      foreach item [dict get $index $bx,$by] {
+        lassign $item label ix1 iy1 ix2 iy2
+        set distance [expr {hypot(max(0, $ix1 - $x2, $x1 - $ix2), max(0, $iy1 - $y2, $y1 - $iy2))}]
+        if {$distance <= $reach && ($best eq "" || $distance < [lindex $best 1])} {
+          set best [list $label $distance]
+        }
+      }
+    }
+  }
+  return $best
+}
+
+# Cause, label and distance in um for each named net, from its wire's boxes before
+# and after and the indexes of markers, cells, guides and given wires.
+proc kept_wire_causes {names boxes_before boxes_after indexes} {
+  global cause_reach dbu
+  set causes [dict create]
+  foreach name $names {
+    set before [dict create]
+    foreach box [expr {[dict exists $boxes_before $name] ? [dict get $boxes_before $name] : {}}] {
+      dict set before $box 1
+    }
+    set after [dict create]
+    foreach box [expr {[dict exists $boxes_after $name] ? [dict get $boxes_after $name] : {}}] {
+      dict set after $box 1
+    }
+    set changed {}
+    dict for {box -} $before {
+      if {![dict exists $after $box]} {
+        lappend changed [lrange $box 1 4]
+      }
+    }
+    dict for {box -} $after {
+      if {![dict exists $before $box]} {
+        lappend changed [lrange $box 1 4]
+      }
+    }
+    set cause {same_boxes - -}
+    if {[llength $changed]} {
+      set cause {unknown - -}
+      foreach {kind index} $indexes {
+        set best {}
+        foreach box $changed {
+          set found [cause_nearest $index $box [expr {$kind eq "given_guide" ? 0 : $cause_reach}]]
+          if {$found ne "" && ($best eq "" || [lindex $found 1] < [lindex $best 1])} {
+            set best $found
+          }
+        }
+        if {$best ne ""} {
+          set cause [list $kind [lindex $best 0] [format %.2f [expr {[lindex $best 1] / double($dbu)}]]]
+          break
+        }
+      }
+    }
+    dict set causes $name $cause
+  }
+  return $causes
+}
+
+set boxes_after [wire_boxes]
+
+# Markers of the report that the round was given and of its last route, in um.
+set marker_items {}
+foreach report [list $marker_file $eco_prefix.route_drc.rpt] {
+  if {$report eq "" || ![file exists $report]} {
+    continue
+  }
+  set fh [open $report]
+  foreach {-> x1 y1 x2 y2 layer} [regexp -all -inline {bbox = \(\s*([-0-9.]+),\s*([-0-9.]+)\s*\) - \(\s*([-0-9.]+),\s*([-0-9.]+)\s*\) on Layer (\S+)} [read $fh]] {
+    lappend marker_items [list $layer [expr {round($x1 * $dbu)}] [expr {round($y1 * $dbu)}] \
+      [expr {round($x2 * $dbu)}] [expr {round($y2 * $dbu)}]]
+  }
+  close $fh
+}
+
+# Cells new since the round opened, fill excluded, and moved, resized and removed
+# cells at their places before and after.
+set cell_items {}
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {(![dict exists $cells_before $name] && [[$inst getMaster] getType] ne "CORE_SPACER")
+      || $name in $moved || $name in $resized} {
+    set box [$inst getBBox]
+    lappend cell_items [list $name [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+  }
+}
+foreach name [lsort -unique [concat $moved $resized $removed]] {
+  lassign [dict get $cells_before $name] master x y
+  set master [[ord::get_db] findMaster $master]
+  lappend cell_items [list $name $x $y [expr {$x + [$master getWidth]}] [expr {$y + [$master getHeight]}]]
+}
+
+# Guides and wires of the nets given to the router. A guide is shrunk by one unit,
+# so that a wire that only abuts its gcell does not share it.
+set guide_items {}
+set given_items {}
+dict for {name reason} $changed_nets {
+  set net [$block findNet $name]
+  if {$net eq "NULL"} {
+    continue
+  }
+  foreach guide [$net getGuides] {
+    set box [$guide getBox]
+    lappend guide_items [list $name [expr {[$box xMin] + 1}] [expr {[$box yMin] + 1}] \
+      [expr {[$box xMax] - 1}] [expr {[$box yMax] - 1}]]
+  }
+  if {[dict exists $boxes_after $name]} {
+    foreach box [dict get $boxes_after $name] {
+      lappend given_items [list $name {*}[lrange $box 1 4]]
+    }
+  }
+}
+
+set kept_causes [kept_wire_causes $kept_changed $boxes_before $boxes_after [list \
+  marker [cause_index $marker_items $cause_reach] \
+  near_cell [cause_index $cell_items $cause_reach] \
+  given_guide [cause_index $guide_items 0] \
+  near_given [cause_index $given_items $cause_reach]]]
+set cause_counts [dict create same_boxes 0 marker 0 near_cell 0 given_guide 0 near_given 0 unknown 0]
+dict for {name cause} $kept_causes {
+  dict incr cause_counts [lindex $cause 0]
+}
+set given_counts [dict create]
+set given_same [dict create]
+dict for {name reason} $changed_nets {
+  dict incr given_counts $reason
+  if {[dict exists $wires_before $name] && [dict exists $wires_after $name]
+      && [dict get $wires_before $name] eq [dict get $wires_after $name]} {
+    dict set given_same $name 1
+  }
+}
+
 # PARASITICS AFTER
 extract_spef $output_db $eco_prefix.after.spef
 set figures_after [timing_figures]
@@ -561,6 +766,8 @@ lappend lines "instances before the round, fill excluded: [dict size $cells_befo
 lappend lines "cells added [llength $added], resized [llength $resized], moved [llength $moved], removed [llength $removed]"
 lappend lines "nets routed again [dict size $changed_nets], removed $removed_nets"
 lappend lines "nets kept [expr {$kept - [llength $kept_changed]}] of $kept, kept nets whose wires changed [llength $kept_changed]"
+lappend lines "nets given [dict size $changed_nets]: [join [lmap {reason count} [lsort -stride 2 -index 0 $given_counts] {string cat $reason " " $count}] {, }], wires unchanged [dict size $given_same]"
+lappend lines "nets changed not given [llength $kept_changed]: [join [lmap {cause count} $cause_counts {string cat [string map {_ " "} $cause] " " $count}] {, }] (within $cause_distance um)"
 lappend lines "router iterations $eco_route_iterations, markers $route_markers, antenna rounds $antenna_round of $eco_antenna_rounds, antenna nets $antenna_before before and $antenna_nets after"
 lappend lines "nets without wire $open_nets"
 lappend lines ""
@@ -589,10 +796,11 @@ foreach {kind names} [list added $added resized $resized moved $moved removed $r
 close $fh
 set fh [open $eco_prefix.nets.txt w]
 dict for {name reason} $changed_nets {
-  puts $fh "$reason $name"
+  puts $fh [expr {[dict exists $given_same $name] ? "$reason $name same_wire" : "$reason $name"}]
 }
-foreach name $kept_changed {
-  puts $fh "kept_changed $name"
+dict for {name cause} $kept_causes {
+  lassign $cause kind label distance
+  puts $fh "kept_changed $name $kind $label $distance"
 }
 close $fh
 report_stage [file rootname [file tail $output_db]]
