@@ -17,6 +17,10 @@ endif
 export CORE_PERIOD_NS := $(shell python3 -c "import json; print(next(c['period_ns'] for c in json.load(open('$(DESIGN_FILE)'))['clocks'] if c['port'] == 'clk_core'))")
 # The grade's flow settings replace the release's values in flow/settings.tcl.
 export GRADE_SETTINGS := grade_$(GRADE)/settings.tcl
+# The grade's ECO rounds read the SPEF ahead of the SDC, as sign-off does, so that
+# the port budgets count from sign-off's reference register. The release's rounds
+# keep the order that built them.
+ECO_READ_ORDER := ECO_SPEF_FIRST=1
 endif
 
 # A period other than the SDC's default goes on every stage's command line, so
@@ -103,12 +107,12 @@ ECO_DB := $(BUILD_DIR)/eco.odb
 ECO2_DB := $(BUILD_DIR)/eco2.odb
 eco: antenna
 	@$(STAGE) eco $(ECO_DB) $(ANTENNA_DB) $(BUILD_DIR)/reports/route_drc.rpt flow/eco.tcl flow/macro_pins.tcl $(OPEN_SCRIPTS) -- \
-	  env $(PERIOD_SETTING) ECO_INPUT_DB=$(ANTENNA_DB) ECO_OUTPUT_DB=$(ECO_DB) ECO_SDC=$(SDC) ECO_MARKERS=$(BUILD_DIR)/reports/route_drc.rpt \
+	  env $(PERIOD_SETTING) $(ECO_READ_ORDER) ECO_INPUT_DB=$(ANTENNA_DB) ECO_OUTPUT_DB=$(ECO_DB) ECO_SDC=$(SDC) ECO_MARKERS=$(BUILD_DIR)/reports/route_drc.rpt \
 	  ECO_ANTENNA_ROUNDS=0 $(ROUTE_OPENROAD) flow/eco.tcl
 
 eco2: eco
 	@$(STAGE) eco2 $(ECO2_DB) $(ECO_DB) $(BUILD_DIR)/reports/eco.route_drc.rpt flow/eco.tcl flow/macro_pins.tcl $(OPEN_SCRIPTS) -- \
-	  env $(PERIOD_SETTING) ECO_INPUT_DB=$(ECO_DB) ECO_OUTPUT_DB=$(ECO2_DB) ECO_SDC=$(SDC) ECO_MARKERS=$(BUILD_DIR)/reports/eco.route_drc.rpt \
+	  env $(PERIOD_SETTING) $(ECO_READ_ORDER) ECO_INPUT_DB=$(ECO_DB) ECO_OUTPUT_DB=$(ECO2_DB) ECO_SDC=$(SDC) ECO_MARKERS=$(BUILD_DIR)/reports/eco.route_drc.rpt \
 	  $(ROUTE_OPENROAD) flow/eco.tcl
 
 # FINAL VIEWS AND GDS

@@ -20,7 +20,7 @@ eco-sdc:
 
 eco-route: final eco-sdc
 	@BUILD_DIR=$(ECO_BUILD_DIR) $(STAGE) eco $(ECO_ROUTED_DB) $(FINAL_DB) $(ECO_SCRIPTS) -- \
-	  env $(PERIOD_SETTING) ECO_INPUT_DB=$(FINAL_DB) ECO_OUTPUT_DB=$(ECO_ROUTED_DB) ECO_SDC=$(ECO_SDC) ECO_EDITS=eco/edits.tcl \
+	  env $(PERIOD_SETTING) $(ECO_READ_ORDER) ECO_INPUT_DB=$(FINAL_DB) ECO_OUTPUT_DB=$(ECO_ROUTED_DB) ECO_SDC=$(ECO_SDC) ECO_EDITS=eco/edits.tcl \
 	  $(ROUTE_OPENROAD) flow/eco.tcl
 
 # The grade's final stage times the revision against its own SDC. The release's
