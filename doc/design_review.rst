@@ -72,3 +72,43 @@ The plan was reviewed before any design work by reviewers who had no part in it 
      - medium
      - After a bad word ingest takes and discards every beat and every result carries the configuration error until a core reset, as the integration notes state.
      - run bad_config
+
+Speed grade at 150 MHz
+----------------------
+
+The section of the plan on the 150 MHz grade had the same review before its RTL was changed. Its findings and fixes follow.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 40 8 30 16
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - SG1
+     - ``req_strobe`` to ``u_seq/col[1]`` reads +0.058 ns at 7.518 ns with the ECO revision's 4.1 ns, so -0.794 ns at 6.666 ns. The sequencer already prepares both next states, so the planned fix was in place and nothing closed the gap. The strobe drives a pin buffer, repeaters and a tree to about 80 flop inputs.
+     - high
+     - A port register (``u_seq/request``) is the strobe's only load. Stage Q works on it one edge later, with the ingest state registered beside it, pair 0 is issued straight from it, and the result pipe is one stage shorter, so the latency stays 16.
+     - the locked bench (latency asserted on every result), the full picture on the grade's RTL and netlists, and ``occ_150_eco`` sign-off at 4.1 ns with fast-corner hold at a 0.0 ns minimum input delay (``runs/2026-12-24-grade-150-build.rst``)
+   * - SG2
+     - The A2 to G1 column select limits at 7.28 ns, -0.614 ns at 6.666 ns. Hold delay cells were reported on its tail, which a faster clock would not shrink.
+     - high
+     - The census found no delay cell on the path. Its time goes into the column decode and two repair buffers at 0.34 and 0.38 pF, which drive all five rows of a gather port. The slot is now registered one-hot at A2, so G1 starts at the select gates. The window clock was left as it was, because the hold into the window has only +0.039 ns at the fast corner.
+     - ``runs/2026-12-24-census-150.rst`` (decomposition before), ``runs/2026-12-24-grade-150-rtl.rst`` and ``runs/2026-12-24-grade-150-build.rst`` (placement, global route and final)
+   * - SG3
+     - Every endpoint under +0.852 ns at 7.518 ns fails at 6.666 ns, but only two register pairs had been taken apart. Clock-gate enables, ``proj_target`` to ``u_ingest/busy``, the SRAM reads and G2 had no fix.
+     - high
+     - A census of every clk_core endpoint under +1.05 ns, gating, recovery and macro pins included, with a named fix for each of its 46 register pairs.
+     - ``runs/2026-12-24-census-150.rst``, with the figures after in ``runs/2026-12-24-grade-150-build.rst``
+   * - SG4
+     - A layout closed at 6.666 ns reads about +0.85 ns at 7.518 ns, outside the record check's 2% of ``runs/signoff.csv``. Re-signing ``occ`` would overwrite release 1.0.1's figures with a netlist that the top has not frozen against.
+     - high
+     - ``occ`` and ``occ_eco`` stay release 1.0.1. The grade has its own configurations (``occ_150``, ``occ_150_eco``), build folders and record rows, and its RTL changes are a patch applied to a copy.
+     - sign-off of ``occ`` and ``occ_eco`` with ``runs/signoff.csv`` unchanged (``runs/2026-12-24-grade-150-build.rst``)
+   * - SG5
+     - Sign-off binds the first matching port entry, the locked 3.4 and 3.0 ns, so a revision SDC that slipped back to 3.4 ns would pass its sdc check.
+     - medium
+     - ``eco/port_budgets.tcl`` reads each revision SDC through OpenSTA and fails below 4.1 ns in and 3.9 ns out.
+     - ``make eco-port-budgets`` in CI and sign-off, seen failing on ``tests/cases/port_budgets/func.sdc`` (3.4 and 3.0 ns)
