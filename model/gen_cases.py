@@ -598,8 +598,7 @@ def run_late_row(reach):
     # read it were looked up and before the columns eight to the right. A loader looks a column up when
     # the raster is REACH + 2 columns before it.
     tall_width = configs[2].width
-    reading_row = {ONE_ROW_UP: 2 * (ONE_ROW_UP + 1) + 1}        # sub-block row that reads each late row
-    reading_row.update((row, 2 * (row + 2)) for row in TWO_ROWS_UP)
+    reading_row = late_reading_rows()
 
     def hold_rows(items, raster):
         for item in items:
@@ -622,7 +621,8 @@ def run_late_row(reach):
     requests = before + regular(pause_start + 4000, total_subblocks(configs[3:]))
     segment = build_segment(frames, requests, reach, release=hold_rows)
     require_clean("late_row", segment, len(before), len(before) + 2 * 2 * configs[3].width)
-    return [segment, current_reload_segment(reach)] + first_request_segments(reach)
+    return ([segment, current_reload_segment(reach)] + first_request_segments(reach)
+            + [previous_split_segment(reach)])
 
 
 # RELOAD OF THE CANDIDATE WINDOW
@@ -715,6 +715,34 @@ def split_columns(width, height):
         right = (249, 256, 263)[row % 3]
         grid.append([(left if col % 2 == 0 else right, vy, (3 * col + 5 * row) % 40) for col in range(width)])
     return grid
+
+
+def late_reading_rows():
+    # sub-block row that reads each late row
+    reading_row = {ONE_ROW_UP: 2 * (ONE_ROW_UP + 1) + 1}
+    reading_row.update((row, 2 * (row + 2)) for row in TWO_ROWS_UP)
+    return reading_row
+
+
+# LATE PREVIOUS ROWS
+# Frame 2 of late_row mirrored into the previous field. At alpha 255 the previous field is projected by the
+# negated vector, so the negated pattern reads previous-field columns eight blocks to either side and rows
+# 8, 18 and 28 one or two rows up. Those rows are held back as in frame 2, so that in some sub-blocks each
+# gather port of the previous field reads a stale entry while the other port reads a valid one.
+def previous_split_segment(reach):
+    configs = linked([(24, 42)], [(255, 2, 3)])
+    width = configs[0].width
+    grid = [[(-vx, -vy, cost) for vx, vy, cost in line] for line in split_columns(width, configs[0].height)]
+    frames = [FramePlan(configs[0], (grid,) * 3)]
+    reading_row = late_reading_rows()
+
+    def hold_rows(items, raster):
+        for item in items:
+            if item.kind == "row" and item.first and item.field == PREVIOUS and item.row in reading_row:
+                lookup = 2 * width * reading_row[item.row] + 2 * (LATE_LOOKUP - reach - 2)
+                item.release = raster.time(0, lookup) - width // 2
+
+    return build_segment(frames, regular(1500, total_subblocks(configs)), reach, release=hold_rows)
 
 
 def split_rows(width, height):
