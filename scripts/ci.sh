@@ -25,12 +25,12 @@ step() {
 
 # SPEED GRADE 150
 # The grade's steps run beside the release's, with their output printed once
-# they are done: its patched RTL, its bench, and early sign-off on its database
-# after global placement.
+# they are done: its patched RTL, its bench and mutants, and early sign-off on
+# its database after global placement.
 grade_steps=(grade_150_rtl grade_150_function grade_150_flow)
 grade_lane() {
   step grade_150_rtl make grade-rtl
-  step grade_150_function signoff run signoff/occ_150.toml --only lock,design,bench -j 4 --out build/ci/signoff_150_function
+  step grade_150_function signoff run signoff/occ_150.toml --only lock,design,bench,mutants -j 4 --out build/ci/signoff_150_function
   step grade_150_flow make grade-early-global
 }
 grade_lane >"$log_dir/grade_150.out" 2>&1 &
