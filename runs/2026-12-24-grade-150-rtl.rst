@@ -61,3 +61,65 @@ and window reductions        -0.957        -0.957        -0.997         ``cand_t
 - The chain of 31 rebuffer cells on the loader's ``advance`` net was left by ``repair_timing`` at the placement. The same path read +0.094 ns before the repair. The grade removes such chains of 4 or more cells after the repairs at the placement and the tree and repairs again without buffering (``flow/rebuffer_chains.tcl``, ``rebuffer_chain_length``).
 - In the third trial the worst path crossed from the window's valid flops to the loader on two ``nand4_1`` nets of 134 and 81 fF, with slews of 2.4 and 1.0 ns, and the window flops were clocked 0.38 ns after the loader's. Reducing inside the window moved the 45 bits' AND tree beside the flops.
 - At commit 8ea9693 only one endpoint fails at the placement and at the tree. ``u_ingest/busy`` predicts ``ingest_ready`` from each loader's ``read_enable_next``, and at the tree that path ends in two ``nand3_1`` cells driving 112 and 71 fF (1.25 and 0.89 ns), which the repair without buffering left. Every other endpoint has at least 0.000 ns at the placement and +0.013 ns at the tree. We froze the RTL here and left this path to the repairs at global route and on the routed database.
+
+Verification of the grade RTL
+-----------------------------
+
+We ran the function sign-off of the grade on its patched RTL (``build/occ_150/rtl``, ``grade_150/rtl.patch`` of commit 8ea9693) before and after a new ``late_row`` segment, with the same command both times::
+
+    signoff run signoff/occ_150.toml --only lock,design,bench,mutants,coverage -j 4 --out build/signoff/occ_150_function
+
+============================ ============================ ============================
+Figure                       5d45c2f                      5985388 (segment 5)
+============================ ============================ ============================
+verdict                      SIGNOFF PARTIAL, 5 passed    SIGNOFF PARTIAL, 5 passed
+bench                        16 of 16, latency 16, 8.00   16 of 16, latency 16, 8.00
+mutants, all                 27 of 30 (90%)               28 of 30 (93.3%)
+mutants, control             20 of 20 (100%)              20 of 20 (100%)
+line coverage                700 of 700 (100%)            700 of 700 (100%)
+branch coverage              245 of 246 (99.6%)           245 of 246 (99.6%)
+============================ ============================ ============================
+
+One more mutant of the draw was proved equivalent in both runs (``~read_enable`` of ``u_fbuf_prev_2``). The branch that is never taken is the ``test_mode`` arm of ``occ_rstsync``, as in the release. An earlier run at commit bf01c46, on the patch before the window valid reduction of 8ea9693, gave the same figures and the same three survivors.
+
+Survivors
+~~~~~~~~~
+
+Mutant 9 holds ``read_col[col] && win_valid[col][row]`` of ``u_gather_prev_0`` at 1 for column slot 16 and row 0. Every read of row slot 0 (two rows up) through lane 0 of the previous field is then valid. Frame 2 of ``late_row`` makes a stale window entry beside a valid one only in the next field, so no run caught it. We added segment 5 to ``late_row``, which is frame 2 mirrored into the previous field: a 24x42 frame at alpha 255 with the negated pattern and previous-field rows 8, 18 and 28 held back in the same way. The mutant now fails ``late_row`` in the "either" zone, where an unflagged result must match the model::
+
+    request 1944 at cycle 17052 (frame 0 position 1944, either): expected 040000107580, got 0200000f9780
+    request 2904 at cycle 24732 (frame 0 position 2904, either): expected 040000100780, got 020000107580
+
+We also tried the same fault on copies of the grade RTL outside the repository, in each previous-field gather port and at row slots 0 and 1. All four copies pass the committed ``late_row`` and fail with segment 5. The segment adds 4,032 requests, and ``late_row`` now takes 1.3 s of the 5.2 s of all twelve runs. The release's bench passes it as well (``signoff run signoff/occ.toml --only lock,design,bench``, 16 of 16).
+
+Mutants 11 and 25 are equivalent, although the prover did not decide them within its time:
+
+- Mutant 11 holds ``wide != limit + 9'd1`` at 0 in the row bounds, so ``row_above[0]`` is never set. That bit is set only when the block row is at least the frame height plus 2. The row of an issued request is always below the height of its frame, because a frame's size cannot change while the raster is in it except through a bad word, and once the error state is set no pair is issued.
+- Mutant 25 holds ``iss_bounds`` bit 12 (``row_below[1]``) at 0. At block row 0 a candidate of row offset 1 then reads window row slot 1 in place of slot 2. The loader stages every column of block row 0 with rows 0, 0, 0, 1 and 2, so both slots hold row 0 from the same lookup and with the same valid bit.
+
+As a further check both mutants were played on the five-frame picture with the mutant bench of the sign-off run (``+signoff_mutant=11`` and ``25``). Both end with ``BENCH PASS`` and the same 648,000 results as the RTL.
+
+Picture and CI
+~~~~~~~~~~~~~~
+
+``make grade-picture`` at commit 5d45c2f took 2 min 12 s::
+
+    results: 648000, labels none 639934 covered 2988 uncovered 5078 unreliable 0
+    centre index wraps: 4
+    FIGURE latency_cycles 16
+    FIGURE subblock_cycles 8.00
+    times: generation 60.1 s, bench build 19.2 s, simulation 52.2 s
+    PASS picture: 5 frame(s) on the RTL
+
+The labels are those of the release RTL. Note that ``tb/run.sh`` drives ``clk_core`` at 7.518 ns, which does not matter in a zero-delay run.
+
+CI's step ``grade_150_function`` now runs ``mutants`` as well (commit cbb2b31). Alone on 5985388 the step took 174 s, against 13 s for the bench alone, at a load average of about 16 from other flow runs. The step runs in the grade's lane beside the release's steps, so even if the whole 161 s is added to the 650 to 750 s of earlier CI runs, CI stays near 15 minutes.
+
+Not run
+~~~~~~~
+
+- gatesim and every layout and timing check, which ``--only`` leaves out
+- the whole CI, and the release's mutants with segment 5
+- a proof of mutants 11 and 25, which sign-off still counts as survivors
+
+The ``late_row`` entries in the Runs and Figures sections of the verification plan do not describe segment 5 yet. With it the run has 14,208 requests, 1,458 covered, 1,437 uncovered, 11,313 none and 10 frame starts.
