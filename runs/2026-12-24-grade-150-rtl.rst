@@ -6,34 +6,13 @@ The grade's RTL is the frozen RTL with ``grade_150/rtl.patch`` applied, which ``
 Changes
 -------
 
-================================== ================================================================ ===================================================
-Census group or path               Change                                                           Files
-================================== ================================================================ ===================================================
-``req_strobe`` to ``u_seq``,        ``req_strobe`` drives one flop, ``u_seq/request``. Stage Q works  ``occ_seq.sv``
--0.746 ns (ECO) and -0.034 (base)  on it one edge later with ``started``, ``cfg_error`` and the bank
-                                   state registered beside it, so each decision is the one the
-                                   request edge made before. The context of the next request is
-                                   loaded from the raster's next state, pair 0 is issued straight
-                                   from the port register and the counter takes pairs 1 to 7. The
-                                   result pipe has 14 stages in place of 15, so the latency stays
-                                   16. The window targets follow the issue one edge after pair 0.
-column select, -0.612 ns           The column slot is registered one-hot at A2 (17 flops a lane and  ``occ_addrgen.sv``, ``occ_gather.sv``, ``occ.sv``
-                                   field), so G1 starts at the AND gates. The census found the time
-                                   in the decode and two repair buffers at 0.34 and 0.38 pF, and no
-                                   delay cell on the path.
-stage I, -0.234 ns                 The slot bounds of the candidate read depend on the context       ``occ_pkg.sv``, ``occ_seq.sv``, ``occ_candwin.sv``
-                                   alone, so they are formed at Q and registered with ``iss_ctx``
-                                   (``iss_bounds``). Stage I keeps the pair offsets and the clamp.
-G2, +0.041 ns                      The row slot is registered one-hot at G1.                         ``occ_gather.sv``
-stage T, +0.285 ns                 A distance agrees only when both absolute differences are below   ``occ_tester.sv``
-                                   16, and then their low four bits decide, so the agreement no
-                                   longer waits for the carry of the full sum.
-``column_valid`` to the loaders,   Each window reduces its valid bits from the centre up beside its  ``occ_window.sv``, ``occ_candwin.sv``,
--0.408 ns at the tree (trial 3)    flops, and one wire reaches the loader's reload test.             ``occ_loader.sv``, ``occ.sv``
-REACH 14 to 16                     Where ``LEAD + 1`` reaches 16, the loader waits for frame 0's      ``occ_loader.sv``
-                                   width before it places positions ``LEAD`` and ``LEAD + 1``, and
-                                   its frame-start test takes the frame's width.
-================================== ================================================================ ===================================================
+- Request path, -0.746 ns in the ECO revision and -0.034 ns in the base (``occ_seq.sv``). ``req_strobe`` drives one flop, ``u_seq/request``. Stage Q works on it one edge later with ``started``, ``cfg_error`` and the bank state registered beside it, so each decision is the one that the request edge made before. The context of the next request is loaded from the raster's next state, pair 0 is issued straight from the port register and the counter takes pairs 1 to 7. The result pipe has 14 stages in place of 15, so the latency stays 16. The window targets follow the issue one edge after pair 0.
+- Column select, -0.612 ns (``occ_addrgen.sv``, ``occ_gather.sv``, ``occ.sv``). The column slot is registered one-hot at A2, 17 flops for each lane and field, so G1 starts at the AND gates. The census found the time in the decode and two repair buffers at 0.34 and 0.38 pF, and no delay cell on the path.
+- Stage I, -0.234 ns (``occ_pkg.sv``, ``occ_seq.sv``, ``occ_candwin.sv``). The slot bounds of the candidate read depend on the context alone, so they are formed at Q and registered with ``iss_ctx`` as ``iss_bounds``. Stage I keeps the pair offsets and the clamp.
+- G2, +0.041 ns (``occ_gather.sv``). The row slot is registered one-hot at G1.
+- Stage T, +0.285 ns (``occ_tester.sv``). A distance agrees only when both absolute differences are below 16, and then their low four bits decide, so the agreement no longer waits for the carry of the full sum.
+- ``column_valid`` to the loaders, -0.408 ns at the tree of the third trial (``occ_window.sv``, ``occ_candwin.sv``, ``occ_loader.sv``, ``occ.sv``). Each window reduces its valid bits from the centre up beside its flops, and one wire reaches the loader's reload test.
+- REACH 14 to 16 (``occ_loader.sv``). Where ``LEAD + 1`` reaches 16, the loader waits for frame 0's width before it places positions ``LEAD`` and ``LEAD + 1``, and its frame-start test takes the frame's width.
 
 The SRAM paths (``read_enable`` to ``A_WEN`` with two delay cells, ``A_DOUT`` to ``read_data``) and the clock-gate enables were left to the flow. The grade clocks each SRAM one tree level above the leaf of its read registers (``sram_clock_feed_level`` in ``grade_150/settings.tcl``).
 
