@@ -21,6 +21,8 @@ export GRADE_SETTINGS := grade_$(GRADE)/settings.tcl
 # the port budgets count from sign-off's reference register. The release's rounds
 # keep the order that built them.
 ECO_READ_ORDER := ECO_SPEF_FIRST=1
+# The grade's second round also buffers the weak gates of the last setup paths.
+ECO2_EDITS := grade_$(GRADE)/eco_edits.tcl
 endif
 
 # A period other than the SDC's default goes on every stage's command line, so
@@ -111,8 +113,8 @@ eco: antenna
 	  ECO_ANTENNA_ROUNDS=0 $(ROUTE_OPENROAD) flow/eco.tcl
 
 eco2: eco
-	@$(STAGE) eco2 $(ECO2_DB) $(ECO_DB) $(BUILD_DIR)/reports/eco.route_drc.rpt flow/eco.tcl flow/macro_pins.tcl $(OPEN_SCRIPTS) -- \
-	  env $(PERIOD_SETTING) $(ECO_READ_ORDER) ECO_INPUT_DB=$(ECO_DB) ECO_OUTPUT_DB=$(ECO2_DB) ECO_SDC=$(SDC) ECO_MARKERS=$(BUILD_DIR)/reports/eco.route_drc.rpt \
+	@$(STAGE) eco2 $(ECO2_DB) $(ECO_DB) $(BUILD_DIR)/reports/eco.route_drc.rpt flow/eco.tcl flow/macro_pins.tcl $(OPEN_SCRIPTS) $(ECO2_EDITS) -- \
+	  env $(PERIOD_SETTING) $(ECO_READ_ORDER) $(if $(ECO2_EDITS),ECO_EDITS=$(ECO2_EDITS)) ECO_INPUT_DB=$(ECO_DB) ECO_OUTPUT_DB=$(ECO2_DB) ECO_SDC=$(SDC) ECO_MARKERS=$(BUILD_DIR)/reports/eco.route_drc.rpt \
 	  $(ROUTE_OPENROAD) flow/eco.tcl
 
 # FINAL VIEWS AND GDS

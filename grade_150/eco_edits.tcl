@@ -1,0 +1,41 @@
+# SETUP REPAIR
+eco_repair
+
+# WEAK DRIVERS ON THE LAST SETUP PATHS
+# repair_timing stopped at -0.679 ns on u_ingest/busy, whose path from the
+# loaders ends in two sg13g2_nand3_1 on routed nets of 95 and 62 fF (1.2 and
+# 0.75 ns). On every path still under the setup margin, a single-drive gate
+# slower than weak_stage_delay gets a buffer beside it for its whole net.
+set weak_stage_delay 0.40
+set prefix eco_[file tail $eco_prefix]_setup
+set dbu [$block getDefUnits]
+set buffered 0
+set done [dict create]
+set paths [find_timing_paths -path_delay max -corner slow -slack_max $eco_setup_margin \
+  -group_path_count 100 -endpoint_path_count 1]
+foreach path $paths {
+  set previous ""
+  foreach point [get_property $path points] {
+    set pin [get_property $point pin]
+    set arrival [get_property $point arrival]
+    if {$previous ne "" && [get_property $pin direction] eq "output" && ![get_property $pin is_port]} {
+      set iterm [sta::sta_to_db_pin $pin]
+      set inst [$iterm getInst]
+      set master [[$inst getMaster] getName]
+      set net [$iterm getNet]
+      if {$arrival - $previous > $weak_stage_delay && [string match sg13g2_*_1 $master] &&
+          ![string match sg13g2_*df* $master] && $net ne "NULL" && ![dict exists $done [$net getName]]} {
+        dict set done [$net getName] 1
+        lassign [$iterm getAvgXY] -> x y
+        incr buffered
+        insert_buffer -net [get_nets [$net getName]] -buffer_cell sg13g2_buf_4 \
+          -location [list [expr {$x / double($dbu)}] [expr {$y / double($dbu)}]] \
+          -buffer_name [eco_name $prefix buffer $buffered] -net_name [eco_name $prefix net $buffered]
+        puts [format "ECO weak driver %s (%s) %.3f ns, buffered" [$inst getName] $master \
+          [expr {$arrival - $previous}]]
+      }
+    }
+    set previous $arrival
+  }
+}
+puts "ECO weak drivers on [llength $paths] paths under the setup margin: $buffered buffers"
