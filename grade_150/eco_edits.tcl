@@ -1,5 +1,14 @@
-# SETUP REPAIR
-eco_repair
+# DESIGN RULES
+# As eco_repair in flow/eco.tcl.
+fix_electrical_violators
+set held [diode_fanout_nets]
+foreach net $held {
+  $net setDoNotTouch 1
+}
+repair_design -slew_margin 10 -cap_margin 10
+foreach net $held {
+  $net setDoNotTouch 0
+}
 
 # WEAK DRIVERS ON THE LAST SETUP PATHS
 # repair_timing stopped at -0.679 ns on u_ingest/busy, whose path from the
@@ -39,3 +48,10 @@ foreach path $paths {
   }
 }
 puts "ECO weak drivers on [llength $paths] paths under the setup margin: $buffered buffers"
+
+# SETUP AND HOLD REPAIR
+# On the first round's wires, the buffering of repair_timing stopped the round
+# with RSZ-0074 (no tree from the global routes of u_seq/cand_target[1]), so
+# setup repair here only sizes and removes buffers.
+repair_timing -setup -setup_margin $eco_setup_margin -max_passes 50 -skip_pin_swap -skip_buffering -skip_gate_cloning
+repair_timing -hold -hold_margin $eco_hold_margin
