@@ -62,13 +62,64 @@ output_ns = [0.0, 3.9]
 start = "build/occ_150/final/occ.odb"
 keep = ["ports", "logic", "clock_tree", "outline", "placement"]
 reason = "pin and timing ECO of the revision: the port buffers move beside the request and result pins on the south edge"
-except = []
+except = [
+  "output7628",
+  "output7627",
+  "output7626",
+  "output7625",
+  "output7624",
+  "output7623",
+  "output7622",
+  "output7621",
+  "output7620",
+  "output7619",
+  "output7618",
+  "output7617",
+  "output7616",
+  "output7615",
+  "output7614",
+  "output7613",
+  "output7612",
+  "output7611",
+  "output7610",
+  "output7609",
+  "output7608",
+  "output7607",
+  "output7606",
+  "output7605",
+  "output7604",
+  "output7603",
+  "output7602",
+  "output7601",
+  "output7600",
+  "output7599",
+  "output7598",
+  "output7597",
+  "output7596",
+  "output7595",
+  "output7594",
+  "output7593",
+  "output7592",
+  "output7591",
+  "output7590",
+  "output7589",
+  "output7588",
+  "output7587",
+  "output7586",
+  "output7585",
+  "output7584",
+  "output7583",
+  "output7582",
+  "output7581",
+  "output7580",
+  "input7429",
+]
 
 # ECO SIZE
-# At most 3% of the grade base's standard-cell instances (fill excluded, and the
-# flow places no taps). Until the grade's base is built the bound is the release
-# base's 3% of 55,617, and it must be set from the grade base's count once built.
+# At most 3% of the grade base's 53,894 standard-cell instances (52,401 logic and
+# clock cells and 1,484 antenna diodes, with the 9 SRAMs; fill excluded, and the
+# flow places no taps), as the revision's round counts them.
 [[goal]]
 figure = "eco_cells"
 value = "cells_added + cells_moved"
-max = 1668
+max = 1616
