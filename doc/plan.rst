@@ -282,6 +282,48 @@ After netlist freeze the request and result pins move to the east half of the so
 
 The router's repair passes also rewrite wires of nets that it was not given (55 such nets, among them clock leaf and root nets, on the revision built from 8c2c3fa), although wire type FIXED and ``dont_touch`` are set. The revision's routes therefore go through ``eco/held_route.tcl``: for each route every kept net is made special, its wire copied into special shapes and detached, and its guides put aside, so that the router sees it as fixed metal; afterwards the net gets its own wire and guides back. Held in full, kept Metal2 wires over the new and moved cells' pins left 70 markers. A signal or clock net whose Metal1 or Metal2 wire, or a via from Metal1, lies over a new, moved or resized cell is therefore routed again in the first route and named in the round's nets report with the reason ``over_cell``. On the trial from the base of 8c2c3fa that released 50 nets, the route ended at 0 markers, and all 54,000 kept nets kept their wires exactly.
 
+Speed grade at 150 MHz
+----------------------
+
+The grade is the same block with clk_core at 6.666 ns (150 MHz), which at 8 cycles a sub-block gives 144.7 frames a second of 1920x1080. Its boundary is the release's: pins in both revisions, outline, SRAM places, port budgets in nanoseconds, the feedthrough at 160 MHz, uncertainties, scan shift, clock targets, layers and IR budget. The latency stays 16 cycles and the throughput 8, because the interpolator counts both in cycles.
+
+- Its RTL is the frozen RTL with ``grade_150/rtl.patch`` applied by ``make grade-rtl`` to a copy in ``build/occ_150/rtl``. The grade's RTL freeze is commit 8ea9693.
+- The clk_core period is the SDC variable ``CORE_PERIOD_NS`` (7.518 ns by default). The grade's design file gives 6.666 ns, ``make GRADE=150`` passes it to every stage, and sign-off reads it as a mode variable of ``signoff/occ_150.toml`` and ``signoff/occ_150_eco.toml``. ``eco/make_sdc.py`` passes it through to the revision SDC.
+- ``grade_150/settings.tcl`` changes two flow settings: each SRAM is clocked one tree level above the leaf of its read registers, and chains of four or more rebuffer cells are removed after setup repair at the placement and the tree. The grade's ECO rounds read the SPEF before the SDC, as sign-off does, and its second round buffers the weak gates of the last setup paths (``grade_150/eco_edits.tcl``).
+
+Pipeline of the grade
+~~~~~~~~~~~~~~~~~~~~~
+
+=========== ======================= =======================================================================
+Stage       Edge (request at R)     Work
+=========== ======================= =======================================================================
+P           R                       ``req_strobe`` registered (``u_seq/request``), its only load
+Q           R+1                     raster position, frame and bank, early check, issue of pairs 1 to 7
+I           R+1+k                   pair ``k`` read from the candidate window, pair 0 issued from P
+A1 to D     as the release          as the release, with the column and row slots registered one-hot
+F           R+15                    label, confidence, result register, ``res_valid``
+=========== ======================= =======================================================================
+
+Stage Q decides on the registered strobe with ``started``, ``cfg_error`` and the bank state of the same cycle registered beside it, so every decision is the one that the request edge made in the release. The context of the next request (``iss_ctx``, with the slot bounds of the candidate read in ``iss_bounds``) is loaded from the raster's next state at every edge outside an issue, so it is in place when P shows the request, and pair 0 goes to stage I straight from P. The result pipe has 14 stages. The window targets follow the issue one edge after pair 0.
+
+Stage budgets of the grade
+~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+``make census GRADE=150`` on the grade's final database (build of commit 8ea9693, ``build/occ_150`` and ``build/occ_150_eco``) lists 14 clk_core endpoints in 10 register pairs under +0.198 ns at 6.666 ns, against 398 in 46 on the release. The ECO revision lists the same, so the request path at 4.1 ns is not among them. The worst path of each group, at the slow corner:
+
+=========================================== ======== ============================================================
+Group                                       Slack    Where the time goes
+                                            (ns)
+=========================================== ======== ============================================================
+SRAM ``A_DOUT`` to ``read_data``            +0.127   access 5.58 ns, three repair buffers 0.67 ns
+``proj_target`` to ``u_ingest/busy``        +0.138   24 gates 4.14 ns, six repair buffers 1.30 ns
+column select to ``row_valid``, ``row_vec`` +0.147   four repair buffers on the one-hot select 4.34 to 4.48 ns
+G2, ``row_select`` to ``entry_vec``         +0.153   two gates 3.37 ns, two repair buffers 1.64 ns
+``ingest_valid`` to the frame size table    +0.175   3.0 ns input budget, six repair buffers 1.37 ns, six gates
+=========================================== ======== ============================================================
+
+The next cut would be in the one-hot selects and the ingest prediction. Each one-hot column bit drives 95 AND gates through four buffers, so a copy of the select register for each window row would take about 3 ns out of G1. ``u_ingest/busy`` predicts ``ingest_ready`` from each loader's ``read_enable_next``, a path through two units that no register splits without moving ``ingest_ready`` by a cycle. The SRAM read has no logic left to move, and its repair buffers come from the 64 fF limit of ``A_DOUT``.
+
 Verification
 ------------
 
