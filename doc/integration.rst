@@ -197,6 +197,26 @@ Revisions
 
 The same target builds both revisions, each from its own database, netlist and SDC folder. The top takes the base revision until the revised top floorplan is approved, and the ECO revision after that. In the ECO revision ``req_strobe``, ``res_valid`` and ``res_data`` sit on the east half of the south edge, with a request input delay of 4.1 ns and a result output delay of 3.9 ns. Its netlist, SPEF and Liberty views carry the ECO's added and resized cells, while the clock tree, SRAM placement and feedthrough registers are those of the base. Each revision's LEF is checked against its own edges, and its arcs against its own timing.
 
+Speed grades
+~~~~~~~~~~~~
+
+Two grades of the block are delivered, each in both revisions. Their ports, pins, outline, budgets in nanoseconds, latency and behaviour at the ports are the same, so the top can take either one.
+
+=============== =================================== ===================================================
+Item            133 MHz (release 1.0.1)             150 MHz grade
+=============== =================================== ===================================================
+clk_core        7.518 ns                            6.666 ns
+RTL             ``rtl/``                            ``rtl/`` with ``grade_150/rtl.patch``
+base views      ``make views``                      ``make views GRADE=150`` (``build/views/occ_150_base``)
+ECO views       ``make views VIEWS_REVISION=eco``   ``make views VIEWS_REVISION=eco GRADE=150``
+                                                    (``build/views/occ_150_eco``)
+SDC             ``sdc/func.sdc`` at 7.518 ns        ``sdc/func.sdc`` at 6.666 ns, written with
+                                                    ``CORE_PERIOD_NS`` 6.666
+sign-off        ``occ``, ``occ_eco``                ``occ_150``, ``occ_150_eco``
+=============== =================================== ===================================================
+
+The committed SDC files are the same for both grades. They read the clk_core period from ``CORE_PERIOD_NS`` and fall back to 7.518 ns, so a top that reads ``constraints/func.sdc`` or ``eco/func.sdc`` for the 150 MHz grade must set that variable to 6.666 first. The views' ``sdc/func.sdc`` files are plain SDC with the period written in. The grade's netlist differs from the release's inside the block only. Its request port register (``u_seq/request``) is the only load of ``req_strobe``, which the top sees in the Liberty view as a setup arc to one flip-flop.
+
 Power
 -----
 
