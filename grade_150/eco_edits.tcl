@@ -1,3 +1,42 @@
+# CLOCK PINS FAR FROM THEIR BUFFER
+# The tree hung five read registers of u_fbuf_next_2 on upper-level nets, 330 to
+# 520 um from their buffers, and sign-off read 268 ps of clock slew at the
+# typical corner where the limit is 150. Each register clock pin farther than
+# far_clock_pin from its net's driver gets a clock buffer beside it.
+set far_clock_pin 300.0
+set dbu [$block getDefUnits]
+set clock_buffered 0
+foreach net [$block getNets] {
+  set driver [$net getFirstOutput]
+  if {[$net getSigType] ne "CLOCK" || $driver eq "NULL"} {
+    continue
+  }
+  lassign [$driver getAvgXY] -> driver_x driver_y
+  foreach iterm [$net getITerms] {
+    set master [[$iterm getInst] getMaster]
+    if {[$iterm isOutputSignal] || [$master isBlock] || [regexp {^sg13g2_(buf|inv|lgcp|slgcp)} [$master getName]]} {
+      continue
+    }
+    lassign [$iterm getAvgXY] -> x y
+    if {abs($x - $driver_x) + abs($y - $driver_y) <= $far_clock_pin * $dbu} {
+      continue
+    }
+    incr clock_buffered
+    set pin ""
+    foreach candidate [get_pins -of_objects [get_nets [$net getName]]] {
+      if {[sta::sta_to_db_pin $candidate] eq $iterm} {
+        set pin $candidate
+      }
+    }
+    set clock_buffer [insert_buffer -net [get_nets [$net getName]] -load_pins [list $pin] -buffer_cell sg13g2_buf_8 \
+      -location [list [expr {$x / double($dbu)}] [expr {$y / double($dbu)}]] \
+      -buffer_name [eco_name eco_[file tail $eco_prefix]_clock buffer $clock_buffered] \
+      -net_name [eco_name eco_[file tail $eco_prefix]_clock net $clock_buffered]]
+    [[[sta::sta_to_db_inst $clock_buffer] findITerm X] getNet] setSigType CLOCK
+  }
+}
+puts "ECO clock pins farther than $far_clock_pin um from their buffer: $clock_buffered buffers"
+
 # DESIGN RULES
 # As eco_repair in flow/eco.tcl.
 fix_electrical_violators
