@@ -116,10 +116,10 @@ except = [
 ]
 
 # ECO SIZE
-# At most 3% of the grade base's 53,894 standard-cell instances (52,401 logic and
+# At most 3% of the grade base's 53,900 standard-cell instances (52,407 logic and
 # clock cells and 1,484 antenna diodes, with the 9 SRAMs; fill excluded, and the
 # flow places no taps), as the revision's round counts them.
 [[goal]]
 figure = "eco_cells"
 value = "cells_added + cells_moved"
-max = 1616
+max = 1617
