@@ -309,16 +309,16 @@ Stage Q decides on the registered strobe with ``started``, ``cfg_error`` and the
 Stage budgets of the grade
 ~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-``make census GRADE=150`` on the grade's final database (build of commit 8ea9693, ``build/occ_150`` and ``build/occ_150_eco``) lists 14 clk_core endpoints in 10 register pairs under +0.198 ns at 6.666 ns, against 398 in 46 on the release. The ECO revision lists the same, so the request path at 4.1 ns is not among them. The worst path of each group, at the slow corner:
+``make census GRADE=150`` on the grade's final database (the build of RTL commit 8ea9693 with the flow of commit 78e26fa, ``build/occ_150`` and ``build/occ_150_eco``) lists 13 clk_core endpoints in 10 register pairs under +0.198 ns at 6.666 ns, against 398 in 46 on the release. The ECO revision lists the same, so the request path at 4.1 ns is not among them. The worst path of each group, at the slow corner:
 
 =========================================== ======== ============================================================
 Group                                       Slack    Where the time goes
                                             (ns)
 =========================================== ======== ============================================================
-SRAM ``A_DOUT`` to ``read_data``            +0.127   access 5.58 ns, three repair buffers 0.67 ns
+SRAM ``A_DOUT`` to ``read_data``            +0.121   access 5.58 ns, three repair buffers 0.67 ns
 ``proj_target`` to ``u_ingest/busy``        +0.138   24 gates 4.14 ns, six repair buffers 1.30 ns
 column select to ``row_valid``, ``row_vec`` +0.147   four repair buffers on the one-hot select 4.34 to 4.48 ns
-G2, ``row_select`` to ``entry_vec``         +0.153   two gates 3.37 ns, two repair buffers 1.64 ns
+G2, ``row_select`` to ``entry_vec``         +0.155   two gates 3.37 ns, two repair buffers 1.64 ns
 ``ingest_valid`` to the frame size table    +0.175   3.0 ns input budget, six repair buffers 1.37 ns, six gates
 =========================================== ======== ============================================================
 
