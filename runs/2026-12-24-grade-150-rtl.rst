@@ -21,7 +21,7 @@ We checked on the locked bench that the grade keeps the block's behaviour. With 
 REACH 12 and 16
 ---------------
 
-The twelve runs of the locked bench pass at REACH 12 and 16 on the grade's RTL of commit 8ea9693 (``build/occ_150/rtl``), each with a copy of the package whose ``OCC_REACH`` line was changed and with cases generated for that REACH into a build folder, and at REACH 8 on the committed cases. The frozen release RTL fails three of them at REACH 16 (``frames_late``, ``late_row`` and ``reset_core``, with 216, 38 and 238 failures). Yosys proves the changed loader equivalent to the frozen one at leads 9 and 3, the projection and candidate loaders at REACH 8 (``equiv_make``, ``equiv_simple -seq 5``, ``equiv_induct -seq 5``, ``equiv_status -assert``: 734 of 734 and 770 of 770 proven), and the same script reports 176 unproven at lead 15. The cases at REACH 12 and 16 came from the generator before ``late_row`` got its segment 5, and REACH 13 to 15 were not run on this RTL.
+The twelve runs of the locked bench pass at REACH 12 and 16 on the grade's RTL of commit 8ea9693 (``build/occ_150/rtl``), each with a copy of the package whose ``OCC_REACH`` line was changed and with cases generated for that REACH into a build folder, and at REACH 8 on the committed cases. The frozen release RTL fails three of them at REACH 16 (``frames_late``, ``late_row`` and ``reset_core``, with 216, 38 and 238 failures). Before the window reduction of 8ea9693 changed the loader's ports, Yosys proved the loader with the REACH fix equivalent to the frozen one at leads 9 and 3, the projection and candidate loaders at REACH 8 (``equiv_make``, ``equiv_simple -seq 5``, ``equiv_induct -seq 5``, ``equiv_status -assert``: 734 of 734 and 770 of 770 proven), and the same script reported 176 unproven at lead 15. That proof was not repeated on the loader of 8ea9693, whose reload test takes one reduced bit in place of the window's valid bits. The cases at REACH 12 and 16 came from the generator before ``late_row`` got its segment 5, and REACH 13 to 15 were not run on this RTL.
 
 Trial placements
 ----------------
