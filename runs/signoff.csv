@@ -14,6 +14,39 @@ occ,setup_slack_ns,0.239677
 occ,synth_cells,40603
 occ,timed_endpoints,34581
 occ,wire_length_um,5.86358e+06
+occ_150,bench_latency_cycles,16
+occ_150,bench_subblock_cycles,8
+occ_150,cell_area_um2,998085
+occ_150,core_area_um2,3.58207e+06
+occ_150,die_area_um2,3.66624e+06
+occ_150,excepted_endpoints,3431
+occ_150,exceptions,7
+occ_150,frames_per_second,144.69
+occ_150,hold_slack_ns,0.031258
+occ_150,max_delays_ns,46
+occ_150,period_ns,6.666
+occ_150,power_mw,69.0884
+occ_150,setup_slack_ns,0.117623
+occ_150,synth_cells,38905
+occ_150,timed_endpoints,34913
+occ_150,wire_length_um,5.38108e+06
+occ_150_eco,bench_latency_cycles,16
+occ_150_eco,bench_subblock_cycles,8
+occ_150_eco,cell_area_um2,998085
+occ_150_eco,core_area_um2,3.58207e+06
+occ_150_eco,die_area_um2,3.66624e+06
+occ_150_eco,eco_cells,50
+occ_150_eco,excepted_endpoints,3431
+occ_150_eco,exceptions,7
+occ_150_eco,frames_per_second,144.69
+occ_150_eco,hold_slack_ns,0.031263
+occ_150_eco,max_delays_ns,46
+occ_150_eco,period_ns,6.666
+occ_150_eco,power_mw,69.0783
+occ_150_eco,setup_slack_ns,0.117623
+occ_150_eco,synth_cells,38905
+occ_150_eco,timed_endpoints,34913
+occ_150_eco,wire_length_um,5.37221e+06
 occ_eco,bench_latency_cycles,16
 occ_eco,bench_subblock_cycles,8
 occ_eco,cell_area_um2,1.00936e+06
