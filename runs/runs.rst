@@ -26,9 +26,16 @@ release run      dc35e34 sign-off      +0.240    0         +0.037    0        0 
 release, ECO     dc35e34 sign-off      +0.058    0         +0.037    0        0          51 cells added or moved
 release 1.0.1    c551a29 sign-off      +0.240    0         +0.037    0        0          dc35e34 build, stages up to date
 1.0.1, ECO       c551a29 sign-off      +0.058    0         +0.037    0        0          51 cells added or moved
+census 150 MHz   749b5e9 timing only   -0.612    not run   not run   not run  not run    dc35e34 build at 6.666 ns
+grade trial 1    0534a7a detail place  -0.991    -1.5      not run   not run  not run    trial folder, working RTL
+grade trial 2    18fb82a clock tree    -0.342    -0.9      +0.034    not run  not run    trial folder, working RTL
+grade trial 3    bf01c46 clock tree    -0.408    -7.4      +0.044    not run  not run    trial folder, working RTL
+grade 150        78e26fa sign-off      +0.118    0         +0.031    0        0          998,085 at sign-off, 2316.96 x 1546.02
+grade 150, ECO   257f5e6 sign-off      +0.118    0         +0.031    0        0          50 cells moved
+1.0.1 re-signed  5985388 sign-off      +0.240    0         +0.037    0        0          dc35e34 build, new SDC and cases
 ================ ======= ============= ========= ========= ========= ======== ========== ==================================
 
-Records: ``2026-12-22-trial.rst``, ``2026-12-22-reach-sweep.rst``, ``2026-12-22-placement-timing.rst``, ``2026-12-22-clock-and-route-trials.rst``, ``2026-12-22-first-full-pass.rst``, ``2026-12-23-routed-pass.rst``, ``2026-12-23-global-route-trials.rst``, ``2026-12-23-closure-pass.rst``, ``2026-12-23-eco-revision.rst``, ``2026-12-23-estimate-pass.rst``, ``2026-12-23-macro-pins-and-held-route.rst``, ``2026-12-23-release-run.rst``, ``2026-12-24-picture-run.rst`` (simulation only), ``2026-12-24-deep-paths.rst`` (timing reports only) and ``2026-12-24-release-1.0.1.rst``. The closure pass and the ECO revision ran their routing stages at 12 threads and their placement stages at 6.
+Records: ``2026-12-22-trial.rst``, ``2026-12-22-reach-sweep.rst``, ``2026-12-22-placement-timing.rst``, ``2026-12-22-clock-and-route-trials.rst``, ``2026-12-22-first-full-pass.rst``, ``2026-12-23-routed-pass.rst``, ``2026-12-23-global-route-trials.rst``, ``2026-12-23-closure-pass.rst``, ``2026-12-23-eco-revision.rst``, ``2026-12-23-estimate-pass.rst``, ``2026-12-23-macro-pins-and-held-route.rst``, ``2026-12-23-release-run.rst``, ``2026-12-24-picture-run.rst`` (simulation only), ``2026-12-24-deep-paths.rst`` (timing reports only), ``2026-12-24-release-1.0.1.rst``, ``2026-12-24-census-150.rst`` (timing reports only), ``2026-12-24-grade-150-rtl.rst`` and ``2026-12-24-grade-150-build.rst``. The grade's trials ran on copies of its working RTL in trial folders, at 6 placement threads; the commit given is the flow as it stood when each ran (trial 3 ran with the grade settings that bf01c46 then committed), and the RTL of each is described in its record. The grade's build ran its placement stages at 6 threads and routing stages at 12. The closure pass and the ECO revision ran their routing stages at 12 threads and their placement stages at 6.
 
 For 3258ec8, the ECO trial, the closure pass and the ECO revision the figures are sign-off's, from its own extraction at the slow corner (setup) and the worst corner (hold); the DRC column is sign-off's KLayout deck for 3258ec8 and sign-off's routing check for the trial. 3258ec8 ran at 12 threads, the earlier runs at 8.
 
