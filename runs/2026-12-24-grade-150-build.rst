@@ -117,6 +117,8 @@ The own checks of both revisions::
     PASS port_slack: request and result ports meet the revision's budgets at every corner
     PASS port_budgets: 100 request and result delays in eco/func.sdc meet 4.1 ns in and 3.9 ns out
 
+Both parts ended with the five-frame picture on their final netlists (``PASS picture: 5 frame(s) on build/occ_150/final/occ.v`` and the same for ``build/occ_150_eco``, 4 centre index wraps, latency 16) and with ``exit 0``. The stricter antenna deck read 50 markers on the base's GDS, none above a ratio of 220, which the check allows (the release read none). The ECO revision's views passed ``make check-views`` as well.
+
 The request path of the ECO revision, at its 4.1 ns budget, went from -0.746 ns at 6.666 ns on the release layout (census) to +1.319 ns, with hold at the fast corner at +0.138 ns against a 0.0 ns minimum input delay. Power on the workload at the typical corner is 69.1 mW at 6.666 ns, against 60.4 mW for the release at 7.518 ns. The grade's grid gives the same feed points as ``signoff/occ.power.toml`` (``scripts/power_sources.tcl`` on the grade's database, compared with the committed file).
 
 The port budget check (``eco/port_budgets.tcl``) was seen to fail on ``tests/cases/port_budgets/func.sdc``, a revision SDC with the base's 3.4 and 3.0 ns::
@@ -141,5 +143,4 @@ Not run or not checked
 ~~~~~~~~~~~~~~~~~~~~~~
 
 - One ``make signoff-150`` from a clean checkout. The parts ran one by one on this build, and the first sign-off of the layout before the clock-pin fix was stopped after every check but DRC had run.
-- OWN_CHECKS_LEFT
 - The release's ``make signoff`` rebuild, above.
