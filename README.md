@@ -66,7 +66,7 @@ The grade's base and ECO revisions are signed off at 6.666 ns. Its RTL freeze is
 | Throughput, latency | 8 cycles, 16 cycles (interface) | 8.00, 16 | sign-off bench |
 | Mutants caught | 85%, 70% in control | 93.3% (28 of 30), 100% (20 of 20) | sign-off mutants (two survivors argued equivalent, `runs/2026-12-24-grade-150-rtl.rst`) |
 | Line and branch coverage | 90% | 100%, 99.6% | sign-off coverage |
-| Full 1080p picture, five frames | every result as the model | pass on the RTL, 8.00 cycles, latency 16 | `make grade-picture` |
+| Full 1080p picture, five frames | every result as the model | pass on the RTL and on both final netlists, 4 centre index wraps, latency 16 | `make grade-picture`, `make picture-netlist GRADE=150` |
 | Logic cells | about 31,000 | 38,905 after synthesis (36,485 logic) | sign-off size |
 | clk_core setup, slow corner | 0 | +0.118 ns | sign-off slack |
 | Hold, every corner and mode | 0 | +0.031 ns (fast) | sign-off slack |
@@ -77,6 +77,7 @@ The grade's base and ECO revisions are signed off at 6.666 ns. Its RTL freeze is
 | Utilization | 46% | 45.44% | `scripts/check_floorplan.tcl` |
 | Outline, pins, keep-outs, chains, layers | as the release | pass | same |
 | Detailed route markers, DRC, LVS, antenna | 0, clean | 0, clean, clean, 0 | flow and sign-off |
+| Antenna, stricter deck | ratio 220 | 50 markers, 0 above a ratio of 220 | `scripts/check_antenna_strict.sh` |
 | Static IR drop | 3% per rail | 0.307% (3.69 mV) | sign-off ir |
 | Power, typical, workload | | 69.1 mW | sign-off power |
 | Scan shift, four-state reset simulation | pass | pass (9 chains, 7,506 flops) | `make scan-shift xcheck GRADE=150` |
