@@ -108,7 +108,7 @@ In the release the request path closed at +0.058 ns at 7.518 ns in the ECO revis
 - Closed in 1.1: the 150 MHz grade in both revisions (SIGNOFF PASS for `occ_150` and `occ_150_eco`, above), the census of the release at 6.666 ns (`runs/2026-12-24-census-150.rst`), the grade's RTL with the loader fix for REACH 14 to 16, the review rows SG1 to SG5 (`doc/design_review.rst`), the port budget check of each revision SDC (`eco/port_budgets.tcl`), a per-stage hold line over every path group, a cause for every net that an ECO round's router changed, and build folders named by commit in the records.
 - Open: nothing in `signoff/pending`. REACH 14 to 16 remain a limit of the release's RTL.
 - Not run for 1.1: one `make signoff` of every part from a clean checkout. The grade's parts ran one by one on its build, and its time from synthesis to both GDS was about 2 h 20 min of stage time at 6 and 12 threads, and each sign-off about 45 minutes, beside the other runs (`runs/2026-12-24-grade-150-build.rst`). The release was re-signed on its build, not rebuilt (above).
-- CI: `.ci/run` passed on commit 3473dba in a clean worktree with an empty HOME (`failed steps: none`, 10 passed: the release's six steps, the grade's lane of RTL, function with mutants and flow through global placement with early sign-off, and the port budgets), in about 20 minutes beside a detailed route. It had passed on 0a67ef1 (699 s) and e68709f (750 s) before the grade.
+- CI: `.ci/run` passed on commit 1dfbccb in a clean worktree with an empty HOME (`failed steps: none`, 10 passed: the release's six steps, the grade's lane of RTL, function with mutants and flow through global placement with early sign-off, and the port budgets), in about 17 minutes beside the grade's sign-off runs, and on commit 3473dba before it. Later commits change only records and documents. It had passed on 0a67ef1 (699 s) and e68709f (750 s) before the grade.
 - Weaknesses: the netlist pictures run with zero delay, in two states, and with the kit's `ihp_dff_r` table replaced in the run copy by a nonblocking block that Icarus checks against it, because the table raced on the clock buffers and ran at about 140 cycles a second. The release's ECO rounds still read the SDC before the SPEF, and its ECO revision's final stage still times against the base's SDC, because the other order changes what those rounds repair; the grade's rounds and final stage use sign-off's order and SDC. The base's ECO rounds do not hold wires: in the grade their router changed 746 and 101 nets that it was not given, each named with a cause in the round's nets report (the release's rounds changed 1,072 and 214). The four-state reset simulation leaves `scan_out` unknown in `func` mode and does not check it. No result of the picture carries the label 11, which comes only with an error flag. In the grade two of 30 mutants survive and are argued equivalent, not proved. The grade's second ECO round buffers weak gates that the first round's `repair_timing` could not fix, and its own `repair_timing` buffering stopped with RSZ-0074, so that round repairs setup by sizing alone.
 
 ## Use
