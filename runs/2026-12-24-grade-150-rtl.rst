@@ -106,4 +106,4 @@ Not run
 - the whole CI, and the release's mutants with segment 5
 - a proof of mutants 11 and 25, which sign-off still counts as survivors
 
-The ``late_row`` entries in the Runs and Figures sections of the verification plan do not describe segment 5 yet. With it the run has 14,208 requests, 1,458 covered, 1,437 uncovered, 11,313 none and 10 frame starts.
+The verification plan's ``late_row`` entries now describe segment 5. With it the run has 14,208 requests, 1,458 covered, 1,437 uncovered, 11,313 none and 10 frame starts.
