@@ -1,6 +1,6 @@
 # polmont-occ: occlusion classifier
 
-The occlusion classifier labels every 4x4 sub-block of an interpolated 1080p picture as foreground, covered or uncovered background for a 120 Hz frame-rate converter. It sits between the vector DMA and the interpolator, in IHP SG13G2 at 133 MHz, with nine RM_IHPSG13_1P_256x48_c2_bm_bist SRAMs holding five-row windows of three motion fields. The window reach is 8 block columns each side (REACH 8). The specification is in `doc/plan.rst` and `doc/interface.rst`. The block comes in two grades with the same ports, pins, outline, budgets and latency: release 1.0.1 at 133 MHz (7.518 ns), and a 150 MHz grade (6.666 ns, 144.7 frames a second) whose RTL is the frozen RTL with `grade_150/rtl.patch` applied (`doc/plan.rst`, Speed grade at 150 MHz). Release 1.1 is commit b77042d, which records the grade's sign-off and leaves release 1.0.1 as it was; the commits after it change only this README.
+The occlusion classifier labels every 4x4 sub-block of an interpolated 1080p picture as foreground, covered or uncovered background for a 120 Hz frame-rate converter. It sits between the vector DMA and the interpolator, in IHP SG13G2 at 133 MHz, with nine RM_IHPSG13_1P_256x48_c2_bm_bist SRAMs holding five-row windows of three motion fields. The window reach is 8 block columns each side (REACH 8). The specification is in `doc/plan.rst` and `doc/interface.rst`. The block comes in two grades with the same ports, pins, outline, budgets and latency: release 1.0.1 at 133 MHz (7.518 ns), and a 150 MHz grade (6.666 ns, 144.7 frames a second) whose RTL is the frozen RTL with `grade_150/rtl.patch` applied (`doc/plan.rst`, Speed grade at 150 MHz). Release 1.1 is commit b77042d, which records the grade's sign-off and leaves release 1.0.1 as it was; the commits after it change only this README and the wording of one run record.
 
 ![Routed layout, base revision, commit dc35e34](doc/images/routed.png)
 
