@@ -42,6 +42,15 @@ and window reductions        -0.957        -0.957        -0.997         ``cand_t
 (8ea9693)
 ============================ ============= ============= ============== ===================================================
 
+The stage reports of the trials named the paths::
+
+    trial 1, detail place   -0.991  42  u_seq/proj_target[14]$_DFF_PN0_/Q -> u_loader_next/loading$_DFFE_PN0P_/D
+    trial 2, tree           -0.342  43  u_loader_next/centre_index[1]$_DFFE_PN0P_/Q -> u_loader_next/loading$_DFFE_PN0P_/D
+    trial 3, tree           -0.408  12  u_window_prev/g_row[1].column_valid[12]$_DFF_PN0_/Q -> u_loader_prev/next_rows[27]$_DFFE_PN0P_/D
+         1    0.134    2.392    1.995    5.622 v u_loader_prev/_4039_/Y (sg13g2_nand4_1)
+         1    0.081    1.012    1.475    7.097 ^ u_loader_prev/_4040_/Y (sg13g2_nand4_1)
+    8ea9693, tree           -0.997  33  u_seq/cand_target[1]$_DFF_PN0_/Q -> u_ingest/busy$_DFF_PN0_/D
+
 - The chain of 31 rebuffer cells on the loader's ``advance`` net was left by ``repair_timing`` at the placement. The same path read +0.094 ns before the repair. The grade removes such chains of 4 or more cells after the repairs at the placement and the tree and repairs again without buffering (``flow/rebuffer_chains.tcl``, ``rebuffer_chain_length``).
 - In the third trial the worst path crossed from the window's valid flops to the loader on two ``nand4_1`` nets of 134 and 81 fF, with slews of 2.4 and 1.0 ns, and the window flops were clocked 0.38 ns after the loader's. Reducing inside the window moved the 45 bits' AND tree beside the flops.
 - At commit 8ea9693 only one endpoint fails at the placement and at the tree. ``u_ingest/busy`` predicts ``ingest_ready`` from each loader's ``read_enable_next``, and at the tree that path ends in two ``nand3_1`` cells driving 112 and 71 fF (1.25 and 0.89 ns), which the repair without buffering left. Every other endpoint has at least 0.000 ns at the placement and +0.013 ns at the tree. We froze the RTL here and left this path to the repairs at global route and on the routed database.

@@ -58,7 +58,7 @@ The ECO revision moves `req_strobe`, `res_valid` and `res_data` to the east half
 ## 150 MHz grade (release 1.1)
 The grade's base and ECO revisions are signed off at 6.666 ns. Its RTL freeze is commit 8ea9693, and its layouts were built by `make grade-gds` and `make grade-eco-gds` with the flow of commit 78e26fa into an empty build folder (`build/occ_150`, `build/occ_150_eco`), stage by stage with restarts at the ECO rounds (`runs/2026-12-24-grade-150-build.rst`). The sign-off and own checks ran on that build with `make signoff-base GRADE=150 SIGNOFF_ARGS=--record` and `make signoff-eco GRADE=150 SIGNOFF_ARGS=--record` at commits 78e26fa and 257f5e6 (the revision's size bound). The figures below come from those runs unless the table names another source.
 
-![Routed layout, 150 MHz grade, base revision, flow of commit 78e26fa](doc/images/routed_150.png)
+The grade's routed layouts are in `doc/images/routed_150.png` and `doc/images/routed_150_eco.png` (flow of commit 78e26fa, `make picture-gds GRADE=150`).
 
 | Target | Limit | 150 MHz base | Source |
 |---|---|---|---|
