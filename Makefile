@@ -242,7 +242,9 @@ check-antenna-strict: gds
 	scripts/check_antenna_strict.sh $(FINAL_GDS) $(BUILD_DIR)/antenna_strict
 
 # SIGNOFF_ARGS=--record renews runs/signoff.csv from this run. make signoff runs
-# the release's part and then the 150 MHz grade's (make signoff-150). Each part
+# the release's part (make signoff-part) and the 150 MHz grade's (make
+# signoff-150) side by side, each with its log and its start and end times in
+# build/signoff/logs/part_occ.log and part_occ_150.log. Each part
 # builds and checks both revisions and their hand-off views. Within a part the
 # base's sign-off and own checks, the ECO revision with its sign-off and views,
 # the base's views and the full picture on the RTL run side by side, each with
@@ -253,9 +255,22 @@ SIGNOFF_LOGS := build/signoff/logs
 SIGNOFF_LOG := $(SIGNOFF_LOGS)/$(if $(GRADE),$(PART)_)
 .PHONY: signoff-part signoff-150 signoff-base signoff-eco
 signoff:
-	@status=0; \
-	$(MAKE) --no-print-directory signoff-part || status=1; \
-	$(MAKE) --no-print-directory signoff-150 || status=1; \
+	@mkdir -p $(SIGNOFF_LOGS); \
+	for part in occ:signoff-part occ_150:signoff-150; do \
+	  ( date -u +"part $${part%%:*} start %FT%TZ"; \
+	    $(MAKE) --no-print-directory $${part#*:}; rc=$$?; \
+	    date -u +"part $${part%%:*} end %FT%TZ status $$rc"; exit $$rc \
+	  ) >$(SIGNOFF_LOGS)/part_$${part%%:*}.log 2>&1 & \
+	  eval "pid_$${part%%:*}=$$!"; \
+	done; \
+	status=0; \
+	for part in occ occ_150; do \
+	  eval "pid=\$$pid_$$part"; \
+	  if wait $$pid; then echo "signoff part $$part: passed"; \
+	  else echo "signoff part $$part: FAILED, see $(SIGNOFF_LOGS)/part_$$part.log"; status=1; fi; \
+	  grep -H "^part \|^signoff part \|^SIGNOFF \|^CHECK VIEWS\|^eco-check-wires:\|^PASS port_budgets\|^PASS picture\|^FAIL picture" \
+	    $(SIGNOFF_LOGS)/part_$$part.log; \
+	done; \
 	exit $$status
 
 signoff-150: grade-rtl

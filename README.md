@@ -121,5 +121,5 @@ The test command is `make ci` (run by `.ci/run`). It needs the machine's `signof
 - `make deep-paths` reports the stage budgets of the two deepest clk_core paths from a build's databases.
 - `make signoff` runs, side by side, the whole sign-off of the base, the project's own checks (clock targets, floorplan, scan shift, four-state reset simulation, the stricter antenna deck), the ECO revision's sign-off and checks, both revisions' views, and the picture on the RTL and on each final netlist. `make signoff SIGNOFF_ARGS=--record` also renews `runs/signoff.csv`.
 - `make picture-placed` and `make picture-gds` draw the layout pictures.
-- `GRADE=150` on any of these targets works on the 150 MHz grade in `build/occ_150` and `build/occ_150_eco`, and `make grade-TARGET` does the same after `make grade-rtl`, which applies `grade_150/rtl.patch` to a copy of `rtl/`. `make signoff` runs the release's part and then the grade's, which also runs alone as `make signoff-150`.
+- `GRADE=150` on any of these targets works on the 150 MHz grade in `build/occ_150` and `build/occ_150_eco`, and `make grade-TARGET` does the same after `make grade-rtl`, which applies `grade_150/rtl.patch` to a copy of `rtl/`. `make signoff` runs the release's part (`make signoff-part`) and the grade's (`make signoff-150`) side by side, with each part's log and its start and end times in `build/signoff/logs/part_occ.log` and `part_occ_150.log`; each part also runs alone.
 - `make census` lists every clk_core endpoint near the limit at 7.518 and 6.666 ns with the decomposition of each register pair's worst path.
