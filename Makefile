@@ -180,6 +180,15 @@ picture:
 picture-netlist:
 	scripts/picture.sh --frames $(PICTURE_FRAMES) --netlist $(NETLIST)
 
+# KNOWN MISSES
+# The late_word case fails on the RTL of both grades (doc/verification.rst,
+# Known misses). The target fails while it does.
+.PHONY: late-word
+late-word:
+	@mkdir -p $(BUILD_DIR)/late_word; \
+	BENCH_OUT=$(BUILD_DIR)/late_word tb/run.sh late_word | tee $(BUILD_DIR)/late_word/run.txt; \
+	grep -q " BENCH PASS " $(BUILD_DIR)/late_word/run.txt
+
 # COVERAGE
 .PHONY: coverage
 coverage:
@@ -313,7 +322,7 @@ GRADE_PATCH := grade_150/rtl.patch
 GRADE_TARGETS := synth floorplan global_place place cts global_route route antenna eco eco2 final gds \
   early early-global check-clocks check-final scan-shift xcheck check-antenna-strict picture picture-netlist \
   eco-route eco-final eco-gds eco-signoff eco-check-wires eco-check-clocks eco-check-pins eco-port-slack \
-  eco-port-budgets eco-scan-shift eco-xcheck views check-views
+  eco-port-budgets eco-scan-shift eco-xcheck views check-views late-word
 .PHONY: grade-rtl grade-global-route $(addprefix grade-,$(GRADE_TARGETS))
 
 grade-rtl:
@@ -325,8 +334,15 @@ $(addprefix grade-,$(GRADE_TARGETS)): grade-%: grade-rtl
 
 grade-global-route: grade-global_route
 
+# FORMAL PROOFS
+# Properties that make the grade's surviving mutants 11 and 25 harmless, with
+# each property seen failing on a faulty copy. An undecided proof fails.
+.PHONY: grade-prove
+grade-prove: grade-rtl
+	grade_150/prove/run.sh build/occ_150/prove
+
 ifneq ($(GRADE),)
-synth picture picture-netlist: grade-rtl
+synth picture picture-netlist late-word: grade-rtl
 endif
 
 # CONTINUOUS INTEGRATION

@@ -258,7 +258,8 @@ class SegmentResult:
     required: set = field(default_factory=set)   # requests that the bench must find in the must-not-flag zone
 
 
-def build_segment(frames, requests, reach, discard_words=(), spacing=None, end=None, release=None, margin=48):
+def build_segment(frames, requests, reach, discard_words=(), spacing=None, end=None, release=None, margin=48,
+                  frame_end_margin=FRAME_END_MARGIN):
     items = stream_items(frames, discard_words)
     if spacing:
         for item, gap in zip(items, spacing):
@@ -280,7 +281,7 @@ def build_segment(frames, requests, reach, discard_words=(), spacing=None, end=N
     beats = beat_gaps(items, offers, takes)
     segment = model.Segment(beats, requests, reach)
     check_tags(items, segment.stream.tags)
-    check_frame_ends(items, takes, raster)
+    check_frame_ends(items, takes, raster, frame_end_margin)
     if end is None:
         end = requests[-1] + SEGMENT_TAIL if requests else SEGMENT_TAIL
         last_take = max((take for take in takes if take != INFINITY), default=0)
@@ -409,12 +410,12 @@ def check_tags(items, tags):
             raise ModelError(f"beat {index}: the model tags {tag:04x}, the plan {expected:04x}")
 
 
-def check_frame_ends(items, takes, raster):
+def check_frame_ends(items, takes, raster, margin=FRAME_END_MARGIN):
     for item, take in zip(items, takes):
         if item.kind != "config" or item.bad or item.frame >= len(raster.sizes):
             continue
         end = raster.frame_end_time(item.frame)
-        if end != INFINITY and take > end - FRAME_END_MARGIN:
+        if end != INFINITY and take > end - margin:
             raise ModelError(f"frame {item.frame}: word taken near {take}, raster ends the frame at {end}")
 
 
@@ -1003,6 +1004,36 @@ def run_picture(reach, frame_count=PICTURE_FRAMES):
     return [segment]
 
 
+# KNOWN MISSES
+# Runs that the RTL is known to fail. They are generated and checked with the
+# others but are not in the bench list of design.json.
+def run_late_word(reach):
+    # Frame 1's word comes 6 cycles after the request of frame 1 position 254,
+    # so it is taken about 10 cycles before the raster leaves the frame, well
+    # inside the margin that every other run keeps. After a pause frame 2's
+    # first 4*REACH+8 requests must not be flagged.
+    configs, frames = short_frames(random.Random(103))
+    configs, frames = configs[:3], frames[:3]
+    per_frame = 4 * configs[0].width * configs[0].height
+    before = regular(800, 2 * per_frame, 16)
+    word_release = before[2 * per_frame - 2] + 6
+    requests = before + regular(before[-1] + 1500, per_frame, 8)
+
+    def hold_word(items, raster):
+        for item in items:
+            if item.kind == "config" and item.frame == 1:
+                item.release = word_release
+
+    segment = build_segment(frames, requests, reach, release=hold_word, frame_end_margin=0)
+    require_clean("late_word", segment, 2 * per_frame, 2 * per_frame + 4 * reach + 8)
+    return [segment]
+
+
+MISSES = {
+    "late_word": run_late_word,
+}
+
+
 RUNS = {
     "workload": run_workload,
     "edges": run_edges,
@@ -1045,7 +1076,7 @@ def generate(root, names, reach, frames=PICTURE_FRAMES, command=None):
             segments = run_picture(reach, frames)
             write_run(root / name, segments, command)
         else:
-            segments = RUNS[name](reach)
+            segments = {**RUNS, **MISSES}[name](reach)
             write_run(root / name, segments)
         results[name] = segments
     return results
@@ -1087,12 +1118,12 @@ def main():
     parser = argparse.ArgumentParser(description="Write the bench cases of occ into tests/cases.")
     parser.add_argument("--check", action="store_true", help="regenerate into a temporary folder and compare")
     parser.add_argument("--cases", default=str(CASES), help="case folder to write or compare")
-    parser.add_argument("--runs", default=",".join(RUNS), help="comma-separated run names")
+    parser.add_argument("--runs", default=",".join([*RUNS, *MISSES]), help="comma-separated run names")
     parser.add_argument("--figures", action="store_true", help="print the per-run counts as an RST table")
     parser.add_argument("--frames", type=int, default=PICTURE_FRAMES, help="frames of the picture run")
     arguments = parser.parse_args()
     names = arguments.runs.split(",")
-    unknown = [name for name in names if name not in RUNS and name != "picture"]
+    unknown = [name for name in names if name not in RUNS and name not in MISSES and name != "picture"]
     if unknown:
         print(f"error: unknown run {', '.join(unknown)}", file=sys.stderr)
         return 2

@@ -27,9 +27,10 @@ step() {
 # The grade's steps run beside the release's, with their output printed once
 # they are done: its patched RTL, its bench and mutants, and early sign-off on
 # its database after global placement.
-grade_steps=(grade_150_rtl grade_150_function grade_150_flow)
+grade_steps=(grade_150_rtl grade_150_prove grade_150_function grade_150_flow)
 grade_lane() {
   step grade_150_rtl make grade-rtl
+  step grade_150_prove make grade-prove
   step grade_150_function signoff run signoff/occ_150.toml --only lock,design,bench,mutants -j 4 --out build/ci/signoff_150_function
   step grade_150_flow make grade-early-global
 }
@@ -87,6 +88,32 @@ port_budgets() {
   return $status
 }
 step port_budgets port_budgets
+
+# KNOWN MISS
+# late_word fails on the RTL of both grades by flagging frame 2 positions 0 to
+# 4 (doc/verification.rst, Known misses). The step passes while exactly those
+# five results are flagged, and fails when the case passes or fails otherwise.
+late_word_listed() {
+  local status=0 target log
+  for target in late-word grade-late-word; do
+    if make "$target"; then
+      echo "UNLISTED PASS $target: late_word passes, take it off the known misses"
+      status=1
+      continue
+    fi
+    log=build/occ/late_word/logs/test.late_word.log
+    [ "$target" = grade-late-word ] && log=build/occ_150/late_word/logs/test.late_word.log
+    if grep -q "^underrun zone must not flag: [0-9]* results, 5 flagged$" "$log" &&
+       [ "$(grep -c '^  request 51[2-6] at cycle .* (frame 2 position [0-4], must not flag)' "$log")" -eq 5 ]; then
+      echo "LISTED MISS $target: frame 2 positions 0 to 4 flagged"
+    else
+      echo "UNLISTED FAILURE $target, see $log"
+      status=1
+    fi
+  done
+  return $status
+}
+step late_word late_word_listed
 
 failures=$(awk '$1 == "FAIL" { print $2 }' "$results" | paste -sd ' ')
 passed=$(grep -c '^PASS ' "$results")
