@@ -26,7 +26,7 @@ Vector DMA
 - Each frame's stream opens with a configuration word that also states the next frame's size. A change of picture size must therefore be known one frame ahead.
 - The rows of a frame should complete well ahead of the requests that read them. A result is guaranteed free of underrun when every row it reads completed ``4*REACH + 8`` requests before it (about 320 cycles at the full rate and ``REACH`` 8) while the requests come no more than 16 cycles apart. At a frame start after a gap, rows 0 to 2 of every field should complete ``16*(REACH+2)`` cycles (160) before the frame's first request.
 - The DMA may run ahead by up to six rows per field. ``ingest_ready`` then holds it back.
-- A configuration word that is taken only about 10 cycles before the interpolator's requests leave the previous frame can make the block flag the first results of the frame after it as underrun, where ``interface.rst`` guarantees none (a known miss of both grades, ``verification.rst``). It was seen for the words of frames 1 and 2 after a core reset, whose next size entries are still empty, and not when the word of frame 3 or 4 came as late. The same word offered 106 cycles earlier gave no flag. The DMA should therefore deliver each configuration word well before the previous frame's last requests, as it does in every other run, in which the word is in at least 200 cycles before that frame ends.
+- A configuration word that is taken within about one request interval of the request for the previous frame's last position but one can make the block flag the first five results of the frame after it as underrun, where ``interface.rst`` guarantees none (a known miss of both grades, ``verification.rst``). It was seen for the words of frames 1 and 2 after a core reset, whose next size entries are still empty, and not when the word of frame 3 or 4 came as late. No result was wrong, only flagged. The DMA should deliver each configuration word well before the previous frame's last requests, as in every other run, in which the word is in at least 200 cycles before that frame ends.
 - After a bad configuration word the block takes and discards everything until a core reset, and flags every result with the configuration error. The DMA must not try to resynchronize without a reset.
 
 Interpolator

@@ -103,6 +103,8 @@ These variants were played outside the repository with ``tb/run.sh late_word +ca
      - grade copy
      - the same log as the grade's RTL
 
+A sweep of the offer time of frame 1's word on the release's RTL, from 600 cycles before the request of position 254 in steps of 20 and from 20 cycles before to 12 after in steps of 1, with requests 8 and 16 cycles apart, failed only within about one request interval of that request (offsets -3 to +4 at 8 cycles, -11 to +12 at 16). Each failure flagged the same five results, and no result anywhere in the sweep was wrong without a flag. Offsets of +8 and more at 8 cycles put the word past the frame's end, where the generator expects the configuration error, and were not played.
+
 The mutant gives the same log because every sub-block that reads such a column also reads its slot 2 at row offset 0 or 2, which is invalid in both. Mutant 25 therefore stays argued equivalent, not proved.
 
 The fault is listed, not repaired. Release 1.0.1's RTL is frozen, and a change to the grade's RTL would need a new build and sign-off of both grade revisions. The reload fix above passes ``late_word`` but has not been run on the twelve runs, the mutants or the picture. CI's ``late_word`` step passes while exactly frame 2 positions 0 to 4 are flagged on both RTLs, and it failed with ``UNLISTED PASS`` on both targets when the fixed copy was given as ``RTL_FILES``.
@@ -111,4 +113,4 @@ Not run
 -------
 
 - A proof of the step of mutant 11 from ``iss_valid`` low to no result.
-- A bound in cycles for the late word. Only the variants above were played, and a size change from a frame of 1 or 2 block rows was not.
+- A bound in cycles for the late word in general. Only the variants and the sweep above were played, and a size change from a frame of 1 or 2 block rows was not.
