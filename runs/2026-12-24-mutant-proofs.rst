@@ -107,7 +107,7 @@ A sweep of the offer time of frame 1's word on the release's RTL, from 600 cycle
 
 The mutant gives the same log because every sub-block that reads such a column also reads its slot 2 at row offset 0 or 2, which is invalid in both. Mutant 25 therefore stays argued equivalent, not proved.
 
-The fault is listed, not repaired. Release 1.0.1's RTL is frozen, and a change to the grade's RTL would need a new build and sign-off of both grade revisions. The reload fix above passes ``late_word`` but has not been run on the twelve runs, the mutants or the picture. CI's ``late_word`` step passes while exactly frame 2 positions 0 to 4 are flagged on both RTLs, and it failed with ``UNLISTED PASS`` on both targets when the fixed copy was given as ``RTL_FILES``.
+The fault is listed, not repaired. Release 1.0.1's RTL is frozen, and a change to the grade's RTL would need a new build and sign-off of both grade revisions. The reload fix above, on a copy of the grade's RTL, passes ``late_word``, the twelve runs at ``REACH`` 8, and the sweep at requests 8, 12 and 16 cycles apart from 40 cycles before to 12 after. It has not been run on the mutants, the picture, other ``REACH`` values or a timing trial. The loaders' placement of the first lead column also reads the empty width entry, so the fix may not be complete for a size change. CI's ``late_word`` step passes while exactly frame 2 positions 0 to 4 are flagged on both RTLs, and it failed with ``UNLISTED PASS`` on both targets when the fixed copy was given as ``RTL_FILES``.
 
 Not run
 -------
