@@ -1,6 +1,6 @@
 # polmont-occ: occlusion classifier
 
-The occlusion classifier labels every 4x4 sub-block of an interpolated 1080p picture as foreground, covered or uncovered background for a 120 Hz frame-rate converter. It sits between the vector DMA and the interpolator, in IHP SG13G2 at 133 MHz, with nine RM_IHPSG13_1P_256x48_c2_bm_bist SRAMs holding five-row windows of three motion fields. The window reach is 8 block columns each side (REACH 8). The specification is in `doc/plan.rst` and `doc/interface.rst`. The block comes in two grades with the same ports, pins, outline, budgets and latency: release 1.0.1 at 133 MHz (7.518 ns), and a 150 MHz grade (6.666 ns, 144.7 frames a second) whose RTL is the frozen RTL with `grade_150/rtl.patch` applied (`doc/plan.rst`, Speed grade at 150 MHz). Release 1.1 is commit b77042d, which records the grade's sign-off and leaves release 1.0.1 as it was; the commits after it change only this README and the wording of one run record.
+The occlusion classifier labels every 4x4 sub-block of an interpolated 1080p picture as foreground, covered or uncovered background for a 120 Hz frame-rate converter. It sits between the vector DMA and the interpolator, in IHP SG13G2 at 133 MHz, with nine RM_IHPSG13_1P_256x48_c2_bm_bist SRAMs holding five-row windows of three motion fields. The window reach is 8 block columns each side (REACH 8). The specification is in `doc/plan.rst` and `doc/interface.rst`. The block comes in two grades with the same ports, pins, outline, budgets and latency: release 1.0.1 at 133 MHz (7.518 ns), and a 150 MHz grade (6.666 ns, 144.7 frames a second) whose RTL is the frozen RTL with `grade_150/rtl.patch` applied (`doc/plan.rst`, Speed grade at 150 MHz). Release 1.1 is named by its commit under What is closed and open. It adds the grade, leaves release 1.0.1 as it was, and is signed off by one `make signoff SIGNOFF_ARGS=--record` of every part from a clean clone of commit b28d5e0 (`runs/2026-12-25-clean-run.rst`).
 
 ![Routed layout, base revision, commit dc35e34](doc/images/routed.png)
 
@@ -10,7 +10,9 @@ The picture is the routed GDS of the base revision built by the release run of c
 The 150 MHz grade's RTL freeze is declared at commit 8ea9693, the last change of `grade_150/rtl.patch` (`runs/2026-12-24-grade-150-rtl.rst`). It also fixes the loader at REACH 14 to 16, and the twelve runs pass on it at REACH 8, 12 and 16. The release's RTL freeze is declared at commit 85c1e61, which fixes the outline: die 2337.12 x 1568.70 um, core 2316.96 x 1546.02 um (`core_size` in `flow/settings.tcl`). The RTL has not changed since. After freeze an RTL change needs a reason from a report, a review or a failing test, recorded in `runs/`. The release's RTL is verified for REACH 8 to 13. At 14 to 16 a loader walks past the end of a row in 16-wide frames, and the fix changes the REACH 8 netlist, so it is applied only in the grade (`doc/verification.rst`).
 
 ## Status
-Both revisions are signed off, and release 1.0.1 changes tests, checks and records only. The RTL, constraints, flow and ECO edits are release 1.0's (commit 351cb75), and the layouts are the ones that one `make signoff SIGNOFF_ARGS=--record` from a clean checkout of commit dc35e34 built into an empty build folder (`runs/2026-12-23-release-run.rst`). On that build, `make signoff SIGNOFF_ARGS=--record` at commit c551a29 found every flow stage up to date by its input hashes and ran the whole sign-off, the own checks, both views checks and the full picture again. It ended with SIGNOFF PASS for `occ` and for `occ_eco`, CHECK VIEWS PASS for both revisions, every own check passing, and the five-frame 1080p picture passing on the RTL and on both final netlists (`runs/2026-12-24-release-1.0.1.rst`). `runs/signoff.csv` came out of that run unchanged from release 1.0. The grade's work changed the SDC (the period variable), the flow scripts and the cases, which every release stage hashes, so a `make signoff` would now rebuild the release from synthesis; that rebuild was not run. On the dc35e34 release build, `signoff run signoff/occ.toml --release` and `signoff run signoff/occ_eco.toml --release` ran again with the files of commits 8ea9693 to 5985388 and ended SIGNOFF PASS (30 and 31 passed, the record check against the release's rows included), with the same figures (setup +0.240 and +0.058 ns, hold +0.037 ns, `runs/2026-12-24-grade-150-build.rst`). The release's rows of `runs/signoff.csv` are unchanged. `signoff/pending` is empty. The figures below come from the run of c551a29 unless the table names another source.
+Both revisions of both grades are signed off (SIGNOFF PASS for `occ`, `occ_eco`, `occ_150` and `occ_150_eco`). One `make signoff SIGNOFF_ARGS=--record` from a clean clone of commit b28d5e0 into an empty build folder rebuilt both grades from synthesis to the GDS of both revisions and ran every part: both sign-offs of each grade, the own checks of each revision, the four views checks and the five-frame 1080p picture on each grade's RTL and on its two final netlists (`runs/2026-12-25-clean-run.rst`). The grade's part ran to its end in 3 h 14 min beside the release's part. The release's part was stopped while its two sign-offs were in DRC, and ran again in the same clone with every stage up to date by its input hashes, ending SIGNOFF PASS for `occ` and `occ_eco`. `runs/signoff.csv` and `signoff/occ.power.toml` came out of the run unchanged, and the four final netlists are byte-identical to those of the release run of commit dc35e34 and the grade's build of commit 78e26fa.
+
+Release 1.0.1 keeps release 1.0's RTL, constraints, flow and ECO edits (commit 351cb75) and changed tests, checks and records only. Its layouts were first built by the release run of commit dc35e34 (`runs/2026-12-23-release-run.rst`) and signed off again at c551a29 (`runs/2026-12-24-release-1.0.1.rst`). `signoff/pending` is empty. The release's figures below were taken from the run of c551a29; the clean run of b28d5e0 gave the same sign-off figures and the same own-check figures.
 
 | Target | Limit | Base revision | Source |
 |---|---|---|---|
@@ -56,7 +58,7 @@ The ECO revision moves `req_strobe`, `res_valid` and `res_data` to the east half
 | Scan shift, four-state reset simulation | pass | pass on the revision's netlist | `make eco-scan-shift eco-xcheck` |
 
 ## 150 MHz grade (release 1.1)
-The grade's base and ECO revisions are signed off at 6.666 ns. Its RTL freeze is commit 8ea9693, and its layouts were built by `make grade-gds` and `make grade-eco-gds` with the flow of commit 78e26fa into an empty build folder (`build/occ_150`, `build/occ_150_eco`), stage by stage with restarts at the ECO rounds (`runs/2026-12-24-grade-150-build.rst`). The sign-off and own checks ran on that build with `make signoff-base GRADE=150 SIGNOFF_ARGS=--record` and `make signoff-eco GRADE=150 SIGNOFF_ARGS=--record` at commits 78e26fa and 257f5e6 (the revision's size bound). The figures below come from those runs unless the table names another source.
+The grade's base and ECO revisions are signed off at 6.666 ns. Its RTL freeze is commit 8ea9693. Its layouts were first built with the flow of commit 78e26fa, stage by stage with restarts at the ECO rounds (`runs/2026-12-24-grade-150-build.rst`), and then by the grade's part of the clean run of commit b28d5e0 (`make signoff-150`, `runs/2026-12-25-clean-run.rst`) from an empty build folder in one go: 1 h 49 min of stage time for the base, 7 min for the ECO revision and 3 h 14 min for the whole part, beside the release's part. Both builds gave byte-identical final netlists and equal GDS. The figures below come from the clean run of b28d5e0 (SIGNOFF PASS, 28 and 29 checks passed), which gave the same figures as the runs at 78e26fa and 257f5e6, unless the table names another source.
 
 The grade's routed layouts are in `doc/images/routed_150.png` and `doc/images/routed_150_eco.png` (flow of commit 78e26fa, `make picture-gds GRADE=150`).
 
@@ -64,7 +66,7 @@ The grade's routed layouts are in `doc/images/routed_150.png` and `doc/images/ro
 |---|---|---|---|
 | Frames a second, 1920x1080 | 144 | 144.69 | sign-off goals |
 | Throughput, latency | 8 cycles, 16 cycles (interface) | 8.00, 16 | sign-off bench |
-| Mutants caught | 85%, 70% in control | 93.3% (28 of 30), 100% (20 of 20) | sign-off mutants (two survivors argued equivalent, `runs/2026-12-24-grade-150-rtl.rst`) |
+| Mutants caught | 85%, 70% in control | 93.3% (28 of 30), 100% (20 of 20) | sign-off mutants (two survivors: 11 proved to change no issued read, 25 proved in two of three steps, `runs/2026-12-24-mutant-proofs.rst`) |
 | Line and branch coverage | 90% | 100%, 99.6% | sign-off coverage |
 | Full 1080p picture, five frames | every result as the model | pass on the RTL and on both final netlists, 4 centre index wraps, latency 16 | `make grade-picture`, `make picture-netlist GRADE=150` |
 | Logic cells | about 31,000 | 38,905 after synthesis (36,485 logic) | sign-off size |
@@ -104,12 +106,11 @@ In the release the request path closed at +0.058 ns at 7.518 ns in the ECO revis
 ## What is closed and open
 - Closed: specification and review table, reference model and cases, the full RTL at REACH 8, the self-checking testbench, mutants and coverage in CI, constraints for `func` and `shift`, every flow stage from synthesis to GDS with two ECO rounds in make, the ECO revision with its held route, and the hand-off views of both revisions (`make views`, `make check-views`: 1,116 arcs within 10 ps at each corner). Both revisions are signed off (SIGNOFF PASS).
 - Closed in 1.0.1: the full 1080p picture through the RTL and both final netlists (`doc/verification.rst`, Full picture), a bad first configuration word after a core reset (`bad_config`) and a request in the cycle in which `rst_core_n` falls (`reset_core`), the cause of the port script's 26 ps at `req_strobe` (it read the SDC before the SPEF, so `at_mean_arrival` chose its reference register on unloaded wires, now fixed), the cell that sign-off's frozen count leaves out (the antenna diode, `runs/2026-12-23-release-run.rst`), and the stage budgets of the two deepest clk_core paths (`doc/plan.rst`, Deepest paths, from `make deep-paths` on the dc35e34 release build, `runs/2026-12-24-deep-paths.rst`). Those two paths already close on the routed database before the ECO rounds, and the negative slack at global route comes from its estimate.
-- Releases are named by commit, and no claim here rests on a tag. Release 1.0 is commit 351cb75, which records the release run of dc35e34. Release 1.0.1 is commit 2ab69c9, which records the run of c551a29. On the release build, `signoff run signoff/occ.toml --release` and `signoff run signoff/occ_eco.toml --release`, each with its own `--out`, ended SIGNOFF PASS at c551a29 (30 and 31 checks passed, the comparison with `runs/signoff.csv` included), as they had at 1.0. In release mode sign-off's DRC runs without the kit's extra rules, which it leaves out of a release of over 10,000 cells (its note).
-- Closed in 1.1: the 150 MHz grade in both revisions (SIGNOFF PASS for `occ_150` and `occ_150_eco`, above), the census of the release at 6.666 ns (`runs/2026-12-24-census-150.rst`), the grade's RTL with the loader fix for REACH 14 to 16, the review rows SG1 to SG5 (`doc/design_review.rst`), the port budget check of each revision SDC (`eco/port_budgets.tcl`), a per-stage hold line over every path group, a cause for every net that an ECO round's router changed, and build folders named by commit in the records.
-- Open: nothing in `signoff/pending`. REACH 14 to 16 remain a limit of the release's RTL.
-- Not run for 1.1: one `make signoff` of every part from a clean checkout. The grade's parts ran one by one on its build, and its time from synthesis to both GDS was about 2 h 20 min of stage time at 6 and 12 threads, and each sign-off about 45 minutes, beside the other runs (`runs/2026-12-24-grade-150-build.rst`). The release was re-signed on its build, not rebuilt (above).
-- CI: `.ci/run` passed on commit 1dfbccb in a clean worktree with an empty HOME (`failed steps: none`, 10 passed: the release's six steps, the grade's lane of RTL, function with mutants and flow through global placement with early sign-off, and the port budgets), in about 17 minutes beside the grade's sign-off runs, and on commit 3473dba before it. Later commits change only records and documents. It had passed on 0a67ef1 (699 s) and e68709f (750 s) before the grade.
-- Weaknesses: the netlist pictures run with zero delay, in two states, and with the kit's `ihp_dff_r` table replaced in the run copy by a nonblocking block that Icarus checks against it, because the table raced on the clock buffers and ran at about 140 cycles a second. The release's ECO rounds still read the SDC before the SPEF, and its ECO revision's final stage still times against the base's SDC, because the other order changes what those rounds repair; the grade's rounds and final stage use sign-off's order and SDC. The base's ECO rounds do not hold wires: in the grade their router changed 746 and 101 nets that it was not given, each named with a cause in the round's nets report (the release's rounds changed 1,072 and 214). The four-state reset simulation leaves `scan_out` unknown in `func` mode and does not check it. No result of the picture carries the label 11, which comes only with an error flag. In the grade two of 30 mutants survive and are argued equivalent, not proved. The grade's second ECO round buffers weak gates that the first round's `repair_timing` could not fix, and its own `repair_timing` buffering stopped with RSZ-0074, so that round repairs setup by sizing alone.
+- Releases are named by commit, and no claim here rests on a tag. Release 1.0 is commit 351cb75, which records the release run of dc35e34. Release 1.0.1 is commit 2ab69c9, which records the run of c551a29. On the release build, `signoff run signoff/occ.toml --release` and `signoff run signoff/occ_eco.toml --release`, each with its own `--out`, ended SIGNOFF PASS at c551a29 (30 and 31 checks passed, the comparison with `runs/signoff.csv` included), as they had at 1.0. In release mode sign-off's DRC runs without the kit's extra rules, which it leaves out of a release of over 10,000 cells (its note). Release 1.1 is the commit that adds `runs/2026-12-25-clean-run.rst`, which records the clean run of b28d5e0 with both grades signed off. Commit b77042d had first recorded the grade's sign-off on its stage-by-stage build.
+- Closed in 1.1: the 150 MHz grade in both revisions (SIGNOFF PASS for `occ_150` and `occ_150_eco`, above), one `make signoff` of every part from a clean clone (commit b28d5e0, `runs/2026-12-25-clean-run.rst`), formal proofs for the grade's mutant survivors 11 (proved) and 25 (two of three steps) in `grade_150/prove` (`make grade-prove`, in CI, `runs/2026-12-24-mutant-proofs.rst`), the census of the release at 6.666 ns (`runs/2026-12-24-census-150.rst`), the grade's RTL with the loader fix for REACH 14 to 16, the review rows SG1 to SG5 (`doc/design_review.rst`), the port budget check of each revision SDC (`eco/port_budgets.tcl`), a per-stage hold line over every path group, a cause for every net that an ECO round's router changed, and build folders named by commit in the records.
+- Open: nothing in `signoff/pending`. REACH 14 to 16 remain a limit of the release's RTL. A known miss in both grades: when a frame's configuration word is taken within about one request interval of the request for the frame's last position but one, the block flags the next frame's first five results as underrun though they must not be flagged. No result is wrong without a flag. The case `late_word` shows it (`make late-word`, `make grade-late-word`, both failing, and CI's `late_word` step, which passes only while exactly those five results are flagged), and it is not in the sign-off bench list (`doc/verification.rst`, Known misses). A reload that also resets the staged rows passes the case, the twelve runs and a sweep on a copy of the grade's RTL, but it is not taken: it has not been run on the mutants, the picture, other REACH values or timing, it may not cover a change of frame size, and it would need a new build and sign-off (`runs/2026-12-24-mutant-proofs.rst`).
+- CI: `.ci/run` passed on commit ffc1c9b in a clean worktree with an empty HOME (`failed steps: none`, 12 passed: the release's six steps, the grade's lane of RTL, proofs, function with mutants and flow through global placement with early sign-off, the port budgets and the `late_word` known miss) in 978 s, while the clean run was in progress.
+- Weaknesses: the netlist pictures run with zero delay, in two states, and with the kit's `ihp_dff_r` table replaced in the run copy by a nonblocking block that Icarus checks against it, because the table raced on the clock buffers and ran at about 140 cycles a second. The release's ECO rounds still read the SDC before the SPEF, and its ECO revision's final stage still times against the base's SDC, because the other order changes what those rounds repair; the grade's rounds and final stage use sign-off's order and SDC. The base's ECO rounds do not hold wires: in the grade their router changed 746 and 101 nets that it was not given, each named with a cause in the round's nets report (the release's rounds changed 1,072 and 214). The four-state reset simulation leaves `scan_out` unknown in `func` mode and does not check it. No result of the picture carries the label 11, which comes only with an error flag. In the grade two of 30 mutants survive. Mutant 11 is proved to change no issued read, and the step from no issue to no result was read from the RTL, not proved. For mutant 25 two of three steps are proved, and the third does not hold in every case (the late word above), where the mutant gives the same results as the RTL. The grade's second ECO round buffers weak gates that the first round's `repair_timing` could not fix, and its own `repair_timing` buffering stopped with RSZ-0074, so that round repairs setup by sizing alone.
 
 ## Use
 The test command is `make ci` (run by `.ci/run`). It needs the machine's `signoff` command, which is the project's sign-off, as well as OpenROAD, Yosys with read_slang, Verilator, Icarus Verilog, KLayout, ORFS in `$FLOW_HOME` and the IHP SG13G2 kit in `$PDK_ROOT`. Make `build/` a link to a folder under /var/cache before building.
@@ -121,5 +122,5 @@ The test command is `make ci` (run by `.ci/run`). It needs the machine's `signof
 - `make deep-paths` reports the stage budgets of the two deepest clk_core paths from a build's databases.
 - `make signoff` runs, side by side, the whole sign-off of the base, the project's own checks (clock targets, floorplan, scan shift, four-state reset simulation, the stricter antenna deck), the ECO revision's sign-off and checks, both revisions' views, and the picture on the RTL and on each final netlist. `make signoff SIGNOFF_ARGS=--record` also renews `runs/signoff.csv`.
 - `make picture-placed` and `make picture-gds` draw the layout pictures.
-- `GRADE=150` on any of these targets works on the 150 MHz grade in `build/occ_150` and `build/occ_150_eco`, and `make grade-TARGET` does the same after `make grade-rtl`, which applies `grade_150/rtl.patch` to a copy of `rtl/`. `make signoff` runs the release's part (`make signoff-part`) and the grade's (`make signoff-150`) side by side, with each part's log and its start and end times in `build/signoff/logs/part_occ.log` and `part_occ_150.log`; each part also runs alone.
+- `GRADE=150` on any of these targets works on the 150 MHz grade in `build/occ_150` and `build/occ_150_eco`, and `make grade-TARGET` does the same after `make grade-rtl`, which applies `grade_150/rtl.patch` to a copy of `rtl/`. `make signoff` runs the release's part (`make signoff-part`) and the grade's (`make signoff-150`) side by side, with each part's log and its start and end times in `build/signoff/logs/part_occ.log` and `part_occ_150.log`; each part also runs alone. From a clean checkout the whole run took about 4 h 20 min, set by the release's part, and the grade's part alone about 3 h 14 min beside it (`runs/2026-12-25-clean-run.rst`).
 - `make census` lists every clk_core endpoint near the limit at 7.518 and 6.666 ns with the decomposition of each register pair's worst path.
