@@ -221,6 +221,6 @@ The committed SDC files are the same for both grades. They read the clk_core per
 Power
 -----
 
-The static IR-drop limit of 3% per rail is shared between the block and the chip's grid above it, since their drops add. The block's own drop is held to half of it (1.5%) and report it in the run records, so that the chip keeps the other half.
+The static IR-drop limit of 3% per rail is shared between the block and the chip's grid above it, since their drops add. We hold the block's own drop to half of it (1.5%) and report it in the run records, so that the chip keeps the other half.
 
-The block's drop is measured from the points where the chip's TopMetal2 straps cross its TopMetal1 pins. The points assume horizontal straps with one VDD and one VSS strap every 150 um, VSS half a pitch above VDD. A chip grid that is sparser than that must be checked against the block's own drop again. ``scripts/power_sources.tcl`` writes these points into ``signoff/occ.power.toml`` from the final database.
+The block's drop is measured from the points where the chip's TopMetal2 straps cross its TopMetal1 pins. We assume horizontal straps with one VDD and one VSS strap every 150 um, VSS half a pitch above VDD. A chip grid that is sparser than that must be checked against the block's own drop again. ``scripts/power_sources.tcl`` writes these points into ``signoff/occ.power.toml`` from the final database.

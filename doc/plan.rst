@@ -131,7 +131,7 @@ The sequencer carries every taken request down a 15-stage pipe with its kind (pr
 Deepest paths
 -------------
 
-The two deepest clk_core paths of the base lie in stages I and T, 27 and 31 cells deep with the launch flip-flop counted. At global route they are the worst clk_core paths after repair. They are split here by RTL function to see how much of the 7.518 ns period each part takes, so that a faster grade knows where to cut.
+The two deepest clk_core paths of the base lie in stages I and T, 27 and 31 cells deep with the launch flip-flop counted. At global route they are the worst clk_core paths after repair. We split them by RTL function to see how much of the 7.518 ns period each part takes, so that a faster grade knows where to cut.
 
 - Stage I, ``u_seq/iss_ctx[50]`` to ``u_candwin/pair_cand[24]``. The launch bit is ``qy`` of the issued context and the capture bit is bit 0 of the odd candidate. ``iss_ctx`` takes the raster position at the request edge R (stage Q), and ``pair_cand`` takes pair 0 at R+1. The path spans exactly stage I and crosses no other register.
 - Stage T, ``u_tester/align_cand[88]`` to ``u_tester/test_agree_prev[1]``. The launch bit is bit 2 of the horizontal component of lane 1, in the copy that is aligned with the gather output at R+5+k. The result is registered at R+6+k, so the path spans exactly stage T.

@@ -1,7 +1,7 @@
 Trial netlist at REACH 12, through detailed placement
 =====================================================
 
-The full-size RTL (REACH 12, nine SRAMs) was synthesized through ORFS and taken through the project's own floorplan, scan replacement, grid, global and detailed placement stages on the working tree of commit cb5b272. Figures are from the ideal-clock timing reports at the slow corner with scan flops, 5% derates and uncertainty.
+The full-size RTL (REACH 12, nine SRAMs) was synthesized through ORFS and taken through our own floorplan, scan replacement, grid, global and detailed placement stages on the working tree of commit cb5b272. Figures are from the ideal-clock timing reports at the slow corner with scan flops, 5% derates and uncertainty.
 
 Report lines::
 

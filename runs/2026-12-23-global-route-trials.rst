@@ -1,7 +1,7 @@
 Global route trials for closure
 ===============================
 
-The flow was changed at the causes that the first routed pass (commit 3258ec8) showed, and the placement and routing-resource choices were judged at global route before one detailed route. Every trial started from the same synthesized netlist and ran at 6 threads. Global placement, detailed placement and the tree are repeatable at that count: the commit 3fe4144 build gave byte-identical ``global_place.odb``, ``placed.odb`` and ``cts.odb`` to the trial that it copies.
+We changed the flow at the causes that the first routed pass (commit 3258ec8) showed, and judged the placement and routing-resource choices at global route before one detailed route. Every trial started from the same synthesized netlist and ran at 6 threads. Global placement, detailed placement and the tree are repeatable at that count: the commit 3fe4144 build gave byte-identical ``global_place.odb``, ``placed.odb`` and ``cts.odb`` to the trial that it copies.
 
 Changes common to every trial
 -----------------------------
@@ -32,9 +32,9 @@ Adjustments are the reductions on Metal2, Metal3 and Metal4/Metal5 (the last is 
 
 A wire limit of 400 um was the first one tried, from a ``sg13g2_buf_2`` at the slow corner, whose output slew is 0.25 ns over 400 um of wire. It made ``repair_design`` after the tree put 6,889 buffers on 3,019 nets (7,728 on 3,150 at 0.42), most of them on the window-to-gather nets inside the crowded region. Global route then needed far more iterations to clear overflow, and B3, the one that finished, had 12% more wire and 0.6 ns less slack than A5. At 1000 um (``buf_2`` 0.57 ns, ``buf_1`` 1.13 ns, both within half of the kit's 2.5 ns limit) the tree stage added 164 buffers on 105 nets. The SRAM diodes were not the cause: B4 lacked them and still did not converge.
 
-Density 0.42 spread the window and gather cells further and cost 0.14 ns at the tree against 0.50. 0.50 was kept.
+Density 0.42 spread the window and gather cells further and cost 0.14 ns at the tree against 0.50. We kept 0.50.
 
-The higher layer reductions of B5 moved 9% of the Metal2 and Metal3 demand up (Metal2 191,604 against 211,444, Metal3 297,895 against 328,403), which is what the router's markers needed. But ``repair_design`` at global route sat for over 20 minutes in the incremental router and the route after it ended in GRT-0232. The first pass's reductions were kept.
+The higher layer reductions of B5 moved 9% of the Metal2 and Metal3 demand up (Metal2 191,604 against 211,444, Metal3 297,895 against 328,403), which is what the router's markers needed. But ``repair_design`` at global route sat for over 20 minutes in the incremental router and the route after it ended in GRT-0232. We kept the first pass's reductions.
 
 ::
 

@@ -1,7 +1,7 @@
 Census at 150 MHz
 =================
 
-This run lists every clk_core endpoint of the release layout that fails at the 150 MHz grade's 6.666 ns, before any RTL change, and takes apart the worst path of each register pair. An endpoint is listed when its setup slack is under +1.05 ns at 7.518 ns, which is under +0.198 ns at 6.666 ns. The list covers flip-flop data pins, clock-gate enables (``GATE`` of ``sg13g2_slgcp_1``), recovery at the asynchronous resets and the SRAM input pins.
+We listed every clk_core endpoint of the release layout that fails at the 150 MHz grade's 6.666 ns, before any RTL change, and took apart the worst path of each register pair. An endpoint is listed when its setup slack is under +1.05 ns at 7.518 ns, which is under +0.198 ns at 6.666 ns. The list covers flip-flop data pins, clock-gate enables (``GATE`` of ``sg13g2_slgcp_1``), recovery at the asynchronous resets and the SRAM input pins.
 
 Run
 ---

@@ -1,7 +1,7 @@
 Deepest paths
 =============
 
-This run takes apart the two deepest clk_core paths of the base, ``u_seq/iss_ctx`` to ``u_candwin/pair_cand`` (stage I) and ``u_tester/align_cand`` to ``u_tester/test_agree_prev`` (stage T), at the slow corner. The aim was to record where a faster grade must cut. The stage tables and what they show are in ``doc/plan.rst`` (Deepest paths). This note keeps the run and its report lines.
+We took apart the two deepest clk_core paths of the base, ``u_seq/iss_ctx`` to ``u_candwin/pair_cand`` (stage I) and ``u_tester/align_cand`` to ``u_tester/test_agree_prev`` (stage T), at the slow corner. The aim was to record where a faster grade must cut. The stage tables and what they show are in ``doc/plan.rst`` (Deepest paths). This note keeps the run and its report lines.
 
 ``make deep-paths BUILD_DIR=<release build>/occ DEEP_PATHS_OUT=<own folder>`` ran at commit b1df8e7 on the release run's build of dc35e34 in 107 s. Each view is read through ``flow/open.tcl`` and ``constraints/occ.sdc``. The global-route view uses the router's parasitics with the 1.30 wire scale. The routed view uses ``antenna.odb`` with ``routed.spef.slow``, and the final view uses ``final/occ.odb`` with ``occ.spef.slow``, both at the 1.12 factor. The sessions reproduce the stages' own worst slack::
 

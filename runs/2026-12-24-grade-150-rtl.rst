@@ -16,7 +16,7 @@ Changes
 
 The SRAM paths (``read_enable`` to ``A_WEN`` with two delay cells, ``A_DOUT`` to ``read_data``) and the clock-gate enables were left to the flow. The grade clocks each SRAM one tree level above the leaf of its read registers (``sram_clock_feed_level`` in ``grade_150/settings.tcl``).
 
-The locked bench was run to check that the grade keeps the block's behaviour. With ``tb/run.sh all`` at REACH 8, every log line of the twelve runs on the RTL of commit 8ea9693 came out the same as on the frozen RTL, the flag counts of the underrun zones included, apart from the simulator's own lines.
+We checked on the locked bench that the grade keeps the block's behaviour. With ``tb/run.sh all`` at REACH 8, every log line of the twelve runs on the RTL of commit 8ea9693 came out the same as on the frozen RTL, the flag counts of the underrun zones included, apart from the simulator's own lines.
 
 REACH 12 and 16
 ---------------
@@ -53,12 +53,12 @@ The stage reports of the trials named the paths::
 
 - The chain of 31 rebuffer cells on the loader's ``advance`` net was left by ``repair_timing`` at the placement. The same path read +0.094 ns before the repair. The grade removes such chains of 4 or more cells after the repairs at the placement and the tree and repairs again without buffering (``flow/rebuffer_chains.tcl``, ``rebuffer_chain_length``).
 - In the third trial the worst path crossed from the window's valid flops to the loader on two ``nand4_1`` nets of 134 and 81 fF, with slews of 2.4 and 1.0 ns, and the window flops were clocked 0.38 ns after the loader's. Reducing inside the window moved the 45 bits' AND tree beside the flops.
-- At commit 8ea9693 only one endpoint fails at the placement and at the tree. ``u_ingest/busy`` predicts ``ingest_ready`` from each loader's ``read_enable_next``, and at the tree that path ends in two ``nand3_1`` cells driving 112 and 71 fF (1.25 and 0.89 ns), which the repair without buffering left. Every other endpoint has at least 0.000 ns at the placement and +0.013 ns at the tree. The RTL was frozen here, and this path was left to the repairs at global route and on the routed database.
+- At commit 8ea9693 only one endpoint fails at the placement and at the tree. ``u_ingest/busy`` predicts ``ingest_ready`` from each loader's ``read_enable_next``, and at the tree that path ends in two ``nand3_1`` cells driving 112 and 71 fF (1.25 and 0.89 ns), which the repair without buffering left. Every other endpoint has at least 0.000 ns at the placement and +0.013 ns at the tree. We froze the RTL here and left this path to the repairs at global route and on the routed database.
 
 Verification of the grade RTL
 -----------------------------
 
-The grade's function sign-off ran on its patched RTL (``build/occ_150/rtl``, ``grade_150/rtl.patch`` of commit 8ea9693) before and after a new ``late_row`` segment, with the same command both times::
+We ran the function sign-off of the grade on its patched RTL (``build/occ_150/rtl``, ``grade_150/rtl.patch`` of commit 8ea9693) before and after a new ``late_row`` segment, with the same command both times::
 
     signoff run signoff/occ_150.toml --only lock,design,bench,mutants,coverage -j 4 --out build/signoff/occ_150_function
 
@@ -78,12 +78,12 @@ One more mutant of the draw was proved equivalent in both runs (``~read_enable``
 Survivors
 ~~~~~~~~~
 
-Mutant 9 holds ``read_col[col] && win_valid[col][row]`` of ``u_gather_prev_0`` at 1 for column slot 16 and row 0. Every read of row slot 0 (two rows up) through lane 0 of the previous field is then valid. Frame 2 of ``late_row`` makes a stale window entry beside a valid one only in the next field, so no run caught it. Segment 5 was added to ``late_row``, which is frame 2 mirrored into the previous field: a 24x42 frame at alpha 255 with the negated pattern and previous-field rows 8, 18 and 28 held back in the same way. The mutant now fails ``late_row`` in the "either" zone, where an unflagged result must match the model::
+Mutant 9 holds ``read_col[col] && win_valid[col][row]`` of ``u_gather_prev_0`` at 1 for column slot 16 and row 0. Every read of row slot 0 (two rows up) through lane 0 of the previous field is then valid. Frame 2 of ``late_row`` makes a stale window entry beside a valid one only in the next field, so no run caught it. We added segment 5 to ``late_row``, which is frame 2 mirrored into the previous field: a 24x42 frame at alpha 255 with the negated pattern and previous-field rows 8, 18 and 28 held back in the same way. The mutant now fails ``late_row`` in the "either" zone, where an unflagged result must match the model::
 
     request 1944 at cycle 17052 (frame 0 position 1944, either): expected 040000107580, got 0200000f9780
     request 2904 at cycle 24732 (frame 0 position 2904, either): expected 040000100780, got 020000107580
 
-The same fault was also tried on copies of the grade RTL outside the repository, in each previous-field gather port and at row slots 0 and 1. All four copies pass the committed ``late_row`` and fail with segment 5. The segment adds 4,032 requests, and ``late_row`` now takes 1.3 s of the 5.2 s of all twelve runs. The release's bench passes it as well (``signoff run signoff/occ.toml --only lock,design,bench``, 16 of 16).
+We also tried the same fault on copies of the grade RTL outside the repository, in each previous-field gather port and at row slots 0 and 1. All four copies pass the committed ``late_row`` and fail with segment 5. The segment adds 4,032 requests, and ``late_row`` now takes 1.3 s of the 5.2 s of all twelve runs. The release's bench passes it as well (``signoff run signoff/occ.toml --only lock,design,bench``, 16 of 16).
 
 Mutants 11 and 25 are equivalent, although the prover did not decide them within its time:
 

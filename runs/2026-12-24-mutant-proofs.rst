@@ -1,7 +1,7 @@
 Formal proofs of the grade's mutants 11 and 25, and the late_word miss
 ======================================================================
 
-The 150 MHz grade's mutant run leaves mutants 11 and 25 as survivors. Its prover, ABC with a 20 s limit, did not decide either one. ``grade_150/prove/run.sh`` (``make grade-prove``) proves properties of the grade's RTL, ``build/occ_150/rtl``, which is the frozen RTL with ``grade_150/rtl.patch`` applied at commit b28d5e0. CI runs it in the grade's lane. It uses sby, yosys 0.69 with its built-in ``read_slang``, and smtbmc with yices 2.7.0. Each proof is by k-induction, and the strengthening invariants are asserted and proved together with the property. A cover task for each proof shows that the property's condition is reached. The script fails on any result other than the expected one, so an undecided or timed-out proof also fails the run.
+The 150 MHz grade's mutant run leaves mutants 11 and 25 as survivors. Its prover, ABC with a 20 s limit, did not decide either one. We wrote ``grade_150/prove/run.sh`` (``make grade-prove``), which proves properties of the grade's RTL, ``build/occ_150/rtl``, which is the frozen RTL with ``grade_150/rtl.patch`` applied at commit b28d5e0. CI runs it in the grade's lane. It uses sby, yosys 0.69 with its built-in ``read_slang``, and smtbmc with yices 2.7.0. Each proof is by k-induction, and the strengthening invariants are asserted and proved together with the property. A cover task for each proof shows that the property's condition is reached. The script fails on any result other than the expected one, so an undecided or timed-out proof also fails the run.
 
 Mutant 11 holds ``row_above[0]`` of the row bounds at 0. ``bounds.sby`` proves on ``occ_seq`` and ``occ_ingest``, connected as in ``occ``, that this bit is 0 whenever ``iss_valid`` is high. It also proves that the bit is 0 at every cycle while no configuration error is set. The ingest's inputs from the loaders are free at every edge. These are ``slot_release`` and ``read_enable_next``, with ``read_enable`` taken as its register as in ``occ_loader``. Free inputs cover every sequence that the loaders can drive. The pins of ``occ`` are also free, and the core reset is low in the first cycle and free after it. The ingest's own assertion on its holding register is not part of the proof. The 24 invariants state that:
 
@@ -68,7 +68,7 @@ Late configuration word
 
 The third step of mutant 25 is not proved, and it does not hold in every case. It would show that an issue at block row 0 reads only columns that were staged with rows 1 and 2 alike. The loader clamps a column's rows with the height of the size entry that it reads when it steps there, and the loaders run ahead of the raster into the next frame. Size entries 2 and 3 are 0 from the reset until words 1 and 2 are taken. If frame 1's word is taken while the raster is on frame 1's last centre, the first columns of frame 2 get rows 0, 0, 255, 255 and 255, and the reload at the frame start fills column 0 with the rows of column ``LEAD``.
 
-This is the case ``late_word`` in ``model/gen_cases.py``. It has three 16x4 frames from ``short_frames``, requests 16 cycles apart over frames 0 and 1 from cycle 800, frame 1's word offered 6 cycles after the request of frame 1 position 254, a pause of 1500 cycles, and frame 2's requests 8 cycles apart. The generator places frame 2's first 40 requests in the must-not-flag zone. Every other run keeps a late word 200 cycles before its frame's end, and ``late_word`` sets that margin to 0. Both the grade's RTL and the release's RTL flag frame 2 positions 0 to 4 (``make late-word``, ``make grade-late-word``)::
+We turned this into a case, ``late_word`` in ``model/gen_cases.py``. It has three 16x4 frames from ``short_frames``, requests 16 cycles apart over frames 0 and 1 from cycle 800, frame 1's word offered 6 cycles after the request of frame 1 position 254, a pause of 1500 cycles, and frame 2's requests 8 cycles apart. The generator places frame 2's first 40 requests in the must-not-flag zone. Every other run keeps a late word 200 cycles before its frame's end, and ``late_word`` sets that margin to 0. Both the grade's RTL and the release's RTL flag frame 2 positions 0 to 4 (``make late-word``, ``make grade-late-word``)::
 
     +test=late_word                          BENCH FAIL    0.13 s  build/occ/late_word/logs/test.late_word.log
     underrun zone must flag: 256 results, 256 flagged

@@ -1,7 +1,7 @@
 Full picture run
 ================
 
-Five consecutive 1920x1080 frames were played through the RTL and through the final netlists of both revisions of the dc35e34 release build (``build/occ/final/occ.v`` and ``build/occ_eco/final/occ.v``). The code is that of commit 75bf642. The run, its checks and its make targets are described in ``doc/verification.rst`` (Full picture).
+We ran five consecutive 1920x1080 frames through the RTL and through the final netlists of both revisions of the dc35e34 release build (``build/occ/final/occ.v`` and ``build/occ_eco/final/occ.v``). The code is that of commit 75bf642. The run, its checks and its make targets are described in ``doc/verification.rst`` (Full picture).
 
 Commands
 --------
@@ -41,7 +41,7 @@ Without load the RTL run took 47 s to generate and 45 s to simulate (commit 2373
 Netlist simulator
 -----------------
 
-Two set-ups were measured on the base netlist before choosing one.
+We measured two set-ups on the base netlist before choosing one.
 
 - Icarus 13 with the kit's tables, delayed pins tied and a 0.1 ns flop output delay, driven by a short player of the picture's case files outside the repository: 12,000 cycles in 97 s, about 124 cycles a second, or 11.6 hours for the 5,186,432 cycles of the picture. Icarus cannot compile the testbench (unpacked array initialisers).
 - Verilator 5.046 with the same models: the ``workload`` run passed in 360 s, about 142 cycles a second, or 10 hours for the picture. The profile shows the time in the active region, where Verilator evaluates the ``ihp_dff_r`` tables. Without the output delay it ran at about 500 cycles a second and failed the workload, with ``fab_out`` out of reset two edges early and results that differ from the model, so the tables race on the clock buffers.
