@@ -109,7 +109,7 @@ In the release the request path closed at +0.058 ns at 7.518 ns in the ECO revis
 - Releases are named by commit, and no claim here rests on a tag. Release 1.0 is commit 351cb75, which records the release run of dc35e34. Release 1.0.1 is commit 2ab69c9, which records the run of c551a29. On the release build, `signoff run signoff/occ.toml --release` and `signoff run signoff/occ_eco.toml --release`, each with its own `--out`, ended SIGNOFF PASS at c551a29 (30 and 31 checks passed, the comparison with `runs/signoff.csv` included), as they had at 1.0. In release mode sign-off's DRC runs without the kit's extra rules, which it leaves out of a release of over 10,000 cells (its note). Release 1.1 is commit 97a59af, which records the clean run of b28d5e0 with both grades signed off. Commit b77042d had first recorded the grade's sign-off on its stage-by-stage build.
 - Closed in 1.1: the 150 MHz grade in both revisions (SIGNOFF PASS for `occ_150` and `occ_150_eco`, above), one `make signoff` of every part from a clean clone (commit b28d5e0, `runs/2026-12-25-clean-run.rst`), formal proofs for the grade's mutant survivors 11 (proved) and 25 (two of three steps) in `grade_150/prove` (`make grade-prove`, in CI, `runs/2026-12-24-mutant-proofs.rst`), the census of the release at 6.666 ns (`runs/2026-12-24-census-150.rst`), the grade's RTL with the loader fix for REACH 14 to 16, the review rows SG1 to SG5 (`doc/design_review.rst`), the port budget check of each revision SDC (`eco/port_budgets.tcl`), a per-stage hold line over every path group, a cause for every net that an ECO round's router changed, and build folders named by commit in the records.
 - Open: nothing in `signoff/pending`. REACH 14 to 16 remain a limit of the release's RTL. A known miss in both grades: when a frame's configuration word is taken within about one request interval of the request for the frame's last position but one, the block flags the next frame's first five results as underrun though they must not be flagged. The case `late_word` shows it (`make late-word`, `make grade-late-word`, both failing, and CI's `late_word` step, which passes only while exactly those five results are flagged), and it is not in the sign-off bench list (`doc/verification.rst`, Known misses). No result played at REACH 8 or 12 was wrong without a flag. A reload that also resets the staged rows, tried on copies of the grade's RTL, passes the case, a sweep of the word's time and 88 variants with size changes, and leaves the twelve runs, the picture and the mutant verdicts unchanged (`runs/2026-12-24-mutant-proofs.rst`, `runs/2026-12-25-late-word-fix.rst`). It is not taken, because it would need a new build and sign-off of the grade and has had no timing run. At REACH 16 a late word before a 16-block-wide frame makes both the grade's RTL and the fixed copy give 218 results of zero without a flag. The built grade is REACH 8, so this limits the grade's RTL at REACH 16, where the twelve runs pass.
-- CI: `.ci/run` passed on commit ffc1c9b in a clean worktree with an empty HOME (`failed steps: none`, 12 passed: the release's six steps, the grade's lane of RTL, proofs, function with mutants and flow through global placement with early sign-off, the port budgets and the `late_word` known miss) in 978 s, while the clean run was in progress.
+- CI: `.ci/run` passed on the tree of commit fb81b5a (release 1.1 with its README) in a clean worktree with an empty HOME (`failed steps: none`, 12 passed: the release's six steps, the grade's lane of RTL, proofs, function with mutants and flow through global placement with early sign-off, the port budgets and the `late_word` known miss) in 1046 s, and on ffc1c9b in 978 s. The commits after fb81b5a change only records and documents.
 - Weaknesses: the netlist pictures run with zero delay, in two states, and with the kit's `ihp_dff_r` table replaced in the run copy by a nonblocking block that Icarus checks against it, because the table raced on the clock buffers and ran at about 140 cycles a second. The release's ECO rounds still read the SDC before the SPEF, and its ECO revision's final stage still times against the base's SDC, because the other order changes what those rounds repair; the grade's rounds and final stage use sign-off's order and SDC. The base's ECO rounds do not hold wires: in the grade their router changed 746 and 101 nets that it was not given, each named with a cause in the round's nets report (the release's rounds changed 1,072 and 214). The four-state reset simulation leaves `scan_out` unknown in `func` mode and does not check it. No result of the picture carries the label 11, which comes only with an error flag. In the grade two of 30 mutants survive. Mutant 11 is proved to change no issued read, and the step from no issue to no result was read from the RTL, not proved. For mutant 25 two of three steps are proved, and the third does not hold in every case (the late word above), where the mutant gives the same results as the RTL. The grade's second ECO round buffers weak gates that the first round's `repair_timing` could not fix, and its own `repair_timing` buffering stopped with RSZ-0074, so that round repairs setup by sizing alone.
 
 ## Use
