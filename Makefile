@@ -355,3 +355,6 @@ include eco/eco.mk
 
 # HAND-OFF VIEWS
 include flow/views.mk
+
+# LATE CONFIGURATION WORD, FUNCTIONAL ECO
+include eco/fix.mk
