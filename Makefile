@@ -250,20 +250,21 @@ power-sources: final
 check-antenna-strict: gds
 	scripts/check_antenna_strict.sh $(FINAL_GDS) $(BUILD_DIR)/antenna_strict
 
-# SIGNOFF_ARGS=--record renews runs/signoff.csv from this run. make signoff runs
-# the release's part (make signoff-part) and the 150 MHz grade's (make
-# signoff-150) side by side, each with its log and its start and end times in
-# build/signoff/logs/part_occ.log and part_occ_150.log. Each part
-# builds and checks both revisions and their hand-off views. Within a part the
-# base's sign-off and own checks, the ECO revision with its sign-off and views,
-# the base's views and the full picture on the RTL run side by side, each with
-# its log in build/signoff/logs (the grade's logs begin with occ_150_). Each
-# revision ends with the picture on its final netlist.
+# SIGNOFF_ARGS=--record renews runs/signoff.csv from this run. make signoff-1.1
+# signs off releases 1.0.1 and 1.1: it runs the release's part (make
+# signoff-part) and the 150 MHz grade's (make signoff-150) side by side, each with
+# its log and its start and end times in build/signoff/logs/part_occ.log and
+# part_occ_150.log. Each part builds and checks both revisions and their hand-off
+# views. Within a part the base's sign-off and own checks, the ECO revision with
+# its sign-off and views, the base's views and the full picture on the RTL run
+# side by side, each with its log in build/signoff/logs (the grade's logs begin
+# with occ_150_). Each revision ends with the picture on its final netlist. make
+# signoff signs off the four fixed layouts (eco/fix.mk).
 SIGNOFF_ARGS ?=
 SIGNOFF_LOGS := build/signoff/logs
 SIGNOFF_LOG := $(SIGNOFF_LOGS)/$(if $(GRADE),$(PART)_)
-.PHONY: signoff-part signoff-150 signoff-base signoff-eco
-signoff:
+.PHONY: signoff-1.1 signoff-part signoff-150 signoff-base signoff-eco
+signoff-1.1:
 	@mkdir -p $(SIGNOFF_LOGS); \
 	for part in occ:signoff-part occ_150:signoff-150; do \
 	  ( date -u +"part $${part%%:*} start %FT%TZ"; \

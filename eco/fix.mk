@@ -13,10 +13,12 @@ FIX_RTL_DIR := $(FIX_BUILD_DIR)/rtl
 FIX_RTL_FILES := $(shell python3 -c "import json; print(' '.join(json.load(open('$(FIX_DESIGN)'))['files']))")
 FIX_SYNTH := $(FIX_BUILD_DIR)/synth/occ.synth.v
 FIX_EDITS := eco/late_word.tcl
+FIX_CORES ?= 8
+FIX_OPENROAD := openroad -no_init -threads $(FIX_CORES) -exit
 FIX_SCRIPTS := flow/eco.tcl flow/macro_pins.tcl $(FIX_EDITS) eco/held_route.tcl $(OPEN_SCRIPTS)
 
 .PHONY: fix-rtl fix-synth fix-route fix-final fix-gds fix-eco-route fix-eco-final fix-eco-gds \
-  fix-late-word fix-bench fix-signoff fix-eco-signoff fix-check-start
+  fix-late-word fix-signoff fix-eco-signoff fix-check-start
 
 fix-rtl:
 	@BUILD_DIR=$(FIX_BUILD_DIR) $(STAGE) fix_rtl $(FIX_RTL_DIR)/occ.sv $(wildcard rtl/*.sv) $(FIX_PATCHES) eco/fix_rtl.sh -- \
@@ -32,11 +34,11 @@ fix-synth: fix-rtl
 fix-route: final fix-synth
 	@BUILD_DIR=$(FIX_BUILD_DIR) $(STAGE) fix $(FIX_BUILD_DIR)/fix.odb $(FINAL_DB) $(FIX_SYNTH) $(FIX_SCRIPTS) -- \
 	  env $(PERIOD_SETTING) ECO_SPEF_FIRST=1 ECO_INPUT_DB=$(FINAL_DB) ECO_OUTPUT_DB=$(FIX_BUILD_DIR)/fix.odb \
-	  ECO_SDC=$(SDC) ECO_EDITS=$(FIX_EDITS) $(ROUTE_OPENROAD) flow/eco.tcl
+	  ECO_SDC=$(SDC) ECO_EDITS=$(FIX_EDITS) $(FIX_OPENROAD) flow/eco.tcl
 
 fix-final: fix-route
 	@BUILD_DIR=$(FIX_BUILD_DIR) $(STAGE) final $(FIX_BUILD_DIR)/final/occ.odb $(FIX_BUILD_DIR)/fix.odb flow/final.tcl $(OPEN_SCRIPTS) -- \
-	  env $(PERIOD_SETTING) FINAL_INPUT_DB=$(FIX_BUILD_DIR)/fix.odb $(ROUTE_OPENROAD) flow/final.tcl
+	  env $(PERIOD_SETTING) FINAL_INPUT_DB=$(FIX_BUILD_DIR)/fix.odb $(FIX_OPENROAD) flow/final.tcl
 
 fix-gds: fix-final
 	@BUILD_DIR=$(FIX_BUILD_DIR) $(STAGE) gds $(FIX_BUILD_DIR)/final/occ.gds $(FIX_BUILD_DIR)/final/occ.odb flow/stream.sh -- \
@@ -45,11 +47,11 @@ fix-gds: fix-final
 fix-eco-route: eco-final fix-synth eco-sdc
 	@BUILD_DIR=$(FIX_ECO_BUILD_DIR) $(STAGE) fix $(FIX_ECO_BUILD_DIR)/fix.odb $(ECO_FINAL_DB) $(FIX_SYNTH) $(FIX_SCRIPTS) $(ECO_SDC) -- \
 	  env $(PERIOD_SETTING) ECO_SPEF_FIRST=1 ECO_INPUT_DB=$(ECO_FINAL_DB) ECO_OUTPUT_DB=$(FIX_ECO_BUILD_DIR)/fix.odb \
-	  ECO_SDC=$(ECO_SDC) ECO_EDITS=$(FIX_EDITS) $(ROUTE_OPENROAD) flow/eco.tcl
+	  ECO_SDC=$(ECO_SDC) ECO_EDITS=$(FIX_EDITS) $(FIX_OPENROAD) flow/eco.tcl
 
 fix-eco-final: fix-eco-route
 	@BUILD_DIR=$(FIX_ECO_BUILD_DIR) $(STAGE) final $(FIX_ECO_BUILD_DIR)/final/occ.odb $(FIX_ECO_BUILD_DIR)/fix.odb flow/final.tcl $(OPEN_SCRIPTS) $(ECO_SDC) -- \
-	  env $(PERIOD_SETTING) FINAL_INPUT_DB=$(FIX_ECO_BUILD_DIR)/fix.odb FINAL_SDC=$(ECO_SDC) $(ROUTE_OPENROAD) flow/final.tcl
+	  env $(PERIOD_SETTING) FINAL_INPUT_DB=$(FIX_ECO_BUILD_DIR)/fix.odb FINAL_SDC=$(ECO_SDC) $(FIX_OPENROAD) flow/final.tcl
 
 fix-eco-gds: fix-eco-final
 	@BUILD_DIR=$(FIX_ECO_BUILD_DIR) $(STAGE) gds $(FIX_ECO_BUILD_DIR)/final/occ.gds $(FIX_ECO_BUILD_DIR)/final/occ.odb flow/stream.sh -- \
@@ -68,9 +70,119 @@ fix-late-word: fix-rtl
 fix-check-start: final eco-final
 	@grep " build/$(PART)/final/occ.v\| build/$(PART)_eco/final/occ.v" runs/release-netlists.md5 | md5sum -c -
 
+# SIGN-OFF
+# Sign-off of each fixed layout, then the own checks of what it does not measure:
+# clocks, floorplan, kept wires, scan shift, the four-state reset run and the
+# stricter antenna deck, and for the ECO revision its pins and port slack. Every
+# step runs, and the target fails if any failed.
+FIX_CHECK_WIRES = @report=$(1)/reports/fix.nets.txt; \
+	test -f $$report || { echo "fix-check-wires: $$report is missing"; exit 1; }; \
+	kept=$$(grep -c '^kept_changed ' $$report); \
+	echo "fix-check-wires: $$kept kept nets with changed wires in $$report"; \
+	grep '^kept_changed ' $$report | head -20; \
+	test $$kept -eq 0
+
+.PHONY: fix-check-wires fix-eco-check-wires fix-own-checks fix-eco-own-checks fix-views fix-eco-views signoff-fix-part
+fix-check-wires: fix-route
+	$(call FIX_CHECK_WIRES,$(FIX_BUILD_DIR))
+
+fix-eco-check-wires: fix-eco-route
+	$(call FIX_CHECK_WIRES,$(FIX_ECO_BUILD_DIR))
+
+fix-own-checks: fix-gds
+	@status=0; \
+	python3 eco/frozen_except.py --check --name $(PART)_fix || status=1; \
+	$(MAKE) --no-print-directory fix-check-wires || status=1; \
+	CHECK_DB=$(FIX_BUILD_DIR)/final/occ.odb $(OPENROAD) scripts/check_clocks.tcl || status=1; \
+	CHECK_DB=$(FIX_BUILD_DIR)/final/occ.odb CHECK_NETLIST=$(FIX_SYNTH) $(OPENROAD) scripts/check_floorplan.tcl || status=1; \
+	BUILD_DIR=$(FIX_BUILD_DIR) scripts/scan_shift.sh $(FIX_BUILD_DIR)/final/occ.v || status=1; \
+	BUILD_DIR=$(FIX_BUILD_DIR) scripts/xcheck.sh $(FIX_BUILD_DIR)/final/occ.v || status=1; \
+	scripts/check_antenna_strict.sh $(FIX_BUILD_DIR)/final/occ.gds $(FIX_BUILD_DIR)/antenna_strict || status=1; \
+	exit $$status
+
+fix-eco-own-checks: fix-eco-gds
+	@status=0; \
+	python3 eco/frozen_except.py --check --name $(PART)_eco_fix || status=1; \
+	$(MAKE) --no-print-directory fix-eco-check-wires || status=1; \
+	CHECK_DB=$(FIX_ECO_BUILD_DIR)/final/occ.odb $(OPENROAD) scripts/check_clocks.tcl || status=1; \
+	CHECK_DB=$(FIX_ECO_BUILD_DIR)/final/occ.odb CHECK_BASE_DB=$(FINAL_DB) $(OPENROAD) scripts/check_eco_pins.tcl || status=1; \
+	PORT_DB=$(FIX_ECO_BUILD_DIR)/final/occ.odb PORT_SPEF=$(FIX_ECO_BUILD_DIR)/final/occ.spef \
+	  PORT_WORK=$(FIX_ECO_BUILD_DIR)/port_slack $(OPENROAD) eco/port_slack.tcl || status=1; \
+	PORT_NETLIST=$(FIX_SYNTH) PORT_SDC=eco/func.sdc $(PORT_BUDGETS) || status=1; \
+	BUILD_DIR=$(FIX_ECO_BUILD_DIR) scripts/scan_shift.sh $(FIX_ECO_BUILD_DIR)/final/occ.v || status=1; \
+	BUILD_DIR=$(FIX_ECO_BUILD_DIR) scripts/xcheck.sh $(FIX_ECO_BUILD_DIR)/final/occ.v || status=1; \
+	scripts/check_antenna_strict.sh $(FIX_ECO_BUILD_DIR)/final/occ.gds $(FIX_ECO_BUILD_DIR)/antenna_strict || status=1; \
+	exit $$status
+
+# Hand-off views of each fixed layout, in build/views/NAME.
+fix-views: fix-gds
+	@$(MAKE) --no-print-directory views check-views VIEWS_REVISION=base VIEWS_SOURCE=$(FIX_BUILD_DIR)/final \
+	  VIEWS_DIR=build/views/$(PART)_fix
+
+fix-eco-views: fix-eco-gds
+	@$(MAKE) --no-print-directory views check-views VIEWS_REVISION=eco VIEWS_SOURCE=$(FIX_ECO_BUILD_DIR)/final \
+	  VIEWS_DIR=build/views/$(PART)_eco_fix
+
+fix-signoff: fix-gds
+	@status=0; \
+	signoff run signoff/$(PART)_fix.toml -j $(FIX_SIGNOFF_CORES) --out build/signoff/$(PART)_fix $(SIGNOFF_ARGS) || status=1; \
+	$(MAKE) --no-print-directory -k fix-own-checks fix-views || status=1; \
+	$(MAKE) --no-print-directory picture-netlist NETLIST=$(FIX_BUILD_DIR)/final/occ.v RTL_FILES="$(FIX_RTL_FILES)" || status=1; \
+	exit $$status
+
+fix-eco-signoff: fix-eco-gds
+	@status=0; \
+	signoff run signoff/$(PART)_eco_fix.toml -j $(FIX_SIGNOFF_CORES) --out build/signoff/$(PART)_eco_fix $(SIGNOFF_ARGS) || status=1; \
+	$(MAKE) --no-print-directory -k fix-eco-own-checks fix-eco-views || status=1; \
+	$(MAKE) --no-print-directory picture-netlist NETLIST=$(FIX_ECO_BUILD_DIR)/final/occ.v RTL_FILES="$(FIX_RTL_FILES)" || status=1; \
+	exit $$status
+
+# One grade's part: both fixed layouts side by side, each with its log in
+# build/signoff/logs (FIXNAME.log).
+FIX_SIGNOFF_CORES ?= 4
+signoff-fix-part: fix-gds fix-eco-gds fix-check-start
+	@mkdir -p $(SIGNOFF_LOGS); \
+	$(MAKE) --no-print-directory fix-signoff >$(SIGNOFF_LOGS)/$(PART)_fix.log 2>&1 & base=$$!; \
+	$(MAKE) --no-print-directory fix-eco-signoff >$(SIGNOFF_LOGS)/$(PART)_eco_fix.log 2>&1 & eco=$$!; \
+	status=0; \
+	for job in $(PART)_fix:$$base $(PART)_eco_fix:$$eco; do \
+	  if wait $${job#*:}; then echo "signoff part $${job%%:*}: passed"; \
+	  else echo "signoff part $${job%%:*}: FAILED, see $(SIGNOFF_LOGS)/$${job%%:*}.log"; status=1; fi; \
+	done; \
+	grep -H "^SIGNOFF \|^CHECK VIEWS\|^fix-check-wires:\|^PASS port_budgets\|^PASS picture\|^FAIL picture" \
+	  $(SIGNOFF_LOGS)/$(PART)_fix.log $(SIGNOFF_LOGS)/$(PART)_eco_fix.log; \
+	exit $$status
+
+# BOTH GRADES
+# make signoff builds the released start layouts of both grades, the four fixed
+# layouts, and signs off the fixed ones with their own checks, views and
+# pictures. The two grades' parts run side by side, each with its log and its
+# start and end times in build/signoff/logs/part_occ_fix.log and
+# part_occ_150_fix.log. The released layouts' own sign-off is make signoff-1.1.
+.PHONY: signoff
+signoff:
+	@mkdir -p $(SIGNOFF_LOGS); \
+	for part in occ_fix:signoff-fix-part occ_150_fix:grade-signoff-fix-part; do \
+	  ( date -u +"part $${part%%:*} start %FT%TZ"; \
+	    $(MAKE) --no-print-directory $${part#*:}; rc=$$?; \
+	    date -u +"part $${part%%:*} end %FT%TZ status $$rc"; exit $$rc \
+	  ) >$(SIGNOFF_LOGS)/part_$${part%%:*}.log 2>&1 & \
+	  eval "pid_$${part%%:*}=$$!"; \
+	done; \
+	status=0; \
+	for part in occ_fix occ_150_fix; do \
+	  eval "pid=\$$pid_$$part"; \
+	  if wait $$pid; then echo "signoff part $$part: passed"; \
+	  else echo "signoff part $$part: FAILED, see $(SIGNOFF_LOGS)/part_$$part.log"; status=1; fi; \
+	  grep -H "^part \|^signoff part \|^SIGNOFF \|^CHECK VIEWS\|^fix-check-wires:\|^PASS port_budgets\|^PASS picture\|^FAIL picture\|: OK$$\|FAILED$$" \
+	    $(SIGNOFF_LOGS)/part_$$part.log; \
+	done; \
+	exit $$status
+
 # GRADE TARGETS
 FIX_TARGETS := fix-rtl fix-synth fix-route fix-final fix-gds fix-eco-route fix-eco-final fix-eco-gds \
-  fix-late-word fix-signoff fix-eco-signoff fix-check-start
+  fix-late-word fix-check-start fix-check-wires fix-eco-check-wires fix-own-checks fix-eco-own-checks \
+  fix-views fix-eco-views fix-signoff fix-eco-signoff signoff-fix-part
 .PHONY: $(addprefix grade-,$(FIX_TARGETS))
 $(addprefix grade-,$(FIX_TARGETS)): grade-%: grade-rtl
 	@$(MAKE) --no-print-directory $* GRADE=150

@@ -28,12 +28,17 @@ def cells(report):
 def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("--grade", help="speed grade, 150 for signoff/occ_150_eco.toml and build/occ_150_eco")
+    parser.add_argument("--name", help="a configuration and build folder of another round, such as occ_fix")
     parser.add_argument("--report", type=pathlib.Path)
     parser.add_argument("--config", type=pathlib.Path)
     parser.add_argument("--check", action="store_true", help="fail when the configuration differs")
     args = parser.parse_args()
     name = f"occ_{args.grade}_eco" if args.grade else "occ_eco"
-    args.report = args.report or ROOT / "build" / name / "reports" / "antenna.cells.txt"
+    stage = "antenna"
+    if args.name:
+        name = args.name
+        stage = "fix"
+    args.report = args.report or ROOT / "build" / name / "reports" / f"{stage}.cells.txt"
     args.config = args.config or ROOT / "signoff" / f"{name}.toml"
 
     names = cells(args.report)
