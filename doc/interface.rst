@@ -202,6 +202,15 @@ The windows read each row from the field buffers a fixed distance ahead of the r
 
 When the raster waits at the start of a frame, the block reloads the windows once the first three rows of every field have completed, so rows that arrive in the gap between frames serve the frame's first request. The reload takes at most ``8*(REACH + 2)`` cycles.
 
+A configuration word is late when the raster has entered its frame ``k`` before the word is taken. Frame ``k+1`` takes its size from this word, so the size of frame ``k+1`` is also unknown until then. The word must be taken before the raster reaches the end of frame ``k``, or the configuration error is set (see Configuration error). Taken in time, it leaves every result to the bounds above:
+
+- A result of frame ``k`` whose request edge is at or before the word's edge must carry the underrun flag.
+- A result of frame ``k`` taken in the 3 cycles after the word's edge may carry it.
+- From 4 cycles after the word's edge, a result of frame ``k`` may carry the flag only where the rows that it reads allow it.
+- No result of frame ``k+1`` or of a later frame may carry the flag because frame ``k``'s word was late. These results follow the bounds above as if the word had been taken on time, so the first ``4*REACH + 8`` results of frame ``k+1`` after a wait of ``16*(REACH + 2)`` cycles must not carry it once the conditions of ``B(n)`` hold.
+
+A late word never makes an unflagged result differ from the one computed above.
+
 Early requests
 ~~~~~~~~~~~~~~
 
