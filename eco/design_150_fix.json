@@ -34,7 +34,7 @@
     "plusargs": [
       "+test=workload",
       "+test=edges",
-      "+test=frames_eager",
+      "+test=frames_eager_late_word",
       "+test=frames_late",
       "+test=early",
       "+test=late_row",
@@ -43,8 +43,7 @@
       "+test=reset_fab",
       "+test=backpressure +seed=3",
       "+test=random_1 +seed=1",
-      "+test=random_2 +seed=2",
-      "+test=late_word"
+      "+test=random_2 +seed=2"
     ]
   },
   "spec": "doc/plan.rst",

@@ -1034,6 +1034,19 @@ MISSES = {
 }
 
 
+# FIXED PARTS
+# The fixed parts' bench list takes late_word, and sign-off takes twelve runs at
+# most, so there late_word's segment follows frames_eager's in one run, after a
+# core reset.
+def run_frames_eager_late_word(reach):
+    return run_frames_eager(reach) + run_late_word(reach)
+
+
+FIXED = {
+    "frames_eager_late_word": run_frames_eager_late_word,
+}
+
+
 RUNS = {
     "workload": run_workload,
     "edges": run_edges,
@@ -1076,7 +1089,7 @@ def generate(root, names, reach, frames=PICTURE_FRAMES, command=None):
             segments = run_picture(reach, frames)
             write_run(root / name, segments, command)
         else:
-            segments = {**RUNS, **MISSES}[name](reach)
+            segments = {**RUNS, **MISSES, **FIXED}[name](reach)
             write_run(root / name, segments)
         results[name] = segments
     return results
@@ -1118,12 +1131,12 @@ def main():
     parser = argparse.ArgumentParser(description="Write the bench cases of occ into tests/cases.")
     parser.add_argument("--check", action="store_true", help="regenerate into a temporary folder and compare")
     parser.add_argument("--cases", default=str(CASES), help="case folder to write or compare")
-    parser.add_argument("--runs", default=",".join([*RUNS, *MISSES]), help="comma-separated run names")
+    parser.add_argument("--runs", default=",".join([*RUNS, *MISSES, *FIXED]), help="comma-separated run names")
     parser.add_argument("--figures", action="store_true", help="print the per-run counts as an RST table")
     parser.add_argument("--frames", type=int, default=PICTURE_FRAMES, help="frames of the picture run")
     arguments = parser.parse_args()
     names = arguments.runs.split(",")
-    unknown = [name for name in names if name not in RUNS and name not in MISSES and name != "picture"]
+    unknown = [name for name in names if name not in RUNS and name not in MISSES and name not in FIXED and name != "picture"]
     if unknown:
         print(f"error: unknown run {', '.join(unknown)}", file=sys.stderr)
         return 2
