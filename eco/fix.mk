@@ -13,7 +13,8 @@ FIX_RTL_DIR := $(FIX_BUILD_DIR)/rtl
 FIX_RTL_FILES := $(shell python3 -c "import json; print(' '.join(json.load(open('$(FIX_DESIGN)'))['files']))")
 FIX_SYNTH := $(FIX_BUILD_DIR)/synth/occ.synth.v
 FIX_EDITS := eco/late_word.tcl
-FIX_CORES ?= 8
+FIX_ANTENNA_EDITS := eco/late_word_antenna.tcl
+FIX_CORES ?= 6
 FIX_OPENROAD := openroad -no_init -threads $(FIX_CORES) -exit
 FIX_SCRIPTS := flow/eco.tcl flow/macro_pins.tcl $(FIX_EDITS) eco/held_route.tcl $(OPEN_SCRIPTS)
 
@@ -34,11 +35,14 @@ fix-synth: fix-rtl
 fix-route: final fix-synth
 	@BUILD_DIR=$(FIX_BUILD_DIR) $(STAGE) fix $(FIX_BUILD_DIR)/fix.odb $(FINAL_DB) $(FIX_SYNTH) $(FIX_SCRIPTS) -- \
 	  env $(PERIOD_SETTING) ECO_SPEF_FIRST=1 ECO_INPUT_DB=$(FINAL_DB) ECO_OUTPUT_DB=$(FIX_BUILD_DIR)/fix.odb \
-	  ECO_SDC=$(SDC) ECO_EDITS=$(FIX_EDITS) $(FIX_OPENROAD) flow/eco.tcl
+	  ECO_SDC=$(SDC) ECO_EDITS=$(FIX_EDITS) ECO_ANTENNA_ROUNDS=0 $(FIX_OPENROAD) flow/eco.tcl
+	@BUILD_DIR=$(FIX_BUILD_DIR) $(STAGE) fix_antenna $(FIX_BUILD_DIR)/fix_antenna.odb $(FIX_BUILD_DIR)/fix.odb $(FIX_ANTENNA_EDITS) $(FIX_SCRIPTS) -- \
+	  env $(PERIOD_SETTING) ECO_SPEF_FIRST=1 ECO_INPUT_DB=$(FIX_BUILD_DIR)/fix.odb ECO_OUTPUT_DB=$(FIX_BUILD_DIR)/fix_antenna.odb \
+	  ECO_SDC=$(SDC) ECO_EDITS=$(FIX_ANTENNA_EDITS) $(FIX_OPENROAD) flow/eco.tcl
 
 fix-final: fix-route
-	@BUILD_DIR=$(FIX_BUILD_DIR) $(STAGE) final $(FIX_BUILD_DIR)/final/occ.odb $(FIX_BUILD_DIR)/fix.odb flow/final.tcl $(OPEN_SCRIPTS) -- \
-	  env $(PERIOD_SETTING) FINAL_INPUT_DB=$(FIX_BUILD_DIR)/fix.odb $(FIX_OPENROAD) flow/final.tcl
+	@BUILD_DIR=$(FIX_BUILD_DIR) $(STAGE) final $(FIX_BUILD_DIR)/final/occ.odb $(FIX_BUILD_DIR)/fix_antenna.odb flow/final.tcl $(OPEN_SCRIPTS) -- \
+	  env $(PERIOD_SETTING) FINAL_INPUT_DB=$(FIX_BUILD_DIR)/fix_antenna.odb $(FIX_OPENROAD) flow/final.tcl
 
 fix-gds: fix-final
 	@BUILD_DIR=$(FIX_BUILD_DIR) $(STAGE) gds $(FIX_BUILD_DIR)/final/occ.gds $(FIX_BUILD_DIR)/final/occ.odb flow/stream.sh -- \
@@ -47,11 +51,14 @@ fix-gds: fix-final
 fix-eco-route: eco-final fix-synth eco-sdc
 	@BUILD_DIR=$(FIX_ECO_BUILD_DIR) $(STAGE) fix $(FIX_ECO_BUILD_DIR)/fix.odb $(ECO_FINAL_DB) $(FIX_SYNTH) $(FIX_SCRIPTS) $(ECO_SDC) -- \
 	  env $(PERIOD_SETTING) ECO_SPEF_FIRST=1 ECO_INPUT_DB=$(ECO_FINAL_DB) ECO_OUTPUT_DB=$(FIX_ECO_BUILD_DIR)/fix.odb \
-	  ECO_SDC=$(ECO_SDC) ECO_EDITS=$(FIX_EDITS) $(FIX_OPENROAD) flow/eco.tcl
+	  ECO_SDC=$(ECO_SDC) ECO_EDITS=$(FIX_EDITS) ECO_ANTENNA_ROUNDS=0 $(FIX_OPENROAD) flow/eco.tcl
+	@BUILD_DIR=$(FIX_ECO_BUILD_DIR) $(STAGE) fix_antenna $(FIX_ECO_BUILD_DIR)/fix_antenna.odb $(FIX_ECO_BUILD_DIR)/fix.odb $(FIX_ANTENNA_EDITS) $(FIX_SCRIPTS) $(ECO_SDC) -- \
+	  env $(PERIOD_SETTING) ECO_SPEF_FIRST=1 ECO_INPUT_DB=$(FIX_ECO_BUILD_DIR)/fix.odb ECO_OUTPUT_DB=$(FIX_ECO_BUILD_DIR)/fix_antenna.odb \
+	  ECO_SDC=$(ECO_SDC) ECO_EDITS=$(FIX_ANTENNA_EDITS) $(FIX_OPENROAD) flow/eco.tcl
 
 fix-eco-final: fix-eco-route
-	@BUILD_DIR=$(FIX_ECO_BUILD_DIR) $(STAGE) final $(FIX_ECO_BUILD_DIR)/final/occ.odb $(FIX_ECO_BUILD_DIR)/fix.odb flow/final.tcl $(OPEN_SCRIPTS) $(ECO_SDC) -- \
-	  env $(PERIOD_SETTING) FINAL_INPUT_DB=$(FIX_ECO_BUILD_DIR)/fix.odb FINAL_SDC=$(ECO_SDC) $(FIX_OPENROAD) flow/final.tcl
+	@BUILD_DIR=$(FIX_ECO_BUILD_DIR) $(STAGE) final $(FIX_ECO_BUILD_DIR)/final/occ.odb $(FIX_ECO_BUILD_DIR)/fix_antenna.odb flow/final.tcl $(OPEN_SCRIPTS) $(ECO_SDC) -- \
+	  env $(PERIOD_SETTING) FINAL_INPUT_DB=$(FIX_ECO_BUILD_DIR)/fix_antenna.odb FINAL_SDC=$(ECO_SDC) $(FIX_OPENROAD) flow/final.tcl
 
 fix-eco-gds: fix-eco-final
 	@BUILD_DIR=$(FIX_ECO_BUILD_DIR) $(STAGE) gds $(FIX_ECO_BUILD_DIR)/final/occ.gds $(FIX_ECO_BUILD_DIR)/final/occ.odb flow/stream.sh -- \
@@ -64,6 +71,39 @@ fix-late-word: fix-rtl
 	RTL_FILES="$(FIX_RTL_FILES)" BENCH_OUT=$(FIX_BUILD_DIR)/late_word tb/run.sh late_word | tee $(FIX_BUILD_DIR)/late_word/run.txt; \
 	grep -q " BENCH PASS " $(FIX_BUILD_DIR)/late_word/run.txt
 
+# The late word sweep and size variants at REACH 8 and 12, the twelve runs at
+# each REACH of the grade's range (the release's RTL is held to 8 to 13), and the
+# five-frame picture on the fixed RTL.
+FIX_REACHES := 8 12 $(if $(GRADE),16)
+.PHONY: fix-sweep fix-reach-runs fix-picture fix-function
+fix-sweep: fix-rtl
+	@status=0; \
+	for reach in 8 12; do \
+	  scripts/late_word_sweep.sh $(FIX_RTL_DIR) $$reach $(FIX_BUILD_DIR)/late_word_sweep_$$reach | tail -n 4 || status=1; \
+	done; \
+	exit $$status
+
+fix-reach-runs: fix-rtl
+	@status=0; \
+	for reach in $(FIX_REACHES); do \
+	  scripts/reach_runs.sh $(FIX_RTL_DIR) $$reach $(FIX_BUILD_DIR)/reach_runs_$$reach | tail -n 3 || status=1; \
+	done; \
+	exit $$status
+
+fix-picture: fix-rtl
+	@$(MAKE) --no-print-directory picture RTL_FILES="$(FIX_RTL_FILES)" PICTURE_OUT="--out build/picture/$(PART)_fix_frames$(PICTURE_FRAMES)"
+
+fix-function: fix-rtl fix-synth
+	signoff run signoff/$(PART)_fix.toml --only lock,design,bench,mutants,coverage -j 4 --out build/signoff/$(PART)_fix_function
+
+# LAYOUT PICTURE
+# The fixed base's routed GDS with the round's new cells marked.
+.PHONY: fix-picture-gds
+fix-picture-gds: fix-gds
+	PICTURE_GDS=$(FIX_BUILD_DIR)/final/occ.gds PICTURE_DEF=$(FIX_BUILD_DIR)/final/occ.def \
+	  PICTURE_CELLS=$(FIX_BUILD_DIR)/reports/fix.cells.txt PICTURE_LYP=$(FLOW_HOME)/platforms/ihp-sg13g2/sg13g2.lyp \
+	  PICTURE_PNG=$(FIX_BUILD_DIR)/routed.png klayout -zz -r eco/picture_fix.py
+
 # START NETLISTS
 # The start databases must be the released ones: their final netlists are
 # compared with the checksums in runs/release-netlists.md5.
@@ -75,12 +115,15 @@ fix-check-start: final eco-final
 # clocks, floorplan, kept wires, scan shift, the four-state reset run and the
 # stricter antenna deck, and for the ECO revision its pins and port slack. Every
 # step runs, and the target fails if any failed.
-FIX_CHECK_WIRES = @report=$(1)/reports/fix.nets.txt; \
-	test -f $$report || { echo "fix-check-wires: $$report is missing"; exit 1; }; \
-	kept=$$(grep -c '^kept_changed ' $$report); \
-	echo "fix-check-wires: $$kept kept nets with changed wires in $$report"; \
-	grep '^kept_changed ' $$report | head -20; \
-	test $$kept -eq 0
+FIX_CHECK_WIRES = @status=0; \
+	for report in $(1)/reports/fix.nets.txt $(1)/reports/fix_antenna.nets.txt; do \
+	  test -f $$report || { echo "fix-check-wires: $$report is missing"; status=1; continue; }; \
+	  kept=$$(grep -c '^kept_changed ' $$report); \
+	  echo "fix-check-wires: $$kept kept nets with changed wires in $$report"; \
+	  grep '^kept_changed ' $$report | head -20; \
+	  test $$kept -eq 0 || status=1; \
+	done; \
+	exit $$status
 
 .PHONY: fix-check-wires fix-eco-check-wires fix-own-checks fix-eco-own-checks fix-views fix-eco-views signoff-fix-part
 fix-check-wires: fix-route
@@ -137,20 +180,23 @@ fix-eco-signoff: fix-eco-gds
 	$(MAKE) --no-print-directory picture-netlist NETLIST=$(FIX_ECO_BUILD_DIR)/final/occ.v RTL_FILES="$(FIX_RTL_FILES)" || status=1; \
 	exit $$status
 
-# One grade's part: both fixed layouts side by side, each with its log in
-# build/signoff/logs (FIXNAME.log).
+# One grade's part: both fixed layouts and the fixed RTL's runs side by side,
+# each with its log in build/signoff/logs (NAME_fix.log, NAME_eco_fix.log and
+# NAME_fix_rtl.log).
 FIX_SIGNOFF_CORES ?= 4
 signoff-fix-part: fix-gds fix-eco-gds fix-check-start
 	@mkdir -p $(SIGNOFF_LOGS); \
 	$(MAKE) --no-print-directory fix-signoff >$(SIGNOFF_LOGS)/$(PART)_fix.log 2>&1 & base=$$!; \
 	$(MAKE) --no-print-directory fix-eco-signoff >$(SIGNOFF_LOGS)/$(PART)_eco_fix.log 2>&1 & eco=$$!; \
+	$(MAKE) --no-print-directory -k fix-sweep fix-reach-runs fix-picture >$(SIGNOFF_LOGS)/$(PART)_fix_rtl.log 2>&1 & rtl=$$!; \
 	status=0; \
-	for job in $(PART)_fix:$$base $(PART)_eco_fix:$$eco; do \
+	for job in $(PART)_fix:$$base $(PART)_eco_fix:$$eco $(PART)_fix_rtl:$$rtl; do \
 	  if wait $${job#*:}; then echo "signoff part $${job%%:*}: passed"; \
 	  else echo "signoff part $${job%%:*}: FAILED, see $(SIGNOFF_LOGS)/$${job%%:*}.log"; status=1; fi; \
 	done; \
 	grep -H "^SIGNOFF \|^CHECK VIEWS\|^fix-check-wires:\|^PASS port_budgets\|^PASS picture\|^FAIL picture" \
 	  $(SIGNOFF_LOGS)/$(PART)_fix.log $(SIGNOFF_LOGS)/$(PART)_eco_fix.log; \
+	grep -H "^PASS\|^FAIL" $(SIGNOFF_LOGS)/$(PART)_fix_rtl.log; \
 	exit $$status
 
 # BOTH GRADES
@@ -182,7 +228,7 @@ signoff:
 # GRADE TARGETS
 FIX_TARGETS := fix-rtl fix-synth fix-route fix-final fix-gds fix-eco-route fix-eco-final fix-eco-gds \
   fix-late-word fix-check-start fix-check-wires fix-eco-check-wires fix-own-checks fix-eco-own-checks \
-  fix-views fix-eco-views fix-signoff fix-eco-signoff signoff-fix-part
+  fix-views fix-eco-views fix-signoff fix-eco-signoff signoff-fix-part fix-sweep fix-reach-runs fix-picture fix-function fix-picture-gds
 .PHONY: $(addprefix grade-,$(FIX_TARGETS))
 $(addprefix grade-,$(FIX_TARGETS)): grade-%: grade-rtl
 	@$(MAKE) --no-print-directory $* GRADE=150

@@ -29,19 +29,21 @@ def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("--grade", help="speed grade, 150 for signoff/occ_150_eco.toml and build/occ_150_eco")
     parser.add_argument("--name", help="a configuration and build folder of another round, such as occ_fix")
-    parser.add_argument("--report", type=pathlib.Path)
+    parser.add_argument("--report", type=pathlib.Path, action="append")
     parser.add_argument("--config", type=pathlib.Path)
     parser.add_argument("--check", action="store_true", help="fail when the configuration differs")
     args = parser.parse_args()
     name = f"occ_{args.grade}_eco" if args.grade else "occ_eco"
-    stage = "antenna"
+    stages = ["antenna"]
     if args.name:
         name = args.name
-        stage = "fix"
-    args.report = args.report or ROOT / "build" / name / "reports" / f"{stage}.cells.txt"
+        stages = ["fix", "fix_antenna"]
+    args.report = args.report or [ROOT / "build" / name / "reports" / f"{stage}.cells.txt" for stage in stages]
     args.config = args.config or ROOT / "signoff" / f"{name}.toml"
 
-    names = cells(args.report)
+    names = []
+    for report in args.report:
+        names += [name for name in cells(report) if name not in names]
     text = args.config.read_text()
     body = "".join(f'  "{name}",\n' for name in names)
     block = f"except = [\n{body}]" if names else "except = []"
@@ -50,7 +52,7 @@ def main():
         sys.exit(f"frozen_except: {args.config} holds {count} except lists, expected one")
     if args.check:
         if new != text:
-            sys.exit(f"frozen_except: the except list of {args.config} differs from {args.report}")
+            sys.exit(f"frozen_except: the except list of {args.config} differs from {', '.join(map(str, args.report))}")
     else:
         args.config.write_text(new)
     print(f"frozen_except: {len(names)} cells")

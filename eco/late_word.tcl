@@ -22,6 +22,8 @@ set late_word_rows 5
 set late_word_bits 8
 set late_word_reload_master sg13g2_nor2b_2
 set late_word_clear_master sg13g2_nor2b_1
+set late_word_trunk_master sg13g2_buf_16
+set late_word_buffer_master sg13g2_buf_8
 
 proc late_word_register {loader pattern} {
   set found {}
@@ -97,18 +99,31 @@ foreach loader $late_word_loaders {
   set reload_state [[late_word_pin $reload_done Q] getNet]
 
   # RELOAD TERM AND CLEAR GATES
-  # One reload gate for each staged row drives that row's eight clear gates, to
-  # stay within the fanout limit of 8.
+  # reload comes late in the cycle, and a row's flops spread over some 300 um.
+  # The reload gate and a trunk buffer stand beside reload_done, so that its D
+  # net gains one short load, and a buffer for each staged row drives that row's
+  # eight clear gates. With five reload gates on D, that net took 1.5 ns at the
+  # slow corner and the 133 MHz base missed setup by 0.80 ns. With the row
+  # buffers on the reload gate alone, the grade missed it by 0.66 ns.
+  set reload [late_word_cell $late_word_reload_master $loader/late_word_reload_gate [$reload_done getLocation]]
+  set reload_gate_net [late_word_net $loader/late_word_reload_gate_y]
+  [$reload findITerm A] connect $reload_state
+  [$reload findITerm B_N] connect $reload_next
+  [$reload findITerm Y] connect $reload_gate_net
+  set trunk [late_word_cell $late_word_trunk_master $loader/late_word_reload_trunk [$reload_done getLocation]]
+  set reload_net [late_word_net $loader/late_word_reload]
+  [$trunk findITerm A] connect $reload_gate_net
+  [$trunk findITerm X] connect $reload_net
+
   for {set row 0} {$row < $late_word_rows} {incr row} {
     set flops {}
     for {set bit 0} {$bit < $late_word_bits} {incr bit} {
       lappend flops [dict get $rows [expr {$row * $late_word_bits + $bit}]]
     }
-    set reload [late_word_cell $late_word_reload_master $loader/late_word_reload_gate_$row [late_word_centre $flops]]
-    set reload_net [late_word_net $loader/late_word_reload_$row]
-    [$reload findITerm A] connect $reload_state
-    [$reload findITerm B_N] connect $reload_next
-    [$reload findITerm Y] connect $reload_net
+    set buffer [late_word_cell $late_word_buffer_master $loader/late_word_reload_buffer_$row [late_word_centre $flops]]
+    set row_net [late_word_net $loader/late_word_reload_$row]
+    [$buffer findITerm A] connect $reload_net
+    [$buffer findITerm X] connect $row_net
 
     foreach flop $flops {
       regexp {stage_rows\\?\[([0-9]+)\\?\]} [$flop getName] -> index
@@ -116,12 +131,12 @@ foreach loader $late_word_loaders {
       set d_start [$d_pin getNet]
       set clear [late_word_cell $late_word_clear_master $loader/late_word_clear_gate_$index [$flop getLocation]]
       set d_net [late_word_net $loader/late_word_stage_rows_d_$index]
-      [$clear findITerm A] connect $reload_net
+      [$clear findITerm A] connect $row_net
       [$clear findITerm B_N] connect $d_start
       [$clear findITerm Y] connect $d_net
       $d_pin disconnect
       $d_pin connect $d_net
-      lappend late_word_table [list [$flop getName] [$clear getName] [$reload getName] [$d_start getName] [$d_net getName]]
+      lappend late_word_table [list [$flop getName] [$clear getName] [$buffer getName] [$d_start getName] [$d_net getName]]
     }
   }
 }
@@ -144,9 +159,39 @@ foreach inst $late_word_locked {
 }
 
 # The held route routes again every net whose Metal1 or Metal2 wire covers a new
-# cell. The grade's start keeps guides older than some nets' pins (its SRAM
-# outputs), which stops the detailed router (DRT-0218), so these nets are routed
-# globally here too. A pin taken off and put back marks a net for the router.
+# cell, from the guides that it keeps. The grade's start holds guides that miss
+# pins of some of those nets (its SRAM outputs, moved by its ECO rounds), which
+# stops the detailed router (DRT-0218), so such nets are routed globally here
+# too. A pin taken off and put back marks a net for the global router. Renewing
+# the guides of every net over the new cells instead left 218 markers after 14
+# iterations on the 133 MHz base, against none with the kept guides.
+proc late_word_guides_cover_pins {net} {
+  set boxes {}
+  foreach guide [$net getGuides] {
+    lappend boxes [$guide getBox]
+  }
+  set pins {}
+  foreach iterm [$net getITerms] {
+    lappend pins [$iterm getBBox]
+  }
+  foreach bterm [$net getBTerms] {
+    lappend pins [$bterm getBBox]
+  }
+  foreach pin $pins {
+    set covered 0
+    foreach box $boxes {
+      if {[$box xMin] <= [$pin xMax] && [$pin xMin] <= [$box xMax] && [$box yMin] <= [$pin yMax] && [$pin yMin] <= [$box yMax]} {
+        set covered 1
+        break
+      }
+    }
+    if {!$covered} {
+      return 0
+    }
+  }
+  return 1
+}
+
 set added {}
 foreach inst [$block getInsts] {
   if {[string match */late_word_* [$inst getName]]} {
@@ -157,24 +202,28 @@ set moved {}
 set resized {}
 set late_word_bins [held_cell_bins]
 set late_word_over 0
+set late_word_stale 0
 foreach net [$block getNets] {
   if {[$net isSpecial] || [$net getSigType] ni {SIGNAL CLOCK} || [$net getWire] eq "NULL"} {
     continue
   }
   if {[held_over_cells $net $late_word_bins]} {
-    set iterm [lindex [$net getITerms] 0]
-    $iterm disconnect
-    $iterm connect $net
     incr late_word_over
+    if {![late_word_guides_cover_pins $net]} {
+      set iterm [lindex [$net getITerms] 0]
+      $iterm disconnect
+      $iterm connect $net
+      incr late_word_stale
+    }
   }
 }
-puts "late_word: $late_word_over nets over the new cells routed globally again"
+puts "late_word: $late_word_over nets over the new cells, $late_word_stale of them with guides that miss a pin routed globally again"
 global_route -end_incremental -allow_congestion -congestion_iterations 3
 global_route -start_incremental -allow_congestion
 
 # CHANGE TABLE
 set fh [open $eco_prefix.late_word.txt w]
-puts $fh "register clear_gate reload_gate d_start_net d_net"
+puts $fh "register clear_gate row_buffer d_start_net d_net"
 foreach row $late_word_table {
   puts $fh [join $row " "]
 }
@@ -186,6 +235,6 @@ puts "late_word: [llength $late_word_table] staged row flops behind clear gates 
 # parasitics and no wire on the new nets, and the round's figures after the
 # route come from the extracted wires.
 foreach loader $late_word_loaders {
-  report_checks -path_delay max -through [get_pins $loader/late_word_reload_gate_0/Y] -format end -digits 3
-  report_checks -path_delay min -through [get_pins $loader/late_word_reload_gate_0/Y] -format end -digits 3
+  report_checks -path_delay max -through [get_pins $loader/late_word_reload_gate/Y] -format end -digits 3
+  report_checks -path_delay min -through [get_pins $loader/late_word_reload_gate/Y] -format end -digits 3
 }

@@ -33,9 +33,29 @@ grade_lane() {
   step grade_150_prove make grade-prove
   step grade_150_function signoff run signoff/occ_150.toml --only lock,design,bench,mutants -j 4 --out build/ci/signoff_150_function
   step grade_150_flow make grade-early-global
+  touch "$log_dir/grade_150_flow.done"
 }
 grade_lane >"$log_dir/grade_150.out" 2>&1 &
 grade_pid=$!
+
+# FIXED PARTS
+# The late word fix of both grades, beside the other lanes: the patched RTL, its
+# function sign-off with mutants and coverage, and the late word cases. Early
+# sign-off of the fixed configurations waits for the placed databases of the
+# release's flow step and the grade's lane, which the fixed layouts start from.
+fix_steps=(fix_rtl fix_cases fix_function fix_150_function fix_early fix_150_early)
+fix_lane() {
+  step fix_rtl make fix-rtl grade-fix-rtl
+  step fix_cases bash -c 'python3 model/late_word_cases.py --check && python3 model/late_word_cases.py --reach 12 --check'
+  step fix_function signoff run signoff/occ_fix.toml --only lock,design,bench,mutants,coverage -j 4 --out build/ci/signoff_fix_function
+  step fix_150_function signoff run signoff/occ_150_fix.toml --only lock,design,bench,mutants,coverage -j 4 --out build/ci/signoff_150_fix_function
+  while [ ! -f "$log_dir/flow.done" ] || [ ! -f "$log_dir/grade_150_flow.done" ]; do sleep 5; done
+  step fix_early signoff run signoff/occ_fix.toml --early build/occ/placed.odb -j 4 --out build/ci/early_fix
+  step fix_150_early signoff run signoff/occ_150_fix.toml --early build/occ_150/global_place.odb -j 4 --out build/ci/early_150_fix
+}
+rm -f "$log_dir/flow.done" "$log_dir/grade_150_flow.done"
+fix_lane >"$log_dir/fix.out" 2>&1 &
+fix_pid=$!
 
 # MODEL AND CASES
 step model_selftest python3 model/test_model.py
@@ -70,6 +90,7 @@ flow_with_listed_misses() {
   return $unlisted
 }
 step flow flow_with_listed_misses
+touch "$log_dir/flow.done"
 
 wait "$grade_pid"
 cat "$log_dir/grade_150.out"
@@ -114,6 +135,12 @@ late_word_listed() {
   return $status
 }
 step late_word late_word_listed
+
+wait "$fix_pid"
+cat "$log_dir/fix.out"
+for name in "${fix_steps[@]}"; do
+  grep -q "^[A-Z]* $name " "$results" || echo "FAIL $name (no result)" | tee -a "$results"
+done
 
 failures=$(awk '$1 == "FAIL" { print $2 }' "$results" | paste -sd ' ')
 passed=$(grep -c '^PASS ' "$results")
