@@ -6,7 +6,7 @@ import pya
 
 # NEW CELLS
 # The GDS carries no instance names, so the round's added cells are placed from
-# the final DEF and drawn as red squares over the layout.
+# the final DEF and drawn as black squares over the layout.
 added = []
 with open(os.environ["PICTURE_CELLS"]) as report:
     for line in report:
@@ -31,7 +31,7 @@ view.load_layer_props(os.environ["PICTURE_LYP"])
 cellview = view.cellview(0)
 layout = cellview.layout()
 marker = layout.layer(1000, 0, "eco_cells")
-half = int(float(os.environ.get("PICTURE_MARK_UM", "12")) * 500)
+half = int(float(os.environ.get("PICTURE_MARK_UM", "16")) * 500)
 for name in added:
     x, y = places[name]
     cellview.cell.shapes(marker).insert(pya.Box(x - half, y - half, x + half, y + half))
@@ -39,8 +39,8 @@ for name in added:
 node = pya.LayerPropertiesNode()
 node.source = "1000/0"
 node.name = "new cells"
-node.fill_color = 0xff0000
-node.frame_color = 0xff0000
+node.fill_color = 0x000000
+node.frame_color = 0x000000
 node.dither_pattern = 0
 view.insert_layer(view.end_layers(), node)
 view.max_hier()

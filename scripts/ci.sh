@@ -27,6 +27,7 @@ step() {
 # The grade's steps run beside the release's, with their output printed once
 # they are done: its patched RTL, its bench and mutants, and early sign-off on
 # its database after global placement.
+rm -f "$log_dir/flow.done" "$log_dir/grade_150_flow.done"
 grade_steps=(grade_150_rtl grade_150_prove grade_150_function grade_150_flow)
 grade_lane() {
   step grade_150_rtl make grade-rtl
@@ -53,7 +54,6 @@ fix_lane() {
   step fix_early signoff run signoff/occ_fix.toml --early build/occ/placed.odb -j 4 --out build/ci/early_fix
   step fix_150_early signoff run signoff/occ_150_fix.toml --early build/occ_150/global_place.odb -j 4 --out build/ci/early_150_fix
 }
-rm -f "$log_dir/flow.done" "$log_dir/grade_150_flow.done"
 fix_lane >"$log_dir/fix.out" 2>&1 &
 fix_pid=$!
 
