@@ -26,7 +26,7 @@ Vector DMA
 - Each frame's stream opens with a configuration word that also states the next frame's size. A change of picture size must therefore be known one frame ahead.
 - The rows of a frame should complete well ahead of the requests that read them. A result is guaranteed free of underrun when every row it reads completed ``4*REACH + 8`` requests before it (about 320 cycles at the full rate and ``REACH`` 8) while the requests come no more than 16 cycles apart. At a frame start after a gap, rows 0 to 2 of every field should complete ``16*(REACH+2)`` cycles (160) before the frame's first request.
 - The DMA may run ahead by up to six rows per field. ``ingest_ready`` then holds it back.
-- A configuration word that is taken within about one request interval of the request for the previous frame's last position but one can make the block flag the first five results of the frame after it as underrun, where ``interface.rst`` guarantees none (a known miss of both grades, ``verification.rst``). It was seen for the words of frames 1 and 2 after a core reset, whose next size entries are still empty, and not when the word of frame 3 or 4 came as late. No result was wrong, only flagged. The DMA should deliver each configuration word well before the previous frame's last requests, as in every other run, in which the word is in at least 200 cycles before that frame ends.
+- In releases 1.0.1 and 1.1, a configuration word that is taken within about one request interval of the request for the previous frame's last position but one can make the block flag the first five results of the frame after it as underrun, where ``interface.rst`` guarantees none (a known miss of both, ``verification.rst``). No result was wrong, only flagged. The fixed layouts of release 1.2 (below) follow ``interface.rst`` in that case. With the older layouts the DMA should deliver each configuration word well before the previous frame's last requests, as in every other run, in which the word is in at least 200 cycles before that frame ends.
 - After a bad configuration word the block takes and discards everything until a core reset, and flags every result with the configuration error. The DMA must not try to resynchronize without a reset.
 
 Interpolator
@@ -217,6 +217,30 @@ sign-off        ``occ``, ``occ_eco``                ``occ_150``, ``occ_150_eco``
 =============== =================================== ===================================================
 
 The committed SDC files are the same for both grades. They read the clk_core period from ``CORE_PERIOD_NS`` and fall back to 7.518 ns, so a top that reads ``constraints/func.sdc`` or ``eco/func.sdc`` for the 150 MHz grade must set that variable to 6.666 first. The views' ``sdc/func.sdc`` files are plain SDC with the period written in. The grade's netlist differs from the release's inside the block only. Its request port register (``u_seq/request``) is the only load of ``req_strobe``, which the top sees in the Liberty view as a setup arc to one flip-flop.
+
+Fixed layouts (release 1.2)
+~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Release 1.2 carries the loader fix for a late configuration word as a functional ECO on each of the four released layouts. The ports, pins, outline, clock tree, SRAMs and feedthrough registers of each fixed layout are those of the layout it starts from, and so are its budgets and SDC, so the top takes the fixed layout in the place of its start with no change of its own floorplan or constraints.
+
+=================== ========================= =============================== ======================= ==================================
+Fixed layout        Starts from               Netlist, GDS, database          Views (``make ...``)    SDC
+=================== ========================= =============================== ======================= ==================================
+``occ_fix``         ``occ`` (1.0.1 base)      ``build/occ_fix/final``         ``fix-views``           ``constraints/func.sdc``
+``occ_eco_fix``     ``occ_eco`` (1.0.1 ECO)   ``build/occ_eco_fix/final``     ``fix-eco-views``       ``eco/func.sdc``
+``occ_150_fix``     ``occ_150`` (1.1 base)    ``build/occ_150_fix/final``     ``grade-fix-views``     ``constraints/func.sdc``, 6.666 ns
+``occ_150_eco_fix`` ``occ_150_eco`` (1.1 ECO) ``build/occ_150_eco_fix/final`` ``grade-fix-eco-views`` ``eco/func.sdc``, 6.666 ns
+=================== ========================= =============================== ======================= ==================================
+
+The views go to ``build/views/NAME`` and are built and checked as those of the starts. The SDC files are the starts' own, and the 150 MHz grade's are read with ``CORE_PERIOD_NS`` at 6.666 as before.
+
+For the top's own ECO the block's netlist changes inside the three loaders alone. Each fixed layout adds 142 cells and removes, resizes and moves none:
+
+- In each of ``u_loader_prev``, ``u_loader_cur`` and ``u_loader_next``: ``late_word_reload_gate``, ``late_word_reload_trunk``, ``late_word_reload_buffer_0`` to ``_4`` and ``late_word_clear_gate_0`` to ``_39``, 47 cells named under the loader.
+- One antenna diode: ``ANTENNA_814`` in ``occ_fix``, ``ANTENNA_815`` in ``occ_eco_fix`` and ``ANTENNA_954`` in both of the grade's.
+- The D pins of the 120 flops ``u_loader_*/stage_rows[N]$_DFFE_*`` move from their start nets to the new ``late_word_stage_rows_d_N`` nets. The start D nets now end at the clear gates.
+
+``reports/fix.late_word.txt`` in each build folder lists every register with its clear gate, row buffer and both D nets. No port buffer and no clock-tree cell changes, and the Liberty views are written from each fixed layout's own database and SPEF.
 
 Power
 -----

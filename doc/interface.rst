@@ -211,6 +211,8 @@ A configuration word is late when the raster has entered its frame ``k`` before 
 
 A late word never makes an unflagged result differ from the one computed above.
 
+The layouts of release 1.2 meet these rules. Releases 1.0.1 and 1.1 break the rule for frame ``k+1``: when the word of frame ``k`` is taken within about one request interval of the request for frame ``k``'s last position but one, they flag the first five results of frame ``k+1`` (``verification.rst``, Known misses).
+
 Early requests
 ~~~~~~~~~~~~~~
 

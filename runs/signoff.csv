@@ -47,6 +47,40 @@ occ_150_eco,setup_slack_ns,0.117623
 occ_150_eco,synth_cells,38905
 occ_150_eco,timed_endpoints,34913
 occ_150_eco,wire_length_um,5.37221e+06
+occ_150_eco_fix,bench_latency_cycles,16
+occ_150_eco_fix,bench_subblock_cycles,8
+occ_150_eco_fix,cell_area_um2,999707
+occ_150_eco_fix,core_area_um2,3.58207e+06
+occ_150_eco_fix,die_area_um2,3.66624e+06
+occ_150_eco_fix,eco_cells,141
+occ_150_eco_fix,excepted_endpoints,3431
+occ_150_eco_fix,exceptions,7
+occ_150_eco_fix,frames_per_second,144.69
+occ_150_eco_fix,hold_slack_ns,0.031263
+occ_150_eco_fix,max_delays_ns,46
+occ_150_eco_fix,period_ns,6.666
+occ_150_eco_fix,power_mw,69.0856
+occ_150_eco_fix,setup_slack_ns,0.037573
+occ_150_eco_fix,synth_cells,38911
+occ_150_eco_fix,timed_endpoints,34913
+occ_150_eco_fix,wire_length_um,5.37944e+06
+occ_150_fix,bench_latency_cycles,16
+occ_150_fix,bench_subblock_cycles,8
+occ_150_fix,cell_area_um2,999707
+occ_150_fix,core_area_um2,3.58207e+06
+occ_150_fix,die_area_um2,3.66624e+06
+occ_150_fix,eco_cells,141
+occ_150_fix,excepted_endpoints,3431
+occ_150_fix,exceptions,7
+occ_150_fix,frames_per_second,144.69
+occ_150_fix,hold_slack_ns,0.031258
+occ_150_fix,max_delays_ns,46
+occ_150_fix,period_ns,6.666
+occ_150_fix,power_mw,69.095
+occ_150_fix,setup_slack_ns,0.025867
+occ_150_fix,synth_cells,38911
+occ_150_fix,timed_endpoints,34913
+occ_150_fix,wire_length_um,5.38836e+06
 occ_eco,bench_latency_cycles,16
 occ_eco,bench_subblock_cycles,8
 occ_eco,cell_area_um2,1.00936e+06
@@ -63,3 +97,35 @@ occ_eco,setup_slack_ns,0.057856
 occ_eco,synth_cells,40603
 occ_eco,timed_endpoints,34581
 occ_eco,wire_length_um,5.85492e+06
+occ_eco_fix,bench_latency_cycles,16
+occ_eco_fix,bench_subblock_cycles,8
+occ_eco_fix,cell_area_um2,1.01099e+06
+occ_eco_fix,core_area_um2,3.58207e+06
+occ_eco_fix,die_area_um2,3.66624e+06
+occ_eco_fix,eco_cells,141
+occ_eco_fix,excepted_endpoints,3427
+occ_eco_fix,exceptions,7
+occ_eco_fix,hold_slack_ns,0.036816
+occ_eco_fix,max_delays_ns,46
+occ_eco_fix,period_ns,7.518
+occ_eco_fix,power_mw,60.3525
+occ_eco_fix,setup_slack_ns,0.058025
+occ_eco_fix,synth_cells,40425
+occ_eco_fix,timed_endpoints,34581
+occ_eco_fix,wire_length_um,5.86166e+06
+occ_fix,bench_latency_cycles,16
+occ_fix,bench_subblock_cycles,8
+occ_fix,cell_area_um2,1.01096e+06
+occ_fix,core_area_um2,3.58207e+06
+occ_fix,die_area_um2,3.66624e+06
+occ_fix,eco_cells,141
+occ_fix,excepted_endpoints,3427
+occ_fix,exceptions,7
+occ_fix,hold_slack_ns,0.036816
+occ_fix,max_delays_ns,46
+occ_fix,period_ns,7.518
+occ_fix,power_mw,60.3581
+occ_fix,setup_slack_ns,0.239645
+occ_fix,synth_cells,40425
+occ_fix,timed_endpoints,34581
+occ_fix,wire_length_um,5.87029e+06

@@ -54,7 +54,7 @@ reason = "functional ECO for a late configuration word: the loaders' staged rows
 except = []
 
 # ECO SIZE
-# At most 3% of the start's 53,900 standard-cell instances, as the round counts them.
+# At most 3% of the start's 53,900 instances (53,891 standard cells and the 9 SRAMs), as the round counts them, fill excluded.
 [[goal]]
 figure = "eco_cells"
 value = "cells_added + cells_moved"

@@ -63,7 +63,7 @@ reason = "functional ECO for a late configuration word: the loaders' staged rows
 except = []
 
 # ECO SIZE
-# At most 3% of the start's 55,618 standard-cell instances, as the round counts them.
+# At most 3% of the start's 55,631 instances (55,622 standard cells and the 9 SRAMs), as the round counts them, fill excluded.
 [[goal]]
 figure = "eco_cells"
 value = "cells_added + cells_moved"

@@ -1,6 +1,6 @@
 # polmont-occ: occlusion classifier
 
-The occlusion classifier labels every 4x4 sub-block of an interpolated 1080p picture as foreground, covered or uncovered background for a 120 Hz frame-rate converter. It sits between the vector DMA and the interpolator, in IHP SG13G2 at 133 MHz, with nine RM_IHPSG13_1P_256x48_c2_bm_bist SRAMs holding five-row windows of three motion fields. The window reach is 8 block columns each side (REACH 8). The specification is in `doc/plan.rst` and `doc/interface.rst`. The block comes in two grades with the same ports, pins, outline, budgets and latency: release 1.0.1 at 133 MHz (7.518 ns), and a 150 MHz grade (6.666 ns, 144.7 frames a second) whose RTL is the frozen RTL with `grade_150/rtl.patch` applied (`doc/plan.rst`, Speed grade at 150 MHz). Release 1.1 is commit 97a59af, and the commits after it change only records and documents. It adds the grade, leaves release 1.0.1 as it was, and is signed off by one `make signoff SIGNOFF_ARGS=--record` of every part from a clean clone of commit b28d5e0 (`runs/2026-12-25-clean-run.rst`).
+The occlusion classifier labels every 4x4 sub-block of an interpolated 1080p picture as foreground, covered or uncovered background for a 120 Hz frame-rate converter. It sits between the vector DMA and the interpolator, in IHP SG13G2 at 133 MHz, with nine RM_IHPSG13_1P_256x48_c2_bm_bist SRAMs holding five-row windows of three motion fields. The window reach is 8 block columns each side (REACH 8). The specification is in `doc/plan.rst` and `doc/interface.rst`. The block comes in two grades with the same ports, pins, outline, budgets and latency: release 1.0.1 at 133 MHz (7.518 ns), and a 150 MHz grade (6.666 ns, 144.7 frames a second) whose RTL is the frozen RTL with `grade_150/rtl.patch` applied (`doc/plan.rst`, Speed grade at 150 MHz). Release 1.1 is commit 97a59af, and the commits after it change only records and documents. It adds the grade, leaves release 1.0.1 as it was, and was signed off by one `make signoff SIGNOFF_ARGS=--record` (now `make signoff-1.1`) of every part from a clean clone of commit b28d5e0 (`runs/2026-12-25-clean-run.rst`). Release 1.2 fixes a late configuration word in all four layouts by a functional ECO on their routed databases (below).
 
 ![Routed layout, base revision, commit dc35e34](doc/images/routed.png)
 
@@ -9,8 +9,66 @@ The picture is the routed GDS of the base revision built by the release run of c
 ## RTL freeze
 The 150 MHz grade's RTL freeze is declared at commit 8ea9693, the last change of `grade_150/rtl.patch` (`runs/2026-12-24-grade-150-rtl.rst`). It also fixes the loader at REACH 14 to 16, and the twelve runs pass on it at REACH 8, 12 and 16. The release's RTL freeze is declared at commit 85c1e61, which fixes the outline: die 2337.12 x 1568.70 um, core 2316.96 x 1546.02 um (`core_size` in `flow/settings.tcl`). The RTL has not changed since. After freeze an RTL change needs a reason from a report, a review or a failing test, recorded in `runs/`. The release's RTL is verified for REACH 8 to 13. At 14 to 16 a loader walks past the end of a row in 16-wide frames, and the fix changes the REACH 8 netlist, so it is applied only in the grade (`doc/verification.rst`).
 
-## Status
-Both revisions of both grades are signed off (SIGNOFF PASS for `occ`, `occ_eco`, `occ_150` and `occ_150_eco`). One `make signoff SIGNOFF_ARGS=--record` from a clean clone of commit b28d5e0 into an empty build folder rebuilt both grades from synthesis to the GDS of both revisions and ran every part: both sign-offs of each grade, the own checks of each revision, the four views checks and the five-frame 1080p picture on each grade's RTL and on its two final netlists (`runs/2026-12-25-clean-run.rst`). The grade's part ran to its end in 3 h 14 min beside the release's part. The release's part was stopped while its two sign-offs were in DRC, and ran again in the same clone with every stage up to date by its input hashes, ending SIGNOFF PASS for `occ` and `occ_eco`. `runs/signoff.csv` and `signoff/occ.power.toml` came out of the run unchanged, and the four final netlists are byte-identical to those of the release run of commit dc35e34 and the grade's build of commit 78e26fa.
+## Release 1.2: late configuration word fixed by ECO
+A configuration word taken within about one request interval of the request for a frame's last position but one made both grades flag the next frame's first five results as underrun (`late_word`, `doc/verification.rst`, Known misses). The fix sets the staged rows to the frame's first rows in the loader's reload branch. It is a patch in `eco/` (`late_word.patch` for `rtl/`, `late_word_150.patch` for the grade's RTL after `grade_150/rtl.patch`) that make applies to copies of the frozen RTL, and `rtl/` and `grade_150/rtl.patch` are unchanged. Both grades' layouts are with the top, so the fix goes into each of the four released routed databases as a functional ECO (`eco/late_word.tcl`, `runs/2026-12-25-late-word-eco.rst`). The fixed layouts are `occ_fix`, `occ_eco_fix`, `occ_150_fix` and `occ_150_eco_fix`, each with its own sign-off configuration in `signoff/` and build folder under `build/`. `doc/interface.rst` gives the rule for a late word that they meet, and `doc/integration.rst` what the top takes for each.
+
+The netlist change adds, in each of the three loaders, a reload term taken from `reload_done`'s D and Q, a trunk buffer, a buffer for each of five staged rows and a clear gate ahead of the scan mux of each of the 40 `stage_rows` flops: 141 cells, with one antenna diode from the antenna round. No start cell is moved, resized or removed, and every kept net keeps its wire. The same script serves all four databases, finding registers by name. The REACH 16 fault seen with the same case was traced to the loader's row-end test reading the next frame's width before the word (`runs/2026-12-25-late-word-trace.rst`). It needs REACH 15 or more, cannot act at REACH 8, and is listed, not fixed.
+
+All four fixed layouts are signed off: SIGNOFF PASS for `occ_fix`, `occ_eco_fix`, `occ_150_fix` and `occ_150_eco_fix` (30 checks passed each), with every own check, the four views checks and the five-frame picture on each final netlist passing. The rounds ran at commit 1729225 on the start databases of the clean run of b28d5e0, stage by stage, and the sign-offs with `make signoff SIGNOFF_ARGS=--record` at the same commit. The two bases' parts ended in 1 h 18 min. With four sign-offs side by side the machine ran out of memory: the kernel stopped the sign-off of `occ_eco_fix`, and we stopped that of `occ_150_eco_fix`. Both ran again alone at commit e17f1b1, which changes only the layout picture script and CI, with `make fix-eco-signoff SIGNOFF_ARGS=--record` and `make grade-fix-eco-signoff SIGNOFF_ARGS=--record` (`runs/2026-12-25-late-word-eco.rst`). The figures below come from these runs. One `make signoff` from a clean checkout has not been run for release 1.2.
+
+| Target | Limit | `occ_fix` (133 MHz base) | `occ_eco_fix` (133 MHz ECO) | Source |
+|---|---|---|---|---|
+| Sign-off | SIGNOFF PASS | pass, 30 checks | pass, 30 checks | sign-off |
+| Equivalence with the resynthesized fix, and with the fixed RTL | proved | 7,426 of 7,426 and 7,357 of 7,357 registers | 7,426 of 7,426 and 7,357 of 7,357 registers | sign-off equiv, rtl |
+| Late word rule (`doc/interface.rst`) | every case | `frames_eager_late_word` passes in the bench and in gate simulation; 128 of 128 sweep and size cases at REACH 8 and at 12 on the RTL | as the base | sign-off bench and gatesim, `make fix-sweep` |
+| Twelve runs at other REACH | pass | 12 of 12 at REACH 8 and 12 | as the base | `make fix-reach-runs` |
+| Mutants caught | 85%, 70% in control | 100% (30 of 30), 100% (20 of 20) | 100% (30 of 30), 100% (20 of 20) | sign-off mutants |
+| Line and branch coverage | 90% | 100%, 99.6% | 100%, 99.6% | sign-off coverage |
+| Full 1080p picture, five frames | every result as the model | pass on the RTL and the final netlist | pass on the RTL and the final netlist | `make fix-picture`, picture on the netlist in `make fix-signoff` |
+| Cells added or moved | 3% (1,668) | 141 added, 0 moved, resized or removed in sign-off's count, and one diode more in the round's | 141 added, 0 moved, resized or removed, and one diode | sign-off goals and frozen, round reports |
+| Frozen ports, pins, pin order, outline, clock tree, placement | unchanged | pass | pass | sign-off frozen |
+| Kept wires | unchanged | 0 of 53,741 and 0 of 54,294 kept nets changed (late word and antenna rounds) | 0 of 53,742 and 0 of 54,295 | `make fix-check-wires` |
+| clk_core setup, slow / typ / fast | 0 | +0.240 / +2.019 / +2.520 ns | +0.058 / +1.311 / +2.020 ns (from `req_strobe`) | sign-off slack |
+| Hold, every corner and mode | 0 | +0.037 ns (fast) | +0.037 ns (fast) | sign-off slack |
+| Ports under the revision's budgets | 4.1 ns in, 3.9 ns out | not applicable, the base's budgets are in sign-off slack | `req_strobe` +0.058 / +1.311 / +2.020 ns, `res_*` +2.737 / +3.000 / +3.141 ns (slow / typ / fast), hold met | `eco/port_slack.tcl`, `eco/port_budgets.tcl` |
+| Slew, capacitance, fanout, clock-pin slew | Liberty limits, 150 ps | met (clock pins 142 ps) | met (clock pins 142 ps) | sign-off electrical and clocks |
+| Clock insertion and skew, slow | 2.7 ns, 0.6 ns | 2.433 ns, 0.421 ns | 2.433 ns, 0.421 ns | `scripts/check_clocks.tcl` |
+| Utilization, outline, pins | 46%, as the start | 45.82%, pass | 45.82%, pin map pass | `scripts/check_floorplan.tcl`, `scripts/check_eco_pins.tcl` |
+| Routing, antenna, DRC, LVS | 0, clean | pass | pass | sign-off |
+| Antenna, stricter deck | ratio 220 | 0 markers | 0 markers | `scripts/check_antenna_strict.sh` |
+| Static IR drop, power | 3% per rail | 0.313% (3.76 mV), 60.36 mW | 0.313% (3.76 mV), 60.35 mW | sign-off ir and power |
+| Scan shift, four-state reset simulation | pass | pass (9 chains) | pass (9 chains) | `scripts/scan_shift.sh`, `scripts/xcheck.sh` |
+| Hand-off views | 10 ps | 1,116 arcs within 10 ps | 1,116 arcs within 10 ps | `make fix-views`, `make fix-eco-views` |
+
+| Target | Limit | `occ_150_fix` (150 MHz base) | `occ_150_eco_fix` (150 MHz ECO) | Source |
+|---|---|---|---|---|
+| Sign-off | SIGNOFF PASS | pass, 30 checks | pass, 30 checks | sign-off |
+| Equivalence with the resynthesized fix, and with the fixed RTL | proved | 7,508 of 7,508 and 7,448 of 7,448 registers | 7,508 of 7,508 and 7,448 of 7,448 registers | sign-off equiv, rtl |
+| Late word rule (`doc/interface.rst`) | every case | `frames_eager_late_word` passes in the bench and in gate simulation; 128 of 128 sweep and size cases at REACH 8 and at 12 on the RTL | as the base | sign-off bench and gatesim, `make grade-fix-sweep` |
+| Twelve runs at other REACH | pass | 12 of 12 at REACH 8, 12 and 16 | as the base | `make grade-fix-reach-runs` |
+| Frames a second, 1920x1080 | 144 | 144.69 | 144.69 | sign-off goals |
+| Mutants caught | 85%, 70% in control | 93.3% (28 of 30, survivors 11 and 25), 100% (20 of 20) | 93.3% (28 of 30, survivors 11 and 25), 100% (20 of 20) | sign-off mutants |
+| Line and branch coverage | 90% | 100%, 99.6% | 100%, 99.6% | sign-off coverage |
+| Full 1080p picture, five frames | every result as the model | pass on the RTL and the final netlist | pass on the RTL and the final netlist | `make grade-fix-picture`, picture on the netlist in `make grade-fix-signoff` |
+| Cells added or moved | 3% (1,617) | 141 added, 0 moved, resized or removed in sign-off's count, and one diode more in the round's | 141 added, 0 moved, resized or removed, and one diode | sign-off goals and frozen, round reports |
+| Frozen ports, pins, pin order, outline, clock tree, placement | unchanged | pass | pass | sign-off frozen |
+| Kept wires | unchanged | 0 of 51,784 and 0 of 52,362 kept nets changed | 0 of 51,784 and 0 of 52,362 | `make grade-fix-check-wires` |
+| clk_core setup, slow / typ / fast | 0 | +0.026 / +1.452 / +2.167 ns | +0.038 / +1.452 / +1.949 ns | sign-off slack |
+| Hold, every corner and mode | 0 | +0.031 ns (fast) | +0.031 ns (fast) | sign-off slack |
+| Ports under the revision's budgets | 4.1 ns in, 3.9 ns out | not applicable, the base's budgets are in sign-off slack | `req_strobe` +1.317 / +1.725 / +1.949 ns, `res_*` +1.897 / +2.161 / +2.301 ns (slow / typ / fast), hold met | `eco/port_slack.tcl`, `eco/port_budgets.tcl` |
+| Slew, capacitance, fanout, clock-pin slew | Liberty limits, 150 ps | met (clock pins 91 ps) | met (clock pins 91 ps) | sign-off electrical and clocks |
+| Clock insertion and skew, slow | 2.7 ns, 0.6 ns | 2.456 ns, 0.420 ns | 2.456 ns, 0.420 ns | `scripts/check_clocks.tcl` |
+| Utilization, outline, pins | 46%, as the start | 45.48%, pass | 45.48%, pin map pass | `scripts/check_floorplan.tcl`, `scripts/check_eco_pins.tcl` |
+| Routing, antenna, DRC, LVS | 0, clean | pass | pass | sign-off |
+| Antenna, stricter deck | ratio 220 | 50 markers, 0 above a ratio of 220 | 50 markers, 0 above a ratio of 220 | `scripts/check_antenna_strict.sh` |
+| Static IR drop, power | 3% per rail | 0.307% (3.69 mV), 69.10 mW | 0.307% (3.69 mV), 69.09 mW | sign-off ir and power |
+| Scan shift, four-state reset simulation | pass | pass (9 chains) | pass (9 chains) | `scripts/scan_shift.sh`, `scripts/xcheck.sh` |
+| Hand-off views | 10 ps | 1,116 arcs within 10 ps | 1,116 arcs within 10 ps | `make grade-fix-views`, `make grade-fix-eco-views` |
+
+The grade's base closes at +0.026 ns, 89 ps below its start: its worst path now runs through `u_loader_cur`'s reload logic into the new reload gate, trunk, row buffer and clear gate (`runs/2026-12-25-late-word-eco.rst`). The fixed bases' layouts with the new cells marked are `doc/images/routed_fix.png` and `doc/images/routed_150_fix.png`.
+
+## Release 1.0.1 (133 MHz)
+Both revisions of both grades of releases 1.0.1 and 1.1 are signed off (SIGNOFF PASS for `occ`, `occ_eco`, `occ_150` and `occ_150_eco`). One `make signoff SIGNOFF_ARGS=--record` (now `make signoff-1.1`) from a clean clone of commit b28d5e0 into an empty build folder rebuilt both grades from synthesis to the GDS of both revisions and ran every part: both sign-offs of each grade, the own checks of each revision, the four views checks and the five-frame 1080p picture on each grade's RTL and on its two final netlists (`runs/2026-12-25-clean-run.rst`). The grade's part ran to its end in 3 h 14 min beside the release's part. The release's part was stopped while its two sign-offs were in DRC, and ran again in the same clone with every stage up to date by its input hashes, ending SIGNOFF PASS for `occ` and `occ_eco`. `runs/signoff.csv` and `signoff/occ.power.toml` came out of the run unchanged, and the four final netlists are byte-identical to those of the release run of commit dc35e34 and the grade's build of commit 78e26fa.
 
 Release 1.0.1 keeps release 1.0's RTL, constraints, flow and ECO edits (commit 351cb75) and changed tests, checks and records only. Its layouts were first built by the release run of commit dc35e34 (`runs/2026-12-23-release-run.rst`) and signed off again at c551a29 (`runs/2026-12-24-release-1.0.1.rst`). `signoff/pending` is empty. The release's figures below were taken from the run of c551a29; the clean run of b28d5e0 gave the same sign-off figures and the same own-check figures.
 
@@ -20,7 +78,7 @@ Release 1.0.1 keeps release 1.0's RTL, constraints, flow and ECO edits (commit 3
 | Result latency | 18 cycles | 16 | sign-off bench |
 | Mutants caught | 85%, 70% in control | 100% (30 of 30), 100% in control (20 of 20) | sign-off mutants |
 | Line and branch coverage | 90% | 100%, 99.6% | sign-off coverage, and in CI |
-| Full 1080p picture, five frames | every result as the model, no flag | 648,000 results, 4 centre index wraps, 8.00 cycles, latency 16, on the RTL and both final netlists | `make picture`, `make picture-netlist` (in make signoff) |
+| Full 1080p picture, five frames | every result as the model, no flag | 648,000 results, 4 centre index wraps, 8.00 cycles, latency 16, on the RTL and both final netlists | `make picture`, `make picture-netlist` (in `make signoff-1.1`) |
 | Logic cells | about 31,000 | 40,603 after synthesis at REACH 8 (37,932 logic) | sign-off size |
 | clk_core setup, slow corner | 0 | +0.240 ns | sign-off slack |
 | Hold, every corner and mode | 0 | +0.037 ns worst (fast) | sign-off slack |
@@ -108,9 +166,10 @@ In the release the request path closed at +0.058 ns at 7.518 ns in the ECO revis
 - Closed in 1.0.1: the full 1080p picture through the RTL and both final netlists (`doc/verification.rst`, Full picture), a bad first configuration word after a core reset (`bad_config`) and a request in the cycle in which `rst_core_n` falls (`reset_core`), the cause of the port script's 26 ps at `req_strobe` (it read the SDC before the SPEF, so `at_mean_arrival` chose its reference register on unloaded wires, now fixed), the cell that sign-off's frozen count leaves out (the antenna diode, `runs/2026-12-23-release-run.rst`), and the stage budgets of the two deepest clk_core paths (`doc/plan.rst`, Deepest paths, from `make deep-paths` on the dc35e34 release build, `runs/2026-12-24-deep-paths.rst`). Those two paths already close on the routed database before the ECO rounds, and the negative slack at global route comes from its estimate.
 - Releases are named by commit, and no claim here rests on a tag. Release 1.0 is commit 351cb75, which records the release run of dc35e34. Release 1.0.1 is commit 2ab69c9, which records the run of c551a29. On the release build, `signoff run signoff/occ.toml --release` and `signoff run signoff/occ_eco.toml --release`, each with its own `--out`, ended SIGNOFF PASS at c551a29 (30 and 31 checks passed, the comparison with `runs/signoff.csv` included), as they had at 1.0. In release mode sign-off's DRC runs without the kit's extra rules, which it leaves out of a release of over 10,000 cells (its note). Release 1.1 is commit 97a59af, which records the clean run of b28d5e0 with both grades signed off. Commit b77042d had first recorded the grade's sign-off on its stage-by-stage build.
 - Closed in 1.1: the 150 MHz grade in both revisions (SIGNOFF PASS for `occ_150` and `occ_150_eco`, above), one `make signoff` of every part from a clean clone (commit b28d5e0, `runs/2026-12-25-clean-run.rst`), formal proofs for the grade's mutant survivors 11 (proved) and 25 (two of three steps) in `grade_150/prove` (`make grade-prove`, in CI, `runs/2026-12-24-mutant-proofs.rst`), the census of the release at 6.666 ns (`runs/2026-12-24-census-150.rst`), the grade's RTL with the loader fix for REACH 14 to 16, the review rows SG1 to SG5 (`doc/design_review.rst`), the port budget check of each revision SDC (`eco/port_budgets.tcl`), a per-stage hold line over every path group, a cause for every net that an ECO round's router changed, and build folders named by commit in the records.
-- Open: nothing in `signoff/pending`. REACH 14 to 16 remain a limit of the release's RTL. A known miss in both grades: when a frame's configuration word is taken within about one request interval of the request for the frame's last position but one, the block flags the next frame's first five results as underrun though they must not be flagged. The case `late_word` shows it (`make late-word`, `make grade-late-word`, both failing, and CI's `late_word` step, which passes only while exactly those five results are flagged), and it is not in the sign-off bench list (`doc/verification.rst`, Known misses). No result played at REACH 8 or 12 was wrong without a flag. A reload that also resets the staged rows, tried on copies of the grade's RTL, passes the case, a sweep of the word's time and 88 variants with size changes, and leaves the twelve runs, the picture and the mutant verdicts unchanged (`runs/2026-12-24-mutant-proofs.rst`, `runs/2026-12-25-late-word-fix.rst`). It is not taken, because it would need a new build and sign-off of the grade and has had no timing run. At REACH 16 a late word before a 16-block-wide frame makes both the grade's RTL and the fixed copy give 218 results of zero without a flag. The built grade is REACH 8, so this limits the grade's RTL at REACH 16, where the twelve runs pass.
-- CI: `.ci/run` passed on the tree of commit fb81b5a (release 1.1 with its README) in a clean worktree with an empty HOME (`failed steps: none`, 12 passed: the release's six steps, the grade's lane of RTL, proofs, function with mutants and flow through global placement with early sign-off, the port budgets and the `late_word` known miss) in 1046 s, and on ffc1c9b in 978 s. The commits after fb81b5a change only records and documents.
-- Weaknesses: the netlist pictures run with zero delay, in two states, and with the kit's `ihp_dff_r` table replaced in the run copy by a nonblocking block that Icarus checks against it, because the table raced on the clock buffers and ran at about 140 cycles a second. The release's ECO rounds still read the SDC before the SPEF, and its ECO revision's final stage still times against the base's SDC, because the other order changes what those rounds repair; the grade's rounds and final stage use sign-off's order and SDC. The base's ECO rounds do not hold wires: in the grade their router changed 746 and 101 nets that it was not given, each named with a cause in the round's nets report (the release's rounds changed 1,072 and 214). The four-state reset simulation leaves `scan_out` unknown in `func` mode and does not check it. No result of the picture carries the label 11, which comes only with an error flag. In the grade two of 30 mutants survive. Mutant 11 is proved to change no issued read, and the step from no issue to no result was read from the RTL, not proved. For mutant 25 two of three steps are proved, and the third does not hold in every case (the late word above), where the mutant gives the same results as the RTL. The grade's second ECO round buffers weak gates that the first round's `repair_timing` could not fix, and its own `repair_timing` buffering stopped with RSZ-0074, so that round repairs setup by sizing alone.
+- Closed in 1.2: the late word fix in both grades, as a patch in `eco/` that make applies to copies of the frozen RTL, and as a functional ECO on each of the four released routed databases (above, `runs/2026-12-25-late-word-eco.rst`), with the start netlists checked against `runs/release-netlists.md5`. The fixed RTL of each grade passes the locked bench, `late_word` (in the fixed parts' bench as the second segment of `frames_eager_late_word`, since sign-off takes twelve runs at most), the offset sweep and 88 size variants at REACH 8 and 12 (`model/late_word_cases.py`, 128 cases at each REACH in `tests/cases`), the twelve runs at REACH 8 and 12 (and 16 on the grade), the five-frame picture, mutants and coverage (`doc/verification.rst`, Fixed parts). `doc/interface.rst` states what a late word does as a rule for verification. The REACH 16 fault of the same case is traced to its cause (`runs/2026-12-25-late-word-trace.rst`), and the grade's lone read registers on the clock tree to theirs (`runs/2026-12-25-grade-tree-finding.rst`).
+- Open: nothing in `signoff/pending`. One `make signoff` from a clean checkout, which rebuilds the four starts and runs the fixed layouts' rounds and sign-off in one go, has not been run for release 1.2. Its sign-offs ran in the build of the clean run of b28d5e0, stage by stage, and two of them were run again after the machine ran out of memory with four sign-offs side by side (`runs/2026-12-25-late-word-eco.rst`). On the fixed grade mutant 25 still survives. Its first two proof steps still hold, the third is not proved, and no case in `tests/cases` kills it. A monitor found no unflagged result that it changes (`doc/verification.rst`, Mutant 25 of the fixed grade). At REACH 15 and 16 a late word can still give wrong results without a flag, because the loader's row-end test reads the next frame's width before the word writes it. The cause cannot act at REACH 8 to 14, and the layouts are REACH 8. REACH 14 to 16 remain a limit of the release's RTL. `late_word` stays a known miss of releases 1.0.1 and 1.1 (`make late-word`, `make grade-late-word`, both failing, and CI's `late_word` step, which passes only while exactly frame 2 positions 0 to 4 are flagged). The tree-stage change proposed for the grade's lone registers is not made, and the grade's released build is unchanged.
+- CI: `.ci/run` passed on commit e17f1b1 in a clean worktree with an empty HOME (`failed steps: none`, 18 passed) in 943 s, beside two of the fixed layouts' sign-offs. It runs the release's six steps, the grade's lane (RTL, proofs, function with mutants, flow through global placement with early sign-off), the port budgets, the `late_word` known miss of both releases, and the fixed parts' lane: their patched RTL, the late word cases against their generator at REACH 8 and 12, the function sign-off with bench, mutants and coverage of `occ_fix` and `occ_150_fix`, and `--early` sign-off of both on the start databases that CI places. The sweeps, the runs at other REACH values and the pictures of the fixed RTL run in `make signoff` (`make fix-sweep fix-reach-runs fix-picture` and their `grade-` forms), not in CI. No step of releases 1.0.1 and 1.1 left CI. The commits after e17f1b1 change only records and documents.
+- Weaknesses: the netlist pictures run with zero delay, in two states, and with the kit's `ihp_dff_r` table replaced in the run copy by a nonblocking block that Icarus checks against it, because the table raced on the clock buffers and ran at about 140 cycles a second. The release's ECO rounds still read the SDC before the SPEF, and its ECO revision's final stage still times against the base's SDC, because the other order changes what those rounds repair; the grade's rounds and final stage use sign-off's order and SDC. The base's ECO rounds do not hold wires: in the grade their router changed 746 and 101 nets that it was not given, each named with a cause in the round's nets report (the release's rounds changed 1,072 and 214). The four-state reset simulation leaves `scan_out` unknown in `func` mode and does not check it. No result of the picture carries the label 11, which comes only with an error flag. In the grade two of 30 mutants survive. Mutant 11 is proved to change no issued read, and the step from no issue to no result was read from the RTL, not proved. For mutant 25 two of three steps are proved, and in release 1.1 the third does not hold in every case (the late word above), where the mutant gives the same results as the RTL. The grade's second ECO round buffers weak gates that the first round's `repair_timing` could not fix, and its own `repair_timing` buffering stopped with RSZ-0074, so that round repairs setup by sizing alone.
 
 ## Use
 The test command is `make ci` (run by `.ci/run`). It needs the machine's `signoff` command, which is the project's sign-off, as well as OpenROAD, Yosys with read_slang, Verilator, Icarus Verilog, KLayout, ORFS in `$FLOW_HOME` and the IHP SG13G2 kit in `$PDK_ROOT`. Make `build/` a link to a folder under /var/cache before building.
@@ -120,7 +179,9 @@ The test command is `make ci` (run by `.ci/run`). It needs the machine's `signof
 - `make views` and `make check-views` build and check one revision's hand-off views (`VIEWS_REVISION=base` or `eco`).
 - `make picture` plays five 1920x1080 frames from the generator's fixed seed through the testbench on the RTL (about 2.5 minutes), and `make picture-netlist NETLIST=FILE` on a netlist with the kit's cell and SRAM models (about 10 minutes). `PICTURE_FRAMES=1` gives one frame.
 - `make deep-paths` reports the stage budgets of the two deepest clk_core paths from a build's databases.
-- `make signoff` runs, side by side, the whole sign-off of the base, the project's own checks (clock targets, floorplan, scan shift, four-state reset simulation, the stricter antenna deck), the ECO revision's sign-off and checks, both revisions' views, and the picture on the RTL and on each final netlist. `make signoff SIGNOFF_ARGS=--record` also renews `runs/signoff.csv`.
+- `make signoff` builds the released start layouts of both grades, runs the late word rounds on them and signs off the four fixed layouts: sign-off of each, its own checks (kept wires, frozen list, clock targets, floorplan or pin map and port slack, scan shift, four-state reset simulation, the stricter antenna deck), its views and the picture on its final netlist, with the fixed RTL's late word sweep at REACH 8 and 12, its twelve runs at each REACH and its picture (`eco/fix.mk`). The two grades' parts run side by side, with their logs in `build/signoff/logs/part_occ_fix.log` and `part_occ_150_fix.log`. `make signoff SIGNOFF_ARGS=--record` also renews the fixed layouts' rows of `runs/signoff.csv`.
+- `make signoff-1.1` signs off releases 1.0.1 and 1.1 as before: the whole sign-off of each revision of both grades, the own checks, the views and the pictures (`make signoff-part` for the release, `make signoff-150` for the grade). From a clean checkout that run took about 4 h 20 min (`runs/2026-12-25-clean-run.rst`), so it is no longer part of `make signoff`.
+- `make fix-gds` and `make fix-eco-gds` build the fixed base and ECO revision from the released final databases, `make fix-signoff` and `make fix-eco-signoff` sign one of them off with its own checks, and `make fix-function` runs the fixed RTL's function sign-off. The `grade-` forms do the same for the 150 MHz grade. `make fix-check-start` compares the start netlists with `runs/release-netlists.md5`.
 - `make picture-placed` and `make picture-gds` draw the layout pictures.
-- `GRADE=150` on any of these targets works on the 150 MHz grade in `build/occ_150` and `build/occ_150_eco`, and `make grade-TARGET` does the same after `make grade-rtl`, which applies `grade_150/rtl.patch` to a copy of `rtl/`. `make signoff` runs the release's part (`make signoff-part`) and the grade's (`make signoff-150`) side by side, with each part's log and its start and end times in `build/signoff/logs/part_occ.log` and `part_occ_150.log`; each part also runs alone. From a clean checkout the whole run took about 4 h 20 min, set by the release's part, and the grade's part 3 h 14 min beside it (`runs/2026-12-25-clean-run.rst`).
+- `GRADE=150` on any of these targets works on the 150 MHz grade in `build/occ_150` and `build/occ_150_eco`, and `make grade-TARGET` does the same after `make grade-rtl`, which applies `grade_150/rtl.patch` to a copy of `rtl/`. `make signoff-1.1` runs the release's part (`make signoff-part`) and the grade's (`make signoff-150`) side by side, with each part's log and its start and end times in `build/signoff/logs/part_occ.log` and `part_occ_150.log`, and each part also runs alone. From a clean checkout that run took about 4 h 20 min, set by the release's part, and the grade's part 3 h 14 min beside it.
 - `make census` lists every clk_core endpoint near the limit at 7.518 and 6.666 ns with the decomposition of each register pair's worst path.
