@@ -180,20 +180,22 @@ fix-eco-signoff: fix-eco-gds
 	$(MAKE) --no-print-directory picture-netlist NETLIST=$(FIX_ECO_BUILD_DIR)/final/occ.v RTL_FILES="$(FIX_RTL_FILES)" || status=1; \
 	exit $$status
 
-# One grade's part: both fixed layouts and the fixed RTL's runs side by side,
-# each with its log in build/signoff/logs (NAME_fix.log, NAME_eco_fix.log and
-# NAME_fix_rtl.log).
+# One grade's part: the fixed base's sign-off and then the ECO revision's, beside
+# the fixed RTL's runs, each with its log in build/signoff/logs (NAME_fix.log,
+# NAME_eco_fix.log and NAME_fix_rtl.log). The two revisions' sign-offs run one
+# after the other, because four sign-offs in DRC at once, two for each grade,
+# took more than the machine's 48 GB.
 FIX_SIGNOFF_CORES ?= 4
 signoff-fix-part: fix-gds fix-eco-gds fix-check-start
 	@mkdir -p $(SIGNOFF_LOGS); \
-	$(MAKE) --no-print-directory fix-signoff >$(SIGNOFF_LOGS)/$(PART)_fix.log 2>&1 & base=$$!; \
-	$(MAKE) --no-print-directory fix-eco-signoff >$(SIGNOFF_LOGS)/$(PART)_eco_fix.log 2>&1 & eco=$$!; \
 	$(MAKE) --no-print-directory -k fix-sweep fix-reach-runs fix-picture >$(SIGNOFF_LOGS)/$(PART)_fix_rtl.log 2>&1 & rtl=$$!; \
 	status=0; \
-	for job in $(PART)_fix:$$base $(PART)_eco_fix:$$eco $(PART)_fix_rtl:$$rtl; do \
-	  if wait $${job#*:}; then echo "signoff part $${job%%:*}: passed"; \
+	for job in $(PART)_fix:fix-signoff $(PART)_eco_fix:fix-eco-signoff; do \
+	  if $(MAKE) --no-print-directory $${job#*:} >$(SIGNOFF_LOGS)/$${job%%:*}.log 2>&1; then echo "signoff part $${job%%:*}: passed"; \
 	  else echo "signoff part $${job%%:*}: FAILED, see $(SIGNOFF_LOGS)/$${job%%:*}.log"; status=1; fi; \
 	done; \
+	if wait $$rtl; then echo "signoff part $(PART)_fix_rtl: passed"; \
+	else echo "signoff part $(PART)_fix_rtl: FAILED, see $(SIGNOFF_LOGS)/$(PART)_fix_rtl.log"; status=1; fi; \
 	grep -H "^SIGNOFF \|^CHECK VIEWS\|^fix-check-wires:\|^PASS port_budgets\|^PASS picture\|^FAIL picture" \
 	  $(SIGNOFF_LOGS)/$(PART)_fix.log $(SIGNOFF_LOGS)/$(PART)_eco_fix.log; \
 	grep -H "^PASS\|^FAIL" $(SIGNOFF_LOGS)/$(PART)_fix_rtl.log; \
