@@ -112,6 +112,23 @@ Log lines of the run::
 
 Sign-off's record check was not applicable, as these configurations had no rows yet. The run wrote their rows to ``runs/signoff.csv``.
 
+Function and CI runs
+--------------------
+
+The fixed RTL's function sign-off first ran with ``late_word`` as a thirteenth bench run (commit e435762) and failed the design check, which allows twelve::
+
+    FAIL  design       13 of 14 items passed, 1 s
+            fail bench/runs: 13 runs (at most 12)
+
+With ``frames_eager_late_word`` in its place (commit 8ae553b) both passed, ``signoff run signoff/occ_fix.toml --only lock,design,bench,mutants,coverage -j 3`` and the same for ``occ_150_fix``::
+
+    PASS  design       14 of 14 items passed, 1 s
+    PASS  bench        16 of 16 items passed, 38 s
+    PASS  coverage     3 of 3 items passed, 39 s
+    PASS  mutants      2 of 2 items passed, 226 s
+
+The grade's mutants are 28 of 30, survivors 11 and 25 (``doc/verification.rst``, Fixed parts). ``.ci/run`` in a clean worktree with an empty HOME ended ``failed steps: none``, ``18 passed, 0 failed`` on e17f1b1 (943 s, beside two sign-offs), on c64ce85 (658 s) and on efc2ca7 (725 s).
+
 Not run or not checked
 ----------------------
 
