@@ -227,6 +227,13 @@ signoff:
 	done; \
 	exit $$status
 
+# MUTANT 25 OF THE FIXED GRADE
+# Proofs that an issue at block row 0 reads only window columns with rows 1 and
+# 2 alike, each property also seen failing on a faulty copy. An undecided proof fails.
+.PHONY: grade-fix-prove
+grade-fix-prove: grade-fix-rtl
+	eco/prove/run.sh build/occ_150_fix/prove
+
 # GRADE TARGETS
 FIX_TARGETS := fix-rtl fix-synth fix-route fix-final fix-gds fix-eco-route fix-eco-final fix-eco-gds \
   fix-late-word fix-check-start fix-check-wires fix-eco-check-wires fix-own-checks fix-eco-own-checks \
