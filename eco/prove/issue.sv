@@ -243,12 +243,13 @@ module prove_issue
                               raster, raster_line, u_seq.col, raster_width, raster_last, before_width, before_height));
       sync_stage: assert (near(u_loader.stage_frame, stage_line, u_loader.stage_col, 10'sd3 - behind,
                                raster, raster_line, u_seq.col, raster_width, raster_last, before_width, before_height));
-`elsif PROPERTY_ONLY
 `else
+`ifndef PROPERTY_ONLY
       assume (near(u_loader.next_frame, u_loader.next_row, u_loader.next_col, 10'sd4 - behind,
                    raster, raster_line, u_seq.col, raster_width, raster_last, before_width, before_height));
       assume (near(u_loader.stage_frame, stage_line, u_loader.stage_col, 10'sd3 - behind,
                    raster, raster_line, u_seq.col, raster_width, raster_last, before_width, before_height));
+`endif
 `endif
     end
 
@@ -270,7 +271,8 @@ module prove_issue
 `ifndef SYNC
   // PROPERTY
   // At pair 0 of a sub-block of block row 0 that finds the window at its
-  // centre, every window column on the sub-block's line has rows 1 and 2 alike.
+  // centre, every window column on the sub-block's line was staged with rows 1
+  // and 2 alike or with row 2 at 255.
   for (genvar k = 0; k < 5; k++) begin : g_column
     always_comb
       if (rst_n && match && !iss_ctx.underrun && iss_ctx.row == 8'd0 &&

@@ -135,6 +135,21 @@ module prove_outside
         window_row_2_outside: assert (!u_candwin.win_valid[k][2]);
   end
 
+  // A column not staged since the reset holds no valid slot.
+  logic [4:0] column_staged;
+
+  always_ff @(posedge clk_core or negedge rst_n)
+    if (!rst_n)
+      column_staged <= '0;
+    else if (advance)
+      column_staged <= {1'b1, column_staged[4:1]};
+
+  for (genvar k = 0; k < 5; k++) begin : g_unstaged
+    always_comb
+      if (rst_n && !column_staged[k])
+        window_unstaged: assert (u_candwin.win_valid[k] == '0);
+  end
+
 `ifndef PROPERTY_ONLY
   // INVARIANTS
   logic [ROWS-1:0][7:0] desc_rows;
