@@ -280,6 +280,12 @@ module prove_issue
         issue_rows_1_2: assert (column_alike[k]);
   end
 
+  // The context that read.sby takes as given.
+  always_comb
+    if (rst_n && take && !iss_ctx.underrun)
+      issue_ctx_legal: assert (iss_ctx.width >= 8'd16 && iss_ctx.height >= 8'd4 && iss_ctx.col < iss_ctx.width &&
+                               iss_ctx.row < iss_ctx.height);
+
   // The window stays as pair 0 found it until pair 7 has read it.
   always_comb
     if (rst_n && (match || held))
