@@ -25,16 +25,18 @@ step() {
 
 # SPEED GRADE 150
 # The grade's steps run beside the release's, with their output printed once
-# they are done: its patched RTL, its bench and mutants, and early sign-off on
-# its database after global placement.
+# they are done: its patched RTL, its proofs, its bench and mutants, early
+# sign-off on its database after global placement, and last the proofs of
+# mutant 25 on the fixed grade's RTL.
 rm -f "$log_dir/flow.done" "$log_dir/grade_150_flow.done"
-grade_steps=(grade_150_rtl grade_150_prove grade_150_function grade_150_flow)
+grade_steps=(grade_150_rtl grade_150_prove grade_150_function grade_150_flow grade_150_fix_prove)
 grade_lane() {
   step grade_150_rtl make grade-rtl
   step grade_150_prove make grade-prove
   step grade_150_function signoff run signoff/occ_150.toml --only lock,design,bench,mutants -j 4 --out build/ci/signoff_150_function
   step grade_150_flow make grade-early-global
   touch "$log_dir/grade_150_flow.done"
+  step grade_150_fix_prove make grade-fix-prove
 }
 grade_lane >"$log_dir/grade_150.out" 2>&1 &
 grade_pid=$!
