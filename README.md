@@ -14,7 +14,7 @@ A configuration word taken within about one request interval of the request for 
 
 The netlist change adds, in each of the three loaders, a reload term taken from `reload_done`'s D and Q, a trunk buffer, a buffer for each of five staged rows and a clear gate ahead of the scan mux of each of the 40 `stage_rows` flops: 141 cells, with one antenna diode from the antenna round. No start cell is moved, resized or removed, and every kept net keeps its wire. The same script serves all four databases, finding registers by name. The REACH 16 fault seen with the same case was traced to the loader's row-end test reading the next frame's width before the word (`runs/2026-12-25-late-word-trace.rst`). It needs REACH 15 or more, cannot act at REACH 8, and is listed, not fixed.
 
-All four fixed layouts are signed off: SIGNOFF PASS for `occ_fix`, `occ_eco_fix`, `occ_150_fix` and `occ_150_eco_fix` (30 checks passed each), with every own check, the four views checks and the five-frame picture on each final netlist passing. The rounds ran at commit 1729225 on the start databases of the clean run of b28d5e0, stage by stage, and the sign-offs with `make signoff SIGNOFF_ARGS=--record` at the same commit. The two bases' parts ended in 1 h 18 min. With four sign-offs side by side the machine ran out of memory: the kernel stopped the sign-off of `occ_eco_fix`, and we stopped that of `occ_150_eco_fix`. Both ran again alone at commit e17f1b1, which changes only the layout picture script and CI, with `make fix-eco-signoff SIGNOFF_ARGS=--record` and `make grade-fix-eco-signoff SIGNOFF_ARGS=--record` (`runs/2026-12-25-late-word-eco.rst`). The figures below come from these runs. One `make signoff SIGNOFF_ARGS=--record` from a clean clone of commit 8275a63 into an empty build folder started at 08:47 UTC and has so far given SIGNOFF PASS for `occ_fix`, `occ_150_fix` and `occ_150_eco_fix` with the same figures, fixed netlists and GDS as these runs, and the start netlists matching `runs/release-netlists.md5`; its sign-off of `occ_eco_fix` was still running (`runs/2026-12-25-clean-run-1.2.rst`).
+All four fixed layouts are signed off: SIGNOFF PASS for `occ_fix`, `occ_eco_fix`, `occ_150_fix` and `occ_150_eco_fix` (30 checks passed each), with every own check, the four views checks and the five-frame picture on each final netlist passing. The rounds ran at commit 1729225 on the start databases of the clean run of b28d5e0, stage by stage, and the sign-offs with `make signoff SIGNOFF_ARGS=--record` at the same commit. The two bases' parts ended in 1 h 18 min. With four sign-offs side by side the machine ran out of memory: the kernel stopped the sign-off of `occ_eco_fix`, and we stopped that of `occ_150_eco_fix`. Both ran again alone at commit e17f1b1, which changes only the layout picture script and CI, with `make fix-eco-signoff SIGNOFF_ARGS=--record` and `make grade-fix-eco-signoff SIGNOFF_ARGS=--record` (`runs/2026-12-25-late-word-eco.rst`). The figures below come from these runs. One `make signoff SIGNOFF_ARGS=--record` from a clean clone of commit 8275a63 into an empty build folder then rebuilt the four starts from synthesis, ran the rounds again and signed off all four fixed layouts in 6 h 23 min (`runs/2026-12-25-clean-run-1.2.rst`). Its start netlists match `runs/release-netlists.md5`, its fixed netlists and GDS are identical to those of the rounds at 1729225, every figure of sign-off came out the same (`runs/signoff.csv` unchanged), and every own check, views check and picture passed.
 
 | Target | Limit | `occ_fix` (133 MHz base) | `occ_eco_fix` (133 MHz ECO) | Source |
 |---|---|---|---|---|
@@ -166,8 +166,8 @@ In the release the request path closed at +0.058 ns at 7.518 ns in the ECO revis
 - Closed in 1.0.1: the full 1080p picture through the RTL and both final netlists (`doc/verification.rst`, Full picture), a bad first configuration word after a core reset (`bad_config`) and a request in the cycle in which `rst_core_n` falls (`reset_core`), the cause of the port script's 26 ps at `req_strobe` (it read the SDC before the SPEF, so `at_mean_arrival` chose its reference register on unloaded wires, now fixed), the cell that sign-off's frozen count leaves out (the antenna diode, `runs/2026-12-23-release-run.rst`), and the stage budgets of the two deepest clk_core paths (`doc/plan.rst`, Deepest paths, from `make deep-paths` on the dc35e34 release build, `runs/2026-12-24-deep-paths.rst`). Those two paths already close on the routed database before the ECO rounds, and the negative slack at global route comes from its estimate.
 - Releases are named by commit, and no claim here rests on a tag. Release 1.0 is commit 351cb75, which records the release run of dc35e34. Release 1.0.1 is commit 2ab69c9, which records the run of c551a29. On the release build, `signoff run signoff/occ.toml --release` and `signoff run signoff/occ_eco.toml --release`, each with its own `--out`, ended SIGNOFF PASS at c551a29 (30 and 31 checks passed, the comparison with `runs/signoff.csv` included), as they had at 1.0. In release mode sign-off's DRC runs without the kit's extra rules, which it leaves out of a release of over 10,000 cells (its note). Release 1.1 is commit 97a59af, which records the clean run of b28d5e0 with both grades signed off. Commit b77042d had first recorded the grade's sign-off on its stage-by-stage build.
 - Closed in 1.1: the 150 MHz grade in both revisions (SIGNOFF PASS for `occ_150` and `occ_150_eco`, above), one `make signoff` of every part from a clean clone (commit b28d5e0, `runs/2026-12-25-clean-run.rst`), formal proofs for the grade's mutant survivors 11 (proved) and 25 (two of three steps) in `grade_150/prove` (`make grade-prove`, in CI, `runs/2026-12-24-mutant-proofs.rst`), the census of the release at 6.666 ns (`runs/2026-12-24-census-150.rst`), the grade's RTL with the loader fix for REACH 14 to 16, the review rows SG1 to SG5 (`doc/design_review.rst`), the port budget check of each revision SDC (`eco/port_budgets.tcl`), a per-stage hold line over every path group, a cause for every net that an ECO round's router changed, and build folders named by commit in the records.
-- Closed in 1.2: the late word fix in both grades, as a patch in `eco/` that make applies to copies of the frozen RTL, and as a functional ECO on each of the four released routed databases (above, `runs/2026-12-25-late-word-eco.rst`), with the start netlists checked against `runs/release-netlists.md5`. The fixed RTL of each grade passes the locked bench, `late_word` (in the fixed parts' bench as the second segment of `frames_eager_late_word`, since sign-off takes twelve runs at most), the offset sweep and 88 size variants at REACH 8 and 12 (`model/late_word_cases.py`, 128 cases at each REACH in `tests/cases`), the twelve runs at REACH 8 and 12 (and 16 on the grade), the five-frame picture, mutants and coverage (`doc/verification.rst`, Fixed parts). `doc/interface.rst` states what a late word does as a rule for verification. The REACH 16 fault of the same case is traced to its cause (`runs/2026-12-25-late-word-trace.rst`), and the grade's lone read registers on the clock tree to theirs (`runs/2026-12-25-grade-tree-finding.rst`).
-- Open: nothing in `signoff/pending`. One `make signoff` from a clean checkout, which rebuilds the four starts and runs the fixed layouts' rounds and sign-off in one go, is running for release 1.2 (three of four fixed layouts signed off so far, `runs/2026-12-25-clean-run-1.2.rst`). Its sign-offs ran in the build of the clean run of b28d5e0, stage by stage, and two of them were run again after the machine ran out of memory with four sign-offs side by side (`runs/2026-12-25-late-word-eco.rst`). On the fixed grade mutant 25 is proved equivalent up to the decision unit (`make grade-fix-prove`, `eco/prove`, in CI): every candidate read that it changes at block row 0 gives the same pair or meets an invalid slot 2 that a partner pair of the same sub-block also reads. That a pair with underrun gives the flagged word, and equal pairs equal results, was read from the decision unit's RTL, not proved, and the proofs' assumptions of each other were written by hand (`doc/verification.rst`, Mutant 25 of the fixed grade). Sign-off's mutant run still counts it as a survivor. At REACH 15 and 16 a late word can still give wrong results without a flag, because the loader's row-end test reads the next frame's width before the word writes it. The cause cannot act at REACH 8 to 14, and the layouts are REACH 8. REACH 14 to 16 remain a limit of the release's RTL. `late_word` stays a known miss of releases 1.0.1 and 1.1 (`make late-word`, `make grade-late-word`, both failing, and CI's `late_word` step, which passes only while exactly frame 2 positions 0 to 4 are flagged). The tree-stage change proposed for the grade's lone registers is not made, and the grade's released build is unchanged.
+- Closed in 1.2: the late word fix in both grades, as a patch in `eco/` that make applies to copies of the frozen RTL, and as a functional ECO on each of the four released routed databases (above, `runs/2026-12-25-late-word-eco.rst`), with the start netlists checked against `runs/release-netlists.md5`. The fixed RTL of each grade passes the locked bench, `late_word` (in the fixed parts' bench as the second segment of `frames_eager_late_word`, since sign-off takes twelve runs at most), the offset sweep and 88 size variants at REACH 8 and 12 (`model/late_word_cases.py`, 128 cases at each REACH in `tests/cases`), the twelve runs at REACH 8 and 12 (and 16 on the grade), the five-frame picture, mutants and coverage (`doc/verification.rst`, Fixed parts). `doc/interface.rst` states what a late word does as a rule for verification. The REACH 16 fault of the same case is traced to its cause (`runs/2026-12-25-late-word-trace.rst`), and the grade's lone read registers on the clock tree to theirs (`runs/2026-12-25-grade-tree-finding.rst`). One `make signoff` from a clean clone of commit 8275a63 signed off all four fixed layouts with every own check (`runs/2026-12-25-clean-run-1.2.rst`).
+- Open: nothing in `signoff/pending`. On the fixed grade mutant 25 is proved equivalent up to the decision unit (`make grade-fix-prove`, `eco/prove`, in CI): every candidate read that it changes at block row 0 gives the same pair or meets an invalid slot 2 that a partner pair of the same sub-block also reads. That a pair with underrun gives the flagged word, and equal pairs equal results, was read from the decision unit's RTL, not proved, and the proofs' assumptions of each other were written by hand (`doc/verification.rst`, Mutant 25 of the fixed grade). Sign-off's mutant run still counts it as a survivor. At REACH 15 and 16 a late word can still give wrong results without a flag, because the loader's row-end test reads the next frame's width before the word writes it. The cause cannot act at REACH 8 to 14, and the layouts are REACH 8. REACH 14 to 16 remain a limit of the release's RTL. `late_word` stays a known miss of releases 1.0.1 and 1.1 (`make late-word`, `make grade-late-word`, both failing, and CI's `late_word` step, which passes only while exactly frame 2 positions 0 to 4 are flagged). The tree-stage change proposed for the grade's lone registers is not made, and the grade's released build is unchanged.
 - CI: `.ci/run` passed on commit e17f1b1 in a clean worktree with an empty HOME (`failed steps: none`, 18 passed) in 943 s, beside two of the fixed layouts' sign-offs. It passed again on commit c64ce85, which names release 1.2, in 658 s with nothing else running. It runs the release's six steps, the grade's lane (RTL, proofs, function with mutants, flow through global placement with early sign-off), the port budgets, the `late_word` known miss of both releases, and the fixed parts' lane: their patched RTL, the late word cases against their generator at REACH 8 and 12, the function sign-off with bench, mutants and coverage of `occ_fix` and `occ_150_fix`, and `--early` sign-off of both on the start databases that CI places. The sweeps, the runs at other REACH values and the pictures of the fixed RTL run in `make signoff` (`make fix-sweep fix-reach-runs fix-picture` and their `grade-` forms), not in CI. No step of releases 1.0.1 and 1.1 left CI. The commits after e17f1b1 change only records, documents and comments, and the order of the two sign-offs in a grade's part of `make signoff` (commit efc2ca7, on which CI passed again: 18 passed, 0 failed, 725 s). Commit 1676994 adds the proofs of mutant 25 of the fixed grade as the last step of the grade's lane (`grade_150_fix_prove`), and CI passed on it with 19 passed and 0 failed in 1,301 s, beside the layout stages of the clean run (the new step took 333 s, the flow step 930 s against 516 s alone).
 - Weaknesses: the netlist pictures run with zero delay, in two states, and with the kit's `ihp_dff_r` table replaced in the run copy by a nonblocking block that Icarus checks against it, because the table raced on the clock buffers and ran at about 140 cycles a second. The release's ECO rounds still read the SDC before the SPEF, and its ECO revision's final stage still times against the base's SDC, because the other order changes what those rounds repair; the grade's rounds and final stage use sign-off's order and SDC. The base's ECO rounds do not hold wires: in the grade their router changed 746 and 101 nets that it was not given, each named with a cause in the round's nets report (the release's rounds changed 1,072 and 214). The four-state reset simulation leaves `scan_out` unknown in `func` mode and does not check it. No result of the picture carries the label 11, which comes only with an error flag. In the grade two of 30 mutants survive. Mutant 11 is proved to change no issued read, and the step from no issue to no result was read from the RTL, not proved. For mutant 25 two of three steps are proved on release 1.1's RTL, and the third as far as stage I on the fixed grade's RTL (above). The grade's second ECO round buffers weak gates that the first round's `repair_timing` could not fix, and its own `repair_timing` buffering stopped with RSZ-0074, so that round repairs setup by sizing alone.
 
@@ -179,7 +179,7 @@ The test command is `make ci` (run by `.ci/run`). It needs the machine's `signof
 - `make views` and `make check-views` build and check one revision's hand-off views (`VIEWS_REVISION=base` or `eco`).
 - `make picture` plays five 1920x1080 frames from the generator's fixed seed through the testbench on the RTL (about 2.5 minutes), and `make picture-netlist NETLIST=FILE` on a netlist with the kit's cell and SRAM models (about 10 minutes). `PICTURE_FRAMES=1` gives one frame.
 - `make deep-paths` reports the stage budgets of the two deepest clk_core paths from a build's databases.
-- `make signoff` builds the released start layouts of both grades, runs the late word rounds on them and signs off the four fixed layouts: sign-off of each, its own checks (kept wires, frozen list, clock targets, floorplan or pin map and port slack, scan shift, four-state reset simulation, the stricter antenna deck), its views and the picture on its final netlist, with the fixed RTL's late word sweep at REACH 8 and 12, its twelve runs at each REACH and its picture (`eco/fix.mk`). The two grades' parts run side by side, with their logs in `build/signoff/logs/part_occ_fix.log` and `part_occ_150_fix.log`. Within a part the ECO revision's sign-off follows the base's, since four sign-offs in DRC at once took more than the machine's 48 GB. This order was set after the release 1.2 run and has not run yet. `make signoff SIGNOFF_ARGS=--record` also renews the fixed layouts' rows of `runs/signoff.csv`.
+- `make signoff` builds the released start layouts of both grades, runs the late word rounds on them and signs off the four fixed layouts: sign-off of each, its own checks (kept wires, frozen list, clock targets, floorplan or pin map and port slack, scan shift, four-state reset simulation, the stricter antenna deck), its views and the picture on its final netlist, with the fixed RTL's late word sweep at REACH 8 and 12, its twelve runs at each REACH and its picture (`eco/fix.mk`). The two grades' parts run side by side, with their logs in `build/signoff/logs/part_occ_fix.log` and `part_occ_150_fix.log`. Within a part the ECO revision's sign-off follows the base's, since four sign-offs in DRC at once took more than the machine's 48 GB. From a clean checkout it took 6 h 23 min, set by the 133 MHz part (the grade's took 5 h 38 min, `runs/2026-12-25-clean-run-1.2.rst`). `make signoff SIGNOFF_ARGS=--record` also renews the fixed layouts' rows of `runs/signoff.csv`.
 - `make signoff-1.1` signs off releases 1.0.1 and 1.1 as before: the whole sign-off of each revision of both grades, the own checks, the views and the pictures (`make signoff-part` for the release, `make signoff-150` for the grade). From a clean checkout that run took about 4 h 20 min (`runs/2026-12-25-clean-run.rst`), so it is no longer part of `make signoff`.
 - `make fix-gds` and `make fix-eco-gds` build the fixed base and ECO revision from the released final databases, `make fix-signoff` and `make fix-eco-signoff` sign one of them off with its own checks, and `make fix-function` runs the fixed RTL's function sign-off. The `grade-` forms do the same for the 150 MHz grade. `make fix-check-start` compares the start netlists with `runs/release-netlists.md5`.
 - `make picture-placed` and `make picture-gds` draw the layout pictures.
