@@ -1,6 +1,6 @@
 # polmont-occ: occlusion classifier
 
-The occlusion classifier labels every 4x4 sub-block of an interpolated 1080p picture as foreground, covered or uncovered background for a 120 Hz frame-rate converter. It sits between the vector DMA and the interpolator, in IHP SG13G2 at 133 MHz, with nine RM_IHPSG13_1P_256x48_c2_bm_bist SRAMs holding five-row windows of three motion fields. The window reach is 8 block columns each side (REACH 8). The specification is in `doc/plan.rst` and `doc/interface.rst`. The block comes in two grades with the same ports, pins, outline, budgets and latency: release 1.0.1 at 133 MHz (7.518 ns), and a 150 MHz grade (6.666 ns, 144.7 frames a second) whose RTL is the frozen RTL with `grade_150/rtl.patch` applied (`doc/plan.rst`, Speed grade at 150 MHz). Release 1.1 is commit 97a59af, and the commits after it change only records and documents. It adds the grade, leaves release 1.0.1 as it was, and was signed off by one `make signoff SIGNOFF_ARGS=--record` (now `make signoff-1.1`) of every part from a clean clone of commit b28d5e0 (`runs/2026-12-25-clean-run.rst`). Release 1.2 is commit d94d6bb. The commits after it change records and documents, and in efc2ca7 the order of the two sign-offs in a grade's part of `make signoff`. It fixes a late configuration word in all four layouts by a functional ECO on their routed databases (below).
+The occlusion classifier labels every 4x4 sub-block of an interpolated 1080p picture as foreground, covered or uncovered background for a 120 Hz frame-rate converter. It sits between the vector DMA and the interpolator, in IHP SG13G2 at 133 MHz, with nine RM_IHPSG13_1P_256x48_c2_bm_bist SRAMs holding five-row windows of three motion fields. The window reach is 8 block columns each side (REACH 8). The specification is in `doc/plan.rst` and `doc/interface.rst`. The block comes in two grades with the same ports, pins, outline, budgets and latency: release 1.0.1 at 133 MHz (7.518 ns), and a 150 MHz grade (6.666 ns, 144.7 frames a second) whose RTL is the frozen RTL with `grade_150/rtl.patch` applied (`doc/plan.rst`, Speed grade at 150 MHz). Release 1.1 is commit 97a59af, and the commits after it change only records and documents. It adds the grade, leaves release 1.0.1 as it was, and was signed off by one `make signoff SIGNOFF_ARGS=--record` (now `make signoff-1.1`) of every part from a clean clone of commit b28d5e0 (`runs/2026-12-25-clean-run.rst`). Release 1.2 is commit b02b867, which records one `make signoff SIGNOFF_ARGS=--record` from a clean clone of commit 8275a63 that signed off all four fixed layouts (`runs/2026-12-25-clean-run-1.2.rst`). Commit d94d6bb had first named it on the stage-by-stage sign-offs. The commits after d94d6bb change records and documents, the order of the two sign-offs in a grade's part of `make signoff` (efc2ca7), and add the proofs of mutant 25 of the fixed grade (1676994). It fixes a late configuration word in all four layouts by a functional ECO on their routed databases (below).
 
 ![Routed layout, base revision, commit dc35e34](doc/images/routed.png)
 
