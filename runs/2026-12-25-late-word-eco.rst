@@ -135,5 +135,5 @@ Not run or not checked
 - The rounds ran in the build of the clean run of b28d5e0 at commit 1729225, not from a clean checkout. One ``make signoff`` from a clean checkout, which rebuilds the starts and runs these rounds, is still to be run.
 - Timing inside the rounds is at the slow and fast corners of the flow SDC. The typical corner and the shift mode are timed by sign-off alone.
 - The rounds were not repeated to show that they give the same databases twice.
-- After the run ``make signoff`` was changed to sign off a grade's ECO revision after its base, not beside it, so that two sign-offs run at once and not four. The changed target has not run.
+- After the run ``make signoff`` was changed to sign off a grade's ECO revision after its base, not beside it, so that two sign-offs run at once and not four. The changed target then ran from a clean clone of commit 8275a63 and signed off all four layouts (``2026-12-25-clean-run-1.2.rst``).
 - After the run the comment above the size goal of the four configurations was corrected to name the start's instance counts. No key or value changed.
