@@ -167,7 +167,7 @@ In the release the request path closed at +0.058 ns at 7.518 ns in the ECO revis
 - Releases are named by commit, and no claim here rests on a tag. Release 1.0 is commit 351cb75, which records the release run of dc35e34. Release 1.0.1 is commit 2ab69c9, which records the run of c551a29. On the release build, `signoff run signoff/occ.toml --release` and `signoff run signoff/occ_eco.toml --release`, each with its own `--out`, ended SIGNOFF PASS at c551a29 (30 and 31 checks passed, the comparison with `runs/signoff.csv` included), as they had at 1.0. In release mode sign-off's DRC runs without the kit's extra rules, which it leaves out of a release of over 10,000 cells (its note). Release 1.1 is commit 97a59af, which records the clean run of b28d5e0 with both grades signed off. Commit b77042d had first recorded the grade's sign-off on its stage-by-stage build.
 - Closed in 1.1: the 150 MHz grade in both revisions (SIGNOFF PASS for `occ_150` and `occ_150_eco`, above), one `make signoff` of every part from a clean clone (commit b28d5e0, `runs/2026-12-25-clean-run.rst`), formal proofs for the grade's mutant survivors 11 (proved) and 25 (two of three steps) in `grade_150/prove` (`make grade-prove`, in CI, `runs/2026-12-24-mutant-proofs.rst`), the census of the release at 6.666 ns (`runs/2026-12-24-census-150.rst`), the grade's RTL with the loader fix for REACH 14 to 16, the review rows SG1 to SG5 (`doc/design_review.rst`), the port budget check of each revision SDC (`eco/port_budgets.tcl`), a per-stage hold line over every path group, a cause for every net that an ECO round's router changed, and build folders named by commit in the records.
 - Closed in 1.2: the late word fix in both grades, as a patch in `eco/` that make applies to copies of the frozen RTL, and as a functional ECO on each of the four released routed databases (above, `runs/2026-12-25-late-word-eco.rst`), with the start netlists checked against `runs/release-netlists.md5`. The fixed RTL of each grade passes the locked bench, `late_word` (in the fixed parts' bench as the second segment of `frames_eager_late_word`, since sign-off takes twelve runs at most), the offset sweep and 88 size variants at REACH 8 and 12 (`model/late_word_cases.py`, 128 cases at each REACH in `tests/cases`), the twelve runs at REACH 8 and 12 (and 16 on the grade), the five-frame picture, mutants and coverage (`doc/verification.rst`, Fixed parts). `doc/interface.rst` states what a late word does as a rule for verification. The REACH 16 fault of the same case is traced to its cause (`runs/2026-12-25-late-word-trace.rst`), and the grade's lone read registers on the clock tree to theirs (`runs/2026-12-25-grade-tree-finding.rst`). One `make signoff` from a clean clone of commit 8275a63 signed off all four fixed layouts with every own check (`runs/2026-12-25-clean-run-1.2.rst`).
-- Open: nothing in `signoff/pending`. On the fixed grade mutant 25 is proved equivalent up to the decision unit (`make grade-fix-prove`, `eco/prove`, in CI): every candidate read that it changes at block row 0 gives the same pair or meets an invalid slot 2 that a partner pair of the same sub-block also reads. That a pair with underrun gives the flagged word, and equal pairs equal results, was read from the decision unit's RTL, not proved, and the proofs' assumptions of each other were written by hand (`doc/verification.rst`, Mutant 25 of the fixed grade). Sign-off's mutant run still counts it as a survivor. At REACH 15 and 16 a late word can still give wrong results without a flag, because the loader's row-end test reads the next frame's width before the word writes it. The cause cannot act at REACH 8 to 14, and the layouts are REACH 8. REACH 14 to 16 remain a limit of the release's RTL. `late_word` stays a known miss of releases 1.0.1 and 1.1 (`make late-word`, `make grade-late-word`, both failing, and CI's `late_word` step, which passes only while exactly frame 2 positions 0 to 4 are flagged). The tree-stage change proposed for the grade's lone registers is not made, and the grade's released build is unchanged.
+- Open: nothing in `signoff/pending`. On the fixed grade mutant 25 is proved equivalent up to the decision unit (`make grade-fix-prove`, `eco/prove`, in CI, run of 1676994 in `runs/2026-12-25-mutant-25-fixed.rst`): every candidate read that it changes at block row 0 gives the same pair or meets an invalid slot 2 that a partner pair of the same sub-block also reads. That a pair with underrun gives the flagged word, and equal pairs equal results, was read from the decision unit's RTL, not proved, and the proofs' assumptions of each other were written by hand (`doc/verification.rst`, Mutant 25 of the fixed grade). Sign-off's mutant run still counts it as a survivor. At REACH 15 and 16 a late word can still give wrong results without a flag, because the loader's row-end test reads the next frame's width before the word writes it. The cause cannot act at REACH 8 to 14, and the layouts are REACH 8. REACH 14 to 16 remain a limit of the release's RTL. `late_word` stays a known miss of releases 1.0.1 and 1.1 (`make late-word`, `make grade-late-word`, both failing, and CI's `late_word` step, which passes only while exactly frame 2 positions 0 to 4 are flagged). The tree-stage change proposed for the grade's lone registers is not made, and the grade's released build is unchanged.
 - CI: `.ci/run` passed on commit e17f1b1 in a clean worktree with an empty HOME (`failed steps: none`, 18 passed) in 943 s, beside two of the fixed layouts' sign-offs. It passed again on commit c64ce85, which names release 1.2, in 658 s with nothing else running. It runs the release's six steps, the grade's lane (RTL, proofs, function with mutants, flow through global placement with early sign-off), the port budgets, the `late_word` known miss of both releases, and the fixed parts' lane: their patched RTL, the late word cases against their generator at REACH 8 and 12, the function sign-off with bench, mutants and coverage of `occ_fix` and `occ_150_fix`, and `--early` sign-off of both on the start databases that CI places. The sweeps, the runs at other REACH values and the pictures of the fixed RTL run in `make signoff` (`make fix-sweep fix-reach-runs fix-picture` and their `grade-` forms), not in CI. No step of releases 1.0.1 and 1.1 left CI. The commits after e17f1b1 change only records, documents and comments, and the order of the two sign-offs in a grade's part of `make signoff` (commit efc2ca7, on which CI passed again: 18 passed, 0 failed, 725 s). Commit 1676994 adds the proofs of mutant 25 of the fixed grade as the last step of the grade's lane (`grade_150_fix_prove`), and CI passed on it with 19 passed and 0 failed in 1,301 s, beside the layout stages of the clean run (the new step took 333 s, the flow step 930 s against 516 s alone).
 - Weaknesses: the netlist pictures run with zero delay, in two states, and with the kit's `ihp_dff_r` table replaced in the run copy by a nonblocking block that Icarus checks against it, because the table raced on the clock buffers and ran at about 140 cycles a second. The release's ECO rounds still read the SDC before the SPEF, and its ECO revision's final stage still times against the base's SDC, because the other order changes what those rounds repair; the grade's rounds and final stage use sign-off's order and SDC. The base's ECO rounds do not hold wires: in the grade their router changed 746 and 101 nets that it was not given, each named with a cause in the round's nets report (the release's rounds changed 1,072 and 214). The four-state reset simulation leaves `scan_out` unknown in `func` mode and does not check it. No result of the picture carries the label 11, which comes only with an error flag. In the grade two of 30 mutants survive. Mutant 11 is proved to change no issued read, and the step from no issue to no result was read from the RTL, not proved. For mutant 25 two of three steps are proved on release 1.1's RTL, and the third as far as stage I on the fixed grade's RTL (above). The grade's second ECO round buffers weak gates that the first round's `repair_timing` could not fix, and its own `repair_timing` buffering stopped with RSZ-0074, so that round repairs setup by sizing alone.
 
