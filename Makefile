@@ -259,7 +259,8 @@ check-antenna-strict: gds
 # its sign-off and views, the base's views and the full picture on the RTL run
 # side by side, each with its log in build/signoff/logs (the grade's logs begin
 # with occ_150_). Each revision ends with the picture on its final netlist. make
-# signoff signs off the four fixed layouts (eco/fix.mk).
+# signoff-1.2 signs off the four fixed layouts of release 1.2 (eco/fix.mk), and
+# make signoff the four spare layouts (eco/spare.mk).
 SIGNOFF_ARGS ?=
 SIGNOFF_LOGS := build/signoff/logs
 SIGNOFF_LOG := $(SIGNOFF_LOGS)/$(if $(GRADE),$(PART)_)
@@ -359,3 +360,6 @@ include flow/views.mk
 
 # LATE CONFIGURATION WORD, FUNCTIONAL ECO
 include eco/fix.mk
+
+# SPARE CELLS AND THE METAL-ONLY PROCEDURE
+include eco/spare.mk

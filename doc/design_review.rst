@@ -112,3 +112,43 @@ The section of the plan on the 150 MHz grade had the same review before its RTL 
      - medium
      - ``eco/port_budgets.tcl`` reads each revision SDC through OpenSTA and fails below 4.1 ns in and 3.9 ns out.
      - ``make eco-port-budgets`` in CI and sign-off, seen failing on ``tests/cases/port_budgets/func.sdc`` (3.4 and 3.0 ns)
+
+Spare cells and the metal-only procedure
+----------------------------------------
+
+The plan's section on spare cells and a metal-only ECO had the same review before the spare round was written. Its findings and fixes follow.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 30 22
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - SP1
+     - Spares were planned for the ECO revisions alone, but the top takes the base revision until the revised floorplan is approved. If approval never comes, ``occ_fix`` or ``occ_150_fix`` goes to masks without spares.
+     - high
+     - All four fixed layouts get spares (``occ_spare``, ``occ_eco_spare``, ``occ_150_spare``, ``occ_150_eco_spare``). The floorplan, scan and four-state checks accept a free spare by its name and its ties, and treat a used spare like any other cell.
+     - sign-off and the own checks of all four spare layouts, and the checks seen failing on a functional flop taken off its chain (``tests/cases/spare_checks``), in ``runs/2026-12-25-spare-round.rst``
+   * - SP2
+     - The tree splits every clock net to at most 8 loads, so a spare flop hung on the nearest leaf makes a ninth sink. A clone of an ungated register on a gated branch, or of a datapath flop given the domain's reset, fails equivalence. The nearest chain by the fabric band is chain 8 on clk_fab, and a ``dont_touch`` spare cannot be rewired.
+     - high
+     - A used flop takes the clock net of the register it copies, on a leaf with fewer than 8 sinks, copies that register's reset connection and joins a chain of its own clock. The procedure clears ``dont_touch`` first, and the scan checks read chain lengths from the layout.
+     - the dry run's cloned register through sign-off (equivalence, electrical, clocks) and the scan shift simulation, ``runs/2026-12-25-metal-dry-run.rst``
+   * - SP3
+     - ``occ_150_eco_fix`` holds at +0.031 ns at the fast corner. Splitting a load can speed up a one-gate hold path that shares it, and a spare flop put into a chain meets up to 0.345 ns of fast-corner skew in shift. A cluster's buffers give only tens of picoseconds.
+     - medium
+     - Two ``dlygate4sd3`` cells in every cluster, and hold timed at the fast corner in ``func`` and ``shift`` before routing.
+     - the dry run's delay cell on a hold path, and hold in both modes in its sign-off
+   * - SP4
+     - In the late word round about two start nets had Metal1 or Metal2 wire over each new cell, so a cluster has tens of nets over it, and clusters would drift far from their tiles to avoid them.
+     - medium
+     - Spares go on sites near the tile centre scored by distance plus a cost for each wire over them, never under a clock net or a net of a path within 0.2 ns of setup or 0.08 ns of hold. Every net over a spare is routed again with the held route, reported and timed again.
+     - the census's largest distances, the round's count of nets routed again and the kept-wire check over the rest, ``runs/2026-12-25-spare-round.rst``
+   * - SP5
+     - ``occ_150_eco_fix`` closes setup at +0.038 ns, and a spare up to 200 um away adds up to 400 um of wire, about 0.2 ns at the slow corner.
+     - medium
+     - The dry run changes only paths with at least 0.3 ns of setup and 0.1 ns of hold margin and exercises each kind of edit. An attempt on the worst paths is reported apart.
+     - the dry run's SIGNOFF PASS with ``base_layers`` kept, ``runs/2026-12-25-metal-dry-run.rst``

@@ -202,13 +202,13 @@ signoff-fix-part: fix-gds fix-eco-gds fix-check-start
 	exit $$status
 
 # BOTH GRADES
-# make signoff builds the released start layouts of both grades, the four fixed
-# layouts, and signs off the fixed ones with their own checks, views and
-# pictures. The two grades' parts run side by side, each with its log and its
-# start and end times in build/signoff/logs/part_occ_fix.log and
+# make signoff-1.2 builds the released start layouts of both grades, the four
+# fixed layouts of release 1.2, and signs off the fixed ones with their own
+# checks, views and pictures. The two grades' parts run side by side, each with
+# its log and its start and end times in build/signoff/logs/part_occ_fix.log and
 # part_occ_150_fix.log. The released layouts' own sign-off is make signoff-1.1.
-.PHONY: signoff
-signoff:
+.PHONY: signoff-1.2
+signoff-1.2:
 	@mkdir -p $(SIGNOFF_LOGS); \
 	for part in occ_fix:signoff-fix-part occ_150_fix:grade-signoff-fix-part; do \
 	  ( date -u +"part $${part%%:*} start %FT%TZ"; \

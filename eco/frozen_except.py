@@ -37,7 +37,7 @@ def main():
     stages = ["antenna"]
     if args.name:
         name = args.name
-        stages = ["fix", "fix_antenna"]
+        stages = ["spare", "spare_antenna"] if name.endswith("_spare") else ["fix", "fix_antenna"]
     args.report = args.report or [ROOT / "build" / name / "reports" / f"{stage}.cells.txt" for stage in stages]
     args.config = args.config or ROOT / "signoff" / f"{name}.toml"
 

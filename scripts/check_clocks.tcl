@@ -1,4 +1,5 @@
 source [file join [file dirname [info script]] .. flow settings.tcl]
+source [file join [file dirname [info script]] spare_cells.tcl]
 
 set design [expr {[info exists ::env(CHECK_DB)] ? $::env(CHECK_DB) : "build/occ/final/occ.odb"}]
 set spef_dir [expr {[info exists ::env(CHECK_SPEF_DIR)] ? $::env(CHECK_SPEF_DIR) : ""}]
@@ -17,6 +18,9 @@ dict for {corner libs} $corner_libs {
   }
 }
 read_db $design
+if {[info exists ::env(CHECK_EDIT)]} {
+  source $::env(CHECK_EDIT)
+}
 set occ_mode func
 read_sdc [file join [file dirname [info script]] .. constraints occ.sdc]
 set_propagated_clock [all_clocks]
@@ -77,22 +81,31 @@ proc pin_clocks {pin} {
 
 # SINKS
 # Every flip-flop and SRAM clock pin, by clock. Clock gates are reported separately.
+# A free spare flop has its clock tied low and is no sink. A used one is timed
+# like any flop, so it must have exactly one clock.
+set problems {}
 set sinks {}
+set free_spares 0
 foreach pin [sta::all_registers -clock_pins] {
+  set inst [[sta::sta_to_db_pin $pin] getInst]
+  if {[spare_is_free $inst]} {
+    incr free_spares
+    continue
+  }
   set clocks [pin_clocks $pin]
   if {[llength $clocks] != 1} {
-    error "check_clocks: [get_full_name $pin] has [llength $clocks] clocks"
+    lappend problems "[get_full_name $pin] has [llength $clocks] clocks"
+    continue
   }
   dict lappend sinks [lindex $clocks 0] $pin
 }
+puts "free spare flops, not clock sinks: $free_spares"
 foreach inst [[ord::get_db_block] getInsts] {
   if {[[$inst getMaster] isBlock]} {
     set pin [get_pins [$inst getName]/A_CLK]
     dict lappend sinks [lindex [pin_clocks $pin] 0] $pin
   }
 }
-
-set problems {}
 
 # Latest and earliest arrival of a clock's sinks at a corner.
 proc spread {pins corner} {

@@ -1,4 +1,5 @@
 source [file join [file dirname [info script]] .. flow settings.tcl]
+source [file join [file dirname [info script]] spare_cells.tcl]
 
 set design [expr {[info exists ::env(CHECK_DB)] ? $::env(CHECK_DB) : "build/occ/placed.odb"}]
 set netlist [expr {[info exists ::env(CHECK_NETLIST)] ? $::env(CHECK_NETLIST) : "build/occ/synth/occ.synth.v"}]
@@ -6,6 +7,10 @@ foreach lib $slow_libs {
   read_liberty $lib
 }
 read_db $design
+# A bad-input case edits the database in memory before the checks.
+if {[info exists ::env(CHECK_EDIT)]} {
+  source $::env(CHECK_EDIT)
+}
 read_sdc [file join [file dirname [info script]] .. constraints occ.sdc]
 set block [ord::get_db_block]
 set dbu [expr {double([$block getDefUnits])}]
@@ -48,11 +53,16 @@ set core_width [expr {$core_x1 - $core_x0}]
 set core_height [expr {$core_y1 - $core_y0}]
 
 # UTILIZATION AND OUTLINE
+# Spare cells are counted like any placed cell, their diodes too, because the
+# sites they hold are no longer free. Repair diodes stay out as before.
 set cell_area 0.0
 set macro_area 0.0
+set spare_area 0.0
 foreach inst [$block getInsts] {
   set master [$inst getMaster]
-  if {[$master getType] in {CORE_SPACER CORE_ANTENNACELL} || [string match sg13g2_fill* [$master getName]] || [string match sg13g2_decap* [$master getName]]} {
+  set spare [expr {[spare_name [$inst getName]] ne ""}]
+  if {([$master getType] eq "CORE_ANTENNACELL" && !$spare) || [$master getType] eq "CORE_SPACER" || \
+      [string match sg13g2_fill* [$master getName]] || [string match sg13g2_decap* [$master getName]]} {
     continue
   }
   set area [expr {[um [$master getWidth]] * [um [$master getHeight]]}]
@@ -61,11 +71,14 @@ foreach inst [$block getInsts] {
   } else {
     set cell_area [expr {$cell_area + $area}]
   }
+  if {$spare} {
+    set spare_area [expr {$spare_area + $area}]
+  }
 }
 set utilization [expr {100.0 * ($cell_area + $macro_area) / ($core_width * $core_height)}]
 set ratio [expr {$core_width / $core_height}]
-puts [format "utilization %.2f%% (cells %.0f um2, macros %.0f um2, core %.2f x %.2f um), ratio %.4f" \
-  $utilization $cell_area $macro_area $core_width $core_height $ratio]
+puts [format "utilization %.2f%% (cells %.0f um2 with %.0f um2 of spares, macros %.0f um2, core %.2f x %.2f um), ratio %.4f" \
+  $utilization $cell_area $spare_area $macro_area $core_width $core_height $ratio]
 # Before the clock tree is built the layout must leave room for the tree and the
 # hold repair, so it may not exceed the target, and the cells grown by the flow's
 # allowance must reach it. Once the tree is built the layout must land within the
@@ -390,11 +403,22 @@ verdict "south-east region" $problems
 
 # SCAN CHAINS
 # Each chain is traced from its scan_in port through SCD and Q to its scan_out port.
+# A free spare flop is on no chain. A used one is a functional flop and must be
+# on a chain of its own clock.
 set problems {}
 set scan_flops {}
+set free_spare_flops 0
+set used_spare_flops {}
 foreach inst [$block getInsts] {
   if {[$inst findITerm SCD] ne "NULL" && [$inst findITerm GATE] eq "NULL"} {
+    if {[spare_is_free $inst]} {
+      incr free_spare_flops
+      continue
+    }
     dict set scan_flops [$inst getName] -1
+    if {[spare_name [$inst getName]] ne ""} {
+      dict set used_spare_flops [$inst getName] 1
+    }
   }
 }
 set sync_paths {}
@@ -408,6 +432,10 @@ close $netlist_file
 set core_registers {}
 foreach register [all_registers -clock clk_core -edge_triggered] {
   dict set core_registers [[sta::sta_to_db_inst $register] getName] 1
+}
+set fabric_registers {}
+foreach register [all_registers -clock clk_fab -edge_triggered] {
+  dict set fabric_registers [[sta::sta_to_db_inst $register] getName] 1
 }
 
 # Buffers and inverters that the resizer put on a chain are passed through.
@@ -447,6 +475,8 @@ proc chain_step {net out_bterm} {
 }
 
 set lengths {}
+set stitched {}
+set fabric_on_chain 0
 for {set chain 0} {$chain <= $scan_chains} {incr chain} {
   set net [[$block findBTerm scan_in\[$chain\]] getNet]
   set out_bterm [$block findBTerm scan_out\[$chain\]]
@@ -470,6 +500,7 @@ for {set chain 0} {$chain <= $scan_chains} {incr chain} {
     lappend problems "chain $chain does not reach scan_out\[$chain\] ([llength $members] flops)"
   }
   lappend lengths [llength $members]
+  set spares_on_chain 0
   foreach inst $members {
     set name [$inst getName]
     if {![dict exists $scan_flops $name]} {
@@ -480,13 +511,19 @@ for {set chain 0} {$chain <= $scan_chains} {incr chain} {
     }
     dict set scan_flops $name $chain
     set fabric [string match u_fab/* $name]
-    if {$chain == $scan_chains && !$fabric} {
-      lappend problems "chain $chain holds $name, which is not a feedthrough register"
+    set spare [dict exists $used_spare_flops $name]
+    incr spares_on_chain $spare
+    if {$chain == $scan_chains} {
+      incr fabric_on_chain $fabric
+      if {!$fabric && !($spare && [dict exists $fabric_registers $name])} {
+        lappend problems "chain $chain holds $name, which is not a feedthrough register or a used spare on clk_fab"
+      }
     }
     if {$chain < $scan_chains && ($fabric || ![dict exists $core_registers $name])} {
       lappend problems "chain $chain holds $name, which is not on clk_core"
     }
   }
+  lappend stitched [expr {[llength $members] - $spares_on_chain}]
   if {[llength $members]} {
     set last [lindex $members end]
     set parent [string map {/ . \\ ""} [file dirname [$last getName]]]
@@ -510,14 +547,23 @@ dict for {name chain} $scan_flops {
     lappend problems "$name is in no chain"
   }
 }
-set core_lengths [lrange $lengths 0 end-1]
+# The stitching balances the chains and only the flow can redo it. A metal-only
+# change can add a used spare flop to a chain but cannot rebalance the others,
+# so chains 0 to 7 must lie within one flop of each other without their used
+# spare flops, which are reported on top.
+set core_lengths [lrange $stitched 0 end-1]
 if {[tcl::mathfunc::max {*}$core_lengths] - [tcl::mathfunc::min {*}$core_lengths] > 1} {
-  lappend problems "chains 0 to 7 differ in length: $core_lengths"
+  lappend problems "chains 0 to 7 differ in length without their used spare flops: $core_lengths"
 }
-if {[lindex $lengths end] != 136} {
-  lappend problems "chain 8 holds [lindex $lengths end] flops, expected 136"
+if {$fabric_on_chain != 136} {
+  lappend problems "chain 8 holds $fabric_on_chain feedthrough flops, expected 136"
 }
 puts "chain lengths: $lengths"
+set spare_counts {}
+foreach length $lengths stitched_length $stitched {
+  lappend spare_counts [expr {$length - $stitched_length}]
+}
+puts "used spare flops on the chains: $spare_counts, free spare flops: $free_spare_flops"
 verdict "scan chains" $problems
 
 # ROUTING LAYERS

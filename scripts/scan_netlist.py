@@ -188,6 +188,11 @@ class Netlist:
                 bits += [f"{name}[{bit}]" for bit in range(high, low + step, step)]
         return bits
 
+    def connection(self, instance, pin):
+        """Text of a pin's connection, escaped names as written."""
+        _, start, end = self.instances[instance][1][pin]
+        return self.text[start:end].strip()
+
     def edited(self, edits):
         """Copy of the text with the given pins reconnected: [(instance, pin, expression)]."""
         spans = []
@@ -287,11 +292,39 @@ class Graph:
         return None
 
 
+# SPARE CELLS
+# A spare is named spare_<tile>_<kind>_<n>. It is free while every input is on
+# one of its cluster's tie nets and every output is open, the tie cells' outputs
+# driving their own net. The netlist carries no dont_touch, so the layout checks
+# test that part. A spare that a change uses counts as a functional cell.
+SPARE_NAME = re.compile(r"^spare_(x\d\dy\d\d)_([a-z0-9]+)_(\d+)$")
+
+
+def spare_status(netlist, cells):
+    """Free or used, for every instance named as a spare."""
+    status = {}
+    for name, (cell, pins) in netlist.instances.items():
+        match = SPARE_NAME.match(name)
+        if not match or cell not in cells:
+            continue
+        tile, kind = match.group(1), match.group(2)
+        ties = {f"spare_{tile}_low", f"spare_{tile}_high"}
+        own = {"tielo": f"spare_{tile}_low", "tiehi": f"spare_{tile}_high"}.get(kind)
+        free = all(pins.get(pin, (None,))[0] in ties for pin in cells[cell]["inputs"])
+        for pin in cells[cell]["outputs"]:
+            net = pins.get(pin, (None,))[0]
+            free = free and net == own
+        status[name] = "free" if free else "used"
+    return status
+
+
 # SCAN CHAINS
-def scan_flops(graph):
+def scan_flops(graph, cells, spares):
+    """Every flop with a scan input, by its library cell, free spares left out."""
     flops = []
     for name, (cell, pins) in graph.netlist.instances.items():
-        if "SCD" in pins and "SCE" in pins and "CLK" in pins and ("Q" in pins or "Q_N" in pins):
+        inputs = cells.get(cell, {}).get("inputs", set())
+        if {"SCD", "SCE", "CLK"} <= inputs and spares.get(name) != "free":
             flops.append(name)
     return flops
 
@@ -349,6 +382,11 @@ def main():
     parser.add_argument("--write", help="edited copy of the netlist")
     parser.add_argument("--break-chain", type=int, help="scan enable of the chain's middle flop tied low")
     parser.add_argument("--cut-chain", type=int, help="scan input of the chain's middle flop tied low")
+    parser.add_argument("--bypass-chain", type=int,
+                        help="the chain's middle flop taken off it: the next flop's scan input joined to its own")
+    parser.add_argument("--use-spare", action="store_true",
+                        help="data input of the first free spare flop joined to a chain 0 flop's output")
+    parser.add_argument("--spares", help="spare, state, cell and whether Q is open, one a line")
     parser.add_argument("--no-reset", action="append", default=[],
                         help="reset pin tied high on flops whose name contains this text")
     parser.add_argument("--spread", type=float, default=0.02, help="allowed (max - min) / max of chains 0 to 7")
@@ -367,6 +405,17 @@ def main():
     if graph.unknown_cells:
         print(f"FAIL netlist: cells missing from the library: {' '.join(sorted(graph.unknown_cells))}")
         return 1
+    spares = spare_status(netlist, cells)
+    used = sorted(name for name, state in spares.items() if state == "used")
+    print(f"spare cells: {len(spares)}, free {len(spares) - len(used)}, used {len(used)}"
+          + (f" ({' '.join(used[:8])}{' ...' if len(used) > 8 else ''})" if used else ""))
+    if options.spares:
+        with open(options.spares, "w") as listing:
+            for name in sorted(spares):
+                cell = netlist.instances[name][0]
+                open_q = "Q" in cells[cell]["outputs"] and graph.net(name, "Q") is None
+                listing.write(f"{name} {spares[name]} {cell} {'q_open' if open_q else '-'}\n")
+        return 0
 
     # FAULT EDITS
     if options.write:
@@ -381,6 +430,30 @@ def main():
             pin = "SCE" if options.break_chain is not None else "SCD"
             edits.append((victim, pin, "1'b0"))
             print(f"fault: {pin} of {victim}, flop {len(members) // 2 + 1} of chain {chain}, tied low")
+        if options.bypass_chain is not None:
+            chain = options.bypass_chain
+            members, _, problems = trace_chains(graph, options.chains)[chain]
+            if problems or len(members) < 3:
+                print(f"FAIL fault: chain {chain} cannot be traced in the clean netlist")
+                return 1
+            index = len(members) // 2
+            victim, follower = members[index], members[index + 1]
+            if victim.startswith("spare_") or graph.net(victim, "SCD") is None:
+                print(f"FAIL fault: flop {index + 1} of chain {chain} is no functional flop with a scan input")
+                return 1
+            edits.append((follower, "SCD", netlist.connection(victim, "SCD")))
+            edits.append((victim, "SCD", "1'b0"))
+            print(f"fault: {victim}, flop {index + 1} of chain {chain}, taken off the chain, "
+                  f"the scan input of {follower} joined to its own")
+        if options.use_spare:
+            free_flops = sorted(name for name in scan_flops(graph, cells, {}) if spares.get(name) == "free")
+            members, _, problems = trace_chains(graph, options.chains)[0]
+            if not free_flops or problems or not members:
+                print("FAIL fault: no free spare flop or no traced chain 0 in the clean netlist")
+                return 1
+            source = members[len(members) // 2]
+            edits.append((free_flops[0], "D", netlist.connection(source, "Q")))
+            print(f"fault: D of {free_flops[0]} joined to Q of {source}, a chain 0 flop")
         for text in options.no_reset:
             victims = [name for name, (_, pins) in netlist.instances.items()
                        if text in name and "RESET_B" in pins]
@@ -395,7 +468,7 @@ def main():
         return 0
 
     # TRACE
-    flops = scan_flops(graph)
+    flops = scan_flops(graph, cells, spares)
     results = trace_chains(graph, options.chains)
     on_chain = set()
     failures = []
@@ -415,7 +488,12 @@ def main():
         for problem in problems:
             failures.append(f"chain {chain} {problem}")
         rows.append((chain, len(members), inverted, complete))
+        used_on_chain = [flop for flop in members if spares.get(flop) == "used"]
+        if used_on_chain:
+            print(f"  used spare flops on chain {chain}: {' '.join(used_on_chain)}")
 
+    # The spread counts every flop on the chain, used spares too. Chain 8 must
+    # hold the feedthrough flops, a used spare on clk_fab may come on top.
     core = [length for _, length, _, _ in rows[:-1]]
     if core and min(core) > 0:
         spread = (max(core) - min(core)) / max(core)
@@ -423,9 +501,10 @@ def main():
               f"max/min {max(core) / min(core):.4f}, spread {100 * spread:.2f}% (limit {100 * options.spread:.0f}%)")
         if spread > options.spread:
             failures.append(f"chains 0 to {options.chains - 2} are not near-equal")
-    fabric = rows[-1][1]
+    fabric = len([flop for flop in results[-1][0] if spares.get(flop) != "used"])
     if fabric != options.fabric_length:
-        failures.append(f"chain {options.chains - 1} has {fabric} flops, expected {options.fabric_length}")
+        failures.append(f"chain {options.chains - 1} has {fabric} flops besides used spares, "
+                        f"expected {options.fabric_length}")
     off_chain = [flop for flop in flops if flop not in on_chain]
     print(f"scan flops: {len(flops)}, on the chains: {len(on_chain)}, off every chain: {len(off_chain)}")
     for flop in off_chain[:10]:

@@ -1,5 +1,5 @@
 #!/usr/bin/env bash
-# Usage: scripts/scan_shift.sh [--break CHAIN | --cut CHAIN] NETLIST
+# Usage: scripts/scan_shift.sh [--break CHAIN | --cut CHAIN | --bypass CHAIN | --use-spare] NETLIST
 set -uo pipefail
 cd "$(dirname "$0")/.."
 
@@ -12,12 +12,14 @@ fault=()
 name=clean
 while [[ $# -gt 1 ]]; do
   case $1 in
-    --break) fault=(--break-chain "$2"); name=break$2; shift 2 ;;
-    --cut)   fault=(--cut-chain "$2"); name=cut$2; shift 2 ;;
-    *)       fail "unknown option $1" ;;
+    --break)     fault=(--break-chain "$2"); name=break$2; shift 2 ;;
+    --cut)       fault=(--cut-chain "$2"); name=cut$2; shift 2 ;;
+    --bypass)    fault=(--bypass-chain "$2"); name=bypass$2; shift 2 ;;
+    --use-spare) fault=(--use-spare); name=use_spare; shift ;;
+    *)           fail "unknown option $1" ;;
   esac
 done
-[[ $# -eq 1 ]] || fail "usage: scripts/scan_shift.sh [--break CHAIN | --cut CHAIN] NETLIST"
+[[ $# -eq 1 ]] || fail "usage: scripts/scan_shift.sh [--break CHAIN | --cut CHAIN | --bypass CHAIN | --use-spare] NETLIST"
 netlist=$1
 source=$1
 start=$(date +%s)

@@ -56,8 +56,22 @@ if [[ ${#fault[@]} -gt 0 ]]; then
   netlist=$work/netlist.v
 fi
 
+# SPARE FLOPS
+python3 scripts/scan_netlist.py "$netlist" --liberty "$liberty" --liberty "$sram_liberty" \
+  --spares "$work/spares.txt" >"$work/spares.log" || fail "spare cells not listed, see $work/spares.log"
+grep '^spare cells' "$work/spares.log"
+awk '$3 ~ /^sg13g2_sdf/ && $4 == "q_open" { flops[++count] = $1 }
+  END {
+    printf "  localparam int SPARE_FLOPS = %d;\n", count
+    if (count == 0) exit
+    print "  always @(posedge clk_core) begin"
+    for (i = 1; i <= count; i++)
+      printf "    spare_checked++;\n    spare_bad += dut.%s.Q !== 1'"'"'b0;\n", flops[i]
+    print "  end"
+  }' "$work/spares.txt" >"$work/xcheck_spares.svh"
+
 # SIMULATION
-if ! iverilog -g2012 -o "$work/sim" scripts/xcheck_tb.sv "$netlist" \
+if ! iverilog -g2012 -I "$work" -o "$work/sim" scripts/xcheck_tb.sv "$netlist" \
     "$work/sg13g2_stdcell_delayed.v" "${models[@]}" >"$work/compile.log" 2>&1; then
   grep -v 'sorry: ifnone' "$work/compile.log" | tail -20
   fail "compile failed, see $work/compile.log"
@@ -68,13 +82,23 @@ sim_status=$?
 grep -q '^xcheck done' "$work/sim.log" || fail "simulation ended early (status $sim_status), see $work/sim.log"
 
 # VERDICT
-grep -E '^(first X|output|ingest_ready |res_valid |res_data |fab_out |last values|ingest_ready high|xcheck done)' "$work/sim.log"
+grep -E '^(first X|output|ingest_ready |res_valid |res_data |fab_out |last values|ingest_ready high|spare flops|xcheck done)' "$work/sim.log"
 rows=$(awk '$2 ~ /^clk_/ && $3 > 0' "$work/sim.log" | wc -l)
 unknown=$(awk '$2 ~ /^clk_/ && $3 > 0 && $4 != 0 { print "FAIL xcheck: " $1 " X or Z at " $4 " of " $3 " sampled edges" }' "$work/sim.log")
 echo "$(( $(date +%s) - start )) s in all"
 [[ $rows -eq 4 ]] || fail "expected 4 checked outputs, found $rows, see $work/sim.log"
+spares=$(sed -n 's/^spare flops held at 0: \([0-9]*\) flops, \([0-9]*\) samples, \([0-9]*\) not 0$/\1 \2 \3/p' "$work/sim.log")
+[[ -n $spares ]] || fail "no spare flop result in $work/sim.log"
+read -r spare_flops spare_samples spare_bad <<<"$spares"
+[[ $spare_flops -eq $(awk '$3 ~ /^sg13g2_sdf/ && $4 == "q_open"' "$work/spares.txt" | wc -l) ]] ||
+  fail "the testbench checked $spare_flops spare flops, the netlist lists others"
+[[ $spare_flops -eq 0 || $spare_samples -gt 0 ]] || fail "no samples of the spare flops"
+if [[ $spare_bad -ne 0 ]]; then
+  unknown+="${unknown:+$'\n'}FAIL xcheck: spare flops not held at 0 at $spare_bad of $spare_samples samples"
+fi
 if [[ -n $unknown ]]; then
   echo "$unknown"
   exit 1
 fi
-echo "PASS xcheck: ingest_ready, res_valid, res_data and fab_out known at every sampled edge on $source"
+echo "PASS xcheck: ingest_ready, res_valid, res_data and fab_out known at every sampled edge," \
+  "$spare_flops spare flops held at 0, on $source"

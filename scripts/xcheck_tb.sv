@@ -96,6 +96,13 @@ module xcheck_tb;
     end
   end
 
+  // SPARE FLOPS
+  // Every spare flop with an open output, a free one held by its tied reset,
+  // must read 0 at each clk_core edge. The list comes from the netlist.
+  int spare_checked = 0;
+  int spare_bad = 0;
+  `include "xcheck_spares.svh"
+
   // REPORT
   initial begin
     #(2 * CORE_HALF * (RESET_CYCLES + RUN_CYCLES));
@@ -107,6 +114,7 @@ module xcheck_tb;
     $display("last values: ingest_ready %b res_valid %b res_data %h scan_out %b",
              ingest_ready, res_valid, res_data, scan_out);
     $display("ingest_ready high at some sampled edge: %0d", ready_seen);
+    $display("spare flops held at 0: %0d flops, %0d samples, %0d not 0", SPARE_FLOPS, spare_checked, spare_bad);
     $display("xcheck done: %0d core and %0d fabric edges after the resets rose",
              core_edge, fab_edge);
     $finish;
