@@ -363,3 +363,4 @@ include eco/fix.mk
 
 # SPARE CELLS AND THE METAL-ONLY PROCEDURE
 include eco/spare.mk
+include eco/metal.mk

@@ -242,6 +242,51 @@ For the top's own ECO the block's netlist changes inside the three loaders alone
 
 ``reports/fix.late_word.txt`` in each build folder lists every register with its clear gate, row buffer and both D nets. No port buffer and no clock-tree cell changes, and the Liberty views are written from each fixed layout's own database and SPEF.
 
+Spare layouts (release 1.3)
+~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Release 1.3 adds spare cells to each of the four fixed layouts, so that a later fix of a few gates changes only metal and via masks. Ports, pins, outline, clock tree, SRAMs, feedthrough registers, budgets and SDC are those of the fixed layout, so the top takes a spare layout in the place of its fixed layout with no change of its own.
+
+===================== ===================== ================================= ========================= ==================================
+Spare layout          Starts from           Netlist, GDS, database            Views (``make ...``)      SDC
+===================== ===================== ================================= ========================= ==================================
+``occ_spare``         ``occ_fix``           ``build/occ_spare/final``         ``spare-views``           ``constraints/func.sdc``
+``occ_eco_spare``     ``occ_eco_fix``       ``build/occ_eco_spare/final``     ``spare-eco-views``       ``eco/func.sdc``
+``occ_150_spare``     ``occ_150_fix``       ``build/occ_150_spare/final``     ``grade-spare-views``     ``constraints/func.sdc``, 6.666 ns
+``occ_150_eco_spare`` ``occ_150_eco_fix``   ``build/occ_150_eco_spare/final`` ``grade-spare-eco-views`` ``eco/func.sdc``, 6.666 ns
+===================== ===================== ================================= ========================= ==================================
+
+Each layout holds one cluster of 21 spare cells for each 200 x 200 um tile of the core of which at least a third is standard-cell rows outside the SRAMs, their halos, the decision fence and the fabric band: 71 clusters and 1,491 cells. Tiles are named ``x<column>y<row>`` from the core's lower left corner, and the cells ``spare_<tile>_<kind>_<n>``.
+
+========== ======================== ===== =============
+Kind       Cell                     Count Inputs tied to
+========== ======================== ===== =============
+inv        ``sg13g2_inv_2``         2     low
+buf        ``sg13g2_buf_2``, ``_4`` 2     low
+nand2      ``sg13g2_nand2_2``       2     high
+nor2       ``sg13g2_nor2_2``        2     low
+nand2b     ``sg13g2_nand2b_2``      1     high
+nor2b      ``sg13g2_nor2b_2``       1     low
+a21oi      ``sg13g2_a21oi_2``       1     high
+o21ai      ``sg13g2_o21ai_1``       1     low
+xor2       ``sg13g2_xor2_1``        1     low
+mux2       ``sg13g2_mux2_2``        1     low
+sdfrbpq    ``sg13g2_sdfrbpq_1``     1     low
+dlygate    ``sg13g2_dlygate4sd3_1`` 2     low
+diode      ``sg13g2_antennanp``     2     low
+tielo      ``sg13g2_tielo``         1     drives ``spare_<tile>_low``
+tiehi      ``sg13g2_tiehi``         1     drives ``spare_<tile>_high``
+========== ======================== ===== =============
+
+Outputs are open and every spare is ``dont_touch``. The spare flop sits in reset with its clock tied low, so it is no sink of the clock tree, it holds 0 and it is on no scan chain. The netlist, SPEF and Liberty views of a spare layout carry the spares, which draw only leakage. ``reports/spare.spare.txt`` in each build folder gives every spare with its place, and the census (``make spare-census``) the largest distance from any cell to the nearest free spare of each kind.
+
+Metal-only fixes
+~~~~~~~~~~~~~~~~
+
+A fix of a few gates on a spare layout is made by ``eco/metal.tcl`` from a change file, which names each gate by its function with its input and output nets, and each load that moves to a new net. For each gate the script takes the nearest free spare of that function, clears its ``dont_touch``, takes its inputs off the ties and connects it. It stops when a function has no free spare within its reach (200 um). It adds, moves and resizes no cell, and fill stays as it is. A spare flop that copies or serves a register takes that register's clock net, on a leaf with fewer than 8 sinks, and its reset connection, and it joins a scan chain of its own clock. Hold is timed at the fast corner in ``func`` and ``shift`` before routing. Only the changed nets are routed, with every other wire held, and an antenna violation is met by a change of layer or by a cluster's spare diode.
+
+After such a fix the block delivers a new GDS in which only the metal and via layers differ from the spare layout, with a new netlist, SPEF, Liberty views at the three corners and LEF from the same targets. The SDC stays the layout's own unless the fix adds a register that a constraint must name. Sign-off judges the result against the spare layout with ``base_layers`` kept (the same cells in the same places, fill too). A fix that needs more than the nearby spares, or a cell kind that no cluster holds, is an all-layer ECO, as the late word fix of release 1.2 was. The procedure has been run once end to end on ``occ_150_eco_spare`` as a dry run that leaves the function as it is (``occ_150_eco_metal``, ``runs/2026-12-25-metal-dry-run.rst``). That layout qualifies the procedure and is not for the top.
+
 Power
 -----
 

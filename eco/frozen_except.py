@@ -37,13 +37,20 @@ def main():
     stages = ["antenna"]
     if args.name:
         name = args.name
-        stages = ["spare", "spare_antenna"] if name.endswith("_spare") else ["fix", "fix_antenna"]
+        stages = ["fix", "fix_antenna"]
+        if name.endswith("_spare"):
+            # The 133 MHz layouts take a second antenna session (eco/spare.mk).
+            stages = ["spare", "spare_antenna"] + ([] if name.startswith("occ_150") else ["spare_antenna2"])
     args.report = args.report or [ROOT / "build" / name / "reports" / f"{stage}.cells.txt" for stage in stages]
     args.config = args.config or ROOT / "signoff" / f"{name}.toml"
 
     names = []
     for report in args.report:
         names += [name for name in cells(report) if name not in names]
+    # Sign-off counts every added flop as a change of the clock tree. A spare flop
+    # is added with its clock pin on a tie net, so it is no sink of the tree.
+    if name.endswith("_spare"):
+        names.append("spare_*_sdfrbpq_*")
     text = args.config.read_text()
     body = "".join(f'  "{name}",\n' for name in names)
     block = f"except = [\n{body}]" if names else "except = []"

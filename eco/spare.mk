@@ -16,6 +16,23 @@ FIX_ECO_START_DB := $(FIX_ECO_BUILD_DIR)/final/occ.odb
 
 .PHONY: spare-route spare-final spare-gds spare-eco-route spare-eco-final spare-eco-gds
 
+# In the 133 MHz ECO revision the antenna rounds inside a session left nets whose
+# guides miss a driver pin even after a global route, and the router stopped on
+# them (DRT-0218), while the repair ahead of a session's first route did not. The
+# 133 MHz layouts' antenna session therefore makes no round, and a second session
+# repairs what the first leaves. The grade's layouts were built with the rounds.
+ifeq ($(GRADE),)
+SPARE_ANTENNA_ROUNDS := ECO_ANTENNA_ROUNDS=0
+SPARE_ROUTED := spare_antenna2.odb
+else
+SPARE_ANTENNA_ROUNDS :=
+SPARE_ROUTED := spare_antenna.odb
+endif
+SPARE_SECOND_SESSION = $(if $(filter spare_antenna2.odb,$(SPARE_ROUTED)),@BUILD_DIR=$(1) $(STAGE) spare_antenna2 $(1)/spare_antenna2.odb \
+	  $(1)/spare_antenna.odb $(SPARE_ANTENNA_EDITS) $(SPARE_SCRIPTS) $(3) -- \
+	  env $(PERIOD_SETTING) ECO_SPEF_FIRST=1 ECO_INPUT_DB=$(1)/spare_antenna.odb ECO_OUTPUT_DB=$(1)/spare_antenna2.odb \
+	  ECO_SDC=$(2) ECO_EDITS=$(SPARE_ANTENNA_EDITS) ECO_ANTENNA_ROUNDS=0 $(SPARE_OPENROAD) flow/eco.tcl)
+
 # ROUNDS
 # The base's round times against the flow SDC, the ECO revision's against its
 # own, each reading the SPEF ahead of the SDC as sign-off does. The antenna
@@ -26,11 +43,12 @@ spare-route: fix-final
 	  ECO_SDC=$(SDC) ECO_EDITS=$(SPARE_EDITS) ECO_ANTENNA_ROUNDS=0 $(SPARE_OPENROAD) flow/eco.tcl
 	@BUILD_DIR=$(SPARE_BUILD_DIR) $(STAGE) spare_antenna $(SPARE_BUILD_DIR)/spare_antenna.odb $(SPARE_BUILD_DIR)/spare.odb $(SPARE_BUILD_DIR)/reports/spare.route_drc.rpt $(SPARE_ANTENNA_EDITS) $(SPARE_SCRIPTS) -- \
 	  env $(PERIOD_SETTING) ECO_SPEF_FIRST=1 ECO_INPUT_DB=$(SPARE_BUILD_DIR)/spare.odb ECO_OUTPUT_DB=$(SPARE_BUILD_DIR)/spare_antenna.odb \
-	  ECO_MARKERS=$(SPARE_BUILD_DIR)/reports/spare.route_drc.rpt ECO_SDC=$(SDC) ECO_EDITS=$(SPARE_ANTENNA_EDITS) $(SPARE_OPENROAD) flow/eco.tcl
+	  ECO_MARKERS=$(SPARE_BUILD_DIR)/reports/spare.route_drc.rpt ECO_SDC=$(SDC) ECO_EDITS=$(SPARE_ANTENNA_EDITS) $(SPARE_ANTENNA_ROUNDS) $(SPARE_OPENROAD) flow/eco.tcl
+	$(call SPARE_SECOND_SESSION,$(SPARE_BUILD_DIR),$(SDC),)
 
 spare-final: spare-route
-	@BUILD_DIR=$(SPARE_BUILD_DIR) $(STAGE) final $(SPARE_BUILD_DIR)/final/occ.odb $(SPARE_BUILD_DIR)/spare_antenna.odb flow/final.tcl $(OPEN_SCRIPTS) -- \
-	  env $(PERIOD_SETTING) FINAL_INPUT_DB=$(SPARE_BUILD_DIR)/spare_antenna.odb $(SPARE_OPENROAD) flow/final.tcl
+	@BUILD_DIR=$(SPARE_BUILD_DIR) $(STAGE) final $(SPARE_BUILD_DIR)/final/occ.odb $(SPARE_BUILD_DIR)/$(SPARE_ROUTED) flow/final.tcl $(OPEN_SCRIPTS) -- \
+	  env $(PERIOD_SETTING) FINAL_INPUT_DB=$(SPARE_BUILD_DIR)/$(SPARE_ROUTED) $(SPARE_OPENROAD) flow/final.tcl
 
 spare-gds: spare-final
 	@BUILD_DIR=$(SPARE_BUILD_DIR) $(STAGE) gds $(SPARE_BUILD_DIR)/final/occ.gds $(SPARE_BUILD_DIR)/final/occ.odb flow/stream.sh -- \
@@ -42,11 +60,12 @@ spare-eco-route: fix-eco-final eco-sdc
 	  ECO_SDC=$(ECO_SDC) ECO_EDITS=$(SPARE_EDITS) ECO_ANTENNA_ROUNDS=0 $(SPARE_OPENROAD) flow/eco.tcl
 	@BUILD_DIR=$(SPARE_ECO_BUILD_DIR) $(STAGE) spare_antenna $(SPARE_ECO_BUILD_DIR)/spare_antenna.odb $(SPARE_ECO_BUILD_DIR)/spare.odb $(SPARE_ECO_BUILD_DIR)/reports/spare.route_drc.rpt $(SPARE_ANTENNA_EDITS) $(SPARE_SCRIPTS) $(ECO_SDC) -- \
 	  env $(PERIOD_SETTING) ECO_SPEF_FIRST=1 ECO_INPUT_DB=$(SPARE_ECO_BUILD_DIR)/spare.odb ECO_OUTPUT_DB=$(SPARE_ECO_BUILD_DIR)/spare_antenna.odb \
-	  ECO_MARKERS=$(SPARE_ECO_BUILD_DIR)/reports/spare.route_drc.rpt ECO_SDC=$(ECO_SDC) ECO_EDITS=$(SPARE_ANTENNA_EDITS) $(SPARE_OPENROAD) flow/eco.tcl
+	  ECO_MARKERS=$(SPARE_ECO_BUILD_DIR)/reports/spare.route_drc.rpt ECO_SDC=$(ECO_SDC) ECO_EDITS=$(SPARE_ANTENNA_EDITS) $(SPARE_ANTENNA_ROUNDS) $(SPARE_OPENROAD) flow/eco.tcl
+	$(call SPARE_SECOND_SESSION,$(SPARE_ECO_BUILD_DIR),$(ECO_SDC),$(ECO_SDC))
 
 spare-eco-final: spare-eco-route
-	@BUILD_DIR=$(SPARE_ECO_BUILD_DIR) $(STAGE) final $(SPARE_ECO_BUILD_DIR)/final/occ.odb $(SPARE_ECO_BUILD_DIR)/spare_antenna.odb flow/final.tcl $(OPEN_SCRIPTS) $(ECO_SDC) -- \
-	  env $(PERIOD_SETTING) FINAL_INPUT_DB=$(SPARE_ECO_BUILD_DIR)/spare_antenna.odb FINAL_SDC=$(ECO_SDC) $(SPARE_OPENROAD) flow/final.tcl
+	@BUILD_DIR=$(SPARE_ECO_BUILD_DIR) $(STAGE) final $(SPARE_ECO_BUILD_DIR)/final/occ.odb $(SPARE_ECO_BUILD_DIR)/$(SPARE_ROUTED) flow/final.tcl $(OPEN_SCRIPTS) $(ECO_SDC) -- \
+	  env $(PERIOD_SETTING) FINAL_INPUT_DB=$(SPARE_ECO_BUILD_DIR)/$(SPARE_ROUTED) FINAL_SDC=$(ECO_SDC) $(SPARE_OPENROAD) flow/final.tcl
 
 spare-eco-gds: spare-eco-final
 	@BUILD_DIR=$(SPARE_ECO_BUILD_DIR) $(STAGE) gds $(SPARE_ECO_BUILD_DIR)/final/occ.gds $(SPARE_ECO_BUILD_DIR)/final/occ.odb flow/stream.sh -- \
@@ -60,12 +79,14 @@ spare-check-start: fix-final fix-eco-final
 	@grep " $(FIX_BUILD_DIR)/final/occ.v\| $(FIX_ECO_BUILD_DIR)/final/occ.v" runs/release-netlists.md5 | md5sum -c -
 
 # OWN CHECKS
-# Kept wires of both sessions, then what sign-off does not measure: clocks,
-# floorplan, scan shift, the four-state reset run, the stricter antenna deck and
-# the census of the spares, and for the ECO revision its pins and port slack.
+# Kept wires of both sessions, then what sign-off does not measure: the census of
+# the spares, fill changed only in the gaps that took a new cell, clocks,
+# floorplan, scan shift, the four-state reset run and the stricter antenna deck,
+# and for the ECO revision its pins and port slack.
 # Every step runs, and the target fails if any failed.
 SPARE_CHECK_WIRES = @status=0; \
-	for report in $(1)/reports/spare.nets.txt $(1)/reports/spare_antenna.nets.txt; do \
+	for report in $(1)/reports/spare.nets.txt $(1)/reports/spare_antenna.nets.txt \
+	    $(if $(filter spare_antenna2.odb,$(SPARE_ROUTED)),$(1)/reports/spare_antenna2.nets.txt); do \
 	  test -f $$report || { echo "spare-check-wires: $$report is missing"; status=1; continue; }; \
 	  kept=$$(grep -c '^kept_changed ' $$report); \
 	  routed=$$(grep -vc '^kept_changed ' $$report); \
@@ -94,6 +115,7 @@ spare-own-checks: spare-gds
 	python3 eco/frozen_except.py --check --name $(PART)_spare || status=1; \
 	$(MAKE) --no-print-directory spare-check-wires || status=1; \
 	$(MAKE) --no-print-directory spare-census || status=1; \
+	python3 scripts/fill_changes.py $(FIX_BUILD_DIR)/final/occ.def $(SPARE_BUILD_DIR)/final/occ.def || status=1; \
 	CHECK_DB=$(SPARE_BUILD_DIR)/final/occ.odb $(OPENROAD) scripts/check_clocks.tcl || status=1; \
 	CHECK_DB=$(SPARE_BUILD_DIR)/final/occ.odb CHECK_NETLIST=$(FIX_SYNTH) $(OPENROAD) scripts/check_floorplan.tcl || status=1; \
 	BUILD_DIR=$(SPARE_BUILD_DIR) scripts/scan_shift.sh $(SPARE_BUILD_DIR)/final/occ.v || status=1; \
@@ -106,6 +128,7 @@ spare-eco-own-checks: spare-eco-gds
 	python3 eco/frozen_except.py --check --name $(PART)_eco_spare || status=1; \
 	$(MAKE) --no-print-directory spare-eco-check-wires || status=1; \
 	$(MAKE) --no-print-directory spare-eco-census || status=1; \
+	python3 scripts/fill_changes.py $(FIX_ECO_BUILD_DIR)/final/occ.def $(SPARE_ECO_BUILD_DIR)/final/occ.def || status=1; \
 	CHECK_DB=$(SPARE_ECO_BUILD_DIR)/final/occ.odb $(OPENROAD) scripts/check_clocks.tcl || status=1; \
 	CHECK_DB=$(SPARE_ECO_BUILD_DIR)/final/occ.odb CHECK_BASE_DB=$(FINAL_DB) $(OPENROAD) scripts/check_eco_pins.tcl || status=1; \
 	PORT_DB=$(SPARE_ECO_BUILD_DIR)/final/occ.odb PORT_SPEF=$(SPARE_ECO_BUILD_DIR)/final/occ.spef \
@@ -115,6 +138,12 @@ spare-eco-own-checks: spare-eco-gds
 	BUILD_DIR=$(SPARE_ECO_BUILD_DIR) scripts/xcheck.sh $(SPARE_ECO_BUILD_DIR)/final/occ.v || status=1; \
 	scripts/check_antenna_strict.sh $(SPARE_ECO_BUILD_DIR)/final/occ.gds $(SPARE_ECO_BUILD_DIR)/antenna_strict || status=1; \
 	exit $$status
+
+# The own checks must still fail on a functional flop taken off its chain and on
+# a used-looking spare off every chain (tests/cases/spare_checks), on the base.
+.PHONY: spare-check-cases
+spare-check-cases: spare-final
+	BUILD_DIR=$(SPARE_BUILD_DIR) tests/cases/spare_checks/run.sh $(SPARE_BUILD_DIR)/final/occ.odb $(SPARE_BUILD_DIR)/final/occ.v $(FIX_SYNTH)
 
 # Hand-off views of each spare layout, in build/views/NAME.
 spare-views: spare-gds
@@ -138,7 +167,7 @@ SPARE_SIGNOFF_CORES ?= 4
 spare-signoff: spare-gds
 	@status=0; \
 	signoff run signoff/$(PART)_spare.toml -j $(SPARE_SIGNOFF_CORES) --out build/signoff/$(PART)_spare $(SIGNOFF_ARGS) || status=1; \
-	$(MAKE) --no-print-directory -k spare-own-checks spare-views spare-picture-gds || status=1; \
+	$(MAKE) --no-print-directory -k spare-own-checks spare-check-cases spare-views spare-picture-gds || status=1; \
 	$(MAKE) --no-print-directory picture-netlist NETLIST=$(SPARE_BUILD_DIR)/final/occ.v RTL_FILES="$(FIX_RTL_FILES)" || status=1; \
 	exit $$status
 
@@ -198,7 +227,8 @@ signoff:
 # GRADE TARGETS
 SPARE_TARGETS := spare-route spare-final spare-gds spare-eco-route spare-eco-final spare-eco-gds spare-check-start \
   spare-check-wires spare-eco-check-wires spare-census spare-eco-census spare-own-checks spare-eco-own-checks \
-  spare-views spare-eco-views spare-picture-gds spare-eco-picture-gds spare-signoff spare-eco-signoff signoff-spare-part
+  spare-views spare-eco-views spare-picture-gds spare-eco-picture-gds spare-signoff spare-eco-signoff signoff-spare-part \
+  spare-check-cases
 .PHONY: $(addprefix grade-,$(SPARE_TARGETS))
 $(addprefix grade-,$(SPARE_TARGETS)): grade-%: grade-rtl
 	@$(MAKE) --no-print-directory $* GRADE=150

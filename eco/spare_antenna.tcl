@@ -4,7 +4,9 @@
 # start some guides miss a pin that an earlier ECO round moved, which stops the
 # detailed router (DRT-0218 in the 133 MHz ECO revision, on a net given a diode
 # in the session's antenna round). Such nets are routed globally again ahead of
-# each detailed route.
+# the first detailed route. In the antenna rounds after it, every net without a
+# wire or with changed pins is routed globally again, since a guide can cover a
+# pin's box and still miss its layer.
 source [file join [file dirname [info script]] held_route.tcl]
 
 proc antenna_guides_cover_pins {net} {
@@ -47,10 +49,10 @@ proc eco_detailed_route {report iterations} {
     }
     set name [$net getName]
     set wire [$net getWire]
-    if {$wire eq "NULL"
-        || ([info exists held_pins] && (![dict exists $held_pins $name] || [dict get $held_pins $name] ne [dict get $pins $name]))
-        || ([dict size $bins] && [held_over_cells $net $bins])} {
-      if {![antenna_guides_cover_pins $net]} {
+    set changed [expr {$wire eq "NULL" || ([info exists held_pins]
+      && (![dict exists $held_pins $name] || [dict get $held_pins $name] ne [dict get $pins $name]))}]
+    if {$changed || ([dict size $bins] && [held_over_cells $net $bins])} {
+      if {([info exists held_pins] && $changed) || ![antenna_guides_cover_pins $net]} {
         set iterm [lindex [$net getITerms] 0]
         $iterm disconnect
         $iterm connect $net
@@ -59,6 +61,6 @@ proc eco_detailed_route {report iterations} {
     }
   }
   global_route -end_incremental -allow_congestion -congestion_iterations 3
-  puts "antenna session: $stale nets to route with guides that miss a pin routed globally again"
+  puts "antenna session: $stale nets routed globally again"
   held_detailed_route $report $iterations
 }

@@ -63,6 +63,12 @@ fix_pid=$!
 step model_selftest python3 model/test_model.py
 step cases_current python3 model/gen_cases.py --check
 
+# SPARE CELLS
+# The census and the change-file parser on their cases, which need no database:
+# each bad case must fail with its own message and the good ones must pass.
+step spare_census_cases tests/cases/spare_census.sh
+step metal_change_cases make metal-change-cases
+
 # FUNCTION
 step signoff_function signoff run signoff/occ.toml --only lock,design,bench,mutants -j 8 --out build/ci/signoff_function
 step coverage make coverage

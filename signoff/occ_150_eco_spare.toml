@@ -57,12 +57,16 @@ output_ns = [0.0, 3.9]
 # FROZEN START
 # The spares go into the fixed layout's final database, and no start cell moves.
 # The except list is written by eco/frozen_except.py from the round's cell
-# reports, so a moved or removed cell would have to be listed there.
+# reports, so a moved or removed cell would have to be listed there. It also
+# names the spare flops: sign-off counts every added flop as a change of the
+# clock tree, and a spare flop's clock pin is on its cluster's tie-low net.
 [frozen]
 start = "build/occ_150_eco_fix/final/occ.odb"
 keep = ["ports", "pins", "pin_order", "outline", "clock_tree", "placement"]
 reason = "spare cells: one cluster of 21 tied-off cells for every 200 x 200 um tile of the core, for later metal-only fixes"
-except = []
+except = [
+  "spare_*_sdfrbpq_*",
+]
 
 # ECO SIZE
 # At most 3% of the start's 54,042 instances (54,033 standard cells and the 9 SRAMs), as the round counts them, fill excluded.
