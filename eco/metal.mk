@@ -12,6 +12,7 @@ METAL_DB := $(METAL_BUILD_DIR)/metal.odb
 METAL_FINAL_DB := $(METAL_BUILD_DIR)/final/occ.odb
 METAL_FINAL_GDS := $(METAL_BUILD_DIR)/final/occ.gds
 METAL_CORES ?= 4
+METAL_RTL_FILES := $(shell python3 -c "import json; print(' '.join(json.load(open('eco/design_150_fix.json'))['files']))")
 METAL_OPENROAD := openroad -no_init -threads $(METAL_CORES) -exit
 METAL_ENV := env CORE_PERIOD_NS=6.666 GRADE_SETTINGS=grade_150/settings.tcl
 METAL_SCRIPTS := flow/eco.tcl flow/macro_pins.tcl eco/metal.tcl eco/held_route.tcl flow/open.tcl flow/settings.tcl \
@@ -125,4 +126,5 @@ metal-signoff: metal-gds
 	@status=0; \
 	signoff run $(METAL_CONFIG) -j $(METAL_CORES) --out build/signoff/occ_150_eco_metal $(SIGNOFF_ARGS) || status=1; \
 	$(MAKE) --no-print-directory -k metal-own-checks || status=1; \
+	$(MAKE) --no-print-directory picture-netlist GRADE=150 NETLIST=$(METAL_BUILD_DIR)/final/occ.v RTL_FILES="$(METAL_RTL_FILES)" || status=1; \
 	exit $$status

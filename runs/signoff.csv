@@ -64,6 +64,40 @@ occ_150_eco_fix,setup_slack_ns,0.037573
 occ_150_eco_fix,synth_cells,38911
 occ_150_eco_fix,timed_endpoints,34913
 occ_150_eco_fix,wire_length_um,5.37944e+06
+occ_150_eco_metal,bench_latency_cycles,16
+occ_150_eco_metal,bench_subblock_cycles,8
+occ_150_eco_metal,cell_area_um2,1.02024e+06
+occ_150_eco_metal,core_area_um2,3.58207e+06
+occ_150_eco_metal,die_area_um2,3.66624e+06
+occ_150_eco_metal,eco_cells,0
+occ_150_eco_metal,excepted_endpoints,3433
+occ_150_eco_metal,exceptions,7
+occ_150_eco_metal,frames_per_second,144.69
+occ_150_eco_metal,hold_slack_ns,0.041997
+occ_150_eco_metal,max_delays_ns,46
+occ_150_eco_metal,period_ns,6.666
+occ_150_eco_metal,power_mw,69.1208
+occ_150_eco_metal,setup_slack_ns,0.032967
+occ_150_eco_metal,synth_cells,38911
+occ_150_eco_metal,timed_endpoints,34919
+occ_150_eco_metal,wire_length_um,5.39528e+06
+occ_150_eco_spare,bench_latency_cycles,16
+occ_150_eco_spare,bench_subblock_cycles,8
+occ_150_eco_spare,cell_area_um2,1.02024e+06
+occ_150_eco_spare,core_area_um2,3.58207e+06
+occ_150_eco_spare,die_area_um2,3.66624e+06
+occ_150_eco_spare,eco_cells,1349
+occ_150_eco_spare,excepted_endpoints,3431
+occ_150_eco_spare,exceptions,7
+occ_150_eco_spare,frames_per_second,144.69
+occ_150_eco_spare,hold_slack_ns,0.041894
+occ_150_eco_spare,max_delays_ns,46
+occ_150_eco_spare,period_ns,6.666
+occ_150_eco_spare,power_mw,69.1014
+occ_150_eco_spare,setup_slack_ns,0.032994
+occ_150_eco_spare,synth_cells,38911
+occ_150_eco_spare,timed_endpoints,34913
+occ_150_eco_spare,wire_length_um,5.39473e+06
 occ_150_fix,bench_latency_cycles,16
 occ_150_fix,bench_subblock_cycles,8
 occ_150_fix,cell_area_um2,999707
@@ -81,6 +115,23 @@ occ_150_fix,setup_slack_ns,0.025867
 occ_150_fix,synth_cells,38911
 occ_150_fix,timed_endpoints,34913
 occ_150_fix,wire_length_um,5.38836e+06
+occ_150_spare,bench_latency_cycles,16
+occ_150_spare,bench_subblock_cycles,8
+occ_150_spare,cell_area_um2,1.02024e+06
+occ_150_spare,core_area_um2,3.58207e+06
+occ_150_spare,die_area_um2,3.66624e+06
+occ_150_spare,eco_cells,1349
+occ_150_spare,excepted_endpoints,3431
+occ_150_spare,exceptions,7
+occ_150_spare,frames_per_second,144.69
+occ_150_spare,hold_slack_ns,0.041819
+occ_150_spare,max_delays_ns,46
+occ_150_spare,period_ns,6.666
+occ_150_spare,power_mw,69.111
+occ_150_spare,setup_slack_ns,0.024063
+occ_150_spare,synth_cells,38911
+occ_150_spare,timed_endpoints,34913
+occ_150_spare,wire_length_um,5.4035e+06
 occ_eco,bench_latency_cycles,16
 occ_eco,bench_subblock_cycles,8
 occ_eco,cell_area_um2,1.00936e+06
@@ -113,6 +164,22 @@ occ_eco_fix,setup_slack_ns,0.058025
 occ_eco_fix,synth_cells,40425
 occ_eco_fix,timed_endpoints,34581
 occ_eco_fix,wire_length_um,5.86166e+06
+occ_eco_spare,bench_latency_cycles,16
+occ_eco_spare,bench_subblock_cycles,8
+occ_eco_spare,cell_area_um2,1.03169e+06
+occ_eco_spare,core_area_um2,3.58207e+06
+occ_eco_spare,die_area_um2,3.66624e+06
+occ_eco_spare,eco_cells,1349
+occ_eco_spare,excepted_endpoints,3427
+occ_eco_spare,exceptions,7
+occ_eco_spare,hold_slack_ns,0.014675
+occ_eco_spare,max_delays_ns,46
+occ_eco_spare,period_ns,7.518
+occ_eco_spare,power_mw,60.3678
+occ_eco_spare,setup_slack_ns,0.077963
+occ_eco_spare,synth_cells,40425
+occ_eco_spare,timed_endpoints,34581
+occ_eco_spare,wire_length_um,5.87769e+06
 occ_fix,bench_latency_cycles,16
 occ_fix,bench_subblock_cycles,8
 occ_fix,cell_area_um2,1.01096e+06
@@ -129,3 +196,19 @@ occ_fix,setup_slack_ns,0.239645
 occ_fix,synth_cells,40425
 occ_fix,timed_endpoints,34581
 occ_fix,wire_length_um,5.87029e+06
+occ_spare,bench_latency_cycles,16
+occ_spare,bench_subblock_cycles,8
+occ_spare,cell_area_um2,1.03158e+06
+occ_spare,core_area_um2,3.58207e+06
+occ_spare,die_area_um2,3.66624e+06
+occ_spare,eco_cells,1349
+occ_spare,excepted_endpoints,3427
+occ_spare,exceptions,7
+occ_spare,hold_slack_ns,0.015151
+occ_spare,max_delays_ns,46
+occ_spare,period_ns,7.518
+occ_spare,power_mw,60.3748
+occ_spare,setup_slack_ns,0.249786
+occ_spare,synth_cells,40425
+occ_spare,timed_endpoints,34581
+occ_spare,wire_length_um,5.88612e+06

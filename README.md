@@ -1,6 +1,6 @@
 # polmont-occ: occlusion classifier
 
-The occlusion classifier labels every 4x4 sub-block of an interpolated 1080p picture as foreground, covered or uncovered background for a 120 Hz frame-rate converter. It sits between the vector DMA and the interpolator, in IHP SG13G2 at 133 MHz, with nine RM_IHPSG13_1P_256x48_c2_bm_bist SRAMs holding five-row windows of three motion fields. The window reach is 8 block columns each side (REACH 8). The specification is in `doc/plan.rst` and `doc/interface.rst`. The block comes in two grades with the same ports, pins, outline, budgets and latency: release 1.0.1 at 133 MHz (7.518 ns), and a 150 MHz grade (6.666 ns, 144.7 frames a second) whose RTL is the frozen RTL with `grade_150/rtl.patch` applied (`doc/plan.rst`, Speed grade at 150 MHz). Release 1.1 is commit 97a59af, and the commits after it change only records and documents. It adds the grade, leaves release 1.0.1 as it was, and was signed off by one `make signoff SIGNOFF_ARGS=--record` (now `make signoff-1.1`) of every part from a clean clone of commit b28d5e0 (`runs/2026-12-25-clean-run.rst`). Release 1.2 is commit b02b867, which records one `make signoff SIGNOFF_ARGS=--record` from a clean clone of commit 8275a63 that signed off all four fixed layouts (`runs/2026-12-25-clean-run-1.2.rst`). Commit d94d6bb had first named it on the stage-by-stage sign-offs. The commits after d94d6bb change records and documents, the order of the two sign-offs in a grade's part of `make signoff` (efc2ca7), and add the proofs of mutant 25 of the fixed grade (1676994). It fixes a late configuration word in all four layouts by a functional ECO on their routed databases (below).
+The occlusion classifier labels every 4x4 sub-block of an interpolated 1080p picture as foreground, covered or uncovered background for a 120 Hz frame-rate converter. It sits between the vector DMA and the interpolator, in IHP SG13G2 at 133 MHz, with nine RM_IHPSG13_1P_256x48_c2_bm_bist SRAMs holding five-row windows of three motion fields. The window reach is 8 block columns each side (REACH 8). The specification is in `doc/plan.rst` and `doc/interface.rst`. The block comes in two grades with the same ports, pins, outline, budgets and latency: release 1.0.1 at 133 MHz (7.518 ns), and a 150 MHz grade (6.666 ns, 144.7 frames a second) whose RTL is the frozen RTL with `grade_150/rtl.patch` applied (`doc/plan.rst`, Speed grade at 150 MHz). Release 1.1 is commit 97a59af, and the commits after it change only records and documents. It adds the grade, leaves release 1.0.1 as it was, and was signed off by one `make signoff SIGNOFF_ARGS=--record` (now `make signoff-1.1`) of every part from a clean clone of commit b28d5e0 (`runs/2026-12-25-clean-run.rst`). Release 1.2 is commit b02b867, which records one `make signoff SIGNOFF_ARGS=--record` from a clean clone of commit 8275a63 that signed off all four fixed layouts (`runs/2026-12-25-clean-run-1.2.rst`). Commit d94d6bb had first named it on the stage-by-stage sign-offs. The commits after d94d6bb change records and documents, the order of the two sign-offs in a grade's part of `make signoff` (efc2ca7), and add the proofs of mutant 25 of the fixed grade (1676994). It fixes a late configuration word in all four layouts by a functional ECO on their routed databases (below). The work toward release 1.3 adds spare cells to the four fixed layouts and qualifies a metal-only ECO procedure on one of them (below); it is not yet a release.
 
 ![Routed layout, base revision, commit dc35e34](doc/images/routed.png)
 
@@ -8,6 +8,75 @@ The picture is the routed GDS of the base revision built by the release run of c
 
 ## RTL freeze
 The 150 MHz grade's RTL freeze is declared at commit 8ea9693, the last change of `grade_150/rtl.patch` (`runs/2026-12-24-grade-150-rtl.rst`). It also fixes the loader at REACH 14 to 16, and the twelve runs pass on it at REACH 8, 12 and 16. The release's RTL freeze is declared at commit 85c1e61, which fixes the outline: die 2337.12 x 1568.70 um, core 2316.96 x 1546.02 um (`core_size` in `flow/settings.tcl`). The RTL has not changed since. After freeze an RTL change needs a reason from a report, a review or a failing test, recorded in `runs/`. The release's RTL is verified for REACH 8 to 13. At 14 to 16 a loader walks past the end of a row in 16-wide frames, and the fix changes the REACH 8 netlist, so it is applied only in the grade (`doc/verification.rst`).
+
+## Release 1.3: spare cells
+Before tapeout every layout that the top may take gets spare cells, so that a later fix of a few gates changes only metal and via masks. The four fixed layouts of release 1.2 each get one cluster of 21 spare cells for every 200 x 200 um tile of the core of which at least a third is standard-cell rows: 71 clusters and 1,491 cells (`eco/spare.tcl`, `doc/integration.rst`, Spare layouts). The spare layouts are `occ_spare`, `occ_eco_spare`, `occ_150_spare` and `occ_150_eco_spare`, each with its own sign-off configuration in `signoff/` and build folder under `build/`. The spares are placed on sites near their tile's centre with few wires over them, and never under a clock net or a net of a path within 0.2 ns of setup or 0.08 ns of hold. No start cell moves, and the 663 to 719 nets whose wires cover a spare are routed again with every other wire held (`runs/2026-12-25-spare-round.rst`). The metal-only procedure (`eco/metal.tcl`) takes a change file of gates by function and connects the nearest free spares. It ran once end to end as a dry run on `occ_150_eco_spare` (`occ_150_eco_metal`, `runs/2026-12-25-metal-dry-run.rst`).
+
+All four spare layouts are signed off stage by stage in one build folder: SIGNOFF PASS for `occ_spare`, `occ_eco_spare`, `occ_150_spare` and `occ_150_eco_spare` (30 checks passed each), with every own check, the four views checks, the layout picture and the five-frame picture on each final netlist passing (`runs/2026-12-25-spare-round.rst`). The spare stages of commit 6c7fbc0 built them from the fixed layouts of the clean run of 8275a63, whose netlists match release 1.2's checksums now in `runs/release-netlists.md5`. The dry run `occ_150_eco_metal` passed sign-off (SIGNOFF PASS, 30 checks) with `base_layers` kept against the spare layout, its own checks and the picture on its final netlist (`runs/2026-12-25-metal-dry-run.rst`). No clean run of the new `make signoff` has been made yet, so release 1.3 is not named, and the time of its parts is estimated from the stage times below, not measured.
+
+![Routed layout of the 150 MHz base with spares](doc/images/routed_150_spare.png)
+
+The picture is the routed GDS of `occ_150_spare` with each spare cell marked in black (`make grade-spare-picture-gds`): one cluster near the centre of each tile, none under the SRAMs, in the fabric band on the east or in the decision fence in the south-east. The 133 MHz base is `doc/images/routed_spare.png`.
+
+| Target | Limit | `occ_spare` (133 MHz base) | `occ_eco_spare` (133 MHz ECO) | Source |
+|---|---|---|---|---|
+| Sign-off | SIGNOFF PASS | pass, 30 checks | pass, 30 checks | sign-off |
+| Spare clusters and cells | one cluster a tile, 21 cells | 71 clusters, 1,491 cells (census largest distance 357 to 387 um) | 71 clusters, 1,491 cells (census largest distance 357 to 387 um) | `make spare-census`, round reports |
+| Cells added or moved | 3% (1,673) | 1,349 added in sign-off's count (spare diodes not counted), 0 moved, resized or removed | 1,349 added in sign-off's count (spare diodes not counted), 0 moved, resized or removed | sign-off goals and frozen |
+| Frozen ports, pins, pin order, outline, clock tree, placement | unchanged | pass (spare flops excepted from the tree count) | pass (spare flops excepted from the tree count) | sign-off frozen |
+| Kept wires | unchanged | 0 kept nets changed, 861 + 65 + 0 nets routed | 0 kept nets changed, 859 + 82 + 18 nets routed | `make spare-check-wires` |
+| Fill | changed only where spares went | pass | pass | `scripts/fill_changes.py` |
+| clk_core setup, slow / typ / fast | 0 | +0.250 / +2.034 / +2.520 ns | +0.078 / +1.326 / +2.031 ns | sign-off slack |
+| Hold, every corner and mode | 0 | +0.015 ns (fast, shift) | +0.015 ns (fast, shift) | sign-off slack |
+| Ports under the revision's budgets | 4.1 ns in, 3.9 ns out | not applicable, the base's budgets are in sign-off slack | pass | `eco/port_slack.tcl`, `eco/port_budgets.tcl` |
+| Slew, capacitance, fanout, clock-pin slew | Liberty limits, 150 ps | met (clock pins 142 ps) | met (clock pins 142 ps) | sign-off electrical and clocks |
+| Clock insertion and skew, slow | 2.7 ns, 0.6 ns | 2.433 ns, 0.421 ns | 2.433 ns, 0.421 ns | `scripts/check_clocks.tcl` |
+| Utilization, outline, pins | 46% within 2 points, as the start | 46.39%, pass | 46.37%, pin map pass | `scripts/check_floorplan.tcl`, `scripts/check_eco_pins.tcl` |
+| Routing, antenna, DRC, LVS | 0, clean | pass | pass | sign-off |
+| Antenna, stricter deck | ratio 220 | 0 markers, 0 above a ratio of 220 | 8 markers, 0 above a ratio of 220 | `scripts/check_antenna_strict.sh` |
+| Static IR drop, power | 3% per rail | 0.313% (3.76 mV), 60.37 mW | 0.313% (3.76 mV), 60.37 mW | sign-off ir and power |
+| Scan shift, four-state reset simulation | pass, free spare flops held at 0 | pass (9 chains, 71 spare flops at 0) | pass (9 chains, 71 spare flops at 0) | `scripts/scan_shift.sh`, `scripts/xcheck.sh` |
+| Own checks on bad inputs (SP1) | each fails | fail as they should | run on the base | `make spare-check-cases` |
+| Full 1080p picture, five frames | every result as the model | pass on the final netlist | pass on the final netlist | picture on the netlist in `make spare-signoff` |
+| Hand-off views | 10 ps | 1,116 arcs within 10 ps | 1,116 arcs within 10 ps | `make spare-views`, `make spare-eco-views` |
+
+| Target | Limit | `occ_150_spare` (150 MHz base) | `occ_150_eco_spare` (150 MHz ECO) | Source |
+|---|---|---|---|---|
+| Sign-off | SIGNOFF PASS | pass, 30 checks | pass, 30 checks | sign-off |
+| Spare clusters and cells | one cluster a tile, 21 cells | 71 clusters, 1,491 cells (census largest distance 357 to 387 um) | 71 clusters, 1,491 cells (census largest distance 357 to 387 um) | `make grade-spare-census`, round reports |
+| Cells added or moved | 3% (1,621) | 1,349 added in sign-off's count (spare diodes not counted), 0 moved, resized or removed | 1,349 added in sign-off's count (spare diodes not counted), 0 moved, resized or removed | sign-off goals and frozen |
+| Frozen ports, pins, pin order, outline, clock tree, placement | unchanged | pass (spare flops excepted from the tree count) | pass (spare flops excepted from the tree count) | sign-off frozen |
+| Kept wires | unchanged | 0 kept nets changed, 805 + 22 nets routed | 0 kept nets changed, 807 + 22 nets routed | `make grade-spare-check-wires` |
+| Fill | changed only where spares went | pass | pass | `scripts/fill_changes.py` |
+| clk_core setup, slow / typ / fast | 0 | +0.024 / +1.469 / +2.177 ns | +0.033 / +1.468 / +1.969 ns | sign-off slack |
+| Hold, every corner and mode | 0 | +0.042 ns (fast, shift) | +0.042 ns (fast, shift) | sign-off slack |
+| Ports under the revision's budgets | 4.1 ns in, 3.9 ns out | not applicable, the base's budgets are in sign-off slack | pass | `eco/port_slack.tcl`, `eco/port_budgets.tcl` |
+| Slew, capacitance, fanout, clock-pin slew | Liberty limits, 150 ps | met (clock pins 91 ps) | met (clock pins 91 ps) | sign-off electrical and clocks |
+| Clock insertion and skew, slow | 2.7 ns, 0.6 ns | 2.456 ns, 0.420 ns | 2.456 ns, 0.420 ns | `scripts/check_clocks.tcl` |
+| Utilization, outline, pins | 46% within 2 points, as the start | 46.06%, pass | 46.03%, pin map pass | `scripts/check_floorplan.tcl`, `scripts/check_eco_pins.tcl` |
+| Routing, antenna, DRC, LVS | 0, clean | pass | pass | sign-off |
+| Antenna, stricter deck | ratio 220 | 50 markers, 0 above a ratio of 220 | 50 markers, 0 above a ratio of 220 | `scripts/check_antenna_strict.sh` |
+| Static IR drop, power | 3% per rail | 0.307% (3.69 mV), 69.11 mW | 0.307% (3.69 mV), 69.10 mW | sign-off ir and power |
+| Scan shift, four-state reset simulation | pass, free spare flops held at 0 | pass (9 chains, 71 spare flops at 0) | pass (9 chains, 71 spare flops at 0) | `scripts/scan_shift.sh`, `scripts/xcheck.sh` |
+| Own checks on bad inputs (SP1) | each fails | fail as they should | run on the base | `make grade-spare-check-cases` |
+| Full 1080p picture, five frames | every result as the model | pass on the final netlist | pass on the final netlist | picture on the netlist in `make grade-spare-signoff` |
+| Hand-off views | 10 ps | 1,116 arcs within 10 ps | 1,116 arcs within 10 ps | `make grade-spare-views`, `make grade-spare-eco-views` |
+
+| Target | Limit | `occ_150_eco_metal` (dry run on `occ_150_eco_spare`) | Source |
+|---|---|---|---|
+| Sign-off | SIGNOFF PASS | pass, 30 checks | sign-off |
+| Base layers, placement, ports, pins, pin order, outline | unchanged against `occ_150_eco_spare` | pass, 0 changes each | sign-off frozen |
+| Cells added or moved | 0 | 0 added, moved, resized or removed | sign-off goals, round report |
+| Equivalence with the fixed grade's synthesized netlist | proved | 7,511 of 7,511 registers' next states, clocks and resets of 7,509 | sign-off equiv |
+| Edits | a buffer splitting a load, a cloned gate, a cloned register, a hold delay cell | `spare_x05y05_buf_0`, `_nor2b_0`, `_sdfrbpq_0`, `_dlygate_0`, 25 to 39 um from their pins | `eco/dry_run.change`, `reports/metal.metal.txt` |
+| Margin of the changed paths at the start | 0.3 ns setup, 0.1 ns hold | at least +3.20 ns setup and +0.211 ns hold, both modes | `reports/metal.metal.txt` |
+| Nets routed, kept wires | changed nets only, kept unchanged | 16 routed, 0 of 52,494 kept nets changed | round report, `make metal-check-wires` |
+| clk_core setup, slow / typ / fast | 0 | +0.033 / +1.468 / +1.969 ns, as the spare layout | sign-off slack |
+| Hold, every corner and mode | 0, timed in both modes before routing | +0.042 ns (fast, shift), as the spare layout | sign-off slack, `reports/metal.metal.txt` |
+| Cloned register | the copied register's clock leaf under 8 sinks, its reset, a chain of its clock | leaf of 6 sinks before, same reset net, on chain 6 (922 flops); scan shift passes | `reports/metal.metal.txt`, `scripts/scan_shift.sh` |
+| Routing, antenna, DRC, LVS, IR | clean, 3% | pass, 0.307% | sign-off |
+| Own checks | pass | pass: change and round cases, kept wires, clock targets, pin map, port slack, scan shift (9 chains), four-state simulation (70 free spare flops at 0), stricter antenna deck | `make metal-own-checks` |
+| Full 1080p picture, five frames | every result as the model | pass on the final netlist | picture on the netlist in `make metal-signoff` |
 
 ## Release 1.2: late configuration word fixed by ECO
 A configuration word taken within about one request interval of the request for a frame's last position but one made both grades flag the next frame's first five results as underrun (`late_word`, `doc/verification.rst`, Known misses). The fix sets the staged rows to the frame's first rows in the loader's reload branch. It is a patch in `eco/` (`late_word.patch` for `rtl/`, `late_word_150.patch` for the grade's RTL after `grade_150/rtl.patch`) that make applies to copies of the frozen RTL, and `rtl/` and `grade_150/rtl.patch` are unchanged. Both grades' layouts are with the top, so the fix goes into each of the four released routed databases as a functional ECO (`eco/late_word.tcl`, `runs/2026-12-25-late-word-eco.rst`). The fixed layouts are `occ_fix`, `occ_eco_fix`, `occ_150_fix` and `occ_150_eco_fix`, each with its own sign-off configuration in `signoff/` and build folder under `build/`. `doc/interface.rst` gives the rule for a late word that they meet, and `doc/integration.rst` what the top takes for each.
@@ -167,8 +236,11 @@ In the release the request path closed at +0.058 ns at 7.518 ns in the ECO revis
 - Releases are named by commit, and no claim here rests on a tag. Release 1.0 is commit 351cb75, which records the release run of dc35e34. Release 1.0.1 is commit 2ab69c9, which records the run of c551a29. On the release build, `signoff run signoff/occ.toml --release` and `signoff run signoff/occ_eco.toml --release`, each with its own `--out`, ended SIGNOFF PASS at c551a29 (30 and 31 checks passed, the comparison with `runs/signoff.csv` included), as they had at 1.0. In release mode sign-off's DRC runs without the kit's extra rules, which it leaves out of a release of over 10,000 cells (its note). Release 1.1 is commit 97a59af, which records the clean run of b28d5e0 with both grades signed off. Commit b77042d had first recorded the grade's sign-off on its stage-by-stage build.
 - Closed in 1.1: the 150 MHz grade in both revisions (SIGNOFF PASS for `occ_150` and `occ_150_eco`, above), one `make signoff` of every part from a clean clone (commit b28d5e0, `runs/2026-12-25-clean-run.rst`), formal proofs for the grade's mutant survivors 11 (proved) and 25 (two of three steps) in `grade_150/prove` (`make grade-prove`, in CI, `runs/2026-12-24-mutant-proofs.rst`), the census of the release at 6.666 ns (`runs/2026-12-24-census-150.rst`), the grade's RTL with the loader fix for REACH 14 to 16, the review rows SG1 to SG5 (`doc/design_review.rst`), the port budget check of each revision SDC (`eco/port_budgets.tcl`), a per-stage hold line over every path group, a cause for every net that an ECO round's router changed, and build folders named by commit in the records.
 - Closed in 1.2: the late word fix in both grades, as a patch in `eco/` that make applies to copies of the frozen RTL, and as a functional ECO on each of the four released routed databases (above, `runs/2026-12-25-late-word-eco.rst`), with the start netlists checked against `runs/release-netlists.md5`. The fixed RTL of each grade passes the locked bench, `late_word` (in the fixed parts' bench as the second segment of `frames_eager_late_word`, since sign-off takes twelve runs at most), the offset sweep and 88 size variants at REACH 8 and 12 (`model/late_word_cases.py`, 128 cases at each REACH in `tests/cases`), the twelve runs at REACH 8 and 12 (and 16 on the grade), the five-frame picture, mutants and coverage (`doc/verification.rst`, Fixed parts). `doc/interface.rst` states what a late word does as a rule for verification. The REACH 16 fault of the same case is traced to its cause (`runs/2026-12-25-late-word-trace.rst`), and the grade's lone read registers on the clock tree to theirs (`runs/2026-12-25-grade-tree-finding.rst`). One `make signoff` from a clean clone of commit 8275a63 signed off all four fixed layouts with every own check (`runs/2026-12-25-clean-run-1.2.rst`).
+- Closed toward 1.3: spare cells in all four fixed layouts (SP1), the spare round as one script for all four databases (`eco/spare.tcl`), the census of the spares (`scripts/spare_census.tcl`, failing cases in CI), own checks that accept free spares and still fail on a functional flop taken off its chain or a used spare off every chain (`tests/cases/spare_checks`, SP1), the fill check, the metal-only procedure with its change-file parser (failing cases in CI) and round stops (SP2, SP3), its dry run (SP5), the review rows SP1 to SP5 (`doc/design_review.rst`) and the integration notes for spare layouts and metal-only fixes (`doc/integration.rst`).
+- Open toward 1.3: one clean `make signoff` (or each of its two parts from a clean checkout), with the time of each part, which names release 1.3. From measured times we estimate the 133 MHz part at about 6 h (its starts took 3 h 59 min in the clean run of 8275a63, the spare stages here 45 min, and each sign-off 46 min with 28 min of own checks, views and pictures after it, two side by side) and the grade's at about 5 h (3 h 03 min of starts, 35 min of spare stages, the same sign-off time), so each part should fit a session but the whole `make signoff` does not. In the 133 MHz layouts the worst hold is now +0.015 ns (shift, fast corner), from +0.037 ns: the capture clock of the `clk_core_regs` tree arrives 33 ps later, and its trunk net `clk_core_regs`, which was not routed again, reads 203 fF in sign-off's extraction against 161 fF in the start. Coupling to nets routed again beside it is the likely cause, but it was not shown. The census's largest distance from a cell to a free spare is 357 to 387 um, set by the port buffers in the south-east corner under the fabric band, where no spare may go.
 - Open: nothing in `signoff/pending`. On the fixed grade mutant 25 is proved equivalent up to the decision unit (`make grade-fix-prove`, `eco/prove`, in CI, run of 1676994 in `runs/2026-12-25-mutant-25-fixed.rst`): every candidate read that it changes at block row 0 gives the same pair or meets an invalid slot 2 that a partner pair of the same sub-block also reads. That a pair with underrun gives the flagged word, and equal pairs equal results, was read from the decision unit's RTL, not proved, and the proofs' assumptions of each other were written by hand (`doc/verification.rst`, Mutant 25 of the fixed grade). Sign-off's mutant run still counts it as a survivor. At REACH 15 and 16 a late word can still give wrong results without a flag, because the loader's row-end test reads the next frame's width before the word writes it. The cause cannot act at REACH 8 to 14, and the layouts are REACH 8. REACH 14 to 16 remain a limit of the release's RTL. `late_word` stays a known miss of releases 1.0.1 and 1.1 (`make late-word`, `make grade-late-word`, both failing, and CI's `late_word` step, which passes only while exactly frame 2 positions 0 to 4 are flagged). The tree-stage change proposed for the grade's lone registers is not made, and the grade's released build is unchanged.
 - CI: `.ci/run` passed on commit e17f1b1 in a clean worktree with an empty HOME (`failed steps: none`, 18 passed) in 943 s, beside two of the fixed layouts' sign-offs. It passed again on commit c64ce85, which names release 1.2, in 658 s with nothing else running. It runs the release's six steps, the grade's lane (RTL, proofs, function with mutants, flow through global placement with early sign-off), the port budgets, the `late_word` known miss of both releases, and the fixed parts' lane: their patched RTL, the late word cases against their generator at REACH 8 and 12, the function sign-off with bench, mutants and coverage of `occ_fix` and `occ_150_fix`, and `--early` sign-off of both on the start databases that CI places. The sweeps, the runs at other REACH values and the pictures of the fixed RTL run in `make signoff` (`make fix-sweep fix-reach-runs fix-picture` and their `grade-` forms), not in CI. No step of releases 1.0.1 and 1.1 left CI. The commits after e17f1b1 change only records, documents and comments, and the order of the two sign-offs in a grade's part of `make signoff` (commit efc2ca7, on which CI passed again: 18 passed, 0 failed, 725 s). Commit 1676994 adds the proofs of mutant 25 of the fixed grade as the last step of the grade's lane (`grade_150_fix_prove`), and CI passed on it with 19 passed and 0 failed in 1,301 s, beside the layout stages of the clean run (the new step took 333 s, the flow step 930 s against 516 s alone).
+- CI for the spare work: two steps join the release's lane, the census cases (`tests/cases/spare_census.sh`) and the change-file parser cases (`make metal-change-cases`), which need no database. `.ci/run` passed in a clean worktree of commit 6c7fbc0, with the picture step that the next commit adds to `eco/metal.mk`, with an empty HOME: 21 passed, 0 failed, in 832 s beside two sign-offs. The commits after it change records, documents and that make step, and CI was not run on them here.
 - Weaknesses: the netlist pictures run with zero delay, in two states, and with the kit's `ihp_dff_r` table replaced in the run copy by a nonblocking block that Icarus checks against it, because the table raced on the clock buffers and ran at about 140 cycles a second. The release's ECO rounds still read the SDC before the SPEF, and its ECO revision's final stage still times against the base's SDC, because the other order changes what those rounds repair; the grade's rounds and final stage use sign-off's order and SDC. The base's ECO rounds do not hold wires: in the grade their router changed 746 and 101 nets that it was not given, each named with a cause in the round's nets report (the release's rounds changed 1,072 and 214). The four-state reset simulation leaves `scan_out` unknown in `func` mode and does not check it. No result of the picture carries the label 11, which comes only with an error flag. In the grade two of 30 mutants survive. Mutant 11 is proved to change no issued read, and the step from no issue to no result was read from the RTL, not proved. For mutant 25 two of three steps are proved on release 1.1's RTL, and the third as far as stage I on the fixed grade's RTL (above). The grade's second ECO round buffers weak gates that the first round's `repair_timing` could not fix, and its own `repair_timing` buffering stopped with RSZ-0074, so that round repairs setup by sizing alone.
 
 ## Use
@@ -179,7 +251,10 @@ The test command is `make ci` (run by `.ci/run`). It needs the machine's `signof
 - `make views` and `make check-views` build and check one revision's hand-off views (`VIEWS_REVISION=base` or `eco`).
 - `make picture` plays five 1920x1080 frames from the generator's fixed seed through the testbench on the RTL (about 2.5 minutes), and `make picture-netlist NETLIST=FILE` on a netlist with the kit's cell and SRAM models (about 10 minutes). `PICTURE_FRAMES=1` gives one frame.
 - `make deep-paths` reports the stage budgets of the two deepest clk_core paths from a build's databases.
-- `make signoff` builds the released start layouts of both grades, runs the late word rounds on them and signs off the four fixed layouts: sign-off of each, its own checks (kept wires, frozen list, clock targets, floorplan or pin map and port slack, scan shift, four-state reset simulation, the stricter antenna deck), its views and the picture on its final netlist, with the fixed RTL's late word sweep at REACH 8 and 12, its twelve runs at each REACH and its picture (`eco/fix.mk`). The two grades' parts run side by side, with their logs in `build/signoff/logs/part_occ_fix.log` and `part_occ_150_fix.log`. Within a part the ECO revision's sign-off follows the base's, since four sign-offs in DRC at once took more than the machine's 48 GB. From a clean checkout it took 6 h 23 min, set by the 133 MHz part (the grade's took 5 h 38 min, `runs/2026-12-25-clean-run-1.2.rst`). `make signoff SIGNOFF_ARGS=--record` also renews the fixed layouts' rows of `runs/signoff.csv`.
+- `make signoff` builds the start layouts of both grades, the four fixed layouts of release 1.2 and the four spare layouts, and signs off the spare layouts: sign-off of each, its own checks (kept wires, frozen list, the spare census, fill changed only where spares went, clock targets, floorplan or pin map and port slack, scan shift, four-state reset simulation, the stricter antenna deck, and on the bases the checks' bad-input cases), its views, its layout picture with the spares marked and the picture on its final netlist (`eco/spare.mk`). It runs the 133 MHz part (`make signoff-spare-part`) and then the grade's (`make grade-signoff-spare-part`), since each part runs its two sign-offs side by side and four sign-offs at once take more than the machine's 48 GB. Each part also runs alone from a clean checkout, with its log in `build/signoff/logs/part_occ_spare.log` or `part_occ_150_spare.log`. `SIGNOFF_ARGS=--record` renews the spare layouts' rows of `runs/signoff.csv`.
+- `make signoff-1.2` signs off the four fixed layouts of release 1.2 as before: it builds the released start layouts of both grades, runs the late word rounds and signs off the fixed layouts with their own checks, views and pictures, and the fixed RTL's sweeps, runs at other REACH values and picture (`eco/fix.mk`). From a clean checkout it took 6 h 23 min (`runs/2026-12-25-clean-run-1.2.rst`).
+- `make spare-gds` and `make spare-eco-gds` build the spare layouts from the fixed ones, `make spare-signoff` and `make spare-eco-signoff` sign one of them off with its own checks, views and pictures, `make spare-census` reports its spares, and `make spare-check-start` compares the start netlists with release 1.2's in `runs/release-netlists.md5`. The `grade-` forms do the same for the 150 MHz grade.
+- `make metal-signoff` runs the metal-only dry run on `occ_150_eco_spare` and signs it off with its own checks (`eco/metal.mk`), and `make metal-change-cases` runs the change-file parser on its bad cases.
 - `make signoff-1.1` signs off releases 1.0.1 and 1.1 as before: the whole sign-off of each revision of both grades, the own checks, the views and the pictures (`make signoff-part` for the release, `make signoff-150` for the grade). From a clean checkout that run took about 4 h 20 min (`runs/2026-12-25-clean-run.rst`), so it is no longer part of `make signoff`.
 - `make fix-gds` and `make fix-eco-gds` build the fixed base and ECO revision from the released final databases, `make fix-signoff` and `make fix-eco-signoff` sign one of them off with its own checks, and `make fix-function` runs the fixed RTL's function sign-off. The `grade-` forms do the same for the 150 MHz grade. `make fix-check-start` compares the start netlists with `runs/release-netlists.md5`.
 - `make picture-placed` and `make picture-gds` draw the layout pictures.
