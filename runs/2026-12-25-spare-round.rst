@@ -86,9 +86,24 @@ In the 133 MHz layouts the worst hold fell from +0.037 to +0.015 ns, on the scan
 
 The census's largest distance from any cell to a free spare of each kind is 357 to 387 um in every layout, set by the port buffers at the south-east corner (``output7482`` at 2311, 13 um), which lie under the fabric band where no cluster may go.
 
+CI
+--
+
+``.ci/run`` ran in a clean worktree of commit 6c7fbc0, with the picture step that 6f28082 adds to ``eco/metal.mk``, an empty build folder and an empty HOME, from 19:57:25 to 20:11:17 (832 s) beside two sign-offs. The two new steps run the census on its dumps and the change-file parser on its cases::
+
+    PASS spare_census_cases (1 s)
+    PASS metal_change_cases (1 s)
+    PASS grade_150_fix_prove (182 s)
+    PASS flow (581 s)
+    failed steps: none
+    21 passed, 0 failed
+
+Before it, ``make check-cases`` (17 passed, 0 failed) and ``make check-floorplan`` on the placed release database (every item PASS, chain lengths 911 and 136) ran in the build folder with the changed checks.
+
 Not done
 --------
 
 - No clean run of ``make signoff`` or of its two parts was made, so the time of each part is an estimate and the starts were not rebuilt here. The starts are the clean run's, checked by their checksums.
 - The cause of the 133 MHz layouts' later ``clk_core_regs`` arrival was not found.
 - The rounds ran four at a time at 4 threads; a clean run would repeat them at the same thread count.
+- The first placement tests ran in a scratch session on ``occ_150_eco_fix`` with the final SPEF read before the SDC against the flow's order, which guarded 4,079 nets and left 12 tiles without room. The rounds read the SPEF as sign-off does and guarded 1,706 to 2,186 nets, with every tile filled, so the test's figures were not used.

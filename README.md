@@ -12,7 +12,7 @@ The 150 MHz grade's RTL freeze is declared at commit 8ea9693, the last change of
 ## Release 1.3: spare cells
 Before tapeout every layout that the top may take gets spare cells, so that a later fix of a few gates changes only metal and via masks. The four fixed layouts of release 1.2 each get one cluster of 21 spare cells for every 200 x 200 um tile of the core of which at least a third is standard-cell rows: 71 clusters and 1,491 cells (`eco/spare.tcl`, `doc/integration.rst`, Spare layouts). The spare layouts are `occ_spare`, `occ_eco_spare`, `occ_150_spare` and `occ_150_eco_spare`, each with its own sign-off configuration in `signoff/` and build folder under `build/`. The spares are placed on sites near their tile's centre with few wires over them, and never under a clock net or a net of a path within 0.2 ns of setup or 0.08 ns of hold. No start cell moves, and the 663 to 719 nets whose wires cover a spare are routed again with every other wire held (`runs/2026-12-25-spare-round.rst`). The metal-only procedure (`eco/metal.tcl`) takes a change file of gates by function and connects the nearest free spares. It ran once end to end as a dry run on `occ_150_eco_spare` (`occ_150_eco_metal`, `runs/2026-12-25-metal-dry-run.rst`).
 
-All four spare layouts are signed off stage by stage in one build folder: SIGNOFF PASS for `occ_spare`, `occ_eco_spare`, `occ_150_spare` and `occ_150_eco_spare` (30 checks passed each), with every own check, the four views checks, the layout picture and the five-frame picture on each final netlist passing (`runs/2026-12-25-spare-round.rst`). The spare stages of commit 6c7fbc0 built them from the fixed layouts of the clean run of 8275a63, whose netlists match release 1.2's checksums now in `runs/release-netlists.md5`. The dry run `occ_150_eco_metal` passed sign-off (SIGNOFF PASS, 30 checks) with `base_layers` kept against the spare layout, its own checks and the picture on its final netlist (`runs/2026-12-25-metal-dry-run.rst`). No clean run of the new `make signoff` has been made yet, so release 1.3 is not named, and the time of its parts is estimated from the stage times below, not measured.
+All four spare layouts are signed off stage by stage in one build folder: SIGNOFF PASS for `occ_spare`, `occ_eco_spare`, `occ_150_spare` and `occ_150_eco_spare` (30 checks passed each), with every own check, the four views checks, the layout picture and the five-frame picture on each final netlist passing (`runs/2026-12-25-spare-round.rst`). The spare stages of commit 6c7fbc0 built them, and its sign-off configurations judged them (figures from those runs, recorded at 6f28082 and after), from the fixed layouts of the clean run of 8275a63, whose netlists match release 1.2's checksums now in `runs/release-netlists.md5`. The dry run `occ_150_eco_metal` passed sign-off (SIGNOFF PASS, 30 checks) with `base_layers` kept against the spare layout, its own checks and the picture on its final netlist (`runs/2026-12-25-metal-dry-run.rst`). No clean run of the new `make signoff` has been made yet, so release 1.3 is not named, and the time of its parts is estimated from the stage times below, not measured.
 
 ![Routed layout of the 150 MHz base with spares](doc/images/routed_150_spare.png)
 
