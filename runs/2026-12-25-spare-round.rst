@@ -106,4 +106,4 @@ Not done
 - No clean run of ``make signoff`` or of its two parts was made, so the time of each part is an estimate and the starts were not rebuilt here. The starts are the clean run's, checked by their checksums.
 - The cause of the 133 MHz layouts' later ``clk_core_regs`` arrival was not found.
 - The rounds ran four at a time at 4 threads; a clean run would repeat them at the same thread count.
-- The first placement tests ran in a scratch session on ``occ_150_eco_fix`` with the final SPEF read before the SDC against the flow's order, which guarded 4,079 nets and left 12 tiles without room. The rounds read the SPEF as sign-off does and guarded 1,706 to 2,186 nets, with every tile filled, so the test's figures were not used.
+- The first placement tests ran in a scratch session on ``occ_150_eco_fix`` reading the final stage's SPEF instead of the round's own extraction. It guarded 4,079 nets from 8,976 paths and left 12 of 71 tiles without room. The rounds guarded 1,706 to 2,186 nets from 68 to 435 paths and filled every tile. The cause of the difference was not traced, and the test's figures were not used.
