@@ -152,3 +152,8 @@ The plan's section on spare cells and a metal-only ECO had the same review befor
      - medium
      - The dry run changes only paths with at least 0.3 ns of setup and 0.1 ns of hold margin and exercises each kind of edit. An attempt on the worst paths is reported apart.
      - the dry run's SIGNOFF PASS with ``base_layers`` kept, ``runs/2026-12-25-metal-dry-run.rst``
+   * - SP6
+     - The held route gives kept clock wires to the router as shapes without their non-default rule, so nets routed again can take the track next to a trunk at the default spacing. In the 133 MHz spare layouts ``clk_core_regs`` gained 82 fF of coupling and the worst hold fell from +0.037 to +0.015 ns.
+     - medium
+     - Open. Proposed: the held route keeps the rule's clearance around held rule nets, and the round fails when a rule net gains a neighbour nearer than its rule. A metal-only fix meanwhile checks rule nets' capacitance before and after its round and times hold on the routed result (``doc/integration.rst``, Clock wires).
+     - the trace in ``runs/2026-12-25-clean-run-1.3.rst`` with ``scripts/spef_coupling.py`` (cases in CI); no fix is run yet

@@ -287,6 +287,19 @@ A fix of a few gates on a spare layout is made by ``eco/metal.tcl`` from a chang
 
 After such a fix the block delivers a new GDS in which only the metal and via layers differ from the spare layout, with a new netlist, SPEF, Liberty views at the three corners and LEF from the same targets. The SDC stays the layout's own unless the fix adds a register that a constraint must name. Sign-off judges the result against the spare layout with ``base_layers`` kept (the same cells in the same places, fill too). A fix that needs more than the nearby spares, or a cell kind that no cluster holds, is an all-layer ECO, as the late word fix of release 1.2 was. The procedure has been run once end to end on ``occ_150_eco_spare`` as a dry run that leaves the function as it is (``occ_150_eco_metal``, ``runs/2026-12-25-metal-dry-run.rst``). That layout qualifies the procedure and is not for the top.
 
+Clock wires
+~~~~~~~~~~~
+
+The 38 upper nets of the clock trees (the roots ``clk_core`` and ``clk_fab``, the trunk ``clk_core_regs``, the gated row and window roots and the first levels below them) carry a non-default rule from the tree builder. Each rule keeps the default width and doubles the spacing (0.42 um on Metal2 to Metal5) and has no shield. The flow asks for none, and the rules are the same in every layout. No leaf net carries one. With that spacing no same-layer wire comes close enough to couple in the kit's extraction rules, which give lateral coupling only at the minimum spacing, so the tree's figures in the start layouts hold no coupling at all.
+
+The held route gives the router every kept wire as a shape without its rule. A net that is routed again beside a held clock wire is therefore allowed the default 0.21 um, and the router reports no marker. In the spare rounds 19 nets routed again over new spares and diodes took the tracks next to ``clk_core_regs`` for 840 um, and its capacitance rose from 161 to 209 fF (typical), all of it coupling (``runs/2026-12-25-clean-run-1.3.rst``). The capture clock of the 133 MHz layouts' worst hold path arrives 33 ps later, and that hold slack fell from +0.037 to +0.015 ns. Across the 38 rule nets the coupling rose from 12 to 602 fF.
+
+A metal-only fix uses the same held route, so it can move clock arrival in the same way. Until the held route keeps the rule's clearance, a fix must:
+
+- route no changed net on a track next to a clock net that carries a rule, or move it off by hand before the final stage,
+- compare the capacitance of every rule net before and after the round (``scripts/spef_coupling.py`` on the round's ``before`` and ``after`` SPEF), and
+- time hold at the fast corner in ``func`` and ``shift`` on the routed result, not only before routing, since a clock net can gain coupling after its sinks' hold was judged.
+
 Power
 -----
 

@@ -64,10 +64,12 @@ step model_selftest python3 model/test_model.py
 step cases_current python3 model/gen_cases.py --check
 
 # SPARE CELLS
-# The census and the change-file parser on their cases, which need no database:
+# The census, the change-file parser and the coupling report on their cases,
+# which need no database:
 # each bad case must fail with its own message and the good ones must pass.
 step spare_census_cases tests/cases/spare_census.sh
 step metal_change_cases make metal-change-cases
+step spef_coupling_cases tests/cases/spef_coupling.sh
 
 # FUNCTION
 step signoff_function signoff run signoff/occ.toml --only lock,design,bench,mutants -j 8 --out build/ci/signoff_function
