@@ -17,7 +17,7 @@ Closed toward 1.3:
 
 Open now:
 - The clean runs of the two parts of `make signoff` that name release 1.3, and the measured time of each part (estimates are under Use).
-- In the 133 MHz spare layouts the worst hold is +0.015 ns (fast corner, `shift`), from +0.037 ns in the fixed layouts, because the capture clock of the `clk_core_regs` tree arrives 33 ps later. Its trunk net `clk_core_regs`, which no session routed again, reads 203 fF in sign-off's extraction against 161 fF in the start. The cause is being traced from the two layouts' SPEF and databases.
+- In the 133 MHz spare layouts the worst hold is +0.015 ns (fast corner, `shift`), from +0.037 ns in the fixed layouts, because the capture clock of the `clk_core_regs` tree arrives 33 ps later. The trunk's wire did not change, but 19 nets routed again by the spare round now run on the tracks beside it at the default spacing, where its non-default rule asks for double spacing, and add 82 fF of coupling. The held route gives kept clock wires to the router without their rule. The trace is in `runs/2026-12-25-clean-run-1.3.rst`, and what a metal-only fix must watch meanwhile in `doc/integration.rst` (Clock wires). The held route is not changed in this release (review row SP6).
 - The census's largest distance from a cell to a free spare is 357 to 387 um, set by the port buffers in the south-east corner under the fabric band, where no spare may go.
 - The dry run met no real antenna violation, does not change a net's layer, and made no attempt on a worst path.
 - Nothing is in `signoff/pending`. On the fixed grade mutant 25 is proved equivalent up to the decision unit (`make grade-fix-prove`, `eco/prove`, in CI, run of 1676994 in `runs/2026-12-25-mutant-25-fixed.rst`): every candidate read that it changes at block row 0 gives the same pair or meets an invalid slot 2 that a partner pair of the same sub-block also reads. That a pair with underrun gives the flagged word, and equal pairs equal results, was read from the decision unit's RTL, not proved, and the proofs' assumptions of each other were written by hand (`doc/verification.rst`, Mutant 25 of the fixed grade). Sign-off's mutant run still counts it as a survivor. At REACH 15 and 16 a late word can still give wrong results without a flag, because the loader's row-end test reads the next frame's width before the word writes it. The cause cannot act at REACH 8 to 14, and the layouts are REACH 8. REACH 14 to 16 remain a limit of the release's RTL. `late_word` stays a known miss of releases 1.0.1 and 1.1 (`make late-word`, `make grade-late-word`, both failing, and CI's `late_word` step, which passes only while exactly frame 2 positions 0 to 4 are flagged). The tree-stage change proposed for the grade's lone registers is not made, and the grade's released build is unchanged.
