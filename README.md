@@ -3,9 +3,9 @@
 The occlusion classifier labels every 4x4 sub-block of an interpolated 1080p picture as foreground, covered or uncovered background for a 120 Hz frame-rate converter. It sits between the vector DMA and the interpolator, in IHP SG13G2 at 133 MHz, with nine RM_IHPSG13_1P_256x48_c2_bm_bist SRAMs holding five-row windows of three motion fields. The window reach is 8 block columns each side (REACH 8). The specification is in `doc/plan.rst` and `doc/interface.rst`. The block comes in two grades with the same ports, pins, outline, budgets and latency: 133 MHz (7.518 ns) and 150 MHz (6.666 ns, 144.7 frames a second), whose RTL is the frozen RTL with `grade_150/rtl.patch` applied (`doc/plan.rst`, Speed grade at 150 MHz). Each grade has a base revision and an ECO revision whose request and result pins sit on the east half of the south edge.
 
 ## Status
-The current layouts are the four spare layouts `occ_spare`, `occ_eco_spare`, `occ_150_spare` and `occ_150_eco_spare`, which are release 1.2's fixed layouts with 1,491 spare cells each, and the metal-only dry run `occ_150_eco_metal` on `occ_150_eco_spare`. All five have SIGNOFF PASS (30 checks each) from a stage-by-stage build in one folder: the spare stages and sign-off configurations of commit 6c7fbc0 on the fixed layouts of the clean run of 8275a63 (`runs/2026-12-25-spare-round.rst`, `runs/2026-12-25-metal-dry-run.rst`). The tables below give those runs' figures, each table naming its run.
+The current layouts are the four spare layouts `occ_spare`, `occ_eco_spare`, `occ_150_spare` and `occ_150_eco_spare`, which are release 1.2's fixed layouts with 1,491 spare cells each, and the metal-only dry run `occ_150_eco_metal` on `occ_150_eco_spare`. All five have SIGNOFF PASS (30 checks each) from a stage-by-stage build in one folder: the spare stages and sign-off configurations of commit 6c7fbc0 on the fixed layouts of the clean run of 8275a63 (`runs/2026-12-25-spare-round.rst`, `runs/2026-12-25-metal-dry-run.rst`). The 133 MHz pair passed again, with the same layouts and figures, in the first part of the clean run for release 1.3 (below). The tables give each layout's figures with the run that made them.
 
-Release 1.3 is not named yet. It is signed off by the two parts of `make signoff`, each from a clean clone of one commit, 51c92a0, into an empty build folder: the 133 MHz part (`make signoff-spare-part`) and then the grade's (`make grade-signoff-spare-part`). The 133 MHz part started at 2026-12-25T21:31:44Z, and its record is `runs/2026-12-25-clean-run-1.3.rst`. The grade's part runs in a later session. The release is named by the commit that records both parts.
+Release 1.3 is not named yet. It is signed off by the two parts of `make signoff`, each from a clean clone of one commit, 51c92a0, into an empty build folder. The 133 MHz part (`make signoff-spare-part SIGNOFF_ARGS=--record`) ran from 2026-12-25T21:31:44Z and ended with status 0 after 4 h 31 min: SIGNOFF PASS for `occ_spare` and `occ_eco_spare` (30 checks each), every own check, the views checks at each corner, the layout pictures and the five-frame pictures passing, and the starts matching release 1.2's checksums. Its final netlists have the same md5 as the stage-by-stage build's and `strmcmp` finds its GDS equal, so the figures below stand for both runs (`runs/2026-12-25-clean-run-1.3.rst`). The grade's part (`make grade-signoff-spare-part SIGNOFF_ARGS=--record`) runs in a later session from a second clean clone of 51c92a0, and the release is named by the commit that records both parts.
 
 The last named release is 1.2 (commit b02b867), with the four fixed layouts. The history of releases 1.0 to 1.2, with their tables as they stood, is in `doc/release_history.md`.
 
@@ -16,7 +16,7 @@ Closed toward 1.3:
 - The review rows SP1 to SP5 (`doc/design_review.rst`) and the integration notes for spare layouts and metal-only fixes (`doc/integration.rst`).
 
 Open now:
-- The clean runs of the two parts of `make signoff` that name release 1.3, and the measured time of each part (estimates are under Use).
+- The clean run of the grade's part of `make signoff` (`make grade-signoff-spare-part`), which with the 133 MHz part's names release 1.3, and its measured time.
 - In the 133 MHz spare layouts the worst hold is +0.015 ns (fast corner, `shift`), from +0.037 ns in the fixed layouts, because the capture clock of the `clk_core_regs` tree arrives 33 ps later. The trunk's wire did not change, but 19 nets routed again by the spare round now run on the tracks beside it at the default spacing, where its non-default rule asks for double spacing, and add 82 fF of coupling. The held route gives kept clock wires to the router without their rule. The trace is in `runs/2026-12-25-clean-run-1.3.rst`, and what a metal-only fix must watch meanwhile in `doc/integration.rst` (Clock wires). The held route is not changed in this release (review row SP6).
 - The census's largest distance from a cell to a free spare is 357 to 387 um, set by the port buffers in the south-east corner under the fabric band, where no spare may go.
 - The dry run met no real antenna violation, does not change a net's layer, and made no attempt on a worst path.
@@ -30,7 +30,7 @@ The picture is the routed GDS of `occ_150_spare` with each spare cell marked in 
 ## Release 1.3: spare cells
 Before tapeout every layout that the top may take gets spare cells, so that a later fix of a few gates changes only metal and via masks. The four fixed layouts of release 1.2 each get one cluster of 21 spare cells for every 200 x 200 um tile of the core of which at least a third is standard-cell rows: 71 clusters and 1,491 cells (`eco/spare.tcl`, `doc/integration.rst`, Spare layouts). The spare layouts are `occ_spare`, `occ_eco_spare`, `occ_150_spare` and `occ_150_eco_spare`, each with its own sign-off configuration in `signoff/` and build folder under `build/`. The spares are placed on sites near their tile's centre with few wires over them, and never under a clock net or a net of a path within 0.2 ns of setup or 0.08 ns of hold. No start cell moves, and the 663 to 719 nets whose wires cover a spare are routed again with every other wire held (`runs/2026-12-25-spare-round.rst`). The metal-only procedure (`eco/metal.tcl`) takes a change file of gates by function and connects the nearest free spares. It ran once end to end as a dry run on `occ_150_eco_spare` (`occ_150_eco_metal`, `runs/2026-12-25-metal-dry-run.rst`).
 
-Figures of `occ_spare`, from its stage-by-stage build and sign-off (spare stages and sign-off configuration of 6c7fbc0, `runs/2026-12-25-spare-round.rst`):
+Figures of `occ_spare`, from the 133 MHz part of the clean run of 51c92a0 (`runs/2026-12-25-clean-run-1.3.rst`). The stage-by-stage build and sign-off with the spare stages and configuration of 6c7fbc0 gave the same layout and figures (`runs/2026-12-25-spare-round.rst`):
 
 | Target | Limit | `occ_spare` (133 MHz base) | Source |
 |---|---|---|---|
@@ -54,7 +54,7 @@ Figures of `occ_spare`, from its stage-by-stage build and sign-off (spare stages
 | Full 1080p picture, five frames | every result as the model | pass on the final netlist | picture on the netlist in `make spare-signoff` |
 | Hand-off views | 10 ps | 1,116 arcs within 10 ps | `make spare-views` |
 
-Figures of `occ_eco_spare`, from the same build and commit:
+Figures of `occ_eco_spare`, from the same clean run, and the same in the stage-by-stage build:
 
 | Target | Limit | `occ_eco_spare` (133 MHz ECO) | Source |
 |---|---|---|---|
@@ -77,7 +77,7 @@ Figures of `occ_eco_spare`, from the same build and commit:
 | Full 1080p picture, five frames | every result as the model | pass on the final netlist | picture on the netlist in `make spare-eco-signoff` |
 | Hand-off views | 10 ps | 1,116 arcs within 10 ps | `make spare-eco-views` |
 
-Figures of `occ_150_spare`, from the same build and commit:
+Figures of `occ_150_spare`, from the stage-by-stage build and sign-off with the spare stages and configuration of 6c7fbc0 (`runs/2026-12-25-spare-round.rst`). Its clean run is the grade's part, not yet run:
 
 | Target | Limit | `occ_150_spare` (150 MHz base) | Source |
 |---|---|---|---|
@@ -101,7 +101,7 @@ Figures of `occ_150_spare`, from the same build and commit:
 | Full 1080p picture, five frames | every result as the model | pass on the final netlist | picture on the netlist in `make grade-spare-signoff` |
 | Hand-off views | 10 ps | 1,116 arcs within 10 ps | `make grade-spare-views` |
 
-Figures of `occ_150_eco_spare`, from the same build and commit:
+Figures of `occ_150_eco_spare`, from the same stage-by-stage build and commit:
 
 | Target | Limit | `occ_150_eco_spare` (150 MHz ECO) | Source |
 |---|---|---|---|
@@ -157,7 +157,7 @@ The test command is `make ci` (run by `.ci/run`). It needs the machine's `signof
 - `make views` and `make check-views` build and check one revision's hand-off views (`VIEWS_REVISION=base` or `eco`).
 - `make picture` plays five 1920x1080 frames from the generator's fixed seed through the testbench on the RTL (about 2.5 minutes), and `make picture-netlist NETLIST=FILE` on a netlist with the kit's cell and SRAM models (about 10 minutes). `PICTURE_FRAMES=1` gives one frame.
 - `make deep-paths` reports the stage budgets of the two deepest clk_core paths from a build's databases.
-- `make signoff` builds the start layouts of both grades, the four fixed layouts of release 1.2 and the four spare layouts, and signs off the spare layouts: sign-off of each, its own checks (kept wires, frozen list, the spare census, fill changed only where spares went, clock targets, floorplan or pin map and port slack, scan shift, four-state reset simulation, the stricter antenna deck, and on the bases the checks' bad-input cases), its views, its layout picture with the spares marked and the picture on its final netlist (`eco/spare.mk`). It runs the 133 MHz part (`make signoff-spare-part`) and then the grade's (`make grade-signoff-spare-part`), since each part runs its two sign-offs side by side and four sign-offs at once take more than the machine's 48 GB. Each part also runs alone from a clean checkout, with its log in `build/signoff/logs/part_occ_spare.log` or `part_occ_150_spare.log`. `SIGNOFF_ARGS=--record` renews the spare layouts' rows of `runs/signoff.csv`. The whole takes about ten hours, more than one session, so release 1.3 is signed off by its two parts, each from a clean checkout of the same commit and each in a session of its own. From the stage times of the clean run of 8275a63 and of the spare rounds we estimate about 5 to 6 h for the 133 MHz part and 4.5 to 5 h for the grade's, until the clean runs measure them.
+- `make signoff` builds the start layouts of both grades, the four fixed layouts of release 1.2 and the four spare layouts, and signs off the spare layouts: sign-off of each, its own checks (kept wires, frozen list, the spare census, fill changed only where spares went, clock targets, floorplan or pin map and port slack, scan shift, four-state reset simulation, the stricter antenna deck, and on the bases the checks' bad-input cases), its views, its layout picture with the spares marked and the picture on its final netlist (`eco/spare.mk`). It runs the 133 MHz part (`make signoff-spare-part`) and then the grade's (`make grade-signoff-spare-part`), since each part runs its two sign-offs side by side and four sign-offs at once take more than the machine's 48 GB. Each part also runs alone from a clean checkout, with its log in `build/signoff/logs/part_occ_spare.log` or `part_occ_150_spare.log`. `SIGNOFF_ARGS=--record` renews the spare layouts' rows of `runs/signoff.csv`. The whole takes about ten hours, more than one session, so release 1.3 is signed off by its two parts, each from a clean checkout of the same commit and each in a session of its own. From a clean checkout the 133 MHz part took 4 h 31 min alone (`runs/2026-12-25-clean-run-1.3.rst`). The grade's part is estimated at about 4 h from its stage times, until its clean run measures it.
 - Earlier releases are rebuilt and signed off by their own targets: `make signoff-1.2` for release 1.2 and `make signoff-1.1` for releases 1.0.1 and 1.1 (`doc/release_history.md`).
 - `make signoff-1.2` signs off the four fixed layouts of release 1.2 as before: it builds the released start layouts of both grades, runs the late word rounds and signs off the fixed layouts with their own checks, views and pictures, and the fixed RTL's sweeps, runs at other REACH values and picture (`eco/fix.mk`). From a clean checkout it took 6 h 23 min (`runs/2026-12-25-clean-run-1.2.rst`).
 - `make spare-gds` and `make spare-eco-gds` build the spare layouts from the fixed ones, `make spare-signoff` and `make spare-eco-signoff` sign one of them off with its own checks, views and pictures, `make spare-census` reports its spares, and `make spare-check-start` compares the start netlists with release 1.2's in `runs/release-netlists.md5`. The `grade-` forms do the same for the 150 MHz grade.
