@@ -104,6 +104,19 @@ Grade part
 
 The grade's part (``make grade-signoff-spare-part SIGNOFF_ARGS=--record``) runs in the next session from a second clean clone of 51c92a0, since it does not fit beside or after the 133 MHz part in one session. Until then the grade's spare layouts are signed off stage by stage only (``runs/2026-12-25-spare-round.rst``), and release 1.3 is not named.
 
+CI
+--
+
+``.ci/run`` ran in a clean worktree of commit 6db09c2, which records this part, with an empty build folder and an empty HOME, after the part had ended (663 s)::
+
+    === spef_coupling_cases
+    PASS spef_coupling_cases (1 s)
+    PASS spef_coupling_bad: exited 1
+    PASS spef_coupling_good: exited 0
+    ...
+    failed steps: none
+    22 passed, 0 failed
+
 Trace of the later capture clock
 --------------------------------
 
