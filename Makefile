@@ -364,3 +364,6 @@ include eco/fix.mk
 # SPARE CELLS AND THE METAL-ONLY PROCEDURE
 include eco/spare.mk
 include eco/metal.mk
+
+# RELOAD AFTER A WAIT, METAL-ONLY FIX
+include eco/reload.mk
