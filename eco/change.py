@@ -143,8 +143,11 @@ def validate(gates, moves):
                               f"{drivers[gate['net']]['label']} already")
         drivers[gate['net']] = gate
 
-    # The new gates must form no loop among themselves.
+    # The new gates must form no loop among themselves. A register ends a path,
+    # since a loop through a register (a counter, say) is sequential.
     for gate in gates:
+        if gate["copies"] is not None:
+            continue
         seen = []
         pending = [gate]
         while pending:
@@ -152,7 +155,7 @@ def validate(gates, moves):
             for net in current["inputs"].values():
                 if net == gate["net"]:
                     raise ChangeError(f"line {gate['line']}: {gate['label']}: its output {net} reaches its own input")
-                if net in drivers and net not in seen:
+                if net in drivers and net not in seen and drivers[net]["copies"] is None:
                     seen.append(net)
                     pending.append(drivers[net])
 

@@ -24,8 +24,185 @@ reload-synth: reload-rtl
 	@BUILD_DIR=$(RELOAD_BUILD_DIR) $(STAGE) synth $(RELOAD_SYNTH) $(RELOAD_RTL_FILES) flow/config.mk flow/synth.sh $(SDC) -- \
 	  env BUILD_DIR=$(RELOAD_BUILD_DIR) RTL_FILES="$(RELOAD_RTL_FILES)" $(PERIOD_SETTING) REACH=$(REACH) flow/synth.sh
 
+# ROUNDS
+# The change goes into each revision's spare layout with every other wire held.
+# Each cluster has one spare flop, so the five flops of a loader's counter come
+# from five clusters, and the reach is that of the census's largest distance.
+RELOAD_CHANGE := eco/reload$(if $(GRADE),_$(GRADE)).change
+RELOAD_PARSED := $(RELOAD_BUILD_DIR)/change.tcl
+RELOAD_REACH := 400
+RELOAD_CORES ?= 4
+RELOAD_OPENROAD := openroad -no_init -threads $(RELOAD_CORES) -exit
+RELOAD_SCRIPTS := flow/eco.tcl flow/macro_pins.tcl eco/metal.tcl eco/held_route.tcl $(OPEN_SCRIPTS)
+RELOAD_BASE_SDC := constraints/func.sdc constraints/shift.sdc
+RELOAD_ECO_SDC := eco/func.sdc eco/shift.sdc
+
+.PHONY: reload-change reload-route reload-final reload-gds reload-eco-route reload-eco-final reload-eco-gds
+
+reload-change:
+	@BUILD_DIR=$(RELOAD_BUILD_DIR) $(STAGE) reload_change $(RELOAD_PARSED) $(RELOAD_CHANGE) eco/change.py -- \
+	  python3 eco/change.py $(RELOAD_CHANGE) --tcl $(RELOAD_PARSED)
+
+# $(1) build folder, $(2) start folder, $(3) func and shift SDC
+RELOAD_ROUND = @BUILD_DIR=$(1) $(STAGE) metal $(1)/metal.odb $(2)/occ.odb $(RELOAD_PARSED) $(RELOAD_SCRIPTS) $(3) -- \
+	  env $(PERIOD_SETTING) ECO_SPEF_FIRST=1 ECO_ANTENNA_ROUNDS=0 ECO_SDC=$(word 1,$(3)) METAL_SHIFT_SDC=$(word 2,$(3)) \
+	  ECO_EDITS=eco/metal.tcl ECO_SPARE_REACH=$(RELOAD_REACH) METAL_CHANGE=$(RELOAD_PARSED) ECO_INPUT_DB=$(2)/occ.odb \
+	  ECO_OUTPUT_DB=$(1)/metal.odb $(RELOAD_OPENROAD) flow/eco.tcl
+
+reload-route: spare-final reload-change
+	$(call RELOAD_ROUND,$(RELOAD_BUILD_DIR),$(SPARE_BUILD_DIR)/final,$(RELOAD_BASE_SDC))
+
+reload-final: reload-route
+	@BUILD_DIR=$(RELOAD_BUILD_DIR) $(STAGE) final $(RELOAD_BUILD_DIR)/final/occ.odb $(RELOAD_BUILD_DIR)/metal.odb flow/final.tcl $(OPEN_SCRIPTS) -- \
+	  env $(PERIOD_SETTING) FINAL_INPUT_DB=$(RELOAD_BUILD_DIR)/metal.odb $(RELOAD_OPENROAD) flow/final.tcl
+
+reload-gds: reload-final
+	@BUILD_DIR=$(RELOAD_BUILD_DIR) $(STAGE) gds $(RELOAD_BUILD_DIR)/final/occ.gds $(RELOAD_BUILD_DIR)/final/occ.odb flow/stream.sh -- \
+	  env BUILD_DIR=$(RELOAD_BUILD_DIR) $(PERIOD_SETTING) flow/stream.sh
+
+reload-eco-route: spare-eco-final reload-change
+	$(call RELOAD_ROUND,$(RELOAD_ECO_BUILD_DIR),$(SPARE_ECO_BUILD_DIR)/final,$(RELOAD_ECO_SDC))
+
+reload-eco-final: reload-eco-route
+	@BUILD_DIR=$(RELOAD_ECO_BUILD_DIR) $(STAGE) final $(RELOAD_ECO_BUILD_DIR)/final/occ.odb $(RELOAD_ECO_BUILD_DIR)/metal.odb flow/final.tcl $(OPEN_SCRIPTS) $(ECO_SDC) -- \
+	  env $(PERIOD_SETTING) FINAL_INPUT_DB=$(RELOAD_ECO_BUILD_DIR)/metal.odb FINAL_SDC=$(ECO_SDC) $(RELOAD_OPENROAD) flow/final.tcl
+
+reload-eco-gds: reload-eco-final
+	@BUILD_DIR=$(RELOAD_ECO_BUILD_DIR) $(STAGE) gds $(RELOAD_ECO_BUILD_DIR)/final/occ.gds $(RELOAD_ECO_BUILD_DIR)/final/occ.odb flow/stream.sh -- \
+	  env BUILD_DIR=$(RELOAD_ECO_BUILD_DIR) $(PERIOD_SETTING) flow/stream.sh
+
+# OWN CHECKS
+# What sign-off does not measure: kept wires, setup, hold and slew before and
+# after the change in both modes, fill and cells equal to the start's, clocks,
+# floorplan or pin map and port budgets, scan shift with the counter flops on
+# their chains, the four-state reset run and the stricter antenna deck. Every
+# step runs, and the target fails if any failed.
+# $(1) build folder, $(2) start folder, $(3) func and shift SDC
+RELOAD_TIMING = @env $(PERIOD_SETTING) BUILD_DIR=$(1) METAL_FUNC_SDC=$(word 1,$(3)) METAL_SHIFT_SDC=$(word 2,$(3)) \
+	  METAL_FIGURES_DB=$(2)/occ.odb METAL_FIGURES_SPEF=$(2)/occ.spef METAL_FIGURES_OUT=$(1)/reports/metal_start.figures \
+	  $(RELOAD_OPENROAD) eco/metal.tcl >$(1)/logs/metal_timing_start.log 2>&1 \
+	  || { tail -20 $(1)/logs/metal_timing_start.log; exit 1; }; \
+	env $(PERIOD_SETTING) BUILD_DIR=$(1) METAL_FUNC_SDC=$(word 1,$(3)) METAL_SHIFT_SDC=$(word 2,$(3)) \
+	  METAL_FIGURES_DB=$(1)/final/occ.odb METAL_FIGURES_SPEF=$(1)/final/occ.spef METAL_FIGURES_OUT=$(1)/reports/metal_final.figures \
+	  METAL_FIGURES_BEFORE=$(1)/reports/metal_start.figures METAL_FIGURES_BEFORE_DB=$(2)/occ.odb \
+	  METAL_TABLE=$(1)/reports/metal_timing.txt \
+	  $(RELOAD_OPENROAD) eco/metal.tcl >$(1)/logs/metal_timing_final.log 2>&1 \
+	  || { tail -20 $(1)/logs/metal_timing_final.log; exit 1; }; \
+	cat $(1)/reports/metal_timing.txt
+
+RELOAD_CHECK_WIRES = @report=$(1)/reports/metal.nets.txt; \
+	test -f $$report || { echo "reload-check-wires: $$report is missing"; exit 1; }; \
+	kept=$$(grep -c '^kept_changed ' $$report); over=$$(grep -c '^over_cell ' $$report); \
+	echo "reload-check-wires: $$kept kept nets with changed wires, $$over nets routed for a cell under them, $$(grep -vc '^kept_changed ' $$report) nets routed"; \
+	grep '^kept_changed \|^over_cell ' $$report | head -20; \
+	test $$kept -eq 0 -a $$over -eq 0
+
+.PHONY: reload-timing reload-eco-timing reload-check-wires reload-eco-check-wires reload-own-checks reload-eco-own-checks
+
+reload-timing: reload-final
+	$(call RELOAD_TIMING,$(RELOAD_BUILD_DIR),$(SPARE_BUILD_DIR)/final,$(RELOAD_BASE_SDC))
+
+reload-eco-timing: reload-eco-final
+	$(call RELOAD_TIMING,$(RELOAD_ECO_BUILD_DIR),$(SPARE_ECO_BUILD_DIR)/final,$(RELOAD_ECO_SDC))
+
+reload-check-wires: reload-route
+	$(call RELOAD_CHECK_WIRES,$(RELOAD_BUILD_DIR))
+
+reload-eco-check-wires: reload-eco-route
+	$(call RELOAD_CHECK_WIRES,$(RELOAD_ECO_BUILD_DIR))
+
+reload-own-checks: reload-gds
+	@status=0; \
+	$(MAKE) --no-print-directory metal-change-cases || status=1; \
+	$(MAKE) --no-print-directory reload-check-wires || status=1; \
+	$(MAKE) --no-print-directory reload-timing || status=1; \
+	python3 scripts/fill_changes.py $(SPARE_BUILD_DIR)/final/occ.def $(RELOAD_BUILD_DIR)/final/occ.def || status=1; \
+	CHECK_DB=$(RELOAD_BUILD_DIR)/final/occ.odb $(OPENROAD) scripts/check_clocks.tcl || status=1; \
+	CHECK_DB=$(RELOAD_BUILD_DIR)/final/occ.odb CHECK_NETLIST=$(FIX_SYNTH) $(OPENROAD) scripts/check_floorplan.tcl || status=1; \
+	BUILD_DIR=$(RELOAD_BUILD_DIR) scripts/scan_shift.sh $(RELOAD_BUILD_DIR)/final/occ.v || status=1; \
+	BUILD_DIR=$(RELOAD_BUILD_DIR) scripts/xcheck.sh $(RELOAD_BUILD_DIR)/final/occ.v || status=1; \
+	scripts/check_antenna_strict.sh $(RELOAD_BUILD_DIR)/final/occ.gds $(RELOAD_BUILD_DIR)/antenna_strict || status=1; \
+	exit $$status
+
+reload-eco-own-checks: reload-eco-gds
+	@status=0; \
+	$(MAKE) --no-print-directory reload-eco-check-wires || status=1; \
+	$(MAKE) --no-print-directory reload-eco-timing || status=1; \
+	python3 scripts/fill_changes.py $(SPARE_ECO_BUILD_DIR)/final/occ.def $(RELOAD_ECO_BUILD_DIR)/final/occ.def || status=1; \
+	CHECK_DB=$(RELOAD_ECO_BUILD_DIR)/final/occ.odb $(OPENROAD) scripts/check_clocks.tcl || status=1; \
+	CHECK_DB=$(RELOAD_ECO_BUILD_DIR)/final/occ.odb CHECK_BASE_DB=$(FINAL_DB) $(OPENROAD) scripts/check_eco_pins.tcl || status=1; \
+	PORT_DB=$(RELOAD_ECO_BUILD_DIR)/final/occ.odb PORT_SPEF=$(RELOAD_ECO_BUILD_DIR)/final/occ.spef \
+	  PORT_WORK=$(RELOAD_ECO_BUILD_DIR)/port_slack $(OPENROAD) eco/port_slack.tcl || status=1; \
+	PORT_NETLIST=$(RELOAD_SYNTH) PORT_SDC=eco/func.sdc $(PORT_BUDGETS) || status=1; \
+	BUILD_DIR=$(RELOAD_ECO_BUILD_DIR) scripts/scan_shift.sh $(RELOAD_ECO_BUILD_DIR)/final/occ.v || status=1; \
+	BUILD_DIR=$(RELOAD_ECO_BUILD_DIR) scripts/xcheck.sh $(RELOAD_ECO_BUILD_DIR)/final/occ.v || status=1; \
+	scripts/check_antenna_strict.sh $(RELOAD_ECO_BUILD_DIR)/final/occ.gds $(RELOAD_ECO_BUILD_DIR)/antenna_strict || status=1; \
+	exit $$status
+
+# VIEWS AND PICTURES
+# The routed GDS with the spares that the change took marked.
+RELOAD_PICTURE = awk '$$3 ~ /^spare_/ {print "added", $$3}' $(1)/reports/metal.metal.txt >$(1)/reports/reload.cells.txt; \
+	PICTURE_GDS=$(1)/final/occ.gds PICTURE_DEF=$(1)/final/occ.def PICTURE_CELLS=$(1)/reports/reload.cells.txt \
+	  PICTURE_MARK_UM=5 PICTURE_LYP=$(FLOW_HOME)/platforms/ihp-sg13g2/sg13g2.lyp PICTURE_PNG=$(1)/routed.png klayout -zz -r eco/picture_fix.py
+
+.PHONY: reload-views reload-eco-views reload-picture-gds reload-eco-picture-gds
+
+reload-views: reload-gds
+	@$(MAKE) --no-print-directory views check-views VIEWS_REVISION=base VIEWS_SOURCE=$(RELOAD_BUILD_DIR)/final \
+	  VIEWS_DIR=build/views/$(PART)_reload
+
+reload-eco-views: reload-eco-gds
+	@$(MAKE) --no-print-directory views check-views VIEWS_REVISION=eco VIEWS_SOURCE=$(RELOAD_ECO_BUILD_DIR)/final \
+	  VIEWS_DIR=build/views/$(PART)_eco_reload
+
+reload-picture-gds: reload-gds
+	$(call RELOAD_PICTURE,$(RELOAD_BUILD_DIR))
+
+reload-eco-picture-gds: reload-eco-gds
+	$(call RELOAD_PICTURE,$(RELOAD_ECO_BUILD_DIR))
+
+# SIGN-OFF
+RELOAD_SIGNOFF_CORES ?= 4
+.PHONY: reload-signoff reload-eco-signoff signoff-reload-part
+
+reload-signoff: reload-gds reload-synth
+	@status=0; \
+	signoff run signoff/$(PART)_reload.toml -j $(RELOAD_SIGNOFF_CORES) --out build/signoff/$(PART)_reload $(SIGNOFF_ARGS) || status=1; \
+	$(MAKE) --no-print-directory -k reload-own-checks reload-views reload-picture-gds || status=1; \
+	$(MAKE) --no-print-directory picture-netlist NETLIST=$(RELOAD_BUILD_DIR)/final/occ.v RTL_FILES="$(RELOAD_RTL_FILES)" || status=1; \
+	exit $$status
+
+reload-eco-signoff: reload-eco-gds reload-synth
+	@status=0; \
+	signoff run signoff/$(PART)_eco_reload.toml -j $(RELOAD_SIGNOFF_CORES) --out build/signoff/$(PART)_eco_reload $(SIGNOFF_ARGS) || status=1; \
+	$(MAKE) --no-print-directory -k reload-eco-own-checks reload-eco-views reload-eco-picture-gds || status=1; \
+	$(MAKE) --no-print-directory picture-netlist NETLIST=$(RELOAD_ECO_BUILD_DIR)/final/occ.v RTL_FILES="$(RELOAD_RTL_FILES)" || status=1; \
+	exit $$status
+
+# One grade's part: the spare starts are checked against release 1.2's fixed
+# netlists, and the two reload layouts' sign-offs run side by side, each with
+# its log in build/signoff/logs (NAME_reload.log and NAME_eco_reload.log).
+signoff-reload-part: reload-gds reload-eco-gds reload-synth spare-check-start
+	@mkdir -p $(SIGNOFF_LOGS); \
+	for job in $(PART)_reload:reload-signoff $(PART)_eco_reload:reload-eco-signoff; do \
+	  $(MAKE) --no-print-directory $${job#*:} >$(SIGNOFF_LOGS)/$${job%%:*}.log 2>&1 & \
+	  eval "pid_$${job%%:*}=$$!"; \
+	done; \
+	status=0; \
+	for name in $(PART)_reload $(PART)_eco_reload; do \
+	  eval "pid=\$$pid_$$name"; \
+	  if wait $$pid; then echo "signoff part $$name: passed"; \
+	  else echo "signoff part $$name: FAILED, see $(SIGNOFF_LOGS)/$$name.log"; status=1; fi; \
+	done; \
+	grep -H "^SIGNOFF \|^CHECK VIEWS\|^reload-check-wires:\|^PASS \|^FAIL \|^PASS port_budgets\|^picture_fix" \
+	  $(SIGNOFF_LOGS)/$(PART)_reload.log $(SIGNOFF_LOGS)/$(PART)_eco_reload.log; \
+	exit $$status
+
 # GRADE TARGETS
-RELOAD_TARGETS := reload-rtl reload-synth
+RELOAD_TARGETS := reload-rtl reload-synth reload-change reload-route reload-final reload-gds reload-eco-route \
+  reload-eco-final reload-eco-gds reload-timing reload-eco-timing reload-check-wires reload-eco-check-wires \
+  reload-own-checks reload-eco-own-checks reload-views reload-eco-views reload-picture-gds reload-eco-picture-gds \
+  reload-signoff reload-eco-signoff signoff-reload-part
 .PHONY: $(addprefix grade-,$(RELOAD_TARGETS))
 $(addprefix grade-,$(RELOAD_TARGETS)): grade-%: grade-rtl
 	@$(MAKE) --no-print-directory $* GRADE=150

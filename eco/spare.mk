@@ -199,18 +199,18 @@ signoff-spare-part: spare-gds spare-eco-gds spare-check-start
 
 # BOTH GRADES
 # make signoff builds the start layouts of both grades, the four fixed layouts of
-# release 1.2 and the four spare layouts, and signs off the spare layouts with
-# their own checks, views and pictures. The 133 MHz part (make
-# signoff-spare-part) and the grade's (make grade-signoff-spare-part) run one
-# after the other, since each runs two sign-offs at once and four took more than
-# the machine's memory. Each part's log, with its start and end times, is
-# build/signoff/logs/part_occ_spare.log or part_occ_150_spare.log. From a clean
+# release 1.2, the four spare layouts and the four reload layouts, and signs off
+# the reload layouts with their own checks, views and pictures. The 133 MHz part
+# (make signoff-reload-part) and the grade's (make grade-signoff-reload-part) run
+# one after the other, since each runs two sign-offs at once and four took more
+# than the machine's memory. Each part's log, with its start and end times, is
+# build/signoff/logs/part_occ_reload.log or part_occ_150_reload.log. From a clean
 # checkout each part also runs on its own.
 .PHONY: signoff
 signoff:
 	@mkdir -p $(SIGNOFF_LOGS); \
 	status=0; \
-	for part in occ_spare:signoff-spare-part occ_150_spare:grade-signoff-spare-part; do \
+	for part in occ_reload:signoff-reload-part occ_150_reload:grade-signoff-reload-part; do \
 	  ( date -u +"part $${part%%:*} start %FT%TZ"; \
 	    $(MAKE) --no-print-directory $${part#*:}; rc=$$?; \
 	    date -u +"part $${part%%:*} end %FT%TZ status $$rc"; exit $$rc \
@@ -218,7 +218,7 @@ signoff:
 	  if [ $$? -eq 0 ]; then echo "signoff part $${part%%:*}: passed"; \
 	  else echo "signoff part $${part%%:*}: FAILED, see $(SIGNOFF_LOGS)/part_$${part%%:*}.log"; status=1; fi; \
 	done; \
-	for part in occ_spare occ_150_spare; do \
+	for part in occ_reload occ_150_reload; do \
 	  grep -h "^part \|^signoff part \|: OK$$\|FAILED$$" $(SIGNOFF_LOGS)/part_$$part.log; \
 	  grep -ho "SIGNOFF [A-Z]* .*" $(SIGNOFF_LOGS)/part_$$part.log; \
 	done; \

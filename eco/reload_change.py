@@ -1,0 +1,121 @@
+#!/usr/bin/env python3
+"""Writes eco/reload.change and eco/reload_150.change, the metal-only change of
+eco/reload.patch and eco/reload_150.patch, after checking the gates against the
+patch's counter in every state."""
+import argparse
+import itertools
+import pathlib
+
+# LOADERS OF EACH GRADE
+# The idle net, its loads inside the loader, and the register whose clock, reset
+# and chain place the counter flops take, as the start databases name them.
+GRADES = {
+    "reload.change": {
+        "u_loader_prev": ("proj_idle", ["u_loader_prev/_4093_/D", "u_loader_prev/_6178_/C"]),
+        "u_loader_cur": ("cand_idle", ["u_loader_cur/_3973_/B"]),
+        "u_loader_next": ("proj_idle", ["u_loader_next/_3904_/C"]),
+    },
+    "reload_150.change": {
+        "u_loader_prev": ("proj_idle", ["u_loader_prev/_3850_/A"]),
+        "u_loader_cur": ("cand_idle", ["u_loader_cur/_4096_/A"]),
+        "u_loader_next": ("proj_idle", ["u_loader_next/_3882_/A"]),
+    },
+}
+
+# COUNTER
+# Bits 0 to 3 of idle_count are stored as they are, bit 4 inverted (spare flops
+# reset to 0 and the count resets to 16). Each gate is (function, output, pins).
+REGISTERS = ["count0", "count1", "count2", "count3", "count4_n"]
+GATES = [
+    ("nand2", "enable_n", {"A": "idle", "B": "count4_n"}),
+    ("nor2", "count0_d", {"A": "enable_n", "B": "count0"}),
+    ("xor2", "sum1_n", {"A": "count1", "B": "count0"}),
+    ("nor2b", "count1_d", {"A": "enable_n", "B_N": "sum1_n"}),
+    ("nand2", "carry1_n", {"A": "count0", "B": "count1"}),
+    ("xor2", "sum2_n", {"A": "count2", "B": "carry1_n"}),
+    ("nor2", "count2_d", {"A": "enable_n", "B": "sum2_n"}),
+    ("nand2b", "carry2_n", {"A_N": "carry1_n", "B": "count2"}),
+    ("xor2", "sum3_n", {"A": "count3", "B": "carry2_n"}),
+    ("nor2", "count3_d", {"A": "enable_n", "B": "sum3_n"}),
+    ("nor2b", "carry3", {"A": "carry2_n", "B_N": "count3"}),
+    ("nor2b", "hold4_n", {"A": "carry3", "B_N": "count4_n"}),
+    ("nand2b", "count4_n_d", {"A_N": "hold4_n", "B": "idle"}),
+    ("nor2b", "idle_long", {"A": "count4_n", "B_N": "idle"}),
+]
+OUTPUT_PIN = {"nand2": "Y", "nor2": "Y", "nor2b": "Y", "nand2b": "Y", "xor2": "X"}
+FUNCTION = {
+    "nand2": lambda p: not (p["A"] and p["B"]),
+    "nor2": lambda p: not (p["A"] or p["B"]),
+    "nor2b": lambda p: not p["A"] and p["B_N"],
+    "nand2b": lambda p: p["A_N"] or not p["B"],
+    "xor2": lambda p: p["A"] != p["B"],
+}
+
+
+def evaluate(gates, idle, count):
+    values = {"idle": idle, **{f"count{i}": bool(count >> i & 1) for i in range(4)}, "count4_n": not count >> 4 & 1}
+    for function, out, pins in gates:
+        values[out] = FUNCTION[function]({pin: values[net] for pin, net in pins.items()})
+    bits = [values[f"count{i}_d"] for i in range(4)] + [not values["count4_n_d"]]
+    return sum(bit << i for i, bit in enumerate(bits)), values["idle_long"]
+
+
+def patch_counter(idle, count):
+    if not idle:
+        after = 0
+    elif not count >> 4 & 1:
+        after = count + 1
+    else:
+        after = count
+    return after, idle and bool(count >> 4 & 1)
+
+
+def check(gates):
+    problems = []
+    for count, idle in itertools.product(range(17), (False, True)):
+        got = evaluate(gates, idle, count)
+        want = patch_counter(idle, count)
+        if got != want:
+            problems.append(f"count {count} idle {int(idle)}: gates give {got}, the patch {want}")
+    return problems
+
+
+def change(loaders):
+    lines = []
+    for loader, (idle, loads) in loaders.items():
+        prefix = f"reload_{loader.removeprefix('u_loader_')}"
+        net = lambda name: idle if name == "idle" else f"{prefix}_{name}"
+        lines.append(f"# {loader.upper()}")
+        for register in REGISTERS:
+            lines.append(f"register {prefix}_{register} copies {loader}/reload_done$_DFFE_PN0P_ "
+                         f"D={net(register + '_d')} -> Q={net(register)}")
+        for function, out, pins in GATES:
+            connections = " ".join(f"{pin}={net(name)}" for pin, name in pins.items())
+            lines.append(f"gate {function} {prefix}_{out} {connections} -> {OUTPUT_PIN[function]}={net(out)}")
+        lines.append(f"move {idle} -> {net('idle_long')}: {' '.join(loads)}")
+        lines.append("")
+    return "\n".join(lines)
+
+
+def main():
+    parser = argparse.ArgumentParser()
+    parser.add_argument("--out", default=str(pathlib.Path(__file__).parent))
+    parser.add_argument("--break", dest="broken", help="drive this gate's output with !idle, to see the check fail")
+    args = parser.parse_args()
+    gates = [(f, o, {"A": "idle", "B": "idle"}) if o == args.broken else (f, o, p) for f, o, p in GATES]
+    gates = [("nor2", o, p) if o == args.broken else (f, o, p) for f, o, p in gates]
+    problems = check(gates)
+    if problems:
+        print(f"reload_change: {len(problems)} states differ from the patch's counter")
+        print("\n".join(problems[:8]))
+        raise SystemExit(1)
+    print("reload_change: the gates match the patch's counter in all 34 states and inputs")
+    for name, loaders in GRADES.items():
+        header = (f"# Generated by eco/reload_change.py: the counter of {'eco/reload_150.patch' if '150' in name else 'eco/reload.patch'}"
+                  " in each loader, and its idle loads moved to idle && idle_count[4].\n\n")
+        pathlib.Path(args.out, name).write_text(header + change(loaders))
+        print(f"reload_change: wrote {pathlib.Path(args.out, name)}")
+
+
+if __name__ == "__main__":
+    main()
