@@ -80,24 +80,16 @@ step coverage make coverage
 step picture make picture
 
 # FLOW THROUGH PLACEMENT, FLOW CHECKS AND EARLY SIGN-OFF
-# A failed flow check counts as a listed miss only when its name stands in
-# signoff/pending under floorplan_*; any other failure fails the step.
+# A failed target of ci-flow counts as a listed miss only when it printed FAIL
+# lines and signoff/pending lists each of their names (scripts/listed_misses.py,
+# with its cases). Any other failure fails the step.
+step listed_misses_cases tests/cases/listed_misses.sh
+# One recipe at a time, for the reader's split of the log at make's error lines
 flow_with_listed_misses() {
-  make -k ci-flow >build/ci/flow_make.log 2>&1
-  local rc=$?
+  make -k -j1 ci-flow >build/ci/flow_make.log 2>&1
+  local status=$?
   cat build/ci/flow_make.log
-  [ $rc -eq 0 ] && return 0
-  local unlisted=0
-  while read -r check; do
-    if grep -q "^floorplan_$check " signoff/pending; then
-      echo "LISTED MISS $check (signoff/pending)"
-    else
-      echo "UNLISTED FAILURE $check"
-      unlisted=1
-    fi
-  done < <(grep -oE '^FAIL [a-z_ ]+:' build/ci/flow_make.log | sed -E 's/^FAIL ([a-z_ ]+):/\1/; s/ /_/g')
-  grep -qE '^make(\[[0-9]+\])?: \*\*\* \[Makefile:[0-9]+: (synth|floorplan|global_place|place|check-flow|check-cases|early)\]' build/ci/flow_make.log && unlisted=1
-  return $unlisted
+  python3 scripts/listed_misses.py build/ci/flow_make.log "$status"
 }
 step flow flow_with_listed_misses
 touch "$log_dir/flow.done"

@@ -149,6 +149,7 @@ The 150 MHz grade's RTL freeze is declared at commit 8ea9693, the last change of
 ## CI
 - CI for the spare work: two steps join the release's lane, the census cases (`tests/cases/spare_census.sh`) and the change-file parser cases (`make metal-change-cases`), which need no database. `.ci/run` passed in a clean worktree of commit 6c7fbc0, with the picture step that the next commit adds to `eco/metal.mk`, with an empty HOME: 21 passed, 0 failed, in 832 s beside two sign-offs. The commits after it change records, documents and that make step, and CI was not run on them here.
 - The coupling report's cases (`tests/cases/spef_coupling.sh`, one truncated SPEF that must fail and one good pair) join the same lane. `.ci/run` passed in a clean worktree of commit 6db09c2 with an empty HOME and nothing else running: 22 passed, 0 failed, in 663 s. The commits after it change only records and the README.
+- The flow step reads the log of `make -k ci-flow` with `scripts/listed_misses.py`. A failed target counts as a listed miss only when it printed FAIL lines and `signoff/pending` lists the name before the colon of each, as `floorplan_` followed by the name with spaces as underscores (`floorplan_south-east_region`). A target that fails without a FAIL line, a FAIL line without a name and any other make error fail the step. The reader's cases (`tests/cases/listed_misses.sh`, step `listed_misses_cases`) need no database. They were run alone, and `.ci/run` was not run on this change.
 - The lanes of releases 1.0.1 to 1.2 are unchanged: the release's six steps, the grade's lane (RTL, proofs, function with mutants, flow through global placement with early sign-off), the port budgets, the `late_word` known miss of releases 1.0.1 and 1.1, and the fixed parts' lane (patched RTL, late word cases, function sign-off of `occ_fix` and `occ_150_fix`, `--early` sign-off on the start databases that CI places, and the proofs of mutant 25 of the fixed grade).
 
 ## Use
