@@ -115,9 +115,9 @@ The cycle in which ``req_strobe`` is high counts as cycle 0, and ``res_valid`` i
 Raster position and spacing
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-The raster starts at sub-block (0, 0) of frame 0 with the first request taken after the first configuration word since the core reset was taken. Each later taken request takes the next position in raster order, crossing row and frame ends. A request taken before any configuration word since the reset takes no position and is answered with the underrun flag.
+The raster starts at sub-block (0, 0) of frame 0 with the first request taken after the edge that takes the first configuration word since the core reset. Each later taken request takes the next position in raster order, crossing row and frame ends. A request taken before that edge, or at it, takes no position.
 
-A request is processed when it comes at least 8 cycles after the last processed request. A request that comes sooner is early: it takes its raster position, is not processed, and is answered with the early flag. After a reset the first request is processed.
+A request is processed when it comes at least 8 cycles after the last processed request. A request that comes sooner is early: it takes its raster position, is not processed, and is answered with the early flag. A request with no position does not count as processed, so the first request with a position after a reset is processed.
 
 Result word
 ~~~~~~~~~~~
@@ -137,7 +137,7 @@ Bits    Field       Meaning
 0       underrun    data or configuration for the sub-block was missing
 ======= =========== ==============================================================
 
-Bits 2:0 are the error flags. Bit 3 is a marker, not an error. A result with an error flag has label 11 and zeros in bits 45:4. Under the configuration error state the whole result is ``48'h000000000004``. A request taken before any configuration word gives ``48'h000000000001``.
+Bits 2:0 are the error flags. Bit 3 is a marker, not an error. A result with an error flag has label 11 and zeros in bits 45:4. Under the configuration error state the whole result is ``48'h000000000004``. Otherwise a request with no position gives ``48'h000000000001``.
 
 Classification
 --------------
@@ -221,7 +221,7 @@ A request that comes less than 8 cycles after the last processed one is answered
 Configuration error
 ~~~~~~~~~~~~~~~~~~~
 
-A bad configuration word, or a raster that reaches the end of a frame whose configuration word has still not been taken, sets the configuration error state. From 4 cycles after that, every result is ``48'h000000000004``, and ``ingest_ready`` stays high and every beat is discarded. Only a core reset clears the state. Results of requests taken before the state was set are unchanged.
+A bad configuration word sets the configuration error state at the edge that takes the word. A missing word sets it at the edge that takes the request for its frame's last position, so a word taken at that edge is too late. From 4 cycles after the edge that sets the state, every result is ``48'h000000000004``, and ``ingest_ready`` stays high and every beat is discarded. Only a core reset clears the state. Results of requests taken before that edge are unchanged.
 
 A bad word can also be the first word after a core reset. It starts no raster, so a request taken before the edge that takes the word gives ``48'h000000000001``, one taken 4 or more cycles after that edge gives ``48'h000000000004``, and one taken at the edge or in the three cycles after it gives either word. The beats after the bad word are discarded like any others, a good configuration word among them included.
 
@@ -251,7 +251,7 @@ Feedthrough
 Test ports
 ----------
 
-In functional mode ``scan_en`` and ``test_mode`` are 0. With ``test_mode`` at 1 both reset synchronizers are bypassed, so each domain's reset follows its pin. With ``scan_en`` at 1 every flip-flop shifts along its chain, and the clock gates pass the clock. Chains 0 to 7 hold the clk_core flip-flops and chain 8 the 136 feedthrough flip-flops. ``scan_out`` is 0 in the RTL, whose chains are stitched after synthesis.
+In functional mode ``scan_en`` and ``test_mode`` are 0. With ``test_mode`` at 1 both reset synchronizers are bypassed, so each domain's reset follows its pin and the domain takes transfers from the first rising edge of its clock after the pin rises. With ``scan_en`` at 1 every flip-flop shifts along its chain, and the clock gates pass the clock. Chains 0 to 7 hold the clk_core flip-flops and chain 8 the 136 feedthrough flip-flops. ``scan_out`` is 0 in the RTL, whose chains are stitched after synthesis.
 
 When requests meet
 ------------------
@@ -260,7 +260,7 @@ When requests meet
 Case                                                Outcome
 =================================================== ================================================================================
 request less than 8 cycles after a processed one    early flag, raster advances, not processed
-request before any configuration word since reset   underrun flag, raster does not start
+request before or with the first configuration word ``48'h1`` with no position, the raster starts at the first request after the word's edge
 request for a frame whose configuration is missing  underrun flag, raster advances
 third configuration word while two frames are open  waits with ``ingest_ready`` low until the older frame's last result has left
 row beat while the field's six row slots are full   waits with ``ingest_ready`` low until a slot is released

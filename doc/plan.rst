@@ -27,7 +27,7 @@ tester          occ_tester                       2 lanes    distances and agreem
 decision        occ_decide                       1          running foreground and background choice (D), result register (F)
 sequencer       occ_seq                          1          request stage Q, raster, early check, pair counter, window targets, fixed-latency pipe
 feedthrough     occ_fab                          1          136 flip-flops on clk_fab
-wrappers        occ_icg, occ_sync, occ_rstsync   per use    kit clock gate sg13g2_slgcp_1, two-flop synchronizer, reset synchronizer with test bypass
+wrappers        occ_icg, occ_sync, occ_rstsync   per use    kit clock gate sg13g2_slgcp_1, two-flop level synchronizer cleared to 0 at once by its reset (no instance in occ), reset synchronizer with test bypass
 =============== ================================ ========== ============================================================================
 
 Data flow
