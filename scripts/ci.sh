@@ -70,6 +70,7 @@ step cases_current python3 model/gen_cases.py --check
 step spare_census_cases tests/cases/spare_census.sh
 step metal_change_cases make metal-change-cases
 step spef_coupling_cases tests/cases/spef_coupling.sh
+step reload_change_cases tests/cases/reload_change.sh
 
 # FUNCTION
 step signoff_function signoff run signoff/occ.toml --only lock,design,bench,mutants -j 8 --out build/ci/signoff_function
