@@ -7,18 +7,22 @@ import itertools
 import pathlib
 
 # LOADERS OF EACH GRADE
-# The idle net, its loads inside the loader, and the register whose clock, reset
-# and chain place the counter flops take, as the start databases name them.
+# The idle net and its loads inside the loader, as the start databases name them,
+# and the register whose clock leaf, reset net and chain place the counter's five
+# flops take. Every reset net inside the loaders has its eight loads already, so
+# the copied register is the sequencer's result register nearest to the loader
+# whose reset net has room for five more, on an ungated leaf of clk_core_regs.
 GRADES = {
     "reload.change": {
-        "u_loader_prev": ("proj_idle", ["u_loader_prev/_4093_/D", "u_loader_prev/_6178_/C"]),
-        "u_loader_cur": ("cand_idle", ["u_loader_cur/_3973_/B"]),
-        "u_loader_next": ("proj_idle", ["u_loader_next/_3904_/C"]),
+        "u_loader_prev": ("proj_idle", ["u_loader_prev/_4093_/D", "u_loader_prev/_6178_/C"],
+                          "u_seq/result\\[16\\]$_DFF_PN0_"),
+        "u_loader_cur": ("cand_idle", ["u_loader_cur/_3973_/B"], "u_seq/result\\[92\\]$_DFF_PN0_"),
+        "u_loader_next": ("proj_idle", ["u_loader_next/_3904_/C"], "u_seq/result\\[2\\]$_DFF_PN0_"),
     },
     "reload_150.change": {
-        "u_loader_prev": ("proj_idle", ["u_loader_prev/_3850_/A"]),
-        "u_loader_cur": ("cand_idle", ["u_loader_cur/_4096_/A"]),
-        "u_loader_next": ("proj_idle", ["u_loader_next/_3882_/A"]),
+        "u_loader_prev": ("proj_idle", ["u_loader_prev/_3850_/A"], "u_seq/result\\[5\\]$_DFF_PN0_"),
+        "u_loader_cur": ("cand_idle", ["u_loader_cur/_4096_/A"], "u_seq/result\\[71\\]$_DFF_PN0_"),
+        "u_loader_next": ("proj_idle", ["u_loader_next/_3882_/A"], "u_seq/result\\[16\\]$_DFF_PN0_"),
     },
 }
 
@@ -82,12 +86,12 @@ def check(gates):
 
 def change(loaders):
     lines = []
-    for loader, (idle, loads) in loaders.items():
+    for loader, (idle, loads, copied) in loaders.items():
         prefix = f"reload_{loader.removeprefix('u_loader_')}"
         net = lambda name: idle if name == "idle" else f"{prefix}_{name}"
         lines.append(f"# {loader.upper()}")
         for register in REGISTERS:
-            lines.append(f"register {prefix}_{register} copies {loader}/reload_done$_DFFE_PN0P_ "
+            lines.append(f"register {prefix}_{register} copies {copied} "
                          f"D={net(register + '_d')} -> Q={net(register)}")
         for function, out, pins in GATES:
             connections = " ".join(f"{pin}={net(name)}" for pin, name in pins.items())
