@@ -73,7 +73,7 @@ reload-eco-gds: reload-eco-final
 
 # OWN CHECKS
 # What sign-off does not measure: kept wires, setup, hold and slew before and
-# after the change in both modes, fill and cells equal to the start's, clocks,
+# after the change in both modes, the trunk's coupling, fill equal to the start's, clocks,
 # floorplan or pin map and port budgets, scan shift with the counter flops on
 # their chains, the four-state reset run and the stricter antenna deck. Every
 # step runs, and the target fails if any failed.
@@ -116,6 +116,7 @@ reload-own-checks: reload-gds
 	$(MAKE) --no-print-directory metal-change-cases || status=1; \
 	$(MAKE) --no-print-directory reload-check-wires || status=1; \
 	$(MAKE) --no-print-directory reload-timing || status=1; \
+	python3 scripts/spef_coupling.py --net clk_core_regs --rows 5 $(SPARE_BUILD_DIR)/final/occ.spef $(RELOAD_BUILD_DIR)/final/occ.spef || status=1; \
 	python3 scripts/fill_changes.py $(SPARE_BUILD_DIR)/final/occ.def $(RELOAD_BUILD_DIR)/final/occ.def || status=1; \
 	CHECK_DB=$(RELOAD_BUILD_DIR)/final/occ.odb $(OPENROAD) scripts/check_clocks.tcl || status=1; \
 	CHECK_DB=$(RELOAD_BUILD_DIR)/final/occ.odb CHECK_NETLIST=$(FIX_SYNTH) $(OPENROAD) scripts/check_floorplan.tcl || status=1; \
@@ -128,6 +129,7 @@ reload-eco-own-checks: reload-eco-gds
 	@status=0; \
 	$(MAKE) --no-print-directory reload-eco-check-wires || status=1; \
 	$(MAKE) --no-print-directory reload-eco-timing || status=1; \
+	python3 scripts/spef_coupling.py --net clk_core_regs --rows 5 $(SPARE_ECO_BUILD_DIR)/final/occ.spef $(RELOAD_ECO_BUILD_DIR)/final/occ.spef || status=1; \
 	python3 scripts/fill_changes.py $(SPARE_ECO_BUILD_DIR)/final/occ.def $(RELOAD_ECO_BUILD_DIR)/final/occ.def || status=1; \
 	CHECK_DB=$(RELOAD_ECO_BUILD_DIR)/final/occ.odb $(OPENROAD) scripts/check_clocks.tcl || status=1; \
 	CHECK_DB=$(RELOAD_ECO_BUILD_DIR)/final/occ.odb CHECK_BASE_DB=$(FINAL_DB) $(OPENROAD) scripts/check_eco_pins.tcl || status=1; \
