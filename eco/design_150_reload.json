@@ -37,7 +37,7 @@
       "+test=frames_eager_late_word",
       "+test=frames_late",
       "+test=early",
-      "+test=late_row",
+      "+test=late_row_no_pause",
       "+test=bad_config",
       "+test=reset_core",
       "+test=reset_fab",

@@ -1047,6 +1047,73 @@ FIXED = {
 }
 
 
+# FRAME ENTERED WITHOUT A PAUSE
+# Two 16x4 frames with vy = 0 everywhere, so a sub-block of block row 0 reads
+# only P row 0, N row 0 and C rows 0 to 2. Requests start at the bound after
+# frame 0's rows 0 to 2 and run through both frames with no pause. One row of
+# frame 1 (N row 1 unless named) is held so that its last beat comes a set number
+# of cycles before frame 1's first request, and the rows behind it follow. Frame
+# 1's first 32 results read only rows complete long before and must not be
+# flagged; a reload while (0,0) and (1,0) share the first centre flags them.
+NO_PAUSE_SETTINGS = [(128, 6, 2), (45, 11, 0)]
+NO_PAUSE_HOLD = (NEXT, 1, 36)      # field, row, cycles before frame 1's first request
+# The estimate leaves out the three beats of frame 0 row 3 that the preload's
+# reads refuse, so the held beat is released three cycles early in the estimate
+# to be offered at its cycle by the bench, which counts from the real takes.
+NO_PAUSE_LAG = 3
+
+
+def no_pause_scene():
+    return Scene(16, 4, (12, 0), (0.25, 0.0), [Body(2.0, 0.5, 5, 2, 200, 0), Body(9.0, 1.5, 4, 2, -64, 0)])
+
+
+def no_pause_segment(reach, spacing=8, hold=NO_PAUSE_HOLD, pause=None):
+    configs = linked([(16, 4)] * 2, NO_PAUSE_SETTINGS)
+    scene = no_pause_scene()
+    frames = frame_plans(random.Random(113), configs, [scene, scene.advanced(1)])
+    held_field, held_row, ahead = hold
+    first = rows_ready(frames[:1], reach) + 1 + 16 * (reach + 2)
+    start = total_subblocks(configs[:1])
+    requests = regular(first, start, spacing)
+    requests += regular(requests[-1] + (pause or spacing), total_subblocks(configs[1:]), spacing)
+    frame_start = requests[start]
+
+    def hold_row(items, raster):
+        for item in items:
+            if (item.kind, item.frame, item.field, item.row, item.last) == ("row", 1, held_field, held_row, True):
+                item.release = frame_start - ahead - NO_PAUSE_LAG
+
+    # After a pause the second case of the bound holds for the first 4*REACH + 8
+    # positions, else the first case for the first sub-block row.
+    segment = build_segment(frames, requests, reach, release=hold_row, margin=0 if pause else 48)
+    clean = 4 * reach + 8 if pause else 2 * configs[1].width
+    require_clean("frames_no_pause", segment, start, start + clean)
+    return segment
+
+
+def run_frames_no_pause(reach):
+    return [no_pause_segment(reach)]
+
+
+# RELOAD PARTS
+# The reload layouts' bench takes frames_no_pause as a segment after late_row's,
+# because sign-off takes twelve runs at most. Two more segments follow: the same
+# frames with requests 16 cycles apart, the longest idle stretch that continuous
+# traffic gives the loaders, and a pause of exactly 16*(REACH + 2) cycles before
+# frame 1 with N row 2 complete one cycle before the bound of the second case.
+def run_late_row_no_pause(reach):
+    wait = 16 * (reach + 2)
+    # N row 1's last beat comes 24 beats ahead of N row 2's, behind P and C row 2.
+    tight = no_pause_segment(reach, hold=(NEXT, 1, wait + 1 + 24), pause=wait)
+    return run_late_row(reach) + run_frames_no_pause(reach) + [no_pause_segment(reach, spacing=16), tight]
+
+
+RELOAD = {
+    "frames_no_pause": run_frames_no_pause,
+    "late_row_no_pause": run_late_row_no_pause,
+}
+
+
 RUNS = {
     "workload": run_workload,
     "edges": run_edges,
@@ -1089,7 +1156,7 @@ def generate(root, names, reach, frames=PICTURE_FRAMES, command=None):
             segments = run_picture(reach, frames)
             write_run(root / name, segments, command)
         else:
-            segments = {**RUNS, **MISSES, **FIXED}[name](reach)
+            segments = {**RUNS, **MISSES, **FIXED, **RELOAD}[name](reach)
             write_run(root / name, segments)
         results[name] = segments
     return results
@@ -1131,12 +1198,12 @@ def main():
     parser = argparse.ArgumentParser(description="Write the bench cases of occ into tests/cases.")
     parser.add_argument("--check", action="store_true", help="regenerate into a temporary folder and compare")
     parser.add_argument("--cases", default=str(CASES), help="case folder to write or compare")
-    parser.add_argument("--runs", default=",".join([*RUNS, *MISSES, *FIXED]), help="comma-separated run names")
+    parser.add_argument("--runs", default=",".join([*RUNS, *MISSES, *FIXED, *RELOAD]), help="comma-separated run names")
     parser.add_argument("--figures", action="store_true", help="print the per-run counts as an RST table")
     parser.add_argument("--frames", type=int, default=PICTURE_FRAMES, help="frames of the picture run")
     arguments = parser.parse_args()
     names = arguments.runs.split(",")
-    unknown = [name for name in names if name not in RUNS and name not in MISSES and name not in FIXED and name != "picture"]
+    unknown = [name for name in names if name not in {**RUNS, **MISSES, **FIXED, **RELOAD} and name != "picture"]
     if unknown:
         print(f"error: unknown run {', '.join(unknown)}", file=sys.stderr)
         return 2
