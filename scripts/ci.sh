@@ -146,6 +146,11 @@ late_word_listed() {
 }
 step late_word late_word_listed
 
+# RELOAD IN CONTINUOUS TRAFFIC
+# frames_no_pause on both grades: the present RTL must flag exactly frame 1
+# positions 1 to 8 and the RTL with the reload patch must pass.
+step no_pause make reload-no-pause grade-reload-no-pause
+
 wait "$fix_pid"
 cat "$log_dir/fix.out"
 for name in "${fix_steps[@]}"; do
