@@ -200,7 +200,9 @@ The windows read each row from the field buffers a fixed distance ahead of the r
 - The result must not carry it if its frame's configuration word was taken at least 4 cycles before its request and every row that it reads completed before the reference edge ``B(n)``, which is defined in two cases. When the request at position ``m = n - 4*REACH - 8`` exists and every two consecutive requests from ``m`` to ``n`` are 8 to 16 cycles apart, ``B(n) = T(m)``. When position ``n`` lies among the first ``4*REACH + 8`` of its frame, the frame's first request ``f`` came at least ``16*(REACH + 2)`` cycles after the request before it (or was the first since the reset), and every two consecutive requests from ``f`` to ``n`` are 8 to 16 cycles apart, ``B(n) = T(f) - 16*(REACH + 2)``. In this second case rows 0, 1 and 2 of every field of the frame must also have completed before ``B(n)``, whether the request reads them or not, because the windows are reloaded only once all three are in. This holds for the first request after a core reset as well, which may come at any time but is guaranteed only from ``16*(REACH + 2)`` cycles after the edge that follows the last of these nine rows. Early requests void the guarantee for the next ``4*REACH + 8`` positions, because the windows must then catch up with the raster.
 - Otherwise, and between these bounds, either outcome is allowed, and an unflagged result is the one computed above. An underrun result is ``{2'b11, 42'b0, frame_start, 3'b001}``.
 
-When the raster waits at the start of a frame, the block reloads the windows once the first three rows of every field have completed, so rows that arrive in the gap between frames serve the frame's first request. The reload takes at most ``8*(REACH + 2)`` cycles.
+When the raster waits at the start of a frame, the block reloads the windows once the first three rows of every field have completed, so rows that arrive in the gap between frames serve the frame's first request. A window is reloaded only after it has had no processed sub-block pending for more than 16 cycles in a row, which requests 8 to 16 cycles apart never allow, so a frame entered without a pause keeps the first case of ``B(n)``. The reload takes about ``8*(REACH + 2)`` cycles and starts at the earliest 16 cycles after the windows have served the last sub-block before the pause, so it ends within the wait of the second case.
+
+The RTL with ``eco/reload.patch`` or ``eco/reload_150.patch`` meets these rules. ``rtl/``, the grade's RTL, their copies with the late word fix and every layout built so far also reload when the raster enters a frame without a pause, and then flag up to eight results of the frame's first sub-block row that the first case covers (``verification.rst``, Known misses).
 
 A configuration word is late when the raster has entered its frame ``k`` before the word is taken. Frame ``k+1`` takes its size from this word, so the size of frame ``k+1`` is also unknown until then. The word must be taken before the raster reaches the end of frame ``k``, or the configuration error is set (see Configuration error). Taken in time, it leaves every result to the bounds above:
 

@@ -93,7 +93,18 @@ A sub-block is flagged underrun if ``Cw`` differs from its centre when the windo
 Reload at a frame start
 ~~~~~~~~~~~~~~~~~~~~~~~
 
-A window can wait at the first position of a frame for tens of thousands of cycles while the frame's first rows arrive, holding columns that were read before those rows were complete. The loader therefore reloads it once, when all of these hold: the window's centre is the frame's first position, it is at its target with no processed sub-block pending, some entry at positions ``Cw`` to ``Cw + lead`` is invalid, and rows 0, 1 and 2 of the frame are complete in the field's slots. The loader steps ``Cw`` back by the lead, empties the staging register and loads again from the frame's first position, so the window advances back to its target in ``lead + 1`` column loads, at most ``8*(REACH + 2)`` cycles. After a reset the window starts at frame 0's first position with every entry invalid, so the same reload is the preload.
+A window can wait at the first position of a frame for tens of thousands of cycles while the frame's first rows arrive, holding columns that were read before those rows were complete. The loader therefore reloads it once, when all of these hold:
+
+- the window's centre is the frame's first position, and it is at its target
+- the window has had no processed sub-block pending for more than 16 cycles in a row
+- some entry at positions ``Cw`` to ``Cw + lead`` is invalid
+- rows 0, 1 and 2 of the frame are complete in the field's slots
+
+The loader steps ``Cw`` back by the lead, empties the staging register and loads again from the frame's first position, so the window advances back to its target in ``lead + 1`` column loads, about ``8*(REACH + 2)`` cycles. After a reset the window starts at frame 0's first position with every entry invalid, so the same reload is the preload.
+
+The wait is counted by ``idle_count``, five bits that clear in every cycle with a sub-block pending and count up to 16 otherwise. Requests 8 to 16 cycles apart never leave a window that long without a pending sub-block, so a frame that the raster enters without a pause is not reloaded. There sub-blocks (0,0) and (1,0) share the frame's first centre, and a reload would take the window off the centre of the sub-blocks taken during its column loads. After a pause the reload starts once rows 0 to 2 are in, and at the earliest 16 cycles after the window's last pending sub-block, so a pause of ``16*(REACH + 2)`` cycles leaves room for the count and the reload. The count is 16 after a reset, so the preload does not wait for it.
+
+The count is added by ``eco/reload.patch`` and ``eco/reload_150.patch``, which the reload layouts take as a metal-only fix. ``rtl/``, the grade's RTL, their copies with the late word fix and every layout built so far reload without the wait (``verification.rst``, Known misses).
 
 Clock gating
 ~~~~~~~~~~~~
