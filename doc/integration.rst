@@ -280,6 +280,22 @@ tiehi      ``sg13g2_tiehi``         1     drives ``spare_<tile>_high``
 
 Outputs are open and every spare is ``dont_touch``. The spare flop sits in reset with its clock tied low, so it is no sink of the clock tree, it holds 0 and it is on no scan chain. The netlist, SPEF and Liberty views of a spare layout carry the spares, which draw only leakage. ``reports/spare.spare.txt`` in each build folder gives every spare with its place, and the census (``make spare-census``) the largest distance from any cell to the nearest free spare of each kind.
 
+Reload layouts (release 1.3)
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The reload layouts carry the loader fix for a reload between two sub-blocks of continuous traffic (``eco/reload.patch``, ``eco/reload_150.patch``) as a metal-only change of the spare layouts. Cells, places, fill, ports, pins, outline, budgets and SDC are those of the spare layout, so the top takes a reload layout in the place of its spare layout with no change of its own, and the base layers of the mask set stay as they were.
+
+======================= ======================= =================================== ========================== ==================================
+Reload layout           Starts from             Netlist, GDS, database              Views (``make ...``)       SDC
+======================= ======================= =================================== ========================== ==================================
+``occ_reload``          ``occ_spare``           ``build/occ_reload/final``          ``reload-views``           ``constraints/func.sdc``
+``occ_eco_reload``      ``occ_eco_spare``       ``build/occ_eco_reload/final``      ``reload-eco-views``       ``eco/func.sdc``
+``occ_150_reload``      ``occ_150_spare``       ``build/occ_150_reload/final``      ``grade-reload-views``     ``constraints/func.sdc``, 6.666 ns
+``occ_150_eco_reload``  ``occ_150_eco_spare``   ``build/occ_150_eco_reload/final``  ``grade-reload-eco-views`` ``eco/func.sdc``, 6.666 ns
+======================= ======================= =================================== ========================== ==================================
+
+Each loader gets a five-bit count of idle cycles in 19 spare cells: five flops, with bit 4 stored inverted since a spare flop resets to 0, and 14 gates (``eco/reload.change`` and ``eco/reload_150.change``, written by ``eco/reload_change.py``, which checks the gates against the patch's counter in every state). The loads of the loader's idle net inside the loader move to the new net ``reload_<loader>_idle_long``, which is ``idle && idle_count[4]``. Every reset net inside the loaders already has eight loads, so the counter flops take the clock leaf, reset net and chain place of a sequencer result register near the loader. ``reports/metal.metal.txt`` in each build folder lists every spare taken, with its tile, distance and new net, and each flop's clock leaf, reset net and chain place.
+
 Metal-only fixes
 ~~~~~~~~~~~~~~~~
 

@@ -46,12 +46,15 @@ grade_pid=$!
 # function sign-off with mutants and coverage, and the late word cases. Early
 # sign-off of the fixed configurations waits for the placed databases of the
 # release's flow step and the grade's lane, which the fixed layouts start from.
-fix_steps=(fix_rtl fix_cases fix_function fix_150_function fix_early fix_150_early)
+fix_steps=(fix_rtl fix_cases fix_function fix_150_function reload_rtl reload_function reload_150_function fix_early fix_150_early)
 fix_lane() {
   step fix_rtl make fix-rtl grade-fix-rtl
   step fix_cases bash -c 'python3 model/late_word_cases.py --check && python3 model/late_word_cases.py --reach 12 --check'
   step fix_function signoff run signoff/occ_fix.toml --only lock,design,bench,mutants,coverage -j 4 --out build/ci/signoff_fix_function
   step fix_150_function signoff run signoff/occ_150_fix.toml --only lock,design,bench,mutants,coverage -j 4 --out build/ci/signoff_150_fix_function
+  step reload_rtl make reload-rtl grade-reload-rtl
+  step reload_function signoff run signoff/occ_reload.toml --only lock,design,bench,mutants,coverage -j 4 --out build/ci/signoff_reload_function
+  step reload_150_function signoff run signoff/occ_150_reload.toml --only lock,design,bench,mutants,coverage -j 4 --out build/ci/signoff_150_reload_function
   while [ ! -f "$log_dir/flow.done" ] || [ ! -f "$log_dir/grade_150_flow.done" ]; do sleep 5; done
   step fix_early signoff run signoff/occ_fix.toml --early build/occ/placed.odb -j 4 --out build/ci/early_fix
   step fix_150_early signoff run signoff/occ_150_fix.toml --early build/occ_150/global_place.odb -j 4 --out build/ci/early_150_fix
