@@ -8,21 +8,33 @@ import pathlib
 
 # LOADERS OF EACH GRADE
 # The idle net and its loads inside the loader, as the start databases name them,
-# and the register whose clock leaf, reset net and chain place the counter's five
-# flops take. Every reset net inside the loaders has its eight loads already, so
-# the copied register is the sequencer's result register nearest to the loader
-# whose reset net has room for five more, on an ungated leaf of clk_core_regs.
+# and for each of the count's five flops the register whose clock leaf, reset
+# net and chain place it takes. Every reset net inside the loaders has its eight
+# loads already, so eco/reload_pick.tcl picks registers near the loader whose
+# reset net and leaf have room, on the fixed layouts of both revisions.
 GRADES = {
     "reload.change": {
-        "u_loader_prev": ("proj_idle", ["u_loader_prev/_4093_/D", "u_loader_prev/_6178_/C"],
-                          "u_seq/result\\[16\\]$_DFF_PN0_"),
-        "u_loader_cur": ("cand_idle", ["u_loader_cur/_3973_/B"], "u_seq/result\\[92\\]$_DFF_PN0_"),
-        "u_loader_next": ("proj_idle", ["u_loader_next/_3904_/C"], "u_seq/result\\[2\\]$_DFF_PN0_"),
+        "u_loader_prev": ("proj_idle", ["u_loader_prev/_4093_/D", "u_loader_prev/_6178_/C"], [
+            "u_seq/frame\\[0\\]$_DFFE_PN0P_", "u_seq/frame\\[1\\]$_DFFE_PN0P_",
+            "u_loader_next/return_row\\[1\\]$_DFF_PN0_", "u_loader_next/return_row\\[0\\]$_DFF_PN0_",
+            "u_seq/result\\[11\\]$_DFF_PN0_"]),
+        "u_loader_cur": ("cand_idle", ["u_loader_cur/_3973_/B"], [
+            "u_loader_next/return_macro\\[0\\]$_DFF_PN0_", "u_seq/result\\[91\\]$_DFF_PN0_",
+            "u_seq/result\\[84\\]$_DFF_PN0_", "u_seq/result\\[77\\]$_DFF_PN0_", "u_seq/result\\[63\\]$_DFF_PN0_"]),
+        "u_loader_next": ("proj_idle", ["u_loader_next/_3904_/C"], [
+            "u_loader_next/return_row\\[1\\]$_DFF_PN0_", "u_seq/frame\\[1\\]$_DFFE_PN0P_",
+            "u_seq/frame\\[0\\]$_DFFE_PN0P_", "u_seq/result\\[17\\]$_DFF_PN0_", "u_seq/result\\[19\\]$_DFF_PN0_"]),
     },
     "reload_150.change": {
-        "u_loader_prev": ("proj_idle", ["u_loader_prev/_3850_/A"], "u_seq/result\\[5\\]$_DFF_PN0_"),
-        "u_loader_cur": ("cand_idle", ["u_loader_cur/_4096_/A"], "u_seq/result\\[71\\]$_DFF_PN0_"),
-        "u_loader_next": ("proj_idle", ["u_loader_next/_3882_/A"], "u_seq/result\\[16\\]$_DFF_PN0_"),
+        "u_loader_prev": ("proj_idle", ["u_loader_prev/_3850_/A"], [
+            "u_seq/tail_centre\\[9\\]$_DFF_PN0_", "u_seq/tail_valid\\[0\\]$_DFF_PN0_", "u_seq/gap\\[0\\]$_DFFE_PN0P_",
+            "u_seq/col_plus\\[7\\]$_DFF_PN0_", "u_seq/frame\\[0\\]$_DFF_PN0_"]),
+        "u_loader_cur": ("cand_idle", ["u_loader_cur/_4096_/A"], [
+            "u_seq/result\\[85\\]$_DFF_PN0_", "u_seq/result\\[1\\]$_DFF_PN0_", "u_seq/result\\[84\\]$_DFF_PN0_",
+            "u_seq/frame\\[1\\]$_DFF_PN0_", "u_seq/result\\[71\\]$_DFF_PN0_"]),
+        "u_loader_next": ("proj_idle", ["u_loader_next/_3882_/A"], [
+            "u_seq/result\\[3\\]$_DFF_PN0_", "u_seq/result\\[51\\]$_DFF_PN0_", "u_seq/result\\[37\\]$_DFF_PN0_",
+            "u_seq/result\\[4\\]$_DFF_PN0_", "u_seq/result\\[65\\]$_DFF_PN0_"]),
     },
 }
 
@@ -90,8 +102,8 @@ def change(loaders):
         prefix = f"reload_{loader.removeprefix('u_loader_')}"
         net = lambda name: idle if name == "idle" else f"{prefix}_{name}"
         lines.append(f"# {loader.upper()}")
-        for register in REGISTERS:
-            lines.append(f"register {prefix}_{register} copies {copied} "
+        for register, copy in zip(REGISTERS, copied, strict=True):
+            lines.append(f"register {prefix}_{register} copies {copy} "
                          f"D={net(register + '_d')} -> Q={net(register)}")
         for function, out, pins in GATES:
             connections = " ".join(f"{pin}={net(name)}" for pin, name in pins.items())
