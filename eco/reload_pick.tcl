@@ -40,8 +40,21 @@ foreach inst [$block getInsts] {
   if {![string match clknet_leaf_*_clk_core_regs [$c getName]]} continue
   lappend flops $inst
 }
-foreach loader {u_loader_prev u_loader_cur u_loader_next} {
-  lassign [[$block findInst "$loader/reload_done\$_DFFE_PN0P_"] getLocation] rx ry
+# With PICK_NEAR=idle_load the registers are taken near the loader's first load
+# of its idle net, where the count's last flop and the idle term's gate should
+# sit, and the loaders come in PICK_ORDER.
+set near [expr {[info exists ::env(PICK_NEAR)] ? $::env(PICK_NEAR) : "reload_done"}]
+set order [expr {[info exists ::env(PICK_ORDER)] ? $::env(PICK_ORDER) : "u_loader_prev u_loader_cur u_loader_next"}]
+foreach loader $order {
+  set reference [$block findInst "$loader/reload_done\$_DFFE_PN0P_"]
+  if {$near eq "idle_load"} {
+    set idle [$block findNet [expr {$loader eq "u_loader_cur" ? "cand_idle" : "proj_idle"}]]
+    foreach t [$idle getITerms] {
+      if {[$t isInputSignal] && [string match "$loader/*" [[$t getInst] getName]]} { set reference [$t getInst]; break }
+    }
+  }
+  puts "NEAR $loader [$reference getName]"
+  lassign [$reference getLocation] rx ry
   set cands {}
   foreach inst $flops { lassign [$inst getLocation] x y; lappend cands [list [expr {hypot($x-$rx,$y-$ry)/1000.0}] $inst] }
   set n 0
