@@ -202,7 +202,7 @@ The windows read each row from the field buffers a fixed distance ahead of the r
 
 When the raster waits at the start of a frame, the block reloads the windows once the first three rows of every field have completed, so rows that arrive in the gap between frames serve the frame's first request. A window is reloaded only after it has had no processed sub-block pending for more than 16 cycles in a row, which requests 8 to 16 cycles apart never allow, so a frame entered without a pause keeps the first case of ``B(n)``. The reload takes about ``8*(REACH + 2)`` cycles and starts at the earliest 16 cycles after the windows have served the last sub-block before the pause, so it ends within the wait of the second case.
 
-The RTL with ``eco/reload.patch`` or ``eco/reload_150.patch`` meets these rules. ``rtl/``, the grade's RTL, their copies with the late word fix and every layout built so far also reload when the raster enters a frame without a pause, and then flag up to eight results of the frame's first sub-block row that the first case covers (``verification.rst``, Known misses).
+The RTL with ``eco/reload.patch`` or ``eco/reload_150.patch`` and the reload layouts meet these rules. ``rtl/``, the grade's RTL, their copies with the late word fix and every earlier layout, the spare layouts included, also reload when the raster enters a frame without a pause, and then flag up to eight results of the frame's first sub-block row that the first case covers (``verification.rst``, Known misses).
 
 A configuration word is late when the raster has entered its frame ``k`` before the word is taken. Frame ``k+1`` takes its size from this word, so the size of frame ``k+1`` is also unknown until then. The word must be taken before the raster reaches the end of frame ``k``, or the configuration error is set (see Configuration error). Taken in time, it leaves every result to the bounds above:
 

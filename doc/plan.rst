@@ -104,7 +104,7 @@ The loader steps ``Cw`` back by the lead, empties the staging register and loads
 
 The wait is counted by ``idle_count``, five bits that clear in every cycle with a sub-block pending and count up to 16 otherwise. Requests 8 to 16 cycles apart never leave a window that long without a pending sub-block, so a frame that the raster enters without a pause is not reloaded. There sub-blocks (0,0) and (1,0) share the frame's first centre, and a reload would take the window off the centre of the sub-blocks taken during its column loads. After a pause the reload starts once rows 0 to 2 are in, and at the earliest 16 cycles after the window's last pending sub-block, so a pause of ``16*(REACH + 2)`` cycles leaves room for the count and the reload. The count is 16 after a reset, so the preload does not wait for it.
 
-The count is added by ``eco/reload.patch`` and ``eco/reload_150.patch``, which the reload layouts take as a metal-only fix. ``rtl/``, the grade's RTL, their copies with the late word fix and every layout built so far reload without the wait (``verification.rst``, Known misses).
+The count is added by ``eco/reload.patch`` and ``eco/reload_150.patch``, which the reload layouts take as a metal-only fix. ``rtl/``, the grade's RTL, their copies with the late word fix and the layouts before the reload layouts reload without the wait (``verification.rst``, Known misses).
 
 Clock gating
 ~~~~~~~~~~~~

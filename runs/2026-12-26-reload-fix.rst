@@ -10,6 +10,6 @@ The change
 
 The spare layouts take the fix as a metal-only change, one for each grade (``eco/reload.change``, ``eco/reload_150.change``, written by ``eco/reload_change.py``). Each of the three loaders gets its count in 19 spare cells: five flops, with bit 4 stored inverted because a spare flop resets to 0, and 14 gates (2 ``nand2``, 3 ``nor2``, 4 ``nor2b``, 2 ``nand2b``, 3 ``xor2``). The generator checks the gates against the patch's counter in all 17 states with idle at 0 and 1, and fails on a wrong gate (``--break count2_d`` gives 25 differing states, CI step ``reload_change_cases``). The loads of the idle net inside the loader move to ``reload_<loader>_idle_long``, which is ``idle && idle_count[4]``. The loader reads its idle input only in the reload term, so moving these loads gives exactly the patch's function.
 
-Every reset net inside the loaders already drives eight loads, the SDC's fanout limit. The counter flops therefore copy a result register of the sequencer near the loader whose reset net has room for five more, on an ungated leaf of ``clk_core_regs``: ``u_seq/result[16]``, ``[92]`` and ``[2]`` in the 133 MHz part, ``[5]``, ``[71]`` and ``[16]`` in the grade. One cluster holds one spare flop, so the five flops of a count come from five clusters, and the rounds take spares within 400 um, the census's largest distance, instead of the procedure's 200 um.
+Every reset net inside the loaders already drives eight loads, the SDC's fanout limit. The counter flops therefore copy registers near the loader, of the sequencer or of another loader, whose reset net still has room and whose clock leaf, or a leaf of the same branch, takes one more sink, all on ungated leaves of ``clk_core_regs`` (``eco/reload_pick.tcl`` on the fixed layouts of both revisions, which give the same picks). A first change that copied one register five times for each loader stopped in the round before any edit: ``metal: reload_prev_count0: clock leaf clknet_leaf_268_clk_core_regs has 8 sinks and no other leaf of branch clknet_7_52__leaf_clk_core_regs has room`` (133 MHz), and the same for ``clknet_leaf_223`` in the grade. One cluster holds one spare flop, so the five flops of a count come from five clusters, and the rounds take spares within 400 um, the census's largest distance, instead of the procedure's 200 um.
 
 The change reader refused the first change file: its loop test followed the count's feedback through the registers. A loop through a register is sequential, so the test now stops at a register. The case ``metal_change_register_loop_good`` (a toggle register) is read and ``metal_change_loop_through_gates`` (a gate loop beside a register) is refused, with the reader's other cases in CI.
