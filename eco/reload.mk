@@ -97,12 +97,26 @@ RELOAD_ROUND = @BUILD_DIR=$(1) $(STAGE) metal $(1)/metal.odb $(2)/occ.odb $(RELO
 	  ECO_EDITS=eco/metal.tcl ECO_SPARE_REACH=$(RELOAD_REACH) METAL_CHANGE=$(RELOAD_PARSED) ECO_INPUT_DB=$(2)/occ.odb \
 	  ECO_OUTPUT_DB=$(1)/metal.odb $(RELOAD_OPENROAD) flow/eco.tcl
 
+# A second session routes again both nets of every marker that the round's
+# router left, shorts with held wires among them, with no antenna round, since
+# a diode cell would not be metal-only. No marker may remain after it.
+# $(1) build folder, $(2) func and shift SDC
+RELOAD_MARKERS = @BUILD_DIR=$(1) $(STAGE) metal_markers $(1)/metal_markers.odb $(1)/metal.odb $(1)/reports/metal.route_drc.rpt \
+	  eco/spare_antenna.tcl $(RELOAD_SCRIPTS) $(2) -- \
+	  env $(PERIOD_SETTING) ECO_SPEF_FIRST=1 ECO_ANTENNA_ROUNDS=0 ECO_SDC=$(word 1,$(2)) ECO_EDITS=eco/spare_antenna.tcl \
+	  ECO_MARKERS=$(1)/reports/metal.route_drc.rpt ECO_INPUT_DB=$(1)/metal.odb ECO_OUTPUT_DB=$(1)/metal_markers.odb \
+	  $(RELOAD_OPENROAD) flow/eco.tcl; \
+	markers=$$(grep -c '^violation type' $(1)/reports/metal_markers.route_drc.rpt); \
+	echo "reload markers: $$(grep -c '^violation type' $(1)/reports/metal.route_drc.rpt) after the round, $$markers after the second session"; \
+	test $$markers -eq 0
+
 reload-route: spare-final reload-change
 	$(call RELOAD_ROUND,$(RELOAD_BUILD_DIR),$(SPARE_BUILD_DIR)/final,$(RELOAD_BASE_SDC))
+	$(call RELOAD_MARKERS,$(RELOAD_BUILD_DIR),$(RELOAD_BASE_SDC))
 
 reload-final: reload-route
-	@BUILD_DIR=$(RELOAD_BUILD_DIR) $(STAGE) final $(RELOAD_BUILD_DIR)/final/occ.odb $(RELOAD_BUILD_DIR)/metal.odb flow/final.tcl $(OPEN_SCRIPTS) -- \
-	  env $(PERIOD_SETTING) FINAL_INPUT_DB=$(RELOAD_BUILD_DIR)/metal.odb $(RELOAD_OPENROAD) flow/final.tcl
+	@BUILD_DIR=$(RELOAD_BUILD_DIR) $(STAGE) final $(RELOAD_BUILD_DIR)/final/occ.odb $(RELOAD_BUILD_DIR)/metal_markers.odb flow/final.tcl $(OPEN_SCRIPTS) -- \
+	  env $(PERIOD_SETTING) FINAL_INPUT_DB=$(RELOAD_BUILD_DIR)/metal_markers.odb $(RELOAD_OPENROAD) flow/final.tcl
 
 reload-gds: reload-final
 	@BUILD_DIR=$(RELOAD_BUILD_DIR) $(STAGE) gds $(RELOAD_BUILD_DIR)/final/occ.gds $(RELOAD_BUILD_DIR)/final/occ.odb flow/stream.sh -- \
@@ -110,10 +124,11 @@ reload-gds: reload-final
 
 reload-eco-route: spare-eco-final reload-change
 	$(call RELOAD_ROUND,$(RELOAD_ECO_BUILD_DIR),$(SPARE_ECO_BUILD_DIR)/final,$(RELOAD_ECO_SDC))
+	$(call RELOAD_MARKERS,$(RELOAD_ECO_BUILD_DIR),$(RELOAD_ECO_SDC))
 
 reload-eco-final: reload-eco-route
-	@BUILD_DIR=$(RELOAD_ECO_BUILD_DIR) $(STAGE) final $(RELOAD_ECO_BUILD_DIR)/final/occ.odb $(RELOAD_ECO_BUILD_DIR)/metal.odb flow/final.tcl $(OPEN_SCRIPTS) $(ECO_SDC) -- \
-	  env $(PERIOD_SETTING) FINAL_INPUT_DB=$(RELOAD_ECO_BUILD_DIR)/metal.odb FINAL_SDC=$(ECO_SDC) $(RELOAD_OPENROAD) flow/final.tcl
+	@BUILD_DIR=$(RELOAD_ECO_BUILD_DIR) $(STAGE) final $(RELOAD_ECO_BUILD_DIR)/final/occ.odb $(RELOAD_ECO_BUILD_DIR)/metal_markers.odb flow/final.tcl $(OPEN_SCRIPTS) $(ECO_SDC) -- \
+	  env $(PERIOD_SETTING) FINAL_INPUT_DB=$(RELOAD_ECO_BUILD_DIR)/metal_markers.odb FINAL_SDC=$(ECO_SDC) $(RELOAD_OPENROAD) flow/final.tcl
 
 reload-eco-gds: reload-eco-final
 	@BUILD_DIR=$(RELOAD_ECO_BUILD_DIR) $(STAGE) gds $(RELOAD_ECO_BUILD_DIR)/final/occ.gds $(RELOAD_ECO_BUILD_DIR)/final/occ.odb flow/stream.sh -- \
@@ -138,12 +153,15 @@ RELOAD_TIMING = @env $(PERIOD_SETTING) BUILD_DIR=$(1) METAL_FUNC_SDC=$(word 1,$(
 	  || { tail -20 $(1)/logs/metal_timing_final.log; exit 1; }; \
 	cat $(1)/reports/metal_timing.txt
 
-RELOAD_CHECK_WIRES = @report=$(1)/reports/metal.nets.txt; \
-	test -f $$report || { echo "reload-check-wires: $$report is missing"; exit 1; }; \
-	kept=$$(grep -c '^kept_changed ' $$report); over=$$(grep -c '^over_cell ' $$report); \
-	echo "reload-check-wires: $$kept kept nets with changed wires, $$over nets routed for a cell under them, $$(grep -vc '^kept_changed ' $$report) nets routed"; \
-	grep '^kept_changed \|^over_cell ' $$report | head -20; \
-	test $$kept -eq 0 -a $$over -eq 0
+RELOAD_CHECK_WIRES = @status=0; \
+	for report in $(1)/reports/metal.nets.txt $(1)/reports/metal_markers.nets.txt; do \
+	  test -f $$report || { echo "reload-check-wires: $$report is missing"; status=1; continue; }; \
+	  kept=$$(grep -c '^kept_changed ' $$report); over=$$(grep -c '^over_cell ' $$report); \
+	  echo "reload-check-wires: $$kept kept nets with changed wires, $$over nets routed for a cell under them, $$(grep -vc '^kept_changed ' $$report) nets routed, in $$report"; \
+	  grep '^kept_changed \|^over_cell ' $$report | head -20; \
+	  test $$kept -eq 0 -a $$over -eq 0 || status=1; \
+	done; \
+	exit $$status
 
 .PHONY: reload-timing reload-eco-timing reload-check-wires reload-eco-check-wires reload-own-checks reload-eco-own-checks
 
