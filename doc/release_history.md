@@ -13,6 +13,56 @@ Each release is named by the commit that records its sign-off. The tables below 
 
 The picture is the routed GDS of the base revision built by the release run of commit dc35e34 (`make picture-gds`): three SRAMs (yellow) along the north edge and six in stacked pairs on the west, the logic between and below them, and the east gap with the feedthrough band. The ECO revision's GDS from the same run, with the request and result pins on the south edge, is in `doc/images/routed_eco.png`, and the placement by unit after the clock tree in `doc/images/placed.png` (commit 3fe4144).
 
+## Spare layouts of the 133 MHz part (toward release 1.3)
+The reload layouts `occ_reload` and `occ_eco_reload` replaced these two spare layouts, which are their starts, as the 133 MHz part's current layouts. The tables are the README's as they stood before.
+
+Figures of `occ_spare`, from the 133 MHz part of the clean run of 51c92a0 (`runs/2026-12-25-clean-run-1.3.rst`). The stage-by-stage build and sign-off with the spare stages and configuration of 6c7fbc0 gave the same layout and figures (`runs/2026-12-25-spare-round.rst`):
+
+| Target | Limit | `occ_spare` (133 MHz base) | Source |
+|---|---|---|---|
+| Sign-off | SIGNOFF PASS | pass, 30 checks | sign-off |
+| Spare clusters and cells | one cluster a tile, 21 cells | 71 clusters, 1,491 cells (census largest distance 357 to 387 um) | `make spare-census`, round reports |
+| Cells added or moved | 3% (1,673) | 1,349 added in sign-off's count (spare diodes not counted), 0 moved, resized or removed | sign-off goals and frozen |
+| Frozen ports, pins, pin order, outline, clock tree, placement | unchanged | pass (spare flops excepted from the tree count) | sign-off frozen |
+| Kept wires | unchanged | 0 kept nets changed, 861 + 65 + 0 nets routed | `make spare-check-wires` |
+| Fill | changed only where spares went | pass | `scripts/fill_changes.py` |
+| clk_core setup, slow / typ / fast | 0 | +0.250 / +2.034 / +2.520 ns | sign-off slack |
+| Hold, every corner and mode | 0 | +0.015 ns (fast, shift) | sign-off slack |
+| Ports under the revision's budgets | 4.1 ns in, 3.9 ns out | not applicable, the base's budgets are in sign-off slack | `eco/port_slack.tcl`, `eco/port_budgets.tcl` |
+| Slew, capacitance, fanout, clock-pin slew | Liberty limits, 150 ps | met (clock pins 142 ps) | sign-off electrical and clocks |
+| Clock insertion and skew, slow | 2.7 ns, 0.6 ns | 2.433 ns, 0.421 ns | `scripts/check_clocks.tcl` |
+| Utilization, outline, pins | 46% within 2 points, as the start | 46.39%, pass | `scripts/check_floorplan.tcl` |
+| Routing, antenna, DRC, LVS | 0, clean | pass | sign-off |
+| Antenna, stricter deck | ratio 220 | 0 markers, 0 above a ratio of 220 | `scripts/check_antenna_strict.sh` |
+| Static IR drop, power | 3% per rail | 0.313% (3.76 mV), 60.37 mW | sign-off ir and power |
+| Scan shift, four-state reset simulation | pass, free spare flops held at 0 | pass (9 chains, 71 spare flops at 0) | `scripts/scan_shift.sh`, `scripts/xcheck.sh` |
+| Own checks on bad inputs (SP1) | each fails | fail as they should | `make spare-check-cases` |
+| Full 1080p picture, five frames | every result as the model | pass on the final netlist | picture on the netlist in `make spare-signoff` |
+| Hand-off views | 10 ps | 1,116 arcs within 10 ps | `make spare-views` |
+
+Figures of `occ_eco_spare`, from the same clean run, and the same in the stage-by-stage build:
+
+| Target | Limit | `occ_eco_spare` (133 MHz ECO) | Source |
+|---|---|---|---|
+| Sign-off | SIGNOFF PASS | pass, 30 checks | sign-off |
+| Spare clusters and cells | one cluster a tile, 21 cells | 71 clusters, 1,491 cells (census largest distance 357 to 387 um) | `make spare-eco-census`, round reports |
+| Cells added or moved | 3% (1,673) | 1,349 added in sign-off's count (spare diodes not counted), 0 moved, resized or removed | sign-off goals and frozen |
+| Frozen ports, pins, pin order, outline, clock tree, placement | unchanged | pass (spare flops excepted from the tree count) | sign-off frozen |
+| Kept wires | unchanged | 0 kept nets changed, 859 + 82 + 18 nets routed | `make spare-eco-check-wires` |
+| Fill | changed only where spares went | pass | `scripts/fill_changes.py` |
+| clk_core setup, slow / typ / fast | 0 | +0.078 / +1.326 / +2.031 ns | sign-off slack |
+| Hold, every corner and mode | 0 | +0.015 ns (fast, shift) | sign-off slack |
+| Ports under the revision's budgets | 4.1 ns in, 3.9 ns out | pass | `eco/port_slack.tcl`, `eco/port_budgets.tcl` |
+| Slew, capacitance, fanout, clock-pin slew | Liberty limits, 150 ps | met (clock pins 142 ps) | sign-off electrical and clocks |
+| Clock insertion and skew, slow | 2.7 ns, 0.6 ns | 2.433 ns, 0.421 ns | `scripts/check_clocks.tcl` |
+| Utilization, outline, pins | 46% within 2 points, as the start | 46.37%, pin map pass | `scripts/check_eco_pins.tcl` |
+| Routing, antenna, DRC, LVS | 0, clean | pass | sign-off |
+| Antenna, stricter deck | ratio 220 | 8 markers, 0 above a ratio of 220 | `scripts/check_antenna_strict.sh` |
+| Static IR drop, power | 3% per rail | 0.313% (3.76 mV), 60.37 mW | sign-off ir and power |
+| Scan shift, four-state reset simulation | pass, free spare flops held at 0 | pass (9 chains, 71 spare flops at 0) | `scripts/scan_shift.sh`, `scripts/xcheck.sh` |
+| Full 1080p picture, five frames | every result as the model | pass on the final netlist | picture on the netlist in `make spare-eco-signoff` |
+| Hand-off views | 10 ps | 1,116 arcs within 10 ps | `make spare-eco-views` |
+
 ## Release 1.2: late configuration word fixed by ECO
 A configuration word taken within about one request interval of the request for a frame's last position but one made both grades flag the next frame's first five results as underrun (`late_word`, `doc/verification.rst`, Known misses). The fix sets the staged rows to the frame's first rows in the loader's reload branch. It is a patch in `eco/` (`late_word.patch` for `rtl/`, `late_word_150.patch` for the grade's RTL after `grade_150/rtl.patch`) that make applies to copies of the frozen RTL, and `rtl/` and `grade_150/rtl.patch` are unchanged. Both grades' layouts are with the top, so the fix goes into each of the four released routed databases as a functional ECO (`eco/late_word.tcl`, `runs/2026-12-25-late-word-eco.rst`). The fixed layouts are `occ_fix`, `occ_eco_fix`, `occ_150_fix` and `occ_150_eco_fix`, each with its own sign-off configuration in `signoff/` and build folder under `build/`. `doc/interface.rst` gives the rule for a late word that they meet, and `doc/integration.rst` what the top takes for each.
 
