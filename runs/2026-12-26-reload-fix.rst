@@ -52,7 +52,7 @@ The grade's first change, in the plain order, left the candidate loader's path a
 Sign-off
 --------
 
-``make signoff-reload-part SIGNOFF_ARGS=--record`` at commit fcde9c6 signed off the two 133 MHz reload layouts side by side from 16:01 to 16:46 (a first sign-off on the layouts before the second routing session was stopped once its ``lvs`` had failed on the shorts)::
+``make signoff-reload-part SIGNOFF_ARGS=--record`` at commit fcde9c6 signed off the two 133 MHz reload layouts side by side from 16:01, sign-off verdicts at 16:46 and the own checks, views and pictures done at 17:14, status 2 from the sign-off verdicts alone (a first sign-off on the layouts before the second routing session was stopped once its ``lvs`` had failed on the shorts)::
 
     SIGNOFF FAIL occ_reload (not signed off): 28 passed; failed: equiv, rtl; not applicable: rebuilt, levels, faults, record
     FAIL  equiv        5 of 6 items passed, 2203 s

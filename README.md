@@ -3,80 +3,72 @@
 The occlusion classifier labels every 4x4 sub-block of an interpolated 1080p picture as foreground, covered or uncovered background for a 120 Hz frame-rate converter. It sits between the vector DMA and the interpolator, in IHP SG13G2 at 133 MHz, with nine RM_IHPSG13_1P_256x48_c2_bm_bist SRAMs holding five-row windows of three motion fields. The window reach is 8 block columns each side (REACH 8). The specification is in `doc/plan.rst` and `doc/interface.rst`. The block comes in two grades with the same ports, pins, outline, budgets and latency: 133 MHz (7.518 ns) and 150 MHz (6.666 ns, 144.7 frames a second), whose RTL is the frozen RTL with `grade_150/rtl.patch` applied (`doc/plan.rst`, Speed grade at 150 MHz). Each grade has a base revision and an ECO revision whose request and result pins sit on the east half of the south edge.
 
 ## Status
-The current layouts are the four spare layouts `occ_spare`, `occ_eco_spare`, `occ_150_spare` and `occ_150_eco_spare`, which are release 1.2's fixed layouts with 1,491 spare cells each, and the metal-only dry run `occ_150_eco_metal` on `occ_150_eco_spare`. All five have SIGNOFF PASS (30 checks each) from a stage-by-stage build in one folder: the spare stages and sign-off configurations of commit 6c7fbc0 on the fixed layouts of the clean run of 8275a63 (`runs/2026-12-25-spare-round.rst`, `runs/2026-12-25-metal-dry-run.rst`). The 133 MHz pair passed again, with the same layouts and figures, in the first part of the clean run for release 1.3 (below). The tables give each layout's figures with the run that made them.
+The 133 MHz part's newest layouts are the reload layouts `occ_reload` and `occ_eco_reload`: its spare layouts with the loader fix for a reload between two sub-blocks of continuous traffic, made as a metal-only change (57 spare cells each, `runs/2026-12-26-reload-fix.rst`). They are not signed off: sign-off of each (`make signoff-reload-part SIGNOFF_ARGS=--record` at commit fcde9c6) gives SIGNOFF FAIL with 28 checks passed and `equiv` and `rtl` failed. The checker pairs none of the 15 counter flops, which hold bit 4 inverted because a spare flop resets to 0, with the `idle_count` registers of the reload RTL, so the 447 registers that the count reaches through the reload stay unproved. The bench and the gate simulation of both final netlists pass every run, `late_row_no_pause` with `frames_no_pause` among them. Until this is closed, the 133 MHz part's signed-off layouts are its spare layouts, which carry the reload fault. They were built stage by stage from an empty build folder on a new machine, from synthesis of both grades' starts to the reload rounds, at the commits of the record, and the starts' and fixed layouts' netlists match release 1.2's checksums.
 
-Release 1.3 is not named yet. It is signed off by the two parts of `make signoff`, each from a clean clone of one commit, 51c92a0, into an empty build folder. The 133 MHz part (`make signoff-spare-part SIGNOFF_ARGS=--record`) ran from 2026-12-25T21:31:44Z and ended with status 0 after 4 h 31 min: SIGNOFF PASS for `occ_spare` and `occ_eco_spare` (30 checks each), every own check, the views checks at each corner, the layout pictures and the five-frame pictures passing, and the starts matching release 1.2's checksums. Its final netlists have the same md5 as the stage-by-stage build's and `strmcmp` finds its GDS equal, so the figures below stand for both runs (`runs/2026-12-25-clean-run-1.3.rst`). The grade's part (`make grade-signoff-spare-part SIGNOFF_ARGS=--record`) runs in a later session from a second clean clone of 51c92a0, and the release is named by the commit that records both parts.
+The 150 MHz grade's current layouts are still its spare layouts `occ_150_spare` and `occ_150_eco_spare`, which carry the fault: in continuous traffic a reload at a frame start can flag up to eight results that the must-not-flag bound covers (`doc/verification.rst`, Known misses). Their reload layouts are not built. The grade's change file is ready and passes its timing stop before routing with at least +0.93 ns through the change, but both rounds stopped in the router's second pass with `DRT-0053` (record, Grade). The grade's spare tables below come from the stage-by-stage build of 6c7fbc0 on the previous machine, and the metal-only dry run `occ_150_eco_metal` from the same build.
 
-The last named release is 1.2 (commit b02b867), with the four fixed layouts. The history of releases 1.0 to 1.2, with their tables as they stood, is in `doc/release_history.md`.
+Release 1.3 is not named yet. It is to be the four reload layouts, signed off by the two parts of `make signoff` (now `make signoff-reload-part` and `make grade-signoff-reload-part`), each from a clean clone of one commit. The first part of the clean run of 51c92a0 (`runs/2026-12-25-clean-run-1.3.rst`) signed off the 133 MHz spare layouts, which the reload layouts have since replaced, and its grade part was not run.
+
+The last named release is 1.2 (commit b02b867), with the four fixed layouts. The history of releases 1.0 to 1.2 and the tables of the 133 MHz spare layouts are in `doc/release_history.md`.
 
 Closed toward 1.3:
 - Spare cells in all four fixed layouts by one script for all four databases (`eco/spare.tcl`, SP1), with the census of the spares (`scripts/spare_census.tcl`, failing cases in CI) and the fill check.
 - Own checks that accept free spares and still fail on a functional flop taken off its chain or a used spare off every chain (`tests/cases/spare_checks`).
 - The metal-only procedure with its change-file parser (failing cases in CI) and round stops (SP2, SP3), and its dry run (SP5).
 - The review rows SP1 to SP5 (`doc/design_review.rst`) and the integration notes for spare layouts and metal-only fixes (`doc/integration.rst`).
+- The reload fix: `eco/reload.patch` and `eco/reload_150.patch` make the reload at a frame start wait for more than 16 idle cycles in a row. The case `frames_no_pause` fails on every earlier RTL of both grades with exactly frame 1 positions 1 to 8 flagged and passes on the reload RTL (`make reload-no-pause`, CI step `no_pause`), and the reload design files play it with two variants in `late_row_no_pause`. The reload RTL's function sign-off, sweeps, runs at other REACH and picture pass on both grades (`doc/verification.rst`, Reload parts).
+- The fix as a metal-only change in the 133 MHz spare layouts, generated and checked against the patch's counter (`eco/reload_change.py`, CI step `reload_change_cases`), with a second routing session for the markers that the round leaves.
+- CI's flow step fails on every unlisted failure of a check, hyphenated names and failures without a FAIL line included (`scripts/listed_misses.py`, step `listed_misses_cases`).
+- The interface gives the outcomes of a request with the first configuration word, of a request without a position for the spacing rule and of a missing word, and the test-mode transfers (`doc/interface.rst`).
 
 Open now:
-- The clean run of the grade's part of `make signoff` (`make grade-signoff-spare-part`), which with the 133 MHz part's names release 1.3, and its measured time.
-- In the 133 MHz spare layouts the worst hold is +0.015 ns (fast corner, `shift`), from +0.037 ns in the fixed layouts, because the capture clock of the `clk_core_regs` tree arrives 33 ps later. The trunk's wire did not change, but 19 nets routed again by the spare round now run on the tracks beside it at the default spacing, where its non-default rule asks for double spacing, and add 82 fF of coupling. The held route gives kept clock wires to the router without their rule. The trace is in `runs/2026-12-25-clean-run-1.3.rst`, and what a metal-only fix must watch meanwhile in `doc/integration.rst` (Clock wires). The held route is not changed in this release (review row SP6). The 150 MHz spare layouts show the same rise on their trunk (155 to 207 fF) while their worst hold rose, and neither that nor other paths through the launch and capture trees were traced.
+- Equivalence of the reload layouts: the counter's flops must pair with the RTL's registers, so the count is to be kept in an encoding that resets to 0 in the RTL as in the spares (a count of the idle cycles still to wait, say), or the checker must be shown the recoding. Listing the count as `[[retimed]]` leaves what it feeds to random runs: tried once outside the repository, `rtl` then passed on random cycles and `equiv` still failed. It is not used.
+- The grade's reload layouts `occ_150_reload` and `occ_150_eco_reload`: the router's `DRT-0053` in the second pass of both rounds, after spare diodes for antenna violations, is not traced. Until they are built and signed off, the grade's layouts carry the reload fault.
+- The clean run of both parts of `make signoff` for the reload layouts, which names release 1.3, and its measured time.
+- The metal round does not stop on router markers that it leaves: the reload targets check that none is left after their second session, but the dry run's targets (`eco/metal.mk`) do not. The shorts came from held wires over the spares' open output pins, which the spare round's router could cross, so every free spare may still lie under such a wire.
+- In the reload rounds the counter flops copy registers up to 351 um from their loader, since the reset nets inside the loaders are full, and the hand-made mutants of the counter that survive (reset value 0 or 15, a count of 8 in one projection loader alone) cannot be told apart by any request pattern inside the bounds (`doc/verification.rst`, Reload parts).
+- In the 133 MHz spare and reload layouts the worst hold is +0.015 ns (fast corner, `shift`), from +0.037 ns in the fixed layouts, because the capture clock of the `clk_core_regs` tree arrives 33 ps later. The trunk's wire did not change, but 19 nets routed again by the spare round now run on the tracks beside it at the default spacing, where its non-default rule asks for double spacing, and add 82 fF of coupling. The held route gives kept clock wires to the router without their rule. The trace is in `runs/2026-12-25-clean-run-1.3.rst`, and what a metal-only fix must watch meanwhile in `doc/integration.rst` (Clock wires). The held route is not changed in this release (review row SP6). The 150 MHz spare layouts show the same rise on their trunk (155 to 207 fF) while their worst hold rose, and neither that nor other paths through the launch and capture trees were traced.
 - The census's largest distance from a cell to a free spare is 357 to 387 um, set by the port buffers in the south-east corner under the fabric band, where no spare may go.
-- The dry run `occ_150_eco_metal` is signed off stage by stage only. `make metal-signoff` in the grade's clean clone is to follow if its part leaves time.
-- The dry run met no real antenna violation, does not change a net's layer, and made no attempt on a worst path.
+- The dry run `occ_150_eco_metal` is signed off stage by stage only, on the previous machine, and was not built here.
+- The dry run met no real antenna violation, does not change a net's layer, and made no attempt on a worst path. The reload rounds took three spare diodes for real antenna violations in the 133 MHz part.
 - Nothing is in `signoff/pending`. On the fixed grade mutant 25 is proved equivalent up to the decision unit (`make grade-fix-prove`, `eco/prove`, in CI, run of 1676994 in `runs/2026-12-25-mutant-25-fixed.rst`): every candidate read that it changes at block row 0 gives the same pair or meets an invalid slot 2 that a partner pair of the same sub-block also reads. That a pair with underrun gives the flagged word, and equal pairs equal results, was read from the decision unit's RTL, not proved, and the proofs' assumptions of each other were written by hand (`doc/verification.rst`, Mutant 25 of the fixed grade). Sign-off's mutant run still counts it as a survivor. At REACH 15 and 16 a late word can still give wrong results without a flag, because the loader's row-end test reads the next frame's width before the word writes it. The cause cannot act at REACH 8 to 14, and the layouts are REACH 8. REACH 14 to 16 remain a limit of the release's RTL. `late_word` stays a known miss of releases 1.0.1 and 1.1 (`make late-word`, `make grade-late-word`, both failing, and CI's `late_word` step, which passes only while exactly frame 2 positions 0 to 4 are flagged). The tree-stage change proposed for the grade's lone registers is not made, and the grade's released build is unchanged.
 - Weaknesses: the netlist pictures run with zero delay, in two states, and with the kit's `ihp_dff_r` table replaced in the run copy by a nonblocking block that Icarus checks against it, because the table raced on the clock buffers and ran at about 140 cycles a second. The release's ECO rounds still read the SDC before the SPEF, and its ECO revision's final stage still times against the base's SDC, because the other order changes what those rounds repair; the grade's rounds and final stage use sign-off's order and SDC. The base's ECO rounds do not hold wires: in the grade their router changed 746 and 101 nets that it was not given, each named with a cause in the round's nets report (the release's rounds changed 1,072 and 214). The four-state reset simulation leaves `scan_out` unknown in `func` mode and does not check it. No result of the picture carries the label 11, which comes only with an error flag. In the grade two of 30 mutants survive. Mutant 11 is proved to change no issued read, and the step from no issue to no result was read from the RTL, not proved. For mutant 25 two of three steps are proved on release 1.1's RTL, and the third as far as stage I on the fixed grade's RTL (above). The grade's second ECO round buffers weak gates that the first round's `repair_timing` could not fix, and its own `repair_timing` buffering stopped with RSZ-0074, so that round repairs setup by sizing alone.
 
-![Routed layout of the 150 MHz base with spares](doc/images/routed_150_spare.png)
+![Routed layout of the 133 MHz reload base](doc/images/routed_reload.png)
 
-The picture is the routed GDS of `occ_150_spare` with each spare cell marked in black (`make grade-spare-picture-gds`): one cluster near the centre of each tile, none under the SRAMs, in the fabric band on the east or in the decision fence in the south-east. The 133 MHz base is `doc/images/routed_spare.png`.
+The picture is the routed GDS of `occ_reload` with each spare that the change took marked in black (`make reload-picture-gds`): the three counts lie between the sequencer and the loaders in the upper middle of the core. The 150 MHz base with all its spares marked is `doc/images/routed_150_spare.png`.
 
-## Release 1.3: spare cells
+In `doc/images/routed_150_spare.png` (`make grade-spare-picture-gds`) each spare cell of `occ_150_spare` is marked: one cluster near the centre of each tile, none under the SRAMs, in the fabric band on the east or in the decision fence in the south-east.
+
+## Release 1.3: spare cells and the reload fix
 Before tapeout every layout that the top may take gets spare cells, so that a later fix of a few gates changes only metal and via masks. The four fixed layouts of release 1.2 each get one cluster of 21 spare cells for every 200 x 200 um tile of the core of which at least a third is standard-cell rows: 71 clusters and 1,491 cells (`eco/spare.tcl`, `doc/integration.rst`, Spare layouts). The spare layouts are `occ_spare`, `occ_eco_spare`, `occ_150_spare` and `occ_150_eco_spare`, each with its own sign-off configuration in `signoff/` and build folder under `build/`. The spares are placed on sites near their tile's centre with few wires over them, and never under a clock net or a net of a path within 0.2 ns of setup or 0.08 ns of hold. No start cell moves, and the 663 to 719 nets whose wires cover a spare are routed again with every other wire held (`runs/2026-12-25-spare-round.rst`). The metal-only procedure (`eco/metal.tcl`) takes a change file of gates by function and connects the nearest free spares. It ran once end to end as a dry run on `occ_150_eco_spare` (`occ_150_eco_metal`, `runs/2026-12-25-metal-dry-run.rst`).
 
-Figures of `occ_spare`, from the 133 MHz part of the clean run of 51c92a0 (`runs/2026-12-25-clean-run-1.3.rst`). The stage-by-stage build and sign-off with the spare stages and configuration of 6c7fbc0 gave the same layout and figures (`runs/2026-12-25-spare-round.rst`):
+The reload fix makes the loader's reload at a frame start wait for more than 16 idle cycles in a row, so that a frame that the raster enters without a pause is not reloaded between its first two sub-blocks (`doc/plan.rst`, Reload at a frame start). It goes into the spare layouts as a metal-only change: in each loader a five-bit count in 19 spare cells, whose output takes the loader's idle loads (`doc/integration.rst`, Reload layouts). The round takes the nearest free spares within 400 um, routes the changed nets with every other wire held, and a second session routes again both nets of every marker that the first left.
 
-| Target | Limit | `occ_spare` (133 MHz base) | Source |
-|---|---|---|---|
-| Sign-off | SIGNOFF PASS | pass, 30 checks | sign-off |
-| Spare clusters and cells | one cluster a tile, 21 cells | 71 clusters, 1,491 cells (census largest distance 357 to 387 um) | `make spare-census`, round reports |
-| Cells added or moved | 3% (1,673) | 1,349 added in sign-off's count (spare diodes not counted), 0 moved, resized or removed | sign-off goals and frozen |
-| Frozen ports, pins, pin order, outline, clock tree, placement | unchanged | pass (spare flops excepted from the tree count) | sign-off frozen |
-| Kept wires | unchanged | 0 kept nets changed, 861 + 65 + 0 nets routed | `make spare-check-wires` |
-| Fill | changed only where spares went | pass | `scripts/fill_changes.py` |
-| clk_core setup, slow / typ / fast | 0 | +0.250 / +2.034 / +2.520 ns | sign-off slack |
-| Hold, every corner and mode | 0 | +0.015 ns (fast, shift) | sign-off slack |
-| Ports under the revision's budgets | 4.1 ns in, 3.9 ns out | not applicable, the base's budgets are in sign-off slack | `eco/port_slack.tcl`, `eco/port_budgets.tcl` |
-| Slew, capacitance, fanout, clock-pin slew | Liberty limits, 150 ps | met (clock pins 142 ps) | sign-off electrical and clocks |
-| Clock insertion and skew, slow | 2.7 ns, 0.6 ns | 2.433 ns, 0.421 ns | `scripts/check_clocks.tcl` |
-| Utilization, outline, pins | 46% within 2 points, as the start | 46.39%, pass | `scripts/check_floorplan.tcl` |
-| Routing, antenna, DRC, LVS | 0, clean | pass | sign-off |
-| Antenna, stricter deck | ratio 220 | 0 markers, 0 above a ratio of 220 | `scripts/check_antenna_strict.sh` |
-| Static IR drop, power | 3% per rail | 0.313% (3.76 mV), 60.37 mW | sign-off ir and power |
-| Scan shift, four-state reset simulation | pass, free spare flops held at 0 | pass (9 chains, 71 spare flops at 0) | `scripts/scan_shift.sh`, `scripts/xcheck.sh` |
-| Own checks on bad inputs (SP1) | each fails | fail as they should | `make spare-check-cases` |
-| Full 1080p picture, five frames | every result as the model | pass on the final netlist | picture on the netlist in `make spare-signoff` |
-| Hand-off views | 10 ps | 1,116 arcs within 10 ps | `make spare-views` |
+Figures of `occ_reload` and `occ_eco_reload`, from the stage-by-stage build of this session and `make signoff-reload-part SIGNOFF_ARGS=--record` at commit fcde9c6 (`runs/2026-12-26-reload-fix.rst`). Neither layout is signed off:
 
-Figures of `occ_eco_spare`, from the same clean run, and the same in the stage-by-stage build:
+| Target | Limit | `occ_reload` (133 MHz base) | `occ_eco_reload` (133 MHz ECO) | Source |
+|---|---|---|---|---|
+| Sign-off | SIGNOFF PASS | FAIL: 28 checks pass, `equiv` and `rtl` fail | FAIL: 28 checks pass, `equiv` and `rtl` fail | sign-off |
+| Equivalence with the reload RTL and its synthesized netlist | proved | outputs, clocks, resets and macro inputs proved; 447 of 7,436 registers' next states not, since the 15 counter flops have no partner | as the base | sign-off equiv, rtl |
+| Reload rule (`frames_no_pause` in `late_row_no_pause`) | every run | passes in the bench and in gate simulation on the final netlist from four start states | as the base | sign-off bench, gatesim |
+| Base layers, placement, ports, pins, pin order, outline | unchanged against the spare layout | pass, 0 changes each | pass, 0 changes each | sign-off frozen |
+| Cells added, moved, resized or removed | 0 | 0 | 0 | sign-off goals |
+| Change | the patch's counter in each loader | 57 spares up to 292 um from their pins, 2 spare diodes | 57 spares, 1 spare diode | `eco/reload.change`, `reports/metal.metal.txt` |
+| Nets routed, kept wires | changed and marker nets only, kept unchanged | 131 + 4 routed, 0 kept nets changed, 0 markers left | 131 + 6 routed, 0 kept nets changed, 0 markers left | `make reload-check-wires`, round reports |
+| Fill | unchanged | 0 of 161,921 fill cells changed | 0 of 161,921 fill cells changed | `scripts/fill_changes.py` |
+| clk_core setup, slow / typ / fast | 0 | +0.255 / +2.027 / +2.520 ns | +0.076 / +1.325 / +2.030 ns | sign-off slack |
+| Hold, every corner and mode | 0 | +0.015 ns (fast) | +0.015 ns (fast) | sign-off slack |
+| Slew, capacitance, fanout, clock-pin slew | Liberty limits, 150 ps | met (clock pins 142 ps) | met (clock pins 142 ps) | sign-off electrical and clocks |
+| Utilization, outline, pins | 46% within 2 points, as the start | 46.39% in the own check (46.60% in sign-off's count), floorplan check 9 of 9 | 46.60% in sign-off's count, pin map, port slack and port budgets pass | `scripts/check_floorplan.tcl`, `scripts/check_eco_pins.tcl` |
+| Routing, antenna, DRC, LVS | 0, clean | pass | pass | sign-off |
+| Antenna, stricter deck | ratio 220 | 0 markers | 32 markers (8 for each of `Ant.b` on Metal4, Metal5, TopMetal1 and TopMetal2), 0 above a ratio of 220 | `scripts/check_antenna_strict.sh` |
+| Clock trunk `clk_core_regs` | as the start | 209.37 fF against 209.36 fF (coupling 82.02 fF) | 209.71 fF against 209.67 fF | `scripts/spef_coupling.py` in the own checks |
+| Static IR drop, power | 3% per rail | 0.313% (3.76 mV), 60.57 mW | 0.313% (3.76 mV), 60.56 mW | sign-off ir and power |
+| Scan shift, four-state reset simulation | pass, free spare flops held at 0 | pass (9 chains, 7,439 scan flops on them, 56 free spare flops at 0) | pass (9 chains, 7,439 scan flops on them, 56 free spare flops at 0) | `scripts/scan_shift.sh`, `scripts/xcheck.sh` |
+| Mutants, coverage | 85% and 70%, 90% | 100% (30 of 30), 100% lines, 99.6% branches | as the base | sign-off mutants, coverage |
+| Own checks, views, pictures | pass | pass: kept wires, timing before and after, change-file cases, fill, clock targets, floorplan, scan shift, four-state run, stricter deck; views 1,116 arcs within 10 ps; layout picture; five frames on the final netlist as the model | pass: the same with the pin map, port slack and port budgets | `make reload-signoff`, `make reload-eco-signoff` |
 
-| Target | Limit | `occ_eco_spare` (133 MHz ECO) | Source |
-|---|---|---|---|
-| Sign-off | SIGNOFF PASS | pass, 30 checks | sign-off |
-| Spare clusters and cells | one cluster a tile, 21 cells | 71 clusters, 1,491 cells (census largest distance 357 to 387 um) | `make spare-eco-census`, round reports |
-| Cells added or moved | 3% (1,673) | 1,349 added in sign-off's count (spare diodes not counted), 0 moved, resized or removed | sign-off goals and frozen |
-| Frozen ports, pins, pin order, outline, clock tree, placement | unchanged | pass (spare flops excepted from the tree count) | sign-off frozen |
-| Kept wires | unchanged | 0 kept nets changed, 859 + 82 + 18 nets routed | `make spare-eco-check-wires` |
-| Fill | changed only where spares went | pass | `scripts/fill_changes.py` |
-| clk_core setup, slow / typ / fast | 0 | +0.078 / +1.326 / +2.031 ns | sign-off slack |
-| Hold, every corner and mode | 0 | +0.015 ns (fast, shift) | sign-off slack |
-| Ports under the revision's budgets | 4.1 ns in, 3.9 ns out | pass | `eco/port_slack.tcl`, `eco/port_budgets.tcl` |
-| Slew, capacitance, fanout, clock-pin slew | Liberty limits, 150 ps | met (clock pins 142 ps) | sign-off electrical and clocks |
-| Clock insertion and skew, slow | 2.7 ns, 0.6 ns | 2.433 ns, 0.421 ns | `scripts/check_clocks.tcl` |
-| Utilization, outline, pins | 46% within 2 points, as the start | 46.37%, pin map pass | `scripts/check_eco_pins.tcl` |
-| Routing, antenna, DRC, LVS | 0, clean | pass | sign-off |
-| Antenna, stricter deck | ratio 220 | 8 markers, 0 above a ratio of 220 | `scripts/check_antenna_strict.sh` |
-| Static IR drop, power | 3% per rail | 0.313% (3.76 mV), 60.37 mW | sign-off ir and power |
-| Scan shift, four-state reset simulation | pass, free spare flops held at 0 | pass (9 chains, 71 spare flops at 0) | `scripts/scan_shift.sh`, `scripts/xcheck.sh` |
-| Full 1080p picture, five frames | every result as the model | pass on the final netlist | picture on the netlist in `make spare-eco-signoff` |
-| Hand-off views | 10 ps | 1,116 arcs within 10 ps | `make spare-eco-views` |
 
 Figures of `occ_150_spare`, from the stage-by-stage build and sign-off with the spare stages and configuration of 6c7fbc0 (`runs/2026-12-25-spare-round.rst`). Its clean run is the grade's part, not yet run:
 
@@ -149,7 +141,8 @@ The 150 MHz grade's RTL freeze is declared at commit 8ea9693, the last change of
 ## CI
 - CI for the spare work: two steps join the release's lane, the census cases (`tests/cases/spare_census.sh`) and the change-file parser cases (`make metal-change-cases`), which need no database. `.ci/run` passed in a clean worktree of commit 6c7fbc0, with the picture step that the next commit adds to `eco/metal.mk`, with an empty HOME: 21 passed, 0 failed, in 832 s beside two sign-offs. The commits after it change records, documents and that make step, and CI was not run on them here.
 - The coupling report's cases (`tests/cases/spef_coupling.sh`, one truncated SPEF that must fail and one good pair) join the same lane. `.ci/run` passed in a clean worktree of commit 6db09c2 with an empty HOME and nothing else running: 22 passed, 0 failed, in 663 s. The commits after it change only records and the README.
-- The flow step reads the log of `make -k ci-flow` with `scripts/listed_misses.py`. A failed target counts as a listed miss only when it printed FAIL lines and `signoff/pending` lists the name before the colon of each, as `floorplan_` followed by the name with spaces as underscores (`floorplan_south-east_region`). A target that fails without a FAIL line, a FAIL line without a name and any other make error fail the step. The reader's cases (`tests/cases/listed_misses.sh`, step `listed_misses_cases`) need no database. They were run alone, and `.ci/run` was not run on this change.
+- The flow step reads the log of `make -k ci-flow` with `scripts/listed_misses.py`. A failed target counts as a listed miss only when it printed FAIL lines and `signoff/pending` lists the name before the colon of each, as `floorplan_` followed by the name with spaces as underscores (`floorplan_south-east_region`). A target that fails without a FAIL line, a FAIL line without a name and any other make error fail the step. The reader's cases (`tests/cases/listed_misses.sh`, step `listed_misses_cases`) need no database.
+- The reload work adds four steps: the change files' generator and its wrong-gate case (`reload_change_cases`), `frames_no_pause` on the fixed and reload RTL of both grades (`no_pause`), and the reload RTL and its function sign-off for both grades in the fixed parts' lane (`reload_rtl`, `reload_function`, `reload_150_function`). `.ci/run` passed in a clean worktree of commit fcde9c6 with an empty HOME, beside two sign-offs: 28 passed, 0 failed, in 1,053 s. The commits after it change records, documents and `runs/signoff.csv`.
 - The lanes of releases 1.0.1 to 1.2 are unchanged: the release's six steps, the grade's lane (RTL, proofs, function with mutants, flow through global placement with early sign-off), the port budgets, the `late_word` known miss of releases 1.0.1 and 1.1, and the fixed parts' lane (patched RTL, late word cases, function sign-off of `occ_fix` and `occ_150_fix`, `--early` sign-off on the start databases that CI places, and the proofs of mutant 25 of the fixed grade).
 
 ## Use
@@ -160,7 +153,8 @@ The test command is `make ci` (run by `.ci/run`). It needs the machine's `signof
 - `make views` and `make check-views` build and check one revision's hand-off views (`VIEWS_REVISION=base` or `eco`).
 - `make picture` plays five 1920x1080 frames from the generator's fixed seed through the testbench on the RTL (about 2.5 minutes), and `make picture-netlist NETLIST=FILE` on a netlist with the kit's cell and SRAM models (about 10 minutes). `PICTURE_FRAMES=1` gives one frame.
 - `make deep-paths` reports the stage budgets of the two deepest clk_core paths from a build's databases.
-- `make signoff` builds the start layouts of both grades, the four fixed layouts of release 1.2 and the four spare layouts, and signs off the spare layouts: sign-off of each, its own checks (kept wires, frozen list, the spare census, fill changed only where spares went, clock targets, floorplan or pin map and port slack, scan shift, four-state reset simulation, the stricter antenna deck, and on the bases the checks' bad-input cases), its views, its layout picture with the spares marked and the picture on its final netlist (`eco/spare.mk`). It runs the 133 MHz part (`make signoff-spare-part`) and then the grade's (`make grade-signoff-spare-part`), since each part runs its two sign-offs side by side and four sign-offs at once take more than the machine's 48 GB. Each part also runs alone from a clean checkout, with its log in `build/signoff/logs/part_occ_spare.log` or `part_occ_150_spare.log`. `SIGNOFF_ARGS=--record` renews the spare layouts' rows of `runs/signoff.csv`. The whole takes about ten hours, more than one session, so release 1.3 is signed off by its two parts, each from a clean checkout of the same commit and each in a session of its own. From a clean checkout the 133 MHz part took 4 h 31 min alone (`runs/2026-12-25-clean-run-1.3.rst`). The grade's part is estimated at about 4 h from its stage times, until its clean run measures it.
+- `make signoff` builds the start layouts of both grades, the four fixed layouts of release 1.2, the four spare layouts and the four reload layouts, and signs off the reload layouts: sign-off of each, its own checks (kept wires of both routing sessions, timing before and after the change in both modes, the clock trunk's coupling, fill equal to the start's, clock targets, floorplan or pin map and port slack and budgets, scan shift, four-state reset simulation, the stricter antenna deck), its views, its layout picture with the spares in use marked and the picture on its final netlist (`eco/reload.mk`). It runs the 133 MHz part (`make signoff-reload-part`) and then the grade's (`make grade-signoff-reload-part`), since each part runs its two sign-offs side by side and four sign-offs at once take more than the machine's 48 GB. Each part also runs alone, with its log in `build/signoff/logs/part_occ_reload.log` or `part_occ_150_reload.log`, and `SIGNOFF_ARGS=--record` renews the reload layouts' rows of `runs/signoff.csv`. The whole takes more than one session, so release 1.3 is to be signed off by its two parts, each from a clean checkout of the same commit. Today the 133 MHz part ends with SIGNOFF FAIL on `equiv` and `rtl`, and the grade's part stops in its reload rounds (Status).
+- `make reload-gds` and `make reload-eco-gds` build the reload layouts from the spare ones, `make reload-signoff` and `make reload-eco-signoff` sign one of them off with its own checks, views and pictures, and `make reload-no-pause`, `reload-sweep`, `reload-reach-runs`, `reload-picture` and `reload-function` run the reload RTL's cases. The `grade-` forms do the same for the 150 MHz grade. `make signoff-spare-part` and its grade form still sign off the spare layouts.
 - Earlier releases are rebuilt and signed off by their own targets: `make signoff-1.2` for release 1.2 and `make signoff-1.1` for releases 1.0.1 and 1.1 (`doc/release_history.md`).
 - `make signoff-1.2` signs off the four fixed layouts of release 1.2 as before: it builds the released start layouts of both grades, runs the late word rounds and signs off the fixed layouts with their own checks, views and pictures, and the fixed RTL's sweeps, runs at other REACH values and picture (`eco/fix.mk`). From a clean checkout it took 6 h 23 min (`runs/2026-12-25-clean-run-1.2.rst`).
 - `make spare-gds` and `make spare-eco-gds` build the spare layouts from the fixed ones, `make spare-signoff` and `make spare-eco-signoff` sign one of them off with its own checks, views and pictures, `make spare-census` reports its spares, and `make spare-check-start` compares the start netlists with release 1.2's in `runs/release-netlists.md5`. The `grade-` forms do the same for the 150 MHz grade.
