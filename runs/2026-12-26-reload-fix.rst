@@ -5,6 +5,20 @@ Every layout up to the spare layouts flags up to eight results that the must-not
 
 The fix makes the reload wait for more than 16 idle cycles in a row (``eco/reload.patch`` after ``eco/late_word.patch``, ``eco/reload_150.patch`` for the grade). Requests 8 to 16 cycles apart leave a loader idle for at most 9 cycles, so a frame entered without a pause is never reloaded, and after a pause of ``16*(REACH + 2)`` cycles the count and the reload still fit. The count is 16 after a reset, so the preload does not wait for it. The case ``frames_no_pause`` and its two variants in ``late_row_no_pause`` show the fault on the fixed RTL of both grades and pass on the reload RTL (``doc/verification.rst``, Known misses and Reload parts).
 
+Runs on the RTL
+---------------
+
+``make reload-no-pause`` plays ``frames_no_pause`` on the fixed RTL of release 1.2 and on the reload RTL. Run again at commit 1fec89f for the 133 MHz part (31 s)::
+
+    +test=frames_no_pause                    BENCH FAIL    0.05 s  build/occ_reload/no_pause/present/logs/test.frames_no_pause.log
+    underrun zone must not flag: 506 results, 8 flagged
+      request 257 at cycle 2289 (frame 1 position 1, must not flag): expected 200280000000, got c00000000001
+    no pause: build/occ_fix/rtl flags exactly frame 1 positions 1 to 8
+    +test=frames_no_pause                    BENCH PASS    0.04 s  build/occ_reload/no_pause/mended/logs/test.frames_no_pause.log
+    PASS no pause: frames_no_pause fails as filed on build/occ_fix/rtl and passes on build/occ_reload/rtl
+
+The grade's form gave the same verdicts at commit 1abc858, and CI ran both at fcde9c6 and 1fec89f (step ``no_pause``). The sweeps, the runs at other REACH, the pictures, the function sign-off of both grades, the variants of the case and the hand-made counter mutants ran at commit 1abc858; their results and commands are in ``doc/verification.rst`` (Reload parts), which gives them once. The function sign-off of both reload RTLs now runs in CI (``reload_function``, ``reload_150_function``, both passing at fcde9c6 and 1fec89f).
+
 The change
 ----------
 
@@ -69,4 +83,7 @@ The own checks passed on both layouts: both sessions' kept wires (0 changed), th
 CI
 --
 
-``.ci/run`` passed in a clean worktree of commit fcde9c6 with an empty HOME, beside the two sign-offs: 28 passed, 0 failed, in 1,053 s.
+``.ci/run`` passed in a clean worktree of commit fcde9c6 with an empty HOME, beside the two sign-offs: 28 passed, 0 failed, in 1,053 s. It passed again on commit 1fec89f with nothing else running: 28 passed, 0 failed, in 876 s::
+
+    failed steps: none
+    28 passed, 0 failed

@@ -57,7 +57,7 @@ reload, ECO      fcde9c6 sign-off      +0.076    0         +0.015    0        0 
 reload, 150      10e075f metal round   not run   not run   not run   not run  not run    stopped in the router, DRT-0053
 ================ ======= ============= ========= ========= ========= ======== ========== ==================================
 
-Records: ``2026-12-22-trial.rst``, ``2026-12-22-reach-sweep.rst``, ``2026-12-22-placement-timing.rst``, ``2026-12-22-clock-and-route-trials.rst``, ``2026-12-22-first-full-pass.rst``, ``2026-12-23-routed-pass.rst``, ``2026-12-23-global-route-trials.rst``, ``2026-12-23-closure-pass.rst``, ``2026-12-23-eco-revision.rst``, ``2026-12-23-estimate-pass.rst``, ``2026-12-23-macro-pins-and-held-route.rst``, ``2026-12-23-release-run.rst``, ``2026-12-24-picture-run.rst`` (simulation only), ``2026-12-24-deep-paths.rst`` (timing reports only), ``2026-12-24-release-1.0.1.rst``, ``2026-12-24-census-150.rst`` (timing reports only), ``2026-12-24-grade-150-rtl.rst``, ``2026-12-24-grade-150-build.rst``, ``2026-12-24-mutant-proofs.rst`` (formal proofs and simulation only), ``2026-12-25-clean-run.rst``, ``2026-12-25-late-word-fix.rst`` (simulation and mutants on copies only) ``2026-12-25-grade-tree-finding.rst`` (database queries and timing reports on the clean run's builds only), ``2026-12-25-late-word-trace.rst`` (simulation on copies only), ``2026-12-25-late-word-eco.rst``, ``2026-12-25-clean-run-1.2.rst``, ``2026-12-25-mutant-25-fixed.rst`` (formal proofs and CI only), ``2026-12-25-spare-round.rst``, ``2026-12-25-metal-dry-run.rst`` and ``2026-12-26-reload-fix.rst``. The grade's trials ran on copies of its working RTL in trial folders, at 6 placement threads; the commit given is the flow as it stood when each ran (trial 3 ran with the grade settings that bf01c46 then committed), and the RTL of each is described in its record. The grade's build ran its placement stages at 6 threads and routing stages at 12. The closure pass and the ECO revision ran their routing stages at 12 threads and their placement stages at 6, ``2026-12-25-clean-run-1.3.rst``.
+Records: ``2026-12-22-trial.rst``, ``2026-12-22-reach-sweep.rst``, ``2026-12-22-placement-timing.rst``, ``2026-12-22-clock-and-route-trials.rst``, ``2026-12-22-first-full-pass.rst``, ``2026-12-23-routed-pass.rst``, ``2026-12-23-global-route-trials.rst``, ``2026-12-23-closure-pass.rst``, ``2026-12-23-eco-revision.rst``, ``2026-12-23-estimate-pass.rst``, ``2026-12-23-macro-pins-and-held-route.rst``, ``2026-12-23-release-run.rst``, ``2026-12-24-picture-run.rst`` (simulation only), ``2026-12-24-deep-paths.rst`` (timing reports only), ``2026-12-24-release-1.0.1.rst``, ``2026-12-24-census-150.rst`` (timing reports only), ``2026-12-24-grade-150-rtl.rst``, ``2026-12-24-grade-150-build.rst``, ``2026-12-24-mutant-proofs.rst`` (formal proofs and simulation only), ``2026-12-25-clean-run.rst``, ``2026-12-25-late-word-fix.rst`` (simulation and mutants on copies only) ``2026-12-25-grade-tree-finding.rst`` (database queries and timing reports on the clean run's builds only), ``2026-12-25-late-word-trace.rst`` (simulation on copies only), ``2026-12-25-late-word-eco.rst``, ``2026-12-25-clean-run-1.2.rst``, ``2026-12-25-mutant-25-fixed.rst`` (formal proofs and CI only), ``2026-12-25-spare-round.rst``, ``2026-12-25-metal-dry-run.rst``, ``2026-12-26-reload-fix.rst`` and ``2026-12-26-ci-listed-misses.rst`` (CI cases only). The grade's trials ran on copies of its working RTL in trial folders, at 6 placement threads; the commit given is the flow as it stood when each ran (trial 3 ran with the grade settings that bf01c46 then committed), and the RTL of each is described in its record. The grade's build ran its placement stages at 6 threads and routing stages at 12. The closure pass and the ECO revision ran their routing stages at 12 threads and their placement stages at 6, ``2026-12-25-clean-run-1.3.rst``.
 
 For 3258ec8, the ECO trial, the closure pass and the ECO revision the figures are sign-off's, from its own extraction at the slow corner (setup) and the worst corner (hold); the DRC column is sign-off's KLayout deck for 3258ec8 and sign-off's routing check for the trial. 3258ec8 ran at 12 threads, the earlier runs at 8.
 

@@ -45,7 +45,7 @@ Before tapeout every layout that the top may take gets spare cells, so that a la
 
 The reload fix makes the loader's reload at a frame start wait for more than 16 idle cycles in a row, so that a frame that the raster enters without a pause is not reloaded between its first two sub-blocks (`doc/plan.rst`, Reload at a frame start). It goes into the spare layouts as a metal-only change: in each loader a five-bit count in 19 spare cells, whose output takes the loader's idle loads (`doc/integration.rst`, Reload layouts). The round takes the nearest free spares within 400 um, routes the changed nets with every other wire held, and a second session routes again both nets of every marker that the first left.
 
-Figures of `occ_reload` and `occ_eco_reload`, from the stage-by-stage build of this session and `make signoff-reload-part SIGNOFF_ARGS=--record` at commit fcde9c6 (`runs/2026-12-26-reload-fix.rst`). Neither layout is signed off:
+Figures of `occ_reload` and `occ_eco_reload`, from the stage-by-stage build of 2026-12-26 (stages at the commits of the record) and `make signoff-reload-part SIGNOFF_ARGS=--record` at commit fcde9c6 (`runs/2026-12-26-reload-fix.rst`). Neither layout is signed off:
 
 | Target | Limit | `occ_reload` (133 MHz base) | `occ_eco_reload` (133 MHz ECO) | Source |
 |---|---|---|---|---|
@@ -70,7 +70,7 @@ Figures of `occ_reload` and `occ_eco_reload`, from the stage-by-stage build of t
 | Own checks, views, pictures | pass | pass: kept wires, timing before and after, change-file cases, fill, clock targets, floorplan, scan shift, four-state run, stricter deck; views 1,116 arcs within 10 ps; layout picture; five frames on the final netlist as the model | pass: the same with the pin map, port slack and port budgets | `make reload-signoff`, `make reload-eco-signoff` |
 
 
-Figures of `occ_150_spare`, from the stage-by-stage build and sign-off with the spare stages and configuration of 6c7fbc0 (`runs/2026-12-25-spare-round.rst`). Its clean run is the grade's part, not yet run:
+Figures of `occ_150_spare`, from the stage-by-stage build and sign-off with the spare stages and configuration of 6c7fbc0 (`runs/2026-12-25-spare-round.rst`). These layouts carry the reload fault, and the grade's part of the clean run of 51c92a0 was not run:
 
 | Target | Limit | `occ_150_spare` (150 MHz base) | Source |
 |---|---|---|---|
@@ -141,8 +141,8 @@ The 150 MHz grade's RTL freeze is declared at commit 8ea9693, the last change of
 ## CI
 - CI for the spare work: two steps join the release's lane, the census cases (`tests/cases/spare_census.sh`) and the change-file parser cases (`make metal-change-cases`), which need no database. `.ci/run` passed in a clean worktree of commit 6c7fbc0, with the picture step that the next commit adds to `eco/metal.mk`, with an empty HOME: 21 passed, 0 failed, in 832 s beside two sign-offs. The commits after it change records, documents and that make step, and CI was not run on them here.
 - The coupling report's cases (`tests/cases/spef_coupling.sh`, one truncated SPEF that must fail and one good pair) join the same lane. `.ci/run` passed in a clean worktree of commit 6db09c2 with an empty HOME and nothing else running: 22 passed, 0 failed, in 663 s. The commits after it change only records and the README.
-- The flow step reads the log of `make -k ci-flow` with `scripts/listed_misses.py`. A failed target counts as a listed miss only when it printed FAIL lines and `signoff/pending` lists the name before the colon of each, as `floorplan_` followed by the name with spaces as underscores (`floorplan_south-east_region`). A target that fails without a FAIL line, a FAIL line without a name and any other make error fail the step. The reader's cases (`tests/cases/listed_misses.sh`, step `listed_misses_cases`) need no database.
-- The reload work adds four steps: the change files' generator and its wrong-gate case (`reload_change_cases`), `frames_no_pause` on the fixed and reload RTL of both grades (`no_pause`), and the reload RTL and its function sign-off for both grades in the fixed parts' lane (`reload_rtl`, `reload_function`, `reload_150_function`). `.ci/run` passed in a clean worktree of commit fcde9c6 with an empty HOME, beside two sign-offs: 28 passed, 0 failed, in 1,053 s. The commits after it change records, documents and `runs/signoff.csv`.
+- The flow step reads the log of `make -k ci-flow` with `scripts/listed_misses.py`. A failed target counts as a listed miss only when it printed FAIL lines and `signoff/pending` lists the name before the colon of each, as `floorplan_` followed by the name with spaces as underscores (`floorplan_south-east_region`). A target that fails without a FAIL line, a FAIL line without a name and any other make error fail the step. The reader's cases (`tests/cases/listed_misses.sh`, step `listed_misses_cases`) need no database, and the old reading passed four of their six bad logs (`runs/2026-12-26-ci-listed-misses.rst`).
+- The reload work adds four steps: the change files' generator and its wrong-gate case (`reload_change_cases`), `frames_no_pause` on the fixed and reload RTL of both grades (`no_pause`), and the reload RTL and its function sign-off for both grades in the fixed parts' lane (`reload_rtl`, `reload_function`, `reload_150_function`). `.ci/run` passed in a clean worktree of commit fcde9c6 with an empty HOME, beside two sign-offs: 28 passed, 0 failed, in 1,053 s, and again on 1fec89f alone: 28 passed, 0 failed, in 876 s. The commits after 1fec89f change only records and the README.
 - The lanes of releases 1.0.1 to 1.2 are unchanged: the release's six steps, the grade's lane (RTL, proofs, function with mutants, flow through global placement with early sign-off), the port budgets, the `late_word` known miss of releases 1.0.1 and 1.1, and the fixed parts' lane (patched RTL, late word cases, function sign-off of `occ_fix` and `occ_150_fix`, `--early` sign-off on the start databases that CI places, and the proofs of mutant 25 of the fixed grade).
 
 ## Use
