@@ -96,15 +96,15 @@ metal-timing: metal-final
 	@cat $(METAL_BUILD_DIR)/reports/metal_timing.txt
 
 # CHECKS
-# Every net that the round did not route must keep its wire, and since no cell
-# changed, no net may be routed again for running over one (over_cell).
+# Every net that the round did not route must keep its wire. Nets routed again
+# because their wires covered a taken spare (over_cell) are counted.
 metal-check-wires: metal-route
 	@report=$(METAL_BUILD_DIR)/reports/metal.nets.txt; \
 	test -f $$report || { echo "metal-check-wires: $$report is missing"; exit 1; }; \
 	kept=$$(grep -c '^kept_changed ' $$report); over=$$(grep -c '^over_cell ' $$report); \
-	echo "metal-check-wires: $$kept kept nets with changed wires, $$over nets routed for a cell under them, $$(grep -vc '^kept_changed ' $$report) nets routed"; \
-	grep '^kept_changed \|^over_cell ' $$report | head -20; \
-	test $$kept -eq 0 -a $$over -eq 0
+	echo "metal-check-wires: $$kept kept nets with changed wires, $$(grep -vc '^kept_changed ' $$report) nets routed ($$over of them over a taken spare)"; \
+	grep '^kept_changed ' $$report | head -20; \
+	test $$kept -eq 0
 
 metal-own-checks: metal-gds
 	@status=0; \

@@ -148,6 +148,65 @@ if {[file normalize $metal_shift_sdc] eq [file normalize $sdc_file]} {
 
 source [file join [file dirname $metal_script] held_route.tcl]
 
+# TAKEN SPARES
+# A spare taken since the last route, a diode of an antenna round among them,
+# counts as a changed cell in the route that follows: every signal or clock net
+# whose held wire covers it on Metal1 or Metal2 is routed again with the changed
+# nets, the cluster's tie nets among them. Held, such wires left Metal2 shorts
+# beside the taken spares' pins, and in an antenna round markers on held nets
+# that stopped the router (DRT-0053). The held route's own procedures stay as
+# the fix and spare rounds use them; these two replace them in this session.
+set metal_taken {}
+proc held_cell_bins {} {
+  global metal_taken held_bin
+  set block [ord::get_db_block]
+  set bins [dict create]
+  foreach name [lsort -unique $metal_taken] {
+    set box [[$block findInst $name] getBBox]
+    set rect [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+    for {set bx [expr {[$box xMin] / $held_bin}]} {$bx <= [$box xMax] / $held_bin} {incr bx} {
+      for {set by [expr {[$box yMin] / $held_bin}]} {$by <= [$box yMax] / $held_bin} {incr by} {
+        dict lappend bins $bx,$by $rect
+      }
+    }
+  }
+  return $bins
+}
+
+# As the held route's split, with the taken spares' bins in every route of the
+# round; each route consumes the spares taken before it.
+proc held_route_split {} {
+  global held_pins changed_nets metal_taken
+  set pins [net_pins]
+  set bins [held_cell_bins]
+  set metal_taken {}
+  set routed {}
+  set held {}
+  set over 0
+  foreach net [[ord::get_db_block] getNets] {
+    if {[$net isSpecial] || [$net getSigType] in {POWER GROUND}} {
+      continue
+    }
+    set name [$net getName]
+    if {[$net getWire] eq "NULL"} {
+      if {[$net getITermCount] + [$net getBTermCount] > 1} {
+        lappend routed $net
+      }
+    } elseif {[info exists held_pins] && (![dict exists $held_pins $name]
+                || [dict get $held_pins $name] ne [dict get $pins $name])} {
+      lappend routed $net
+    } elseif {[dict size $bins] && [$net getSigType] in {SIGNAL CLOCK} && [held_over_cells $net $bins]} {
+      lappend routed $net
+      dict set changed_nets $name over_cell
+      incr over
+    } else {
+      lappend held $net
+    }
+  }
+  puts "ECO held route: $over nets over taken spares routed again"
+  return [list $routed $held]
+}
+
 # NO NEW CELLS
 # The round repairs antennas with new diodes right after its edits, so that
 # command does nothing in this session, and the legalizer finds every cell
@@ -319,6 +378,8 @@ proc metal_pick {kind points label} {
 
 # A spare taken into the change loses dont_touch and its ties.
 proc metal_take {inst} {
+  global metal_taken
+  lappend metal_taken [$inst getName]
   $inst setDoNotTouch 0
   foreach iterm [$inst getITerms] {
     if {[$iterm isInputSignal]} {

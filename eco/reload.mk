@@ -157,9 +157,9 @@ RELOAD_CHECK_WIRES = @status=0; \
 	for report in $(1)/reports/metal.nets.txt $(1)/reports/metal_markers.nets.txt; do \
 	  test -f $$report || { echo "reload-check-wires: $$report is missing"; status=1; continue; }; \
 	  kept=$$(grep -c '^kept_changed ' $$report); over=$$(grep -c '^over_cell ' $$report); \
-	  echo "reload-check-wires: $$kept kept nets with changed wires, $$over nets routed for a cell under them, $$(grep -vc '^kept_changed ' $$report) nets routed, in $$report"; \
-	  grep '^kept_changed \|^over_cell ' $$report | head -20; \
-	  test $$kept -eq 0 -a $$over -eq 0 || status=1; \
+	  echo "reload-check-wires: $$kept kept nets with changed wires, $$(grep -vc '^kept_changed ' $$report) nets routed ($$over of them over a taken spare), in $$report"; \
+	  grep '^kept_changed ' $$report | head -20; \
+	  test $$kept -eq 0 || status=1; \
 	done; \
 	exit $$status
 

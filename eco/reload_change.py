@@ -45,24 +45,28 @@ GRADES = {
 }
 
 # COUNTER
-# Bits 0 to 3 of idle_count are stored as they are, bit 4 inverted (spare flops
-# reset to 0 and the count resets to 16). Each gate is (function, output, pins).
-REGISTERS = ["count0", "count1", "count2", "count3", "count4_n"]
+# idle_wait is stored as it is: it resets to 0 like a spare flop. Each gate is
+# (function, output, pins), and the gates give the patch's next wait in all 32
+# states of the five flops, the 15 that the count never reaches included.
+REGISTERS = ["wait0", "wait1", "wait2", "wait3", "wait4"]
 GATES = [
-    ("nand2", "enable_n", {"A": "idle", "B": "count4_n"}),
-    ("nor2", "count0_d", {"A": "enable_n", "B": "count0"}),
-    ("xor2", "sum1_n", {"A": "count1", "B": "count0"}),
-    ("nor2b", "count1_d", {"A": "enable_n", "B_N": "sum1_n"}),
-    ("nand2", "carry1_n", {"A": "count0", "B": "count1"}),
-    ("xor2", "sum2_n", {"A": "count2", "B": "carry1_n"}),
-    ("nor2", "count2_d", {"A": "enable_n", "B": "sum2_n"}),
-    ("nand2b", "carry2_n", {"A_N": "carry1_n", "B": "count2"}),
-    ("xor2", "sum3_n", {"A": "count3", "B": "carry2_n"}),
-    ("nor2", "count3_d", {"A": "enable_n", "B": "sum3_n"}),
-    ("nor2b", "carry3", {"A": "carry2_n", "B_N": "count3"}),
-    ("nor2b", "hold4_n", {"A": "carry3", "B_N": "count4_n"}),
-    ("nand2b", "count4_n_d", {"A_N": "hold4_n", "B": "idle"}),
-    ("nor2b", "idle_long", {"A": "count4_n", "B_N": "idle"}),
+    ("nor2", "low01", {"A": "wait0", "B": "wait1"}),              # bits 0 and 1 are 0
+    ("nor2", "low23", {"A": "wait2", "B": "wait3"}),              # bits 2 and 3 are 0
+    ("nor2b", "low234", {"A": "wait4", "B_N": "low23"}),          # bits 2 to 4 are 0
+    ("nand2", "low_any", {"A": "low01", "B": "low23"}),           # a bit of 0 to 3 is 1
+    ("nand2", "waiting", {"A": "low01", "B": "low234"}),          # idle_wait != 0
+    ("nand2", "step_n", {"A": "idle", "B": "waiting"}),           # not counting down
+    ("nor2b", "idle_long", {"A": "waiting", "B_N": "idle"}),      # idle && idle_wait == 0
+    ("nor2", "wait0_d", {"A": "step_n", "B": "wait0"}),
+    ("xor2", "flip1_n", {"A": "wait1", "B": "wait0"}),
+    ("nor2", "wait1_d", {"A": "step_n", "B": "flip1_n"}),
+    ("xor2", "less2", {"A": "wait2", "B": "low01"}),
+    ("nor2b", "wait2_d", {"A": "step_n", "B_N": "less2"}),
+    ("nand2b", "borrow3_n", {"A_N": "wait2", "B": "low01"}),
+    ("xor2", "flip3_n", {"A": "wait3", "B": "borrow3_n"}),
+    ("nor2", "wait3_d", {"A": "step_n", "B": "flip3_n"}),
+    ("nand2", "keep4_n", {"A": "wait4", "B": "low_any"}),
+    ("nand2", "wait4_d", {"A": "idle", "B": "keep4_n"}),
 ]
 OUTPUT_PIN = {"nand2": "Y", "nor2": "Y", "nor2b": "Y", "nand2b": "Y", "xor2": "X"}
 FUNCTION = {
@@ -74,31 +78,30 @@ FUNCTION = {
 }
 
 
-def evaluate(gates, idle, count):
-    values = {"idle": idle, **{f"count{i}": bool(count >> i & 1) for i in range(4)}, "count4_n": not count >> 4 & 1}
+def evaluate(gates, idle, wait):
+    values = {"idle": idle, **{f"wait{i}": bool(wait >> i & 1) for i in range(5)}}
     for function, out, pins in gates:
         values[out] = FUNCTION[function]({pin: values[net] for pin, net in pins.items()})
-    bits = [values[f"count{i}_d"] for i in range(4)] + [not values["count4_n_d"]]
-    return sum(bit << i for i, bit in enumerate(bits)), values["idle_long"]
+    return sum(values[f"wait{i}_d"] << i for i in range(5)), values["idle_long"]
 
 
-def patch_counter(idle, count):
+def patch_counter(idle, wait):
     if not idle:
-        after = 0
-    elif not count >> 4 & 1:
-        after = count + 1
+        after = 16
+    elif wait != 0:
+        after = wait - 1
     else:
-        after = count
-    return after, idle and bool(count >> 4 & 1)
+        after = 0
+    return after, idle and wait == 0
 
 
 def check(gates):
     problems = []
-    for count, idle in itertools.product(range(17), (False, True)):
-        got = evaluate(gates, idle, count)
-        want = patch_counter(idle, count)
+    for wait, idle in itertools.product(range(32), (False, True)):
+        got = evaluate(gates, idle, wait)
+        want = patch_counter(idle, wait)
         if got != want:
-            problems.append(f"count {count} idle {int(idle)}: gates give {got}, the patch {want}")
+            problems.append(f"wait {wait} idle {int(idle)}: gates give {got}, the patch {want}")
     return problems
 
 
@@ -121,7 +124,7 @@ def change(loaders, idle_first):
     if idle_first:
         text.append("# BIT 4 AND THE IDLE TERM OF EVERY LOADER")
         for loader, lines in blocks.items():
-            text += [lines.pop("count4_n"), lines.pop("idle_long"), lines.pop("move")]
+            text += [lines.pop("wait4"), lines.pop("idle_long"), lines.pop("move")]
         text.append("")
     for loader, lines in blocks.items():
         text.append(f"# {loader.upper()}")
@@ -142,10 +145,10 @@ def main():
         print(f"reload_change: {len(problems)} states differ from the patch's counter")
         print("\n".join(problems[:8]))
         raise SystemExit(1)
-    print("reload_change: the gates match the patch's counter in all 34 states and inputs")
+    print("reload_change: the gates match the patch's count in all 64 states and inputs")
     for name, loaders in GRADES.items():
         header = (f"# Generated by eco/reload_change.py: the counter of {'eco/reload_150.patch' if '150' in name else 'eco/reload.patch'}"
-                  " in each loader, and its idle loads moved to idle && idle_count[4].\n\n")
+                  " in each loader, and its idle loads moved to idle && idle_wait == 0.\n\n")
         pathlib.Path(args.out, name).write_text(header + change(loaders, "150" in name))
         print(f"reload_change: wrote {pathlib.Path(args.out, name)}")
 
