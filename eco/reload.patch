@@ -6,7 +6,7 @@ grade's RTL, after grade_150/rtl.patch and eco/late_word_150.patch.
 
 --- base/occ_loader.sv
 +++ rtl/occ_loader.sv
-@@ -272,14 +272,29 @@
+@@ -272,14 +272,28 @@
    // RELOAD AT A FRAME START
    // A window that waited at a frame's first position holds columns read before
    // the frame's first rows were complete. Once rows 0 to 2 are complete it steps
@@ -19,30 +19,29 @@ grade's RTL, after grade_150/rtl.patch and eco/late_word_150.patch.
    logic [2:0] first_rows;
    logic       window_complete;
    logic       reload_done;
-+  logic [4:0] idle_wait;                   // idle cycles still to wait, 0 to 16
++  logic [4:0] idle_count;                  // idle cycles in a row, held at 16
  
    assign frame_first = stage_first;
  
-+  // The wait starts again at 16 in every cycle with a sub-block pending and
-+  // counts down to 0 while the loader is idle. It is 0 after a reset, so the
-+  // preload does not wait for it.
++  // The count starts at 0 after a reset. Rows 0 to 2 take at least 72 beats,
++  // so the count is full long before the preload can start.
 +  always_ff @(posedge clk_core or negedge rst_n)
 +    if (!rst_n)
-+      idle_wait <= '0;
++      idle_count <= '0;
 +    else if (!idle)
-+      idle_wait <= 5'd16;
-+    else if (idle_wait != '0)
-+      idle_wait <= idle_wait - 5'd1;
++      idle_count <= '0;
++    else if (!idle_count[4])
++      idle_count <= idle_count + 5'd1;
 +
    always_comb
      for (int i = 0; i < 3; i++) begin
        first_rows[i] = 1'b0;
-@@ -289,7 +304,7 @@
+@@ -289,7 +303,7 @@
      end
  
    assign window_complete = &window_valid && &stage_valid;
 -  assign reload = stage_full && frame_first && !reload_done && idle && at_target &&
-+  assign reload = stage_full && frame_first && !reload_done && idle && idle_wait == '0 && at_target &&
++  assign reload = stage_full && frame_first && !reload_done && idle && idle_count[4] && at_target &&
                    &first_rows && !window_complete;
  
    always_ff @(posedge clk_core or negedge rst_n)

@@ -45,63 +45,67 @@ GRADES = {
 }
 
 # COUNTER
-# idle_wait is stored as it is: it resets to 0 like a spare flop. Each gate is
-# (function, output, pins), and the gates give the patch's next wait in all 32
-# states of the five flops, the 15 that the count never reaches included.
-REGISTERS = ["wait0", "wait1", "wait2", "wait3", "wait4"]
+# idle_count is stored as it is: it resets to 0 like a spare flop. Each gate is
+# (function, output, pins), and the gates give the patch's next count in all 32
+# states of the five flops, the 15 that the count never reaches included. The
+# idle term is one multiplexer after idle and bit 4, which gives 0 when bit 4 is 0,
+# as the reload's path has little time.
+REGISTERS = ["count0", "count1", "count2", "count3", "count4"]
 GATES = [
-    ("nor2", "low01", {"A": "wait0", "B": "wait1"}),              # bits 0 and 1 are 0
-    ("nor2", "low23", {"A": "wait2", "B": "wait3"}),              # bits 2 and 3 are 0
-    ("nor2b", "low234", {"A": "wait4", "B_N": "low23"}),          # bits 2 to 4 are 0
-    ("nand2", "low_any", {"A": "low01", "B": "low23"}),           # a bit of 0 to 3 is 1
-    ("nand2", "waiting", {"A": "low01", "B": "low234"}),          # idle_wait != 0
-    ("nand2", "step_n", {"A": "idle", "B": "waiting"}),           # not counting down
-    ("nor2b", "idle_long", {"A": "waiting", "B_N": "idle"}),      # idle && idle_wait == 0
-    ("nor2", "wait0_d", {"A": "step_n", "B": "wait0"}),
-    ("xor2", "flip1_n", {"A": "wait1", "B": "wait0"}),
-    ("nor2", "wait1_d", {"A": "step_n", "B": "flip1_n"}),
-    ("xor2", "less2", {"A": "wait2", "B": "low01"}),
-    ("nor2b", "wait2_d", {"A": "step_n", "B_N": "less2"}),
-    ("nand2b", "borrow3_n", {"A_N": "wait2", "B": "low01"}),
-    ("xor2", "flip3_n", {"A": "wait3", "B": "borrow3_n"}),
-    ("nor2", "wait3_d", {"A": "step_n", "B": "flip3_n"}),
-    ("nand2", "keep4_n", {"A": "wait4", "B": "low_any"}),
-    ("nand2", "wait4_d", {"A": "idle", "B": "keep4_n"}),
+    ("inv", "idle_n", {"A": "idle"}),
+    ("inv", "count4_n", {"A": "count4"}),
+    ("mux2", "idle_long", {"A0": "count4", "A1": "idle", "S": "count4"}),  # idle && idle_count[4]
+    ("xor2", "next0_n", {"A": "count0", "B": "count4"}),
+    ("nor2", "count0_d", {"A": "idle_n", "B": "next0_n"}),
+    ("nand2b", "carry1_n", {"A_N": "count4", "B": "count0"}),        # bit 1 toggles
+    ("xor2", "next1_n", {"A": "count1", "B": "carry1_n"}),
+    ("nor2", "count1_d", {"A": "idle_n", "B": "next1_n"}),
+    ("nand2b", "carry2_n", {"A_N": "carry1_n", "B": "count1"}),
+    ("xor2", "next2_n", {"A": "count2", "B": "carry2_n"}),
+    ("nor2", "count2_d", {"A": "idle_n", "B": "next2_n"}),
+    ("nand2b", "carry3_n", {"A_N": "carry2_n", "B": "count2"}),
+    ("xor2", "next3_n", {"A": "count3", "B": "carry3_n"}),
+    ("nor2", "count3_d", {"A": "idle_n", "B": "next3_n"}),
+    ("nand2b", "carry4_n", {"A_N": "carry3_n", "B": "count3"}),
+    ("a21oi", "count4_d", {"A1": "count4_n", "A2": "carry4_n", "B1": "idle_n"}),
 ]
-OUTPUT_PIN = {"nand2": "Y", "nor2": "Y", "nor2b": "Y", "nand2b": "Y", "xor2": "X"}
+OUTPUT_PIN = {"mux2": "X", "inv": "Y", "nand2": "Y", "nor2": "Y", "nor2b": "Y", "nand2b": "Y", "xor2": "X", "a21oi": "Y"}
 FUNCTION = {
+    "inv": lambda p: not p["A"],
+    "mux2": lambda p: p["A1"] if p["S"] else p["A0"],
     "nand2": lambda p: not (p["A"] and p["B"]),
     "nor2": lambda p: not (p["A"] or p["B"]),
     "nor2b": lambda p: not p["A"] and p["B_N"],
     "nand2b": lambda p: p["A_N"] or not p["B"],
     "xor2": lambda p: p["A"] != p["B"],
+    "a21oi": lambda p: not ((p["A1"] and p["A2"]) or p["B1"]),
 }
 
 
-def evaluate(gates, idle, wait):
-    values = {"idle": idle, **{f"wait{i}": bool(wait >> i & 1) for i in range(5)}}
+def evaluate(gates, idle, count):
+    values = {"idle": idle, **{f"count{i}": bool(count >> i & 1) for i in range(5)}}
     for function, out, pins in gates:
         values[out] = FUNCTION[function]({pin: values[net] for pin, net in pins.items()})
-    return sum(values[f"wait{i}_d"] << i for i in range(5)), values["idle_long"]
+    return sum(values[f"count{i}_d"] << i for i in range(5)), values["idle_long"]
 
 
-def patch_counter(idle, wait):
+def patch_counter(idle, count):
     if not idle:
-        after = 16
-    elif wait != 0:
-        after = wait - 1
-    else:
         after = 0
-    return after, idle and wait == 0
+    elif not count >> 4 & 1:
+        after = count + 1
+    else:
+        after = count
+    return after, idle and bool(count >> 4 & 1)
 
 
 def check(gates):
     problems = []
-    for wait, idle in itertools.product(range(32), (False, True)):
-        got = evaluate(gates, idle, wait)
-        want = patch_counter(idle, wait)
+    for count, idle in itertools.product(range(32), (False, True)):
+        got = evaluate(gates, idle, count)
+        want = patch_counter(idle, count)
         if got != want:
-            problems.append(f"wait {wait} idle {int(idle)}: gates give {got}, the patch {want}")
+            problems.append(f"count {count} idle {int(idle)}: gates give {got}, the patch {want}")
     return problems
 
 
@@ -124,7 +128,7 @@ def change(loaders, idle_first):
     if idle_first:
         text.append("# BIT 4 AND THE IDLE TERM OF EVERY LOADER")
         for loader, lines in blocks.items():
-            text += [lines.pop("wait4"), lines.pop("idle_long"), lines.pop("move")]
+            text += [lines.pop("count4"), lines.pop("idle_long"), lines.pop("move")]
         text.append("")
     for loader, lines in blocks.items():
         text.append(f"# {loader.upper()}")
@@ -145,10 +149,10 @@ def main():
         print(f"reload_change: {len(problems)} states differ from the patch's counter")
         print("\n".join(problems[:8]))
         raise SystemExit(1)
-    print("reload_change: the gates match the patch's count in all 64 states and inputs")
+    print("reload_change: the gates match the patch's counter in all 64 states and inputs")
     for name, loaders in GRADES.items():
         header = (f"# Generated by eco/reload_change.py: the counter of {'eco/reload_150.patch' if '150' in name else 'eco/reload.patch'}"
-                  " in each loader, and its idle loads moved to idle && idle_wait == 0.\n\n")
+                  " in each loader, and its idle loads moved to idle && idle_count[4].\n\n")
         pathlib.Path(args.out, name).write_text(header + change(loaders, "150" in name))
         print(f"reload_change: wrote {pathlib.Path(args.out, name)}")
 

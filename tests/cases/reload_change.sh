@@ -19,8 +19,8 @@ for change in eco/reload.change eco/reload_150.change; do
 done
 
 # A WRONG GATE
-if python3 eco/reload_change.py --out "$work/bad" --break wait2_d >"$work/bad.log" 2>&1; then
-  echo "FAIL reload_change_broken: a wrong wait2_d gate was not found"
+if python3 eco/reload_change.py --out "$work/bad" --break count2_d >"$work/bad.log" 2>&1; then
+  echo "FAIL reload_change_broken: a wrong count2_d gate was not found"
   status=1
 elif grep -q "states differ from the patch's counter" "$work/bad.log"; then
   echo "PASS reload_change_broken: $(head -1 "$work/bad.log")"
