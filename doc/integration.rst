@@ -294,12 +294,12 @@ Reload layout           Starts from             Netlist, GDS, database          
 ``occ_150_eco_reload``  ``occ_150_eco_spare``   ``build/occ_150_eco_reload/final``  ``grade-reload-eco-views`` ``eco/func.sdc``, 6.666 ns
 ======================= ======================= =================================== ========================== ==================================
 
-Each loader gets a five-bit count of idle cycles in 19 spare cells: five flops, with bit 4 stored inverted since a spare flop resets to 0, and 14 gates (``eco/reload.change`` and ``eco/reload_150.change``, written by ``eco/reload_change.py``, which checks the gates against the patch's counter in every state). The loads of the loader's idle net inside the loader move to the new net ``reload_<loader>_idle_long``, which is ``idle && idle_count[4]``. Every reset net inside the loaders already has eight loads, so the counter flops take the clock leaf, reset net and chain place of a sequencer result register near the loader. ``reports/metal.metal.txt`` in each build folder lists every spare taken, with its tile, distance and new net, and each flop's clock leaf, reset net and chain place.
+Each loader gets a five-bit count of idle cycles in 21 spare cells: five flops, which reset to 0 as ``idle_count`` does, and 16 gates (``eco/reload.change`` and ``eco/reload_150.change``, written by ``eco/reload_change.py``, which checks the gates against the patch's counter in all 32 states of the flops with both values of ``idle``). The loads of the loader's idle net inside the loader move to the new net ``reload_<loader>_idle_long``, which is ``idle && idle_count[4]``. It is a multiplexer selected by bit 4, so the reload's path gains one gate after ``idle`` and one after the flop. Every reset net inside the loaders already has eight loads, so the counter flops take the clock leaf, reset net and chain place of a sequencer result register near the loader. ``reports/metal.metal.txt`` in each build folder lists every spare taken, with its tile, distance and new net, and each flop's clock leaf, reset net and chain place.
 
 Metal-only fixes
 ~~~~~~~~~~~~~~~~
 
-A fix of a few gates on a spare layout is made by ``eco/metal.tcl`` from a change file, which names each gate by its function with its input and output nets, and each load that moves to a new net. For each gate the script takes the nearest free spare of that function, clears its ``dont_touch``, takes its inputs off the ties and connects it. It stops when a function has no free spare within its reach (200 um, or ``ECO_SPARE_REACH``; the reload rounds take 400 um). It adds, moves and resizes no cell, and fill stays as it is. A spare flop that copies or serves a register takes that register's clock net, on a leaf with fewer than 8 sinks, and its reset connection, and it joins a scan chain of its own clock. Hold is timed at the fast corner in ``func`` and ``shift`` before routing. Only the changed nets are routed, with every other wire held, and an antenna violation is met by a change of layer or by a cluster's spare diode.
+A fix of a few gates on a spare layout is made by ``eco/metal.tcl`` from a change file, which names each gate by its function with its input and output nets, and each load that moves to a new net. For each gate the script takes the nearest free spare of that function, clears its ``dont_touch``, takes its inputs off the ties and connects it. It stops when a function has no free spare within its reach (200 um, or ``ECO_SPARE_REACH``; the reload rounds take 400 um). It adds, moves and resizes no cell, and fill stays as it is. A spare flop that copies or serves a register takes that register's clock net, on a leaf with fewer than 8 sinks, and its reset connection, and it joins a scan chain of its own clock. Hold is timed at the fast corner in ``func`` and ``shift`` before routing. Only the changed nets are routed, together with every net whose wire covers a taken spare on Metal1 or Metal2, a spare diode included. Every other wire is held. Held wires over a taken spare's pins left Metal2 shorts beside the new connections, and in an antenna round they stopped the router. An antenna violation is met by a change of layer or by a cluster's spare diode.
 
 After such a fix the block delivers a new GDS in which only the metal and via layers differ from the spare layout, with a new netlist, SPEF, Liberty views at the three corners and LEF from the same targets. The SDC stays the layout's own unless the fix adds a register that a constraint must name. Sign-off judges the result against the spare layout with ``base_layers`` kept (the same cells in the same places, fill too). A fix that needs more than the nearby spares, or a cell kind that no cluster holds, is an all-layer ECO, as the late word fix of release 1.2 was. The procedure was first run end to end on ``occ_150_eco_spare`` as a dry run that leaves the function as it is (``occ_150_eco_metal``, ``runs/2026-12-25-metal-dry-run.rst``), a layout that qualifies the procedure and is not for the top. The reload layouts are its first fix of the function (``runs/2026-12-26-reload-fix.rst``).
 

@@ -49,7 +49,8 @@ GRADES = {
 # (function, output, pins), and the gates give the patch's next count in all 32
 # states of the five flops, the 15 that the count never reaches included. The
 # idle term is one multiplexer after idle and bit 4, which gives 0 when bit 4 is 0,
-# as the reload's path has little time.
+# as the reload's path has little time. The carries are two gates deep, since
+# the five flops sit in five clusters and every gate adds a long wire.
 REGISTERS = ["count0", "count1", "count2", "count3", "count4"]
 GATES = [
     ("inv", "idle_n", {"A": "idle"}),
@@ -57,19 +58,22 @@ GATES = [
     ("mux2", "idle_long", {"A0": "count4", "A1": "idle", "S": "count4"}),  # idle && idle_count[4]
     ("xor2", "next0_n", {"A": "count0", "B": "count4"}),
     ("nor2", "count0_d", {"A": "idle_n", "B": "next0_n"}),
-    ("nand2b", "carry1_n", {"A_N": "count4", "B": "count0"}),        # bit 1 toggles
+    ("nand2b", "carry1_n", {"A_N": "count4", "B": "count0"}),
     ("xor2", "next1_n", {"A": "count1", "B": "carry1_n"}),
     ("nor2", "count1_d", {"A": "idle_n", "B": "next1_n"}),
-    ("nand2b", "carry2_n", {"A_N": "carry1_n", "B": "count1"}),
-    ("xor2", "next2_n", {"A": "count2", "B": "carry2_n"}),
-    ("nor2", "count2_d", {"A": "idle_n", "B": "next2_n"}),
-    ("nand2b", "carry3_n", {"A_N": "carry2_n", "B": "count2"}),
+    ("nand2", "low2_n", {"A": "count0", "B": "count1"}),               # bits 0 and 1 are 1
+    ("nor2", "carry2", {"A": "low2_n", "B": "count4"}),
+    ("xor2", "next2", {"A": "count2", "B": "carry2"}),
+    ("nor2b", "count2_d", {"A": "idle_n", "B_N": "next2"}),
+    ("nor2b", "step2", {"A": "count4", "B_N": "count2"}),
+    ("nand2b", "carry3_n", {"A_N": "low2_n", "B": "step2"}),
     ("xor2", "next3_n", {"A": "count3", "B": "carry3_n"}),
     ("nor2", "count3_d", {"A": "idle_n", "B": "next3_n"}),
-    ("nand2b", "carry4_n", {"A_N": "carry3_n", "B": "count3"}),
-    ("a21oi", "count4_d", {"A1": "count4_n", "A2": "carry4_n", "B1": "idle_n"}),
+    ("nand2", "high2_n", {"A": "count2", "B": "count3"}),              # bits 2 and 3 are 1
+    ("o21ai", "next4", {"A1": "low2_n", "A2": "high2_n", "B1": "count4_n"}),
+    ("nor2b", "count4_d", {"A": "idle_n", "B_N": "next4"}),
 ]
-OUTPUT_PIN = {"mux2": "X", "inv": "Y", "nand2": "Y", "nor2": "Y", "nor2b": "Y", "nand2b": "Y", "xor2": "X", "a21oi": "Y"}
+OUTPUT_PIN = {"o21ai": "Y", "mux2": "X", "inv": "Y", "nand2": "Y", "nor2": "Y", "nor2b": "Y", "nand2b": "Y", "xor2": "X", "a21oi": "Y"}
 FUNCTION = {
     "inv": lambda p: not p["A"],
     "mux2": lambda p: p["A1"] if p["S"] else p["A0"],
@@ -79,6 +83,7 @@ FUNCTION = {
     "nand2b": lambda p: p["A_N"] or not p["B"],
     "xor2": lambda p: p["A"] != p["B"],
     "a21oi": lambda p: not ((p["A1"] and p["A2"]) or p["B1"]),
+    "o21ai": lambda p: not ((p["A1"] or p["A2"]) and p["B1"]),
 }
 
 
