@@ -294,7 +294,7 @@ Reload layout           Starts from             Netlist, GDS, database          
 ``occ_150_eco_reload``  ``occ_150_eco_spare``   ``build/occ_150_eco_reload/final``  ``grade-reload-eco-views`` ``eco/func.sdc``, 6.666 ns
 ======================= ======================= =================================== ========================== ==================================
 
-Each loader gets a five-bit count of idle cycles in 21 spare cells: five flops, which reset to 0 as ``idle_count`` does, and 16 gates (``eco/reload.change`` and ``eco/reload_150.change``, written by ``eco/reload_change.py``, which checks the gates against the patch's counter in all 32 states of the flops with both values of ``idle``). The loads of the loader's idle net inside the loader move to the new net ``reload_<loader>_idle_long``, which is ``idle && idle_count[4]``. It is a multiplexer selected by bit 4, so the reload's path gains one gate after ``idle`` and one after the flop. Every reset net inside the loaders already has eight loads, so the counter flops take the clock leaf, reset net and chain place of a sequencer result register near the loader. ``reports/metal.metal.txt`` in each build folder lists every spare taken, with its tile, distance and new net, and each flop's clock leaf, reset net and chain place.
+Each loader gets a five-bit count of idle cycles in 24 spare cells: five flops, which reset to 0 as ``idle_count`` does, and 19 gates (``eco/reload.change`` and ``eco/reload_150.change``, written by ``eco/reload_change.py``, which checks the gates against the patch's counter in all 32 states of the flops with both values of ``idle``). The loads of the loader's idle net inside the loader move to the new net ``reload_<loader>_idle_long``, which is ``idle && idle_count[4]``. It is a multiplexer selected by bit 4, so the reload's path gains one gate after ``idle`` and one after the flop. Every reset net inside the loaders already has eight loads, so the counter flops take the clock leaf, reset net and chain place of a sequencer result register near the loader. ``reports/metal.metal.txt`` in each build folder lists every spare taken, with its tile, distance and new net, and each flop's clock leaf, reset net and chain place.
 
 Metal-only fixes
 ~~~~~~~~~~~~~~~~
