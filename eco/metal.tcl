@@ -847,12 +847,60 @@ proc metal_antenna_nets {report} {
   return $nets
 }
 
+# With METAL_DIODE_SESSION set, the diodes are taken and connected after the
+# first route, and their nets, with the signal nets whose wires cover a taken
+# diode, are written to PREFIX.diode_nets.rpt in the router's marker format for
+# the next session to route. A second detailed route
+# in the round's own session stopped with DRT-0053 in three of four reload
+# rounds, on a few nets, while fresh sessions routed such nets cleanly.
+proc metal_diode_session {report} {
+  global eco_prefix metal_diodes
+  set antenna_report $eco_prefix.metal_antenna_1.rpt
+  set count [check_antennas -report_file $antenna_report]
+  set nets [metal_antenna_nets $antenna_report]
+  if {$count && [dict size $nets] == 0} {
+    error "metal: check_antennas counts $count nets, but $antenna_report names none"
+  }
+  set fh [open $eco_prefix.diode_nets.rpt w]
+  if {[dict size $nets]} {
+    global_route -start_incremental -allow_congestion
+    dict for {name pins} $nets {
+      set net [metal_find net $name]
+      regexp {^(.*)/([^/]+)$} [lindex $pins 0] -> inst_name pin_name
+      set point [metal_point [metal_pin [metal_find inst $inst_name] $pin_name]]
+      lassign [metal_pick diode [list $point] "antenna on $name"] diode tile distance
+      metal_take $diode
+      metal_connect [metal_pin $diode A] $net
+      lappend metal_diodes [list $name [$diode getName] $tile [format %.1f $distance]]
+      puts "metal: antenna on $name takes [$diode getName] at [format %.1f $distance] um, routed in the next session"
+      puts $fh "violation type: Antenna diode\n\tsrcs: net:[$net getName]"
+    }
+    global_route -end_incremental -allow_congestion -congestion_iterations 3
+
+    # Signal nets whose wires cover a diode taken here go to the next session too.
+    set bins [held_cell_bins]
+    set ::metal_taken {}
+    foreach net [[ord::get_db_block] getNets] {
+      if {![$net isSpecial] && [$net getSigType] eq "SIGNAL" && [$net getWire] ne "NULL"
+          && ![dict exists $nets [$net getName]] && [held_over_cells $net $bins]} {
+        puts $fh "violation type: Over diode\n\tsrcs: net:[$net getName]"
+      }
+    }
+  }
+  close $fh
+  metal_write_report
+}
+
 proc eco_detailed_route {report iterations} {
   global eco_prefix metal_diode_rounds metal_diodes metal_reach added resized moved removed
   if {[llength [concat $added $resized $moved $removed]]} {
     error "metal: the round changed cells: added $added, resized $resized, moved $moved, removed $removed"
   }
   metal_held_route $report $iterations
+  if {[info exists ::env(METAL_DIODE_SESSION)]} {
+    metal_diode_session $report
+    return
+  }
   for {set round 1} {1} {incr round} {
     set antenna_report $eco_prefix.metal_antenna_$round.rpt
     set count [check_antennas -report_file $antenna_report]

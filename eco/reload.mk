@@ -94,21 +94,27 @@ reload-change:
 # $(1) build folder, $(2) start folder, $(3) func and shift SDC
 RELOAD_ROUND = @BUILD_DIR=$(1) $(STAGE) metal $(1)/metal.odb $(2)/occ.odb $(RELOAD_PARSED) $(RELOAD_SCRIPTS) $(3) -- \
 	  env $(PERIOD_SETTING) ECO_SPEF_FIRST=1 ECO_ANTENNA_ROUNDS=0 ECO_SDC=$(word 1,$(3)) METAL_SHIFT_SDC=$(word 2,$(3)) \
-	  ECO_EDITS=eco/metal.tcl ECO_SPARE_REACH=$(RELOAD_REACH) METAL_CHANGE=$(RELOAD_PARSED) ECO_INPUT_DB=$(2)/occ.odb \
+	  ECO_EDITS=eco/metal.tcl ECO_SPARE_REACH=$(RELOAD_REACH) METAL_CHANGE=$(RELOAD_PARSED) METAL_DIODE_SESSION=1 ECO_INPUT_DB=$(2)/occ.odb \
 	  ECO_OUTPUT_DB=$(1)/metal.odb $(RELOAD_OPENROAD) flow/eco.tcl
 
-# A second session routes again both nets of every marker that the round's
-# router left, shorts with held wires among them, with no antenna round, since
-# a diode cell would not be metal-only. No marker may remain after it.
+# A second session routes the nets of the spare diodes that the round took and
+# both nets of every marker that its router left, shorts with held wires among
+# them, with no antenna round, since a diode cell would not be metal-only. No
+# marker and no antenna violation may remain after it.
 # $(1) build folder, $(2) func and shift SDC
-RELOAD_MARKERS = @BUILD_DIR=$(1) $(STAGE) metal_markers $(1)/metal_markers.odb $(1)/metal.odb $(1)/reports/metal.route_drc.rpt \
+RELOAD_MARKERS = @cat $(1)/reports/metal.route_drc.rpt $(1)/reports/metal.diode_nets.rpt >$(1)/reports/metal.reroute.rpt; \
+	BUILD_DIR=$(1) $(STAGE) metal_markers $(1)/metal_markers.odb $(1)/metal.odb $(1)/reports/metal.reroute.rpt \
 	  eco/spare_antenna.tcl $(RELOAD_SCRIPTS) $(2) -- \
 	  env $(PERIOD_SETTING) ECO_SPEF_FIRST=1 ECO_ANTENNA_ROUNDS=0 ECO_SDC=$(word 1,$(2)) ECO_EDITS=eco/spare_antenna.tcl \
-	  ECO_MARKERS=$(1)/reports/metal.route_drc.rpt ECO_INPUT_DB=$(1)/metal.odb ECO_OUTPUT_DB=$(1)/metal_markers.odb \
-	  $(RELOAD_OPENROAD) flow/eco.tcl; \
+	  ECO_MARKERS=$(1)/reports/metal.reroute.rpt ECO_INPUT_DB=$(1)/metal.odb ECO_OUTPUT_DB=$(1)/metal_markers.odb \
+	  $(RELOAD_OPENROAD) flow/eco.tcl || exit 1; \
+	before=$$(grep -c '^violation type' $(1)/reports/metal.route_drc.rpt); \
+	diodes=$$(grep -c '^violation type: Antenna diode' $(1)/reports/metal.diode_nets.rpt); \
+	over=$$(grep -c '^violation type: Over diode' $(1)/reports/metal.diode_nets.rpt); \
 	markers=$$(grep -c '^violation type' $(1)/reports/metal_markers.route_drc.rpt); \
-	echo "reload markers: $$(grep -c '^violation type' $(1)/reports/metal.route_drc.rpt) after the round, $$markers after the second session"; \
-	test $$markers -eq 0
+	antennas=$$(grep -c VIOLATED $(1)/reports/metal_markers.antenna_0.rpt); \
+	echo "reload markers: $$before after the round, $$diodes diode nets and $$over nets over diodes; $$markers markers and $$antennas antenna violations after the second session"; \
+	test "$$markers" = 0 -a "$$antennas" = 0
 
 reload-route: spare-final reload-change
 	$(call RELOAD_ROUND,$(RELOAD_BUILD_DIR),$(SPARE_BUILD_DIR)/final,$(RELOAD_BASE_SDC))
