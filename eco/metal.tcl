@@ -863,19 +863,21 @@ proc metal_diode_session {report} {
   }
   set fh [open $eco_prefix.diode_nets.rpt w]
   if {[dict size $nets]} {
-    global_route -start_incremental -allow_congestion
+    # No incremental global route here: it takes the wires of every net whose
+    # pins changed, and the round must end with every net wired.
     dict for {name pins} $nets {
       set net [metal_find net $name]
       regexp {^(.*)/([^/]+)$} [lindex $pins 0] -> inst_name pin_name
       set point [metal_point [metal_pin [metal_find inst $inst_name] $pin_name]]
       lassign [metal_pick diode [list $point] "antenna on $name"] diode tile distance
+      set tie [[metal_pin $diode A] getNet]
       metal_take $diode
       metal_connect [metal_pin $diode A] $net
       lappend metal_diodes [list $name [$diode getName] $tile [format %.1f $distance]]
       puts "metal: antenna on $name takes [$diode getName] at [format %.1f $distance] um, routed in the next session"
       puts $fh "violation type: Antenna diode\n\tsrcs: net:[$net getName]"
+      puts $fh "violation type: Diode tie\n\tsrcs: net:[$tie getName]"
     }
-    global_route -end_incremental -allow_congestion -congestion_iterations 3
 
     # Signal nets whose wires cover a diode taken here go to the next session too.
     set bins [held_cell_bins]
