@@ -102,7 +102,9 @@ A window can wait at the first position of a frame for tens of thousands of cycl
 
 The loader steps ``Cw`` back by the lead, empties the staging register and loads again from the frame's first position, so the window advances back to its target in ``lead + 1`` column loads, about ``8*(REACH + 2)`` cycles. After a reset the window starts at frame 0's first position with every entry invalid, so the same reload is the preload.
 
-The wait is counted by ``idle_count``, five bits that clear in every cycle with a sub-block pending and count up to 16 otherwise. Requests 8 to 16 cycles apart never leave a window that long without a pending sub-block, so a frame that the raster enters without a pause is not reloaded. There sub-blocks (0,0) and (1,0) share the frame's first centre, and a reload would take the window off the centre of the sub-blocks taken during its column loads. After a pause the reload starts once rows 0 to 2 are in, and at the earliest 16 cycles after the window's last pending sub-block, so a pause of ``16*(REACH + 2)`` cycles leaves room for the count and the reload. The count is 16 after a reset, so the preload does not wait for it.
+The wait is counted by ``idle_count``, five bits that clear in every cycle with a sub-block pending and count up to 16 otherwise. Requests 8 to 16 cycles apart never leave a window that long without a pending sub-block, so a frame that the raster enters without a pause is not reloaded. There sub-blocks (0,0) and (1,0) share the frame's first centre, and a reload would take the window off the centre of the sub-blocks taken during its column loads. After a pause the reload starts once rows 0 to 2 are in, and at the earliest 16 cycles after the window's last pending sub-block, so a pause of ``16*(REACH + 2)`` cycles leaves room for the count and the reload.
+
+After a reset the count is 0, the reset value of the spare flops that hold it in the reload layouts, so the preload also waits for 16 idle cycles. They never delay it. A frame is at least 16 blocks wide, so a field row takes at least 8 beats, and a loader's rows 0 to 2 are complete only after the configuration word and at least 56 row beats (rows 0 and 1 of all three fields and row 2 of the previous field, 72 row beats for the next field). The ingest takes at most one beat a cycle, while the count of a loader with nothing pending reaches 16 at the 16th edge after the reset. A pending sub-block clears the count whatever its reset value, so from then on it runs as a count that reset to 16 would, and the two reset values give the same reloads.
 
 The count is added by ``eco/reload.patch`` and ``eco/reload_150.patch``, which the reload layouts take as a metal-only fix. ``rtl/``, the grade's RTL, their copies with the late word fix and the layouts before the reload layouts reload without the wait (``verification.rst``, Known misses).
 
