@@ -22,8 +22,8 @@ after those two; eco/reload.patch is the same change for the 133 MHz part.
  
    assign frame_first = stage_first;
  
-+  // The count starts at 0 after a reset. Rows 0 to 2 take at least 72 beats,
-+  // so the count is full long before the preload can start.
++  // The count starts at 0 after a reset. A loader's rows 0 to 2 take at least
++  // 56 beats, so the count is full long before the preload can start.
 +  always_ff @(posedge clk_core or negedge rst_n)
 +    if (!rst_n)
 +      idle_count <= '0;
