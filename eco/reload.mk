@@ -99,13 +99,14 @@ RELOAD_ROUND = @BUILD_DIR=$(1) $(STAGE) metal $(1)/metal.odb $(2)/occ.odb $(RELO
 
 # A second session routes the nets of the spare diodes that the round took and
 # both nets of every marker that its router left, shorts with held wires among
-# them, with no antenna round, since a diode cell would not be metal-only. No
-# marker and no antenna violation may remain after it.
+# them, with no antenna round and no antenna repair, since a diode cell would not
+# be metal-only. No marker, no antenna violation and no cell change may remain
+# after it.
 # $(1) build folder, $(2) func and shift SDC
 RELOAD_MARKERS = @cat $(1)/reports/metal.route_drc.rpt $(1)/reports/metal.diode_nets.rpt >$(1)/reports/metal.reroute.rpt; \
 	BUILD_DIR=$(1) $(STAGE) metal_markers $(1)/metal_markers.odb $(1)/metal.odb $(1)/reports/metal.reroute.rpt \
-	  eco/spare_antenna.tcl $(RELOAD_SCRIPTS) $(2) -- \
-	  env $(PERIOD_SETTING) ECO_SPEF_FIRST=1 ECO_ANTENNA_ROUNDS=0 ECO_SDC=$(word 1,$(2)) ECO_EDITS=eco/spare_antenna.tcl \
+	  eco/metal_markers.tcl eco/spare_antenna.tcl $(RELOAD_SCRIPTS) $(2) -- \
+	  env $(PERIOD_SETTING) ECO_SPEF_FIRST=1 ECO_ANTENNA_ROUNDS=0 ECO_SDC=$(word 1,$(2)) ECO_EDITS=eco/metal_markers.tcl \
 	  ECO_MARKERS=$(1)/reports/metal.reroute.rpt ECO_INPUT_DB=$(1)/metal.odb ECO_OUTPUT_DB=$(1)/metal_markers.odb \
 	  $(RELOAD_OPENROAD) flow/eco.tcl || exit 1; \
 	before=$$(grep -c '^violation type' $(1)/reports/metal.route_drc.rpt); \
@@ -113,8 +114,9 @@ RELOAD_MARKERS = @cat $(1)/reports/metal.route_drc.rpt $(1)/reports/metal.diode_
 	over=$$(grep -c '^violation type: Over diode' $(1)/reports/metal.diode_nets.rpt); \
 	markers=$$(grep -c '^violation type' $(1)/reports/metal_markers.route_drc.rpt); \
 	antennas=$$(grep -c VIOLATED $(1)/reports/metal_markers.antenna_0.rpt); \
-	echo "reload markers: $$before after the round, $$diodes diode nets and $$over nets over diodes; $$markers markers and $$antennas antenna violations after the second session"; \
-	test "$$markers" = 0 -a "$$antennas" = 0
+	cells=$$(grep -c . $(1)/reports/metal_markers.cells.txt); \
+	echo "reload markers: $$before after the round, $$diodes diode nets and $$over nets over diodes; $$markers markers, $$antennas antenna violations and $$cells cells added, resized, moved or removed after the second session"; \
+	test "$$markers" = 0 -a "$$antennas" = 0 -a "$$cells" = 0
 
 reload-route: spare-final reload-change
 	$(call RELOAD_ROUND,$(RELOAD_BUILD_DIR),$(SPARE_BUILD_DIR)/final,$(RELOAD_BASE_SDC))
