@@ -31,8 +31,14 @@ Two changes of the procedure come with the new change files.
 
 - Every signal or clock net whose held wire covers a taken spare on Metal1 or Metal2 is routed again with the changed nets, the clusters' tie nets among them (``eco/metal.tcl``, Taken spares). The first reload rounds left 8 and 12 markers after their first route, shorts between new nets and held wires over the spares' pins. With 79 to 85 such nets released the first route ended with no marker in all four rounds.
 - The round no longer routes a second time. With the same change files, the round's second detailed route, for the nets of the spare diodes that the antenna check asked for, stopped with ``[ERROR DRT-0053] updateGCWorker cannot find frNet in DRWorker`` in three of the four rounds, the 133 MHz base among them, on 2 to 8 nets. The round now takes the diodes after its route and writes their nets, their former tie nets and the signal nets over them to ``reports/metal.diode_nets.rpt``, and the second session (``metal_markers``), which already routed the nets of markers, routes them from a fresh database. The build stops unless that session leaves no marker and no antenna violation. A first version also ran the incremental global route after taking the diodes, which took the wires of those nets: ``eco: 2 nets have no wire`` (133 MHz) and 6 in the grade. It is not done now.
+- The second session inserted no diode of its own. The flow's antenna repair after the edits read the old wires of the spare diodes' nets, which do not reach the diodes yet, and added 2, 1, 3 and 2 diode cells (``ANTENNA_841`` and ``ANTENNA_842`` in the 133 MHz base). Sign-off of the 133 MHz layouts at 18ca554 found them, since they moved fill::
 
-The four rounds at 4 threads each, side by side (``make -j2 reload-gds reload-eco-gds`` and the same with ``GRADE=150``, at 56e4ea1):
+      FAIL  frozen       5 of 6 items passed, 236 s
+              fail base_layers: 15 changes: FILLER_352_1868 (sg13g2_fill_4 gone from 906.72 1341.9 R0), ...
+
+  That run was stopped. The second session's edits (``eco/metal_markers.tcl``) now turn the repair off, and the build stops on any cell that the session adds, resizes, moves or removes. Without those cells the spare diodes' nets met the antenna rule after the second session's route in all four layouts.
+
+The four rounds at 4 threads each, side by side (``make -j2 reload-gds reload-eco-gds`` and the same with ``GRADE=150``, first sessions at 56e4ea1, second sessions and final stages at ecaca06):
 
 =============================== ============== ============== ============== ==============
 Round                           ``occ_reload`` ``occ_eco_``   ``occ_150_``   ``occ_150_``
@@ -43,11 +49,12 @@ largest distance (um)           306.7          300.2          371.9          371
 nets routed, first session      226            232            225            223
 of them over a taken spare      79             85             85             83
 markers after it                0              0              0              0
-nets routed, second session     5              5              10             7
+nets routed, second session     3              2              8              5
 markers, antenna violations     0, 0           0, 0           0, 0           0, 0
+cells changed, second session   0              0              0              0
 kept nets changed, both         0, 0           0, 0           0, 0           0, 0
 clk_core setup, final (ns)      +0.264         +0.070         +0.030         +0.036
-hold, final (ns)                +0.015         +0.015         +0.035         +0.036
+hold, final (ns)                +0.015         +0.015         +0.036         +0.037
 first session (s)               613            598            611            573
 =============================== ============== ============== ============== ==============
 

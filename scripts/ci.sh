@@ -24,14 +24,16 @@ step() {
 }
 
 # SPEED GRADE 150
-# The grade's steps run beside the release's, with their output printed once
-# they are done: its patched RTL, its proofs, its bench and mutants, early
+# The grade's patched RTL comes first, since the fixed parts' lane builds on it
+# too: made in both lanes at once, one copy removed the other's (grade_rtl: occ.sv
+# was not written). The grade's other steps run beside the release's, with their
+# output printed once they are done: its proofs, its bench and mutants, early
 # sign-off on its database after global placement, and last the proofs of
 # mutant 25 on the fixed grade's RTL.
 rm -f "$log_dir/flow.done" "$log_dir/grade_150_flow.done"
-grade_steps=(grade_150_rtl grade_150_prove grade_150_function grade_150_flow grade_150_fix_prove)
+step grade_150_rtl make grade-rtl
+grade_steps=(grade_150_prove grade_150_function grade_150_flow grade_150_fix_prove)
 grade_lane() {
-  step grade_150_rtl make grade-rtl
   step grade_150_prove make grade-prove
   step grade_150_function signoff run signoff/occ_150.toml --only lock,design,bench,mutants -j 4 --out build/ci/signoff_150_function
   step grade_150_flow make grade-early-global
