@@ -530,38 +530,14 @@ proc metal_clocks {inst} {
   return [lsort [lmap clock [get_property $pin clocks] {get_name $clock}]]
 }
 
-# With METAL_CHAIN_SPREAD set, a flop's distance counts with the half perimeter
-# of its Q net's pins, since that net is routed again with the spare's scan
-# input on it. In the grade's base such a net, rerouted beside the data input
-# u_fbuf_cur_0/u_sram/A_DIN[26], raised its slew from 0.5946 to 0.6012 ns
-# against the SRAM's 0.5952.
-proc metal_net_spread {net} {
-  set xs {}
-  set ys {}
-  foreach iterm [$net getITerms] {
-    lassign [metal_point $iterm] px py
-    lappend xs $px
-    lappend ys $py
-  }
-  set xs [lsort -real $xs]
-  set ys [lsort -real $ys]
-  return [expr {[lindex $xs end] - [lindex $xs 0] + [lindex $ys end] - [lindex $ys 0]}]
-}
-
 proc metal_chain_place {spare clocks label} {
   global metal_max_fanout
   lassign [metal_point $spare] x y
-  set spread [info exists ::env(METAL_CHAIN_SPREAD)]
   set flops {}
   foreach inst [[ord::get_db_block] getInsts] {
     if {[metal_scan_flop $inst]} {
       lassign [metal_point $inst] fx fy
-      set distance [expr {hypot($fx - $x, $fy - $y)}]
-      set cost $distance
-      if {$spread && [set q_net [[$inst findITerm Q] getNet]] ne "NULL"} {
-        set cost [expr {$cost + [metal_net_spread $q_net]}]
-      }
-      lappend flops [list $cost $inst $distance]
+      lappend flops [list [expr {hypot($fx - $x, $fy - $y)}] $inst]
     }
   }
   foreach entry [lsort -real -index 0 $flops] {
@@ -583,7 +559,7 @@ proc metal_chain_place {spare clocks label} {
     if {[metal_clocks $inst] ne $clocks} {
       continue
     }
-    return [list $inst [lindex $next 0] [expr {[lindex $entry 2] / double([[ord::get_db_block] getDefUnits])}]]
+    return [list $inst [lindex $next 0] [expr {[lindex $entry 0] / double([[ord::get_db_block] getDefUnits])}]]
   }
   error "metal: $label: no flop of clock $clocks links directly to a scan input"
 }

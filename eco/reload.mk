@@ -92,12 +92,8 @@ reload-change:
 	  python3 eco/change.py $(RELOAD_CHANGE) --tcl $(RELOAD_PARSED)
 
 # $(1) build folder, $(2) start folder, $(3) func and shift SDC
-# The grade's counter flops take chain places whose Q nets spread least, since
-# the grade's base has 0.6 ps of slew to spare at an SRAM data input that a
-# rerouted Q net ran beside (eco/metal.tcl, metal_chain_place).
-RELOAD_CHAIN := $(if $(GRADE),METAL_CHAIN_SPREAD=1)
 RELOAD_ROUND = @BUILD_DIR=$(1) $(STAGE) metal $(1)/metal.odb $(2)/occ.odb $(RELOAD_PARSED) $(RELOAD_SCRIPTS) $(3) -- \
-	  env $(PERIOD_SETTING) $(RELOAD_CHAIN) ECO_SPEF_FIRST=1 ECO_ANTENNA_ROUNDS=0 ECO_SDC=$(word 1,$(3)) METAL_SHIFT_SDC=$(word 2,$(3)) \
+	  env $(PERIOD_SETTING) ECO_SPEF_FIRST=1 ECO_ANTENNA_ROUNDS=0 ECO_SDC=$(word 1,$(3)) METAL_SHIFT_SDC=$(word 2,$(3)) \
 	  ECO_EDITS=eco/metal.tcl ECO_SPARE_REACH=$(RELOAD_REACH) METAL_CHANGE=$(RELOAD_PARSED) METAL_DIODE_SESSION=1 ECO_INPUT_DB=$(2)/occ.odb \
 	  ECO_OUTPUT_DB=$(1)/metal.odb $(RELOAD_OPENROAD) flow/eco.tcl
 

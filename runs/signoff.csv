@@ -172,14 +172,14 @@ occ_eco_reload,die_area_um2,3.66624e+06
 occ_eco_reload,eco_cells,0
 occ_eco_reload,excepted_endpoints,3457
 occ_eco_reload,exceptions,7
-occ_eco_reload,hold_slack_ns,0.014533
+occ_eco_reload,hold_slack_ns,0.014625
 occ_eco_reload,max_delays_ns,46
 occ_eco_reload,period_ns,7.518
-occ_eco_reload,power_mw,60.5695
-occ_eco_reload,setup_slack_ns,0.068793
-occ_eco_reload,synth_cells,40902
+occ_eco_reload,power_mw,60.5598
+occ_eco_reload,setup_slack_ns,0.076215
+occ_eco_reload,synth_cells,40934
 occ_eco_reload,timed_endpoints,34671
-occ_eco_reload,wire_length_um,5.91076e+06
+occ_eco_reload,wire_length_um,5.90271e+06
 occ_eco_spare,bench_latency_cycles,16
 occ_eco_spare,bench_subblock_cycles,8
 occ_eco_spare,cell_area_um2,1.03169e+06
@@ -220,14 +220,14 @@ occ_reload,die_area_um2,3.66624e+06
 occ_reload,eco_cells,0
 occ_reload,excepted_endpoints,3457
 occ_reload,exceptions,7
-occ_reload,hold_slack_ns,0.015057
+occ_reload,hold_slack_ns,0.015122
 occ_reload,max_delays_ns,46
 occ_reload,period_ns,7.518
-occ_reload,power_mw,60.5759
-occ_reload,setup_slack_ns,0.263992
-occ_reload,synth_cells,40902
+occ_reload,power_mw,60.5701
+occ_reload,setup_slack_ns,0.254814
+occ_reload,synth_cells,40934
 occ_reload,timed_endpoints,34671
-occ_reload,wire_length_um,5.91902e+06
+occ_reload,wire_length_um,5.91094e+06
 occ_spare,bench_latency_cycles,16
 occ_spare,bench_subblock_cycles,8
 occ_spare,cell_area_um2,1.03158e+06
