@@ -530,11 +530,25 @@ proc metal_clocks {inst} {
   return [lsort [lmap clock [get_property $pin clocks] {get_name $clock}]]
 }
 
+# METAL_CHAIN_AVOID lists flops (glob patterns on names without escapes) that
+# are never taken as a chain place, since the Q net of a chain place is routed
+# again.
 proc metal_chain_place {spare clocks label} {
   global metal_max_fanout
   lassign [metal_point $spare] x y
+  set avoid [expr {[info exists ::env(METAL_CHAIN_AVOID)] ? $::env(METAL_CHAIN_AVOID) : {}}]
   set flops {}
   foreach inst [[ord::get_db_block] getInsts] {
+    set name [string map {\\ ""} [$inst getName]]
+    set avoided 0
+    foreach pattern [split $avoid] {
+      if {[string match $pattern $name]} {
+        set avoided 1
+      }
+    }
+    if {$avoided} {
+      continue
+    }
     if {[metal_scan_flop $inst]} {
       lassign [metal_point $inst] fx fy
       lappend flops [list [expr {hypot($fx - $x, $fy - $y)}] $inst]

@@ -3,11 +3,13 @@
 The occlusion classifier labels every 4x4 sub-block of an interpolated 1080p picture as foreground, covered or uncovered background for a 120 Hz frame-rate converter. It sits between the vector DMA and the interpolator, in IHP SG13G2 at 133 MHz, with nine RM_IHPSG13_1P_256x48_c2_bm_bist SRAMs holding five-row windows of three motion fields. The window reach is 8 block columns each side (REACH 8). The specification is in `doc/plan.rst` and `doc/interface.rst`. The block comes in two grades with the same ports, pins, outline, budgets and latency: 133 MHz (7.518 ns) and 150 MHz (6.666 ns, 144.7 frames a second), whose RTL is the frozen RTL with `grade_150/rtl.patch` applied (`doc/plan.rst`, Speed grade at 150 MHz). Each grade has a base revision and an ECO revision whose request and result pins sit on the east half of the south edge.
 
 ## Status
-The 133 MHz part's newest layouts are the reload layouts `occ_reload` and `occ_eco_reload`: its spare layouts with the loader fix for a reload between two sub-blocks of continuous traffic, made as a metal-only change (57 spare cells each, `runs/2026-12-26-reload-fix.rst`). They are not signed off: sign-off of each (`make signoff-reload-part SIGNOFF_ARGS=--record` at commit fcde9c6) gives SIGNOFF FAIL with 28 checks passed and `equiv` and `rtl` failed. The checker pairs none of the 15 counter flops, which hold bit 4 inverted because a spare flop resets to 0, with the `idle_count` registers of the reload RTL, so the 447 registers that the count reaches through the reload stay unproved. The bench and the gate simulation of both final netlists pass every run, `late_row_no_pause` with `frames_no_pause` among them. Until this is closed, the 133 MHz part's signed-off layouts are its spare layouts, which carry the reload fault. They were built stage by stage from an empty build folder on a new machine, from synthesis of both grades' starts to the reload rounds, at the commits of the record, and the starts' and fixed layouts' netlists match release 1.2's checksums.
+The newest layouts of both grades are the reload layouts `occ_reload`, `occ_eco_reload`, `occ_150_reload` and `occ_150_eco_reload`: the spare layouts with the loader fix for a reload between two sub-blocks of continuous traffic, made as a metal-only change of 72 spare cells and one to three spare diodes each (`runs/2026-12-26-reload-layouts.rst`). The reload RTL's count now resets to 0, as the spare flops do, so every counter flop pairs with a register of the RTL.
 
-The 150 MHz grade's current layouts are still its spare layouts `occ_150_spare` and `occ_150_eco_spare`, which carry the fault: in continuous traffic a reload at a frame start can flag up to eight results that the must-not-flag bound covers (`doc/verification.rst`, Known misses). Their reload layouts are not built. The grade's change file is ready and passes its timing stop before routing with at least +0.93 ns through the change, but both rounds stopped in the router's second pass with `DRT-0053` (record, Grade). The grade's spare tables below come from the stage-by-stage build of 6c7fbc0 on the previous machine, and the metal-only dry run `occ_150_eco_metal` from the same build.
+The 133 MHz reload layouts are signed off: `make signoff-reload-part SIGNOFF_ARGS=--record` at commit ecaca06 gives SIGNOFF PASS for `occ_reload` and `occ_eco_reload` (30 checks each, `equiv` and `rtl` with every register proved), and their own checks, views and pictures pass. GRADE_STATUS
 
-Release 1.3 is not named yet. It is to be the four reload layouts, signed off by the two parts of `make signoff` (now `make signoff-reload-part` and `make grade-signoff-reload-part`), each from a clean clone of one commit. The first part of the clean run of 51c92a0 (`runs/2026-12-25-clean-run-1.3.rst`) signed off the 133 MHz spare layouts, which the reload layouts have since replaced, and its grade part was not run.
+All four were built on this machine from the spare layouts of its stage-by-stage build of 2026-12-26 (`runs/2026-12-26-reload-fix.rst`, Build), whose start and fixed netlists match release 1.2's checksums. The rounds' first sessions ran at 56e4ea1 and their second sessions and final stages at ecaca06 for the 133 MHz part and GRADE_COMMIT for the grade. The grade's spare tables below come from the stage-by-stage build of 6c7fbc0 on the previous machine.
+
+Release 1.3 is not named yet. It is to be the four reload layouts, signed off by the two parts of `make signoff` (`make signoff-reload-part` and `make grade-signoff-reload-part`), each from a clean clone of one commit. That clean run has not been made.
 
 The last named release is 1.2 (commit b02b867), with the four fixed layouts. The history of releases 1.0 to 1.2 and the tables of the 133 MHz spare layouts are in `doc/release_history.md`.
 
@@ -16,21 +18,20 @@ Closed toward 1.3:
 - Own checks that accept free spares and still fail on a functional flop taken off its chain or a used spare off every chain (`tests/cases/spare_checks`).
 - The metal-only procedure with its change-file parser (failing cases in CI) and round stops (SP2, SP3), and its dry run (SP5).
 - The review rows SP1 to SP5 (`doc/design_review.rst`) and the integration notes for spare layouts and metal-only fixes (`doc/integration.rst`).
-- The reload fix: `eco/reload.patch` and `eco/reload_150.patch` make the reload at a frame start wait for more than 16 idle cycles in a row. The case `frames_no_pause` fails on every earlier RTL of both grades with exactly frame 1 positions 1 to 8 flagged and passes on the reload RTL (`make reload-no-pause`, CI step `no_pause`), and the reload design files play it with two variants in `late_row_no_pause`. The reload RTL's function sign-off, sweeps, runs at other REACH and picture pass on both grades (`doc/verification.rst`, Reload parts).
-- The fix as a metal-only change in the 133 MHz spare layouts, generated and checked against the patch's counter (`eco/reload_change.py`, CI step `reload_change_cases`), with a second routing session for the markers that the round leaves.
-- CI's flow step fails on every unlisted failure of a check, hyphenated names and failures without a FAIL line included (`scripts/listed_misses.py`, step `listed_misses_cases`).
+- The reload fix: `eco/reload.patch` and `eco/reload_150.patch` make the reload at a frame start wait for more than 16 idle cycles in a row, with a count that resets to 0. The case `frames_no_pause` fails on every earlier RTL of both grades with exactly frame 1 positions 1 to 8 flagged and passes on the reload RTL (`make reload-no-pause`, CI step `no_pause`), and the reload design files play it with two variants in `late_row_no_pause`. The reload RTL's function sign-off, sweeps, runs at other REACH and picture pass on both grades, and the logs of its runs equal those of the count that reset to 16 (`doc/verification.rst`, Reload parts).
+- The fix as a metal-only change in the spare layouts of both grades, generated and checked against the patch's counter in all 32 states (`eco/reload_change.py`, CI step `reload_change_cases`). The rounds route again every held wire over a taken spare, take spare diodes after their route and route those in a second session, which must leave no marker, no antenna violation and no changed cell.
+- CI's flow step fails on every unlisted failure of a check, hyphenated names and failures without a FAIL line included (`scripts/listed_misses.py`, step `listed_misses_cases`). The grade's patched RTL is made before CI's lanes start, since two lanes made it at once.
 - The interface gives the outcomes of a request with the first configuration word, of a request without a position for the spacing rule and of a missing word, and the test-mode transfers (`doc/interface.rst`).
 
 Open now:
-- Equivalence of the reload layouts: the counter's flops must pair with the RTL's registers, so the count is to be kept in an encoding that resets to 0 in the RTL as in the spares (a count of the idle cycles still to wait, say), or the checker must be shown the recoding. Listing the count as `[[retimed]]` leaves what it feeds to random runs: tried once outside the repository, `rtl` then passed on random cycles and `equiv` still failed. It is not used.
-- The grade's reload layouts `occ_150_reload` and `occ_150_eco_reload`: the router's `DRT-0053` in the second pass of both rounds, after spare diodes for antenna violations, is not traced. Until they are built and signed off, the grade's layouts carry the reload fault.
-- The clean run of both parts of `make signoff` for the reload layouts, which names release 1.3, and its measured time.
-- The metal round does not stop on router markers that it leaves: the reload targets check that none is left after their second session, but the dry run's targets (`eco/metal.mk`) do not. The shorts came from held wires over the spares' open output pins, which the spare round's router could cross, so every free spare may still lie under such a wire.
-- In the reload rounds the counter flops copy registers up to 351 um from their loader, since the reset nets inside the loaders are full, and the hand-made mutants of the counter that survive (reset value 0 or 15, a count of 8 in one projection loader alone) cannot be told apart by any request pattern inside the bounds (`doc/verification.rst`, Reload parts).
-- In the 133 MHz spare and reload layouts the worst hold is +0.015 ns (fast corner, `shift`), from +0.037 ns in the fixed layouts, because the capture clock of the `clk_core_regs` tree arrives 33 ps later. The trunk's wire did not change, but 19 nets routed again by the spare round now run on the tracks beside it at the default spacing, where its non-default rule asks for double spacing, and add 82 fF of coupling. The held route gives kept clock wires to the router without their rule. The trace is in `runs/2026-12-25-clean-run-1.3.rst`, and what a metal-only fix must watch meanwhile in `doc/integration.rst` (Clock wires). The held route is not changed in this release (review row SP6). The 150 MHz spare layouts show the same rise on their trunk (155 to 207 fF) while their worst hold rose, and neither that nor other paths through the launch and capture trees were traced.
+GRADE_OPEN- The clean run of both parts of `make signoff` for the reload layouts, which names release 1.3, and its measured time.
+- The dry run's targets (`eco/metal.mk`) keep the round's own antenna rounds and do not stop on router markers that the round leaves. They were not run again with the reload rounds' changes to the procedure.
+- In the reload rounds the counter flops copy registers up to 351 um from their loader, since the reset nets inside the loaders are full, and spares up to 372 um from the centre of their pins are taken. The hand-made mutants of the counter that survive (reset value 16 or 15, a count of 8 in one projection loader alone) cannot be told apart by any request pattern inside the bounds (`doc/verification.rst`, Reload parts).
+- The grade's base has 0.6 ps of slew to spare at `u_fbuf_cur_0/u_sram/A_DIN[26]` (0.5946 against 0.5952 ns) since release 1.2. A chain net that the first grade reload rounds routed beside it took that pin to 0.6012 ns, and the grade's rounds now pick chain places by the spread of their nets (`eco/reload.mk`). Any later metal change near that pin meets the same margin.
+- In the 133 MHz spare and reload layouts the worst hold is +0.015 ns (fast corner, `shift`), from +0.037 ns in the fixed layouts, because the capture clock of the `clk_core_regs` tree arrives 33 ps later. The trunk's wire did not change, but 19 nets routed again by the spare round now run on the tracks beside it at the default spacing, where its non-default rule asks for double spacing, and add 82 fF of coupling. The held route gives kept clock wires to the router without their rule. The trace is in `runs/2026-12-25-clean-run-1.3.rst`, and what a metal-only fix must watch meanwhile in `doc/integration.rst` (Clock wires). The held route is not changed in this release (review row SP6). The 150 MHz spare layouts show the same rise on their trunk (155 to 207 fF) while their worst hold rose, and neither that nor other paths through the launch and capture trees were traced. The reload rounds route 79 to 85 more nets again over the spares that they take, and the own checks compare the trunk `clk_core_regs` alone.
 - The census's largest distance from a cell to a free spare is 357 to 387 um, set by the port buffers in the south-east corner under the fabric band, where no spare may go.
 - The dry run `occ_150_eco_metal` is signed off stage by stage only, on the previous machine, and was not built here.
-- The dry run met no real antenna violation, does not change a net's layer, and made no attempt on a worst path. The reload rounds took three spare diodes for real antenna violations in the 133 MHz part.
+- The dry run met no real antenna violation, does not change a net's layer, and made no attempt on a worst path.
 - Nothing is in `signoff/pending`. On the fixed grade mutant 25 is proved equivalent up to the decision unit (`make grade-fix-prove`, `eco/prove`, in CI, run of 1676994 in `runs/2026-12-25-mutant-25-fixed.rst`): every candidate read that it changes at block row 0 gives the same pair or meets an invalid slot 2 that a partner pair of the same sub-block also reads. That a pair with underrun gives the flagged word, and equal pairs equal results, was read from the decision unit's RTL, not proved, and the proofs' assumptions of each other were written by hand (`doc/verification.rst`, Mutant 25 of the fixed grade). Sign-off's mutant run still counts it as a survivor. At REACH 15 and 16 a late word can still give wrong results without a flag, because the loader's row-end test reads the next frame's width before the word writes it. The cause cannot act at REACH 8 to 14, and the layouts are REACH 8. REACH 14 to 16 remain a limit of the release's RTL. `late_word` stays a known miss of releases 1.0.1 and 1.1 (`make late-word`, `make grade-late-word`, both failing, and CI's `late_word` step, which passes only while exactly frame 2 positions 0 to 4 are flagged). The tree-stage change proposed for the grade's lone registers is not made, and the grade's released build is unchanged.
 - Weaknesses: the netlist pictures run with zero delay, in two states, and with the kit's `ihp_dff_r` table replaced in the run copy by a nonblocking block that Icarus checks against it, because the table raced on the clock buffers and ran at about 140 cycles a second. The release's ECO rounds still read the SDC before the SPEF, and its ECO revision's final stage still times against the base's SDC, because the other order changes what those rounds repair; the grade's rounds and final stage use sign-off's order and SDC. The base's ECO rounds do not hold wires: in the grade their router changed 746 and 101 nets that it was not given, each named with a cause in the round's nets report (the release's rounds changed 1,072 and 214). The four-state reset simulation leaves `scan_out` unknown in `func` mode and does not check it. No result of the picture carries the label 11, which comes only with an error flag. In the grade two of 30 mutants survive. Mutant 11 is proved to change no issued read, and the step from no issue to no result was read from the RTL, not proved. For mutant 25 two of three steps are proved on release 1.1's RTL, and the third as far as stage I on the fixed grade's RTL (above). The grade's second ECO round buffers weak gates that the first round's `repair_timing` could not fix, and its own `repair_timing` buffering stopped with RSZ-0074, so that round repairs setup by sizing alone.
 
@@ -43,32 +44,32 @@ In `doc/images/routed_150_spare.png` (`make grade-spare-picture-gds`) each spare
 ## Release 1.3: spare cells and the reload fix
 Before tapeout every layout that the top may take gets spare cells, so that a later fix of a few gates changes only metal and via masks. The four fixed layouts of release 1.2 each get one cluster of 21 spare cells for every 200 x 200 um tile of the core of which at least a third is standard-cell rows: 71 clusters and 1,491 cells (`eco/spare.tcl`, `doc/integration.rst`, Spare layouts). The spare layouts are `occ_spare`, `occ_eco_spare`, `occ_150_spare` and `occ_150_eco_spare`, each with its own sign-off configuration in `signoff/` and build folder under `build/`. The spares are placed on sites near their tile's centre with few wires over them, and never under a clock net or a net of a path within 0.2 ns of setup or 0.08 ns of hold. No start cell moves, and the 663 to 719 nets whose wires cover a spare are routed again with every other wire held (`runs/2026-12-25-spare-round.rst`). The metal-only procedure (`eco/metal.tcl`) takes a change file of gates by function and connects the nearest free spares. It ran once end to end as a dry run on `occ_150_eco_spare` (`occ_150_eco_metal`, `runs/2026-12-25-metal-dry-run.rst`).
 
-The reload fix makes the loader's reload at a frame start wait for more than 16 idle cycles in a row, so that a frame that the raster enters without a pause is not reloaded between its first two sub-blocks (`doc/plan.rst`, Reload at a frame start). It goes into the spare layouts as a metal-only change: in each loader a five-bit count in 19 spare cells, whose output takes the loader's idle loads (`doc/integration.rst`, Reload layouts). The round takes the nearest free spares within 400 um, routes the changed nets with every other wire held, and a second session routes again both nets of every marker that the first left.
+The reload fix makes the loader's reload at a frame start wait for more than 16 idle cycles in a row, so that a frame that the raster enters without a pause is not reloaded between its first two sub-blocks (`doc/plan.rst`, Reload at a frame start). It goes into the spare layouts as a metal-only change: in each loader a five-bit count in 24 spare cells, whose output takes the loader's idle loads (`doc/integration.rst`, Reload layouts). The round takes the nearest free spares within 400 um and routes the changed nets and the held wires over the spares it takes, with every other wire held. A second session routes the nets of the spare diodes that the antenna check asks for.
 
-Figures of `occ_reload` and `occ_eco_reload`, from the stage-by-stage build of 2026-12-26 (stages at the commits of the record) and `make signoff-reload-part SIGNOFF_ARGS=--record` at commit fcde9c6 (`runs/2026-12-26-reload-fix.rst`). Neither layout is signed off:
+Figures of `occ_reload` and `occ_eco_reload`, from the rounds of 2026-12-26 (first sessions at 56e4ea1, second sessions and final stages at ecaca06) and `make signoff-reload-part SIGNOFF_ARGS=--record` at commit ecaca06 (`runs/2026-12-26-reload-layouts.rst`):
 
 | Target | Limit | `occ_reload` (133 MHz base) | `occ_eco_reload` (133 MHz ECO) | Source |
 |---|---|---|---|---|
-| Sign-off | SIGNOFF PASS | FAIL: 28 checks pass, `equiv` and `rtl` fail | FAIL: 28 checks pass, `equiv` and `rtl` fail | sign-off |
-| Equivalence with the reload RTL and its synthesized netlist | proved | outputs, clocks, resets and macro inputs proved; 447 of 7,436 registers' next states not, since the 15 counter flops have no partner | as the base | sign-off equiv, rtl |
+| Sign-off | SIGNOFF PASS | pass, 30 checks | pass, 30 checks | sign-off |
+| Equivalence with the reload RTL and its synthesized netlist | proved | 7,446 of 7,446 registers' next states, clocks and resets against the netlist, 7,377 against the RTL | as the base | sign-off equiv, rtl |
 | Reload rule (`frames_no_pause` in `late_row_no_pause`) | every run | passes in the bench and in gate simulation on the final netlist from four start states | as the base | sign-off bench, gatesim |
 | Base layers, placement, ports, pins, pin order, outline | unchanged against the spare layout | pass, 0 changes each | pass, 0 changes each | sign-off frozen |
 | Cells added, moved, resized or removed | 0 | 0 | 0 | sign-off goals |
-| Change | the patch's counter in each loader | 57 spares up to 292 um from their pins, 2 spare diodes | 57 spares, 1 spare diode | `eco/reload.change`, `reports/metal.metal.txt` |
-| Nets routed, kept wires | changed and marker nets only, kept unchanged | 131 + 4 routed, 0 kept nets changed, 0 markers left | 131 + 6 routed, 0 kept nets changed, 0 markers left | `make reload-check-wires`, round reports |
-| Fill | unchanged | 0 of 161,921 fill cells changed | 0 of 161,921 fill cells changed | `scripts/fill_changes.py` |
-| clk_core setup, slow / typ / fast | 0 | +0.255 / +2.027 / +2.520 ns | +0.076 / +1.325 / +2.030 ns | sign-off slack |
+| Change | the patch's counter in each loader | 72 spares up to 307 um from their pins, 1 spare diode | 72 spares up to 300 um, 1 spare diode | `eco/reload.change`, `reports/metal.metal.txt` |
+| Nets routed, kept wires | changed nets and wires over taken spares, kept unchanged | 226 + 3 routed (79 over taken spares), 0 kept nets changed, 0 markers left | 232 + 2 routed (85 over taken spares), 0 kept nets changed, 0 markers left | `make reload-check-wires`, round reports |
+| clk_core setup, slow / typ / fast | 0 | +0.264 / +2.027 / +2.520 ns | +0.069 / +1.321 / +2.029 ns | sign-off slack |
 | Hold, every corner and mode | 0 | +0.015 ns (fast) | +0.015 ns (fast) | sign-off slack |
 | Slew, capacitance, fanout, clock-pin slew | Liberty limits, 150 ps | met (clock pins 142 ps) | met (clock pins 142 ps) | sign-off electrical and clocks |
-| Utilization, outline, pins | 46% within 2 points, as the start | 46.39% in the own check (46.60% in sign-off's count), floorplan check 9 of 9 | 46.60% in sign-off's count, pin map, port slack and port budgets pass | `scripts/check_floorplan.tcl`, `scripts/check_eco_pins.tcl` |
+| Utilization, outline, pins | 46% within 2 points, as the start | 46.39% in the own check (46.60% in sign-off's count), floorplan check passes | 46.37% (46.60% in sign-off's count), pin map, port slack and port budgets pass | `scripts/check_floorplan.tcl`, `scripts/check_eco_pins.tcl` |
 | Routing, antenna, DRC, LVS | 0, clean | pass | pass | sign-off |
-| Antenna, stricter deck | ratio 220 | 0 markers | 32 markers (8 for each of `Ant.b` on Metal4, Metal5, TopMetal1 and TopMetal2), 0 above a ratio of 220 | `scripts/check_antenna_strict.sh` |
-| Clock trunk `clk_core_regs` | as the start | 209.37 fF against 209.36 fF (coupling 82.02 fF) | 209.71 fF against 209.67 fF | `scripts/spef_coupling.py` in the own checks |
-| Static IR drop, power | 3% per rail | 0.313% (3.76 mV), 60.57 mW | 0.313% (3.76 mV), 60.56 mW | sign-off ir and power |
+| Antenna, stricter deck | ratio 220 | 24 markers (6 for each of `Ant.b` on Metal4, Metal5, TopMetal1 and TopMetal2), 0 above a ratio of 220 | 8 markers, 0 above a ratio of 220 | `scripts/check_antenna_strict.sh` |
+| Clock trunk `clk_core_regs` | as the start | 209.54 fF against 209.36 fF (coupling 82.30 against 82.03 fF) | 209.92 fF against 209.67 fF | `scripts/spef_coupling.py` in the own checks |
+| Static IR drop, power | 3% per rail | 0.313% (3.76 mV), 60.58 mW | 0.313% (3.76 mV), 60.57 mW | sign-off ir and power |
 | Scan shift, four-state reset simulation | pass, free spare flops held at 0 | pass (9 chains, 7,439 scan flops on them, 56 free spare flops at 0) | pass (9 chains, 7,439 scan flops on them, 56 free spare flops at 0) | `scripts/scan_shift.sh`, `scripts/xcheck.sh` |
 | Mutants, coverage | 85% and 70%, 90% | 100% (30 of 30), 100% lines, 99.6% branches | as the base | sign-off mutants, coverage |
-| Own checks, views, pictures | pass | pass: kept wires, timing before and after, change-file cases, fill, clock targets, floorplan, scan shift, four-state run, stricter deck; views 1,116 arcs within 10 ps; layout picture; five frames on the final netlist as the model | pass: the same with the pin map, port slack and port budgets | `make reload-signoff`, `make reload-eco-signoff` |
+| Own checks, views, pictures | pass | OWN133 | OWNECO133 | `make reload-signoff`, `make reload-eco-signoff` |
 
+GRADE_TABLE
 
 Figures of `occ_150_spare`, from the stage-by-stage build and sign-off with the spare stages and configuration of 6c7fbc0 (`runs/2026-12-25-spare-round.rst`). These layouts carry the reload fault, and the grade's part of the clean run of 51c92a0 was not run:
 
