@@ -283,7 +283,7 @@ Outputs are open and every spare is ``dont_touch``. The spare flop sits in reset
 Reload layouts (release 1.3)
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-The reload layouts carry the loader fix for a reload between two sub-blocks of continuous traffic (``eco/reload.patch``, ``eco/reload_150.patch``) as a metal-only change of the spare layouts. Cells, places, fill, ports, pins, outline, budgets and SDC are those of the spare layout, so the top takes a reload layout in the place of its spare layout with no change of its own, and the base layers of the mask set stay as they were.
+The reload layouts carry the loader fix for a reload between two sub-blocks of continuous traffic (``eco/reload.patch``, ``eco/reload_150.patch``) as a metal-only change of the spare layouts. Cells, places, fill, ports, pins, outline, budgets and SDC are those of the spare layout, so the top takes a reload layout in the place of its spare layout with no change of its own, and the base layers of the mask set stay as they were. The grade's reload layouts are not signed off yet, since one SRAM data input's slew is over its limit by about 1 ps (README, Status).
 
 ======================= ======================= =================================== ========================== ==================================
 Reload layout           Starts from             Netlist, GDS, database              Views (``make ...``)       SDC

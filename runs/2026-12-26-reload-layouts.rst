@@ -38,7 +38,7 @@ Two changes of the procedure come with the new change files.
 
   That run was stopped. The second session's edits (``eco/metal_markers.tcl``) now turn the repair off, and the build stops on any cell that the session adds, resizes, moves or removes. Without those cells the spare diodes' nets met the antenna rule after the second session's route in all four layouts.
 
-The four rounds at 4 threads each, side by side (``make -j2 reload-gds reload-eco-gds`` and the same with ``GRADE=150``, first sessions at 56e4ea1, second sessions and final stages at ecaca06):
+The four rounds at 4 threads each, two or four side by side (``make -j2 reload-gds reload-eco-gds`` and the same with ``GRADE=150``). The 133 MHz first sessions ran at 56e4ea1 and their second sessions and final stages at ecaca06. The grade's rounds ran whole at 5fe63e3 (Grade, below):
 
 =============================== ============== ============== ============== ==============
 Round                           ``occ_reload`` ``occ_eco_``   ``occ_150_``   ``occ_150_``
@@ -46,16 +46,16 @@ Round                           ``occ_reload`` ``occ_eco_``   ``occ_150_``   ``o
 =============================== ============== ============== ============== ==============
 spares taken                    72 + 1 diode   72 + 1 diode   72 + 3 diodes  72 + 2 diodes
 largest distance (um)           306.7          300.2          371.9          371.9
-nets routed, first session      226            232            225            223
+nets routed, first session      226            232            226            224
 of them over a taken spare      79             85             85             83
 markers after it                0              0              0              0
-nets routed, second session     3              2              8              5
+nets routed, second session     3              2              8              6
 markers, antenna violations     0, 0           0, 0           0, 0           0, 0
 cells changed, second session   0              0              0              0
 kept nets changed, both         0, 0           0, 0           0, 0           0, 0
-clk_core setup, final (ns)      +0.264         +0.070         +0.030         +0.036
-hold, final (ns)                +0.015         +0.015         +0.036         +0.037
-first session (s)               613            598            611            573
+clk_core setup, final (ns)      +0.264         +0.070         +0.030         +0.040
+hold, final (ns)                +0.015         +0.015         +0.036         +0.038
+first session (s)               613            598            about 700      about 700
 =============================== ============== ============== ============== ==============
 
 The final figures are the flow's own (``logs/final.log``), before sign-off. In both grades the antenna check named ``u_loader_next/return_row[2]``, a net that the change does not touch but that the first session routed again over a taken spare. It took a diode 88.3 um away.
@@ -63,7 +63,46 @@ The final figures are the flow's own (``logs/final.log``), before sign-off. In b
 Sign-off
 --------
 
-SIGNOFF_RESULTS
+``make signoff-reload-part SIGNOFF_ARGS=--record`` at ecaca06 signed off the 133 MHz reload layouts::
+
+    SIGNOFF PASS occ_reload: 30 passed; not applicable: rebuilt, levels, faults, record
+    SIGNOFF PASS occ_eco_reload: 30 passed; not applicable: rebuilt, levels, faults, record
+
+``equiv`` proved the next states, clocks and resets of 7,446 of 7,446 registers against the reload netlist and ``rtl`` 7,377 of 7,377 against the reload RTL, with the 15 counter flops paired. Before, 447 registers stayed unproved. The other figures of the two layouts are in the README and ``runs/signoff.csv``. The own checks passed on both: kept wires of both sessions (0 changed), the change-file cases, fill, clock targets, the floorplan check or the ECO revision's pin map with port slack and budgets, scan shift through 9 chains (7,439 scan flops, all on chains), the four-state reset run with 56 free spare flops at 0, and ``clk_core_regs`` at 209.539 fF against 209.356 fF in the spare base (coupling 82.298 against 82.026 fF) and 209.922 against 209.674 fF in the ECO revision. The stricter antenna deck gave 24 markers in the base and 8 in the ECO revision, none above a ratio of 220. The views passed at each corner (1,116 arcs within 10 ps).
+
+Grade
+-----
+
+The grade's first sign-off, of layouts whose second sessions ran at ecaca06, stopped with the SRAM's slew limit in both revisions::
+
+    FAIL  electrical   17 of 19 items passed, 667 s
+            fail slew/func/slow_1p08V_125C: 1 pins over; worst u_fbuf_cur_0/u_sram/A_DIN[26] 0.6012 ns (at most 0.5952)
+
+That pin had 0.5946 ns in the grade's fixed and spare layouts (``runs/2026-12-25-late-word-eco.rst``). Its net ``net9768`` was not routed again, but its capacitance rose from 210.3 to 213.0 fF (slow SPEF), 2.6 fF of it coupling to ``u_loader_prev/stage_rows[6]``. That net is the Q net of the flop after which the change put ``reload_cur_count3`` on its scan chain, so the round routed it again, and it now runs beside ``net9768``'s branch near (560, 1320) um. The run was stopped. A first remedy picked chain places by distance plus the spread of their Q nets: it moved other chain places, and the grade's counter path ``reload_prev_count0`` to ``reload_prev_count2_d`` then had -0.109 ns before routing (reverted). The grade's rounds now leave that one flop out of the chain places (``METAL_CHAIN_AVOID`` in ``eco/reload.mk``), and ``reload_cur_count3`` follows ``u_loader_prev/stage_rows[4]`` (47.8 um). Every other pick of the grade's rounds is as before.
+
+``make GRADE=150 signoff-reload-part SIGNOFF_ARGS=--record`` at 5fe63e3 then gave::
+
+    FAIL  electrical   17 of 19 items passed, 184 s
+            fail slew/func/slow_1p08V_125C: 1 pins over; worst u_fbuf_cur_0/u_sram/A_DIN[26] 0.5962 ns (at most 0.5952)
+    SIGNOFF FAIL occ_150_reload (not signed off): 29 passed; failed: electrical; not applicable: rebuilt, levels, faults, record
+    SIGNOFF FAIL occ_150_eco_reload (not signed off): 29 passed; failed: electrical; not applicable: rebuilt, levels, faults, record
+
+with 0.5961 ns in the ECO revision. The coupling to ``u_loader_prev/stage_rows[6]`` is gone, and ``net9768`` now has 210.9 fF against 210.3 fF in the spare layout, the whole difference in its ground capacitance, with no neighbour's coupling changed by more than 0.1 fF. The driver's input net ``write_data[26]`` is unchanged (203.5 fF). The 0.6 fF was not traced further. Every other check passed in both revisions, ``equiv`` with 7,528 of 7,528 registers and ``rtl`` with 7,468 of 7,468, and the mutants as on the fixed grade (28 of 30, survivors 11 and 25).
+
+The grade's layouts start with 0.6 ps of slew to spare at that pin, so a metal change anywhere along ``net9768`` can break it. A metal-only remedy is to move the load of the net's 500 um branch, the buffer ``wire12528``, to the output of its buffer ``load_slew12529``. The change reader accepts moves onto new nets only. An all-layer remedy is to size ``gain9778`` (``sg13g2_buf_4``) up in the grade's fixed layout. Neither is made, and the grade's reload layouts are not signed off.
+
+The grade's own checks passed as far as they ran at this record's commit: kept wires of both sessions (0 changed), fill, clock targets, the floorplan check or the ECO revision's pin map with port slack and budgets, scan shift through 9 chains and the four-state reset run with 56 free spare flops at 0. The stricter antenna deck, the views and the pictures had not finished.
+
+Rebuild
+-------
+
+The grade's option changes nothing in the 133 MHz rounds, and the procedure changed after their sign-off. ``make reload-final RELOAD_BUILD_DIR=build/occ_reload_rebuild`` at 5fe63e3 rebuilt the 133 MHz base from its spare layout in a folder of its own: its final DEF, netlist and SPEF are equal byte for byte to those signed off.
+
+
+CI
+--
+
+``.ci/run`` in a clean worktree of ecaca06 with an empty HOME, beside the 133 MHz sign-offs, failed: 26 passed, and ``fix_rtl`` and ``fix_150_function`` failed with ``stage grade_rtl: FAILED, build/occ_150/rtl/occ.sv was not written``. The grade's lane and the fixed parts' lane both made the grade's patched RTL at the same time, and one copy removed the other's folder. CI now makes it once before the lanes start (``scripts/ci.sh``). At 5fe63e3, beside the grade's rounds and sign-offs, it passed: 28 passed, 0 failed, in 1,150 s.
 
 Not checked
 -----------

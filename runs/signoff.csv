@@ -81,6 +81,23 @@ occ_150_eco_metal,setup_slack_ns,0.032967
 occ_150_eco_metal,synth_cells,38911
 occ_150_eco_metal,timed_endpoints,34919
 occ_150_eco_metal,wire_length_um,5.39528e+06
+occ_150_eco_reload,bench_latency_cycles,16
+occ_150_eco_reload,bench_subblock_cycles,8
+occ_150_eco_reload,cell_area_um2,1.02024e+06
+occ_150_eco_reload,core_area_um2,3.58207e+06
+occ_150_eco_reload,die_area_um2,3.66624e+06
+occ_150_eco_reload,eco_cells,0
+occ_150_eco_reload,excepted_endpoints,3461
+occ_150_eco_reload,exceptions,7
+occ_150_eco_reload,frames_per_second,144.69
+occ_150_eco_reload,hold_slack_ns,0.037769
+occ_150_eco_reload,max_delays_ns,46
+occ_150_eco_reload,period_ns,6.666
+occ_150_eco_reload,power_mw,69.3211
+occ_150_eco_reload,setup_slack_ns,0.04025
+occ_150_eco_reload,synth_cells,38949
+occ_150_eco_reload,timed_endpoints,35003
+occ_150_eco_reload,wire_length_um,5.42065e+06
 occ_150_eco_spare,bench_latency_cycles,16
 occ_150_eco_spare,bench_subblock_cycles,8
 occ_150_eco_spare,cell_area_um2,1.02024e+06
@@ -115,6 +132,23 @@ occ_150_fix,setup_slack_ns,0.025867
 occ_150_fix,synth_cells,38911
 occ_150_fix,timed_endpoints,34913
 occ_150_fix,wire_length_um,5.38836e+06
+occ_150_reload,bench_latency_cycles,16
+occ_150_reload,bench_subblock_cycles,8
+occ_150_reload,cell_area_um2,1.02024e+06
+occ_150_reload,core_area_um2,3.58207e+06
+occ_150_reload,die_area_um2,3.66624e+06
+occ_150_reload,eco_cells,0
+occ_150_reload,excepted_endpoints,3461
+occ_150_reload,exceptions,7
+occ_150_reload,frames_per_second,144.69
+occ_150_reload,hold_slack_ns,0.036154
+occ_150_reload,max_delays_ns,46
+occ_150_reload,period_ns,6.666
+occ_150_reload,power_mw,69.336
+occ_150_reload,setup_slack_ns,0.029686
+occ_150_reload,synth_cells,38949
+occ_150_reload,timed_endpoints,35003
+occ_150_reload,wire_length_um,5.42942e+06
 occ_150_spare,bench_latency_cycles,16
 occ_150_spare,bench_subblock_cycles,8
 occ_150_spare,cell_area_um2,1.02024e+06

@@ -5,9 +5,9 @@ The occlusion classifier labels every 4x4 sub-block of an interpolated 1080p pic
 ## Status
 The newest layouts of both grades are the reload layouts `occ_reload`, `occ_eco_reload`, `occ_150_reload` and `occ_150_eco_reload`: the spare layouts with the loader fix for a reload between two sub-blocks of continuous traffic, made as a metal-only change of 72 spare cells and one to three spare diodes each (`runs/2026-12-26-reload-layouts.rst`). The reload RTL's count now resets to 0, as the spare flops do, so every counter flop pairs with a register of the RTL.
 
-The 133 MHz reload layouts are signed off: `make signoff-reload-part SIGNOFF_ARGS=--record` at commit ecaca06 gives SIGNOFF PASS for `occ_reload` and `occ_eco_reload` (30 checks each, `equiv` and `rtl` with every register proved), and their own checks, views and pictures pass. GRADE_STATUS
+The 133 MHz reload layouts are signed off: `make signoff-reload-part SIGNOFF_ARGS=--record` at commit ecaca06 gives SIGNOFF PASS for `occ_reload` and `occ_eco_reload` (30 checks each, `equiv` and `rtl` with every register proved), and their own checks, views and pictures pass. The grade's reload layouts `occ_150_reload` and `occ_150_eco_reload` are built and not signed off: `make GRADE=150 signoff-reload-part SIGNOFF_ARGS=--record` at commit 5fe63e3 gives SIGNOFF FAIL for both on `electrical` alone, since the slew at the SRAM data input `u_fbuf_cur_0/u_sram/A_DIN[26]` is 0.5962 ns (0.5961 ns in the ECO revision) against the SRAM's limit of 0.5952 ns. The grade's fixed and spare layouts have 0.5946 ns there, and the change, which does not touch that net, added 0.6 fF to its 211 fF (`runs/2026-12-26-reload-layouts.rst`, Grade). Until this is closed, the grade's signed-off layouts are its spare layouts and release 1.2's fixed layouts, which carry the reload fault (`doc/verification.rst`, Known misses).
 
-All four were built on this machine from the spare layouts of its stage-by-stage build of 2026-12-26 (`runs/2026-12-26-reload-fix.rst`, Build), whose start and fixed netlists match release 1.2's checksums. The rounds' first sessions ran at 56e4ea1 and their second sessions and final stages at ecaca06 for the 133 MHz part and GRADE_COMMIT for the grade. The grade's spare tables below come from the stage-by-stage build of 6c7fbc0 on the previous machine.
+All four were built on this machine from the spare layouts of its stage-by-stage build of 2026-12-26 (`runs/2026-12-26-reload-fix.rst`, Build), whose start and fixed netlists match release 1.2's checksums. The rounds' first sessions ran at 56e4ea1 and their second sessions and final stages at ecaca06 for the 133 MHz part and 5fe63e3 for the grade. The grade's spare tables below come from the stage-by-stage build of 6c7fbc0 on the previous machine.
 
 Release 1.3 is not named yet. It is to be the four reload layouts, signed off by the two parts of `make signoff` (`make signoff-reload-part` and `make grade-signoff-reload-part`), each from a clean clone of one commit. That clean run has not been made.
 
@@ -24,7 +24,8 @@ Closed toward 1.3:
 - The interface gives the outcomes of a request with the first configuration word, of a request without a position for the spacing rule and of a missing word, and the test-mode transfers (`doc/interface.rst`).
 
 Open now:
-GRADE_OPEN- The clean run of both parts of `make signoff` for the reload layouts, which names release 1.3, and its measured time.
+- The grade's reload layouts: `electrical` fails on the slew at `u_fbuf_cur_0/u_sram/A_DIN[26]` by about 1 ps in both revisions. Its net `net9768` (the `sg13g2_buf_4` `gain9778`, the SRAMs of `u_fbuf_cur_0` and `u_fbuf_cur_1`, the buffer `load_slew12529` and a 500 um branch to the buffer `wire12528`) had 0.6 ps to spare before any metal change. A metal-only remedy is to move the branch's load behind `load_slew12529`, which needs a move onto an existing net that the change reader does not accept yet. An all-layer one is to size `gain9778` up in the grade's fixed layout. Neither is made.
+- The clean run of both parts of `make signoff` for the reload layouts, which names release 1.3, and its measured time.
 - The dry run's targets (`eco/metal.mk`) keep the round's own antenna rounds and do not stop on router markers that the round leaves. They were not run again with the reload rounds' changes to the procedure.
 - In the reload rounds the counter flops copy registers up to 351 um from their loader, since the reset nets inside the loaders are full, and spares up to 372 um from the centre of their pins are taken. The hand-made mutants of the counter that survive (reset value 16 or 15, a count of 8 in one projection loader alone) cannot be told apart by any request pattern inside the bounds (`doc/verification.rst`, Reload parts).
 - The grade's base has 0.6 ps of slew to spare at `u_fbuf_cur_0/u_sram/A_DIN[26]` (0.5946 against 0.5952 ns) since release 1.2. A chain net that the first grade reload rounds routed beside it took that pin to 0.6012 ns, and the grade's rounds now pick chain places by the spread of their nets (`eco/reload.mk`). Any later metal change near that pin meets the same margin.
@@ -67,9 +68,24 @@ Figures of `occ_reload` and `occ_eco_reload`, from the rounds of 2026-12-26 (fir
 | Static IR drop, power | 3% per rail | 0.313% (3.76 mV), 60.58 mW | 0.313% (3.76 mV), 60.57 mW | sign-off ir and power |
 | Scan shift, four-state reset simulation | pass, free spare flops held at 0 | pass (9 chains, 7,439 scan flops on them, 56 free spare flops at 0) | pass (9 chains, 7,439 scan flops on them, 56 free spare flops at 0) | `scripts/scan_shift.sh`, `scripts/xcheck.sh` |
 | Mutants, coverage | 85% and 70%, 90% | 100% (30 of 30), 100% lines, 99.6% branches | as the base | sign-off mutants, coverage |
-| Own checks, views, pictures | pass | OWN133 | OWNECO133 | `make reload-signoff`, `make reload-eco-signoff` |
+| Own checks, views, pictures | pass | pass: kept wires, timing before and after, change-file cases, fill, clock targets, floorplan, scan shift, four-state run, stricter deck; views 1,116 arcs within 10 ps; layout picture with 73 spares marked; five frames on the final netlist as the model | pass: the same with the pin map, port slack and port budgets | `make reload-signoff`, `make reload-eco-signoff` |
 
-GRADE_TABLE
+Figures of `occ_150_reload` and `occ_150_eco_reload`, from their rounds and `make GRADE=150 signoff-reload-part SIGNOFF_ARGS=--record` at commit 5fe63e3 (`runs/2026-12-26-reload-layouts.rst`). Neither layout is signed off:
+
+| Target | Limit | `occ_150_reload` (150 MHz base) | `occ_150_eco_reload` (150 MHz ECO) | Source |
+|---|---|---|---|---|
+| Sign-off | SIGNOFF PASS | FAIL: 29 checks pass, `electrical` fails | FAIL: 29 checks pass, `electrical` fails | sign-off |
+| Slew at SRAM inputs, slow corner | 0.5952 ns | 0.5962 ns at `u_fbuf_cur_0/u_sram/A_DIN[26]` in `func` and `shift` (0.5946 in the spare layout) | 0.5961 ns at the same pin | sign-off electrical |
+| Equivalence with the reload RTL and its synthesized netlist | proved | 7,528 of 7,528 registers against the netlist, 7,468 of 7,468 against the RTL | as the base | sign-off equiv, rtl |
+| Base layers, placement, ports, pins, pin order, outline; cells changed | unchanged; 0 | pass, 0 changes each; 0 | pass, 0 changes each; 0 | sign-off frozen and goals |
+| Change | the patch's counter in each loader | 72 spares up to 372 um from their pins, 3 spare diodes | 72 spares, 2 spare diodes | `eco/reload_150.change`, `reports/metal.metal.txt` |
+| Nets routed, kept wires | changed nets and wires over taken spares, kept unchanged | 226 + 8 routed (85 over taken spares), 0 kept nets changed, 0 markers left | 224 + 6 routed (83 over taken spares), 0 kept nets changed, 0 markers left | round reports |
+| clk_core setup, slow / typ / fast | 0 | +0.030 / +1.473 / +2.180 ns | +0.040 / +1.470 / +1.972 ns | sign-off slack |
+| Hold, every corner and mode | 0 | +0.036 ns | +0.038 ns | sign-off slack |
+| Routing, antenna, DRC, LVS, IR, power | clean, 3% | pass, 0.307% (3.69 mV), 69.34 mW | pass, 0.307%, 69.32 mW | sign-off |
+| Mutants, coverage | 85% and 70%, 90% | 93% (28 of 30, survivors 11 and 25 as on the fixed grade), 100% lines, 99.6% branches | as the base | sign-off mutants, coverage |
+| Own checks, views, pictures | pass | kept wires (0 changed), timing before and after, fill, clock targets, floorplan check, scan shift (9 chains), four-state run (56 free spare flops at 0) pass; stricter deck, views and pictures not finished at this commit | the same with the pin map, port slack and port budgets; stricter deck, views and pictures not finished at this commit | `make grade-reload-signoff`, `make grade-reload-eco-signoff` |
+
 
 Figures of `occ_150_spare`, from the stage-by-stage build and sign-off with the spare stages and configuration of 6c7fbc0 (`runs/2026-12-25-spare-round.rst`). These layouts carry the reload fault, and the grade's part of the clean run of 51c92a0 was not run:
 
@@ -143,7 +159,7 @@ The 150 MHz grade's RTL freeze is declared at commit 8ea9693, the last change of
 - CI for the spare work: two steps join the release's lane, the census cases (`tests/cases/spare_census.sh`) and the change-file parser cases (`make metal-change-cases`), which need no database. `.ci/run` passed in a clean worktree of commit 6c7fbc0, with the picture step that the next commit adds to `eco/metal.mk`, with an empty HOME: 21 passed, 0 failed, in 832 s beside two sign-offs. The commits after it change records, documents and that make step, and CI was not run on them here.
 - The coupling report's cases (`tests/cases/spef_coupling.sh`, one truncated SPEF that must fail and one good pair) join the same lane. `.ci/run` passed in a clean worktree of commit 6db09c2 with an empty HOME and nothing else running: 22 passed, 0 failed, in 663 s. The commits after it change only records and the README.
 - The flow step reads the log of `make -k ci-flow` with `scripts/listed_misses.py`. A failed target counts as a listed miss only when it printed FAIL lines and `signoff/pending` lists the name before the colon of each, as `floorplan_` followed by the name with spaces as underscores (`floorplan_south-east_region`). A target that fails without a FAIL line, a FAIL line without a name and any other make error fail the step. The reader's cases (`tests/cases/listed_misses.sh`, step `listed_misses_cases`) need no database, and the old reading passed four of their six bad logs (`runs/2026-12-26-ci-listed-misses.rst`).
-- The reload work adds four steps: the change files' generator and its wrong-gate case (`reload_change_cases`), `frames_no_pause` on the fixed and reload RTL of both grades (`no_pause`), and the reload RTL and its function sign-off for both grades in the fixed parts' lane (`reload_rtl`, `reload_function`, `reload_150_function`). `.ci/run` passed in a clean worktree of commit fcde9c6 with an empty HOME, beside two sign-offs: 28 passed, 0 failed, in 1,053 s, and again on 1fec89f alone: 28 passed, 0 failed, in 876 s. The commits after 1fec89f change only records and the README.
+- The reload work adds four steps: the change files' generator and its wrong-gate case (`reload_change_cases`), `frames_no_pause` on the fixed and reload RTL of both grades (`no_pause`), and the reload RTL and its function sign-off for both grades in the fixed parts' lane (`reload_rtl`, `reload_function`, `reload_150_function`). `.ci/run` passed in a clean worktree of commit fcde9c6 with an empty HOME, beside two sign-offs: 28 passed, 0 failed, in 1,053 s, and again on 1fec89f alone: 28 passed, 0 failed, in 876 s. The commits after 1fec89f change only records and the README. At ecaca06 `.ci/run` failed with 26 passed and 2 failed (`fix_rtl`, `fix_150_function`): two lanes made the grade's patched RTL at once and one copy removed the other's. With that RTL made before the lanes start, `.ci/run` passed in a clean worktree of 5fe63e3 with an empty HOME, beside the grade's reload rounds and sign-offs: 28 passed, 0 failed, in 1,150 s. The commits after 5fe63e3 change only records, documents, the README and the layout picture.
 - The lanes of releases 1.0.1 to 1.2 are unchanged: the release's six steps, the grade's lane (RTL, proofs, function with mutants, flow through global placement with early sign-off), the port budgets, the `late_word` known miss of releases 1.0.1 and 1.1, and the fixed parts' lane (patched RTL, late word cases, function sign-off of `occ_fix` and `occ_150_fix`, `--early` sign-off on the start databases that CI places, and the proofs of mutant 25 of the fixed grade).
 
 ## Use
@@ -154,7 +170,7 @@ The test command is `make ci` (run by `.ci/run`). It needs the machine's `signof
 - `make views` and `make check-views` build and check one revision's hand-off views (`VIEWS_REVISION=base` or `eco`).
 - `make picture` plays five 1920x1080 frames from the generator's fixed seed through the testbench on the RTL (about 2.5 minutes), and `make picture-netlist NETLIST=FILE` on a netlist with the kit's cell and SRAM models (about 10 minutes). `PICTURE_FRAMES=1` gives one frame.
 - `make deep-paths` reports the stage budgets of the two deepest clk_core paths from a build's databases.
-- `make signoff` builds the start layouts of both grades, the four fixed layouts of release 1.2, the four spare layouts and the four reload layouts, and signs off the reload layouts: sign-off of each, its own checks (kept wires of both routing sessions, timing before and after the change in both modes, the clock trunk's coupling, fill equal to the start's, clock targets, floorplan or pin map and port slack and budgets, scan shift, four-state reset simulation, the stricter antenna deck), its views, its layout picture with the spares in use marked and the picture on its final netlist (`eco/reload.mk`). It runs the 133 MHz part (`make signoff-reload-part`) and then the grade's (`make grade-signoff-reload-part`), since each part runs its two sign-offs side by side and four sign-offs at once take more than the machine's 48 GB. Each part also runs alone, with its log in `build/signoff/logs/part_occ_reload.log` or `part_occ_150_reload.log`, and `SIGNOFF_ARGS=--record` renews the reload layouts' rows of `runs/signoff.csv`. The whole takes more than one session, so release 1.3 is to be signed off by its two parts, each from a clean checkout of the same commit. Today the 133 MHz part ends with SIGNOFF FAIL on `equiv` and `rtl`, and the grade's part stops in its reload rounds (Status).
+- `make signoff` builds the start layouts of both grades, the four fixed layouts of release 1.2, the four spare layouts and the four reload layouts, and signs off the reload layouts: sign-off of each, its own checks (kept wires of both routing sessions, timing before and after the change in both modes, the clock trunk's coupling, fill equal to the start's, clock targets, floorplan or pin map and port slack and budgets, scan shift, four-state reset simulation, the stricter antenna deck), its views, its layout picture with the spares in use marked and the picture on its final netlist (`eco/reload.mk`). It runs the 133 MHz part (`make signoff-reload-part`) and then the grade's (`make grade-signoff-reload-part`), since each part runs its two sign-offs side by side and four sign-offs at once take more than the machine's 48 GB. Each part also runs alone, with its log in `build/signoff/logs/part_occ_reload.log` or `part_occ_150_reload.log`, and `SIGNOFF_ARGS=--record` renews the reload layouts' rows of `runs/signoff.csv`. The whole takes more than one session, so release 1.3 is to be signed off by its two parts, each from a clean checkout of the same commit. At ecaca06 the 133 MHz part gives SIGNOFF PASS for both layouts, and at 5fe63e3 the grade's part gives SIGNOFF FAIL for both on `electrical` (Status).
 - `make reload-gds` and `make reload-eco-gds` build the reload layouts from the spare ones, `make reload-signoff` and `make reload-eco-signoff` sign one of them off with its own checks, views and pictures, and `make reload-no-pause`, `reload-sweep`, `reload-reach-runs`, `reload-picture` and `reload-function` run the reload RTL's cases. The `grade-` forms do the same for the 150 MHz grade. `make signoff-spare-part` and its grade form still sign off the spare layouts.
 - Earlier releases are rebuilt and signed off by their own targets: `make signoff-1.2` for release 1.2 and `make signoff-1.1` for releases 1.0.1 and 1.1 (`doc/release_history.md`).
 - `make signoff-1.2` signs off the four fixed layouts of release 1.2 as before: it builds the released start layouts of both grades, runs the late word rounds and signs off the fixed layouts with their own checks, views and pictures, and the fixed RTL's sweeps, runs at other REACH values and picture (`eco/fix.mk`). From a clean checkout it took 6 h 23 min (`runs/2026-12-25-clean-run-1.2.rst`).
