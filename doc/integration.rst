@@ -299,7 +299,7 @@ Each loader gets a five-bit count of idle cycles in 24 spare cells: five flops, 
 Metal-only fixes
 ~~~~~~~~~~~~~~~~
 
-A fix of a few gates on a spare layout is made by ``eco/metal.tcl`` from a change file, which names each gate by its function with its input and output nets, and each load that moves to a new net. For each gate the script takes the nearest free spare of that function, clears its ``dont_touch``, takes its inputs off the ties and connects it. It stops when a function has no free spare within its reach (200 um, or ``ECO_SPARE_REACH``; the reload rounds take 400 um). It adds, moves and resizes no cell, and fill stays as it is. A spare flop that copies or serves a register takes that register's clock net, on a leaf with fewer than 8 sinks, and its reset connection, and it joins a scan chain of its own clock. Hold is timed at the fast corner in ``func`` and ``shift`` before routing. Only the changed nets are routed, together with every net whose wire covers a taken spare on Metal1 or Metal2, a spare diode included. Every other wire is held. Held wires over a taken spare's pins left Metal2 shorts beside the new connections, and in an antenna round they stopped the router. An antenna violation is met by a change of layer or by a cluster's spare diode. In the reload rounds the diodes are taken after the round's route, and a second session from the round's database routes their nets with the nets of any marker that the round left, with no antenna repair of its own. A second detailed route in the round's session stopped the router (DRT-0053).
+A fix of a few gates on a spare layout is made by ``eco/metal.tcl`` from a change file, which names each gate by its function with its input and output nets, and each load that moves to a new net. For each gate the script takes the nearest free spare of that function, clears its ``dont_touch``, takes its inputs off the ties and connects it. It stops when a function has no free spare within its reach (200 um, or ``ECO_SPARE_REACH``; the reload rounds take 400 um). It adds, moves and resizes no cell, and fill stays as it is. A spare flop that copies or serves a register takes that register's clock net, on a leaf with fewer than 8 sinks, and its reset connection, and it joins a scan chain of its own clock after the nearest flop of that clock. That flop's Q net is routed again, so a flop whose Q net must keep its wire can be left out of the chain places (``METAL_CHAIN_AVOID``), as the grade's reload rounds do for one flop beside an SRAM data input with 0.6 ps of slew to spare. Hold is timed at the fast corner in ``func`` and ``shift`` before routing. Only the changed nets are routed, together with every net whose wire covers a taken spare on Metal1 or Metal2, a spare diode included. Every other wire is held. Held wires over a taken spare's pins left Metal2 shorts beside the new connections, and in an antenna round they stopped the router. An antenna violation is met by a change of layer or by a cluster's spare diode. In the reload rounds the diodes are taken after the round's route, and a second session from the round's database routes their nets with the nets of any marker that the round left, with no antenna repair of its own. A second detailed route in the round's session stopped the router (DRT-0053).
 
 After such a fix the block delivers a new GDS in which only the metal and via layers differ from the spare layout, with a new netlist, SPEF, Liberty views at the three corners and LEF from the same targets. The SDC stays the layout's own unless the fix adds a register that a constraint must name. Sign-off judges the result against the spare layout with ``base_layers`` kept (the same cells in the same places, fill too). A fix that needs more than the nearby spares, or a cell kind that no cluster holds, is an all-layer ECO, as the late word fix of release 1.2 was. The procedure was first run end to end on ``occ_150_eco_spare`` as a dry run that leaves the function as it is (``occ_150_eco_metal``, ``runs/2026-12-25-metal-dry-run.rst``), a layout that qualifies the procedure and is not for the top. The reload layouts are its first fix of the function (``runs/2026-12-26-reload-fix.rst``).
 

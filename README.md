@@ -7,7 +7,7 @@ The newest layouts of both grades are the reload layouts `occ_reload`, `occ_eco_
 
 The 133 MHz reload layouts are signed off: `make signoff-reload-part SIGNOFF_ARGS=--record` at commit ecaca06 gives SIGNOFF PASS for `occ_reload` and `occ_eco_reload` (30 checks each, `equiv` and `rtl` with every register proved), and their own checks, views and pictures pass. The grade's reload layouts `occ_150_reload` and `occ_150_eco_reload` are built and not signed off: `make GRADE=150 signoff-reload-part SIGNOFF_ARGS=--record` at commit 5fe63e3 gives SIGNOFF FAIL for both on `electrical` alone, since the slew at the SRAM data input `u_fbuf_cur_0/u_sram/A_DIN[26]` is 0.5962 ns (0.5961 ns in the ECO revision) against the SRAM's limit of 0.5952 ns. The grade's fixed and spare layouts have 0.5946 ns there, and the change, which does not touch that net, added 0.6 fF to its 211 fF (`runs/2026-12-26-reload-layouts.rst`, Grade). Until this is closed, the grade's signed-off layouts are its spare layouts and release 1.2's fixed layouts, which carry the reload fault (`doc/verification.rst`, Known misses).
 
-All four were built on this machine from the spare layouts of its stage-by-stage build of 2026-12-26 (`runs/2026-12-26-reload-fix.rst`, Build), whose start and fixed netlists match release 1.2's checksums. The rounds' first sessions ran at 56e4ea1 and their second sessions and final stages at ecaca06 for the 133 MHz part and 5fe63e3 for the grade. The grade's spare tables below come from the stage-by-stage build of 6c7fbc0 on the previous machine.
+All four were built on this machine from the spare layouts of its stage-by-stage build of 2026-12-26 (`runs/2026-12-26-reload-fix.rst`, Build), whose start and fixed netlists match release 1.2's checksums. The 133 MHz rounds' first sessions ran at 56e4ea1 and their second sessions and final stages at ecaca06, and the grade's rounds ran whole at 5fe63e3. Rebuilt at 5fe63e3 in a folder of its own, the 133 MHz base gave the same DEF, netlist and SPEF byte for byte. The grade's spare tables below come from the stage-by-stage build of 6c7fbc0 on the previous machine.
 
 Release 1.3 is not named yet. It is to be the four reload layouts, signed off by the two parts of `make signoff` (`make signoff-reload-part` and `make grade-signoff-reload-part`), each from a clean clone of one commit. That clean run has not been made.
 
@@ -28,7 +28,7 @@ Open now:
 - The clean run of both parts of `make signoff` for the reload layouts, which names release 1.3, and its measured time.
 - The dry run's targets (`eco/metal.mk`) keep the round's own antenna rounds and do not stop on router markers that the round leaves. They were not run again with the reload rounds' changes to the procedure.
 - In the reload rounds the counter flops copy registers up to 351 um from their loader, since the reset nets inside the loaders are full, and spares up to 372 um from the centre of their pins are taken. The hand-made mutants of the counter that survive (reset value 16 or 15, a count of 8 in one projection loader alone) cannot be told apart by any request pattern inside the bounds (`doc/verification.rst`, Reload parts).
-- The grade's base has 0.6 ps of slew to spare at `u_fbuf_cur_0/u_sram/A_DIN[26]` (0.5946 against 0.5952 ns) since release 1.2. A chain net that the first grade reload rounds routed beside it took that pin to 0.6012 ns, and the grade's rounds now pick chain places by the spread of their nets (`eco/reload.mk`). Any later metal change near that pin meets the same margin.
+- The grade's base has 0.6 ps of slew to spare at `u_fbuf_cur_0/u_sram/A_DIN[26]` (0.5946 against 0.5952 ns) since release 1.2. A chain net that the first grade reload rounds routed beside its net took that pin to 0.6012 ns, so the grade's rounds now leave that chain place out (`METAL_CHAIN_AVOID` in `eco/reload.mk`). Any later metal change near that net meets the same margin.
 - In the 133 MHz spare and reload layouts the worst hold is +0.015 ns (fast corner, `shift`), from +0.037 ns in the fixed layouts, because the capture clock of the `clk_core_regs` tree arrives 33 ps later. The trunk's wire did not change, but 19 nets routed again by the spare round now run on the tracks beside it at the default spacing, where its non-default rule asks for double spacing, and add 82 fF of coupling. The held route gives kept clock wires to the router without their rule. The trace is in `runs/2026-12-25-clean-run-1.3.rst`, and what a metal-only fix must watch meanwhile in `doc/integration.rst` (Clock wires). The held route is not changed in this release (review row SP6). The 150 MHz spare layouts show the same rise on their trunk (155 to 207 fF) while their worst hold rose, and neither that nor other paths through the launch and capture trees were traced. The reload rounds route 79 to 85 more nets again over the spares that they take, and the own checks compare the trunk `clk_core_regs` alone.
 - The census's largest distance from a cell to a free spare is 357 to 387 um, set by the port buffers in the south-east corner under the fabric band, where no spare may go.
 - The dry run `occ_150_eco_metal` is signed off stage by stage only, on the previous machine, and was not built here.
