@@ -91,7 +91,13 @@ with 0.5961 ns in the ECO revision. The coupling to ``u_loader_prev/stage_rows[6
 
 The grade's layouts start with 0.6 ps of slew to spare at that pin, so a metal change anywhere along ``net9768`` can break it. A metal-only remedy is to move the load of the net's 500 um branch, the buffer ``wire12528``, to the output of its buffer ``load_slew12529``. The change reader accepts moves onto new nets only. An all-layer remedy is to size ``gain9778`` (``sg13g2_buf_4``) up in the grade's fixed layout. Neither is made, and the grade's reload layouts are not signed off.
 
-The grade's own checks passed as far as they ran at this record's commit: kept wires of both sessions (0 changed), fill, clock targets, the floorplan check or the ECO revision's pin map with port slack and budgets, scan shift through 9 chains and the four-state reset run with 56 free spare flops at 0. The stricter antenna deck, the views and the pictures had not finished.
+The grade's own checks, views and pictures passed in both revisions: kept wires of both sessions (0 changed), fill, clock targets, the floorplan check or the ECO revision's pin map with port slack and budgets, scan shift through 9 chains, the four-state reset run with 56 free spare flops at 0, the stricter antenna deck (50 markers each, none above a ratio of 220, as in the spare layouts of 6c7fbc0), 1,116 view arcs within 10 ps at each corner, and five frames on each final netlist. The trunk ``clk_core_regs`` gained more than in the 133 MHz part::
+
+    net clk_core_regs, capacitance in fF with each file's C_UNIT
+    total                              206.643   217.382   +10.739
+    coupling                            88.912   105.457   +16.546
+
+and 204.174 to 215.981 fF in the ECO revision (coupling +17.304 fF). The grade's worst hold at the fast corner fell from +0.042 to +0.036 ns (base) and +0.038 ns (ECO) in both modes (``reports/metal_timing.txt``). Which of the nets routed again took the tracks beside the trunk was not traced.
 
 Rebuild
 -------

@@ -29,7 +29,7 @@ Open now:
 - The dry run's targets (`eco/metal.mk`) keep the round's own antenna rounds and do not stop on router markers that the round leaves. They were not run again with the reload rounds' changes to the procedure.
 - In the reload rounds the counter flops copy registers up to 351 um from their loader, since the reset nets inside the loaders are full, and spares up to 372 um from the centre of their pins are taken. The hand-made mutants of the counter that survive (reset value 16 or 15, a count of 8 in one projection loader alone) cannot be told apart by any request pattern inside the bounds (`doc/verification.rst`, Reload parts).
 - The grade's base has 0.6 ps of slew to spare at `u_fbuf_cur_0/u_sram/A_DIN[26]` (0.5946 against 0.5952 ns) since release 1.2. A chain net that the first grade reload rounds routed beside its net took that pin to 0.6012 ns, so the grade's rounds now leave that chain place out (`METAL_CHAIN_AVOID` in `eco/reload.mk`). Any later metal change near that net meets the same margin.
-- In the 133 MHz spare and reload layouts the worst hold is +0.015 ns (fast corner, `shift`), from +0.037 ns in the fixed layouts, because the capture clock of the `clk_core_regs` tree arrives 33 ps later. The trunk's wire did not change, but 19 nets routed again by the spare round now run on the tracks beside it at the default spacing, where its non-default rule asks for double spacing, and add 82 fF of coupling. The held route gives kept clock wires to the router without their rule. The trace is in `runs/2026-12-25-clean-run-1.3.rst`, and what a metal-only fix must watch meanwhile in `doc/integration.rst` (Clock wires). The held route is not changed in this release (review row SP6). The 150 MHz spare layouts show the same rise on their trunk (155 to 207 fF) while their worst hold rose, and neither that nor other paths through the launch and capture trees were traced. The reload rounds route 79 to 85 more nets again over the spares that they take, and the own checks compare the trunk `clk_core_regs` alone.
+- In the 133 MHz spare and reload layouts the worst hold is +0.015 ns (fast corner, `shift`), from +0.037 ns in the fixed layouts, because the capture clock of the `clk_core_regs` tree arrives 33 ps later. The trunk's wire did not change, but 19 nets routed again by the spare round now run on the tracks beside it at the default spacing, where its non-default rule asks for double spacing, and add 82 fF of coupling. The held route gives kept clock wires to the router without their rule. The trace is in `runs/2026-12-25-clean-run-1.3.rst`, and what a metal-only fix must watch meanwhile in `doc/integration.rst` (Clock wires). The held route is not changed in this release (review row SP6). The 150 MHz spare layouts show the same rise on their trunk (155 to 207 fF) while their worst hold rose, and neither that nor other paths through the launch and capture trees were traced. The reload rounds route 79 to 85 more nets again over the spares that they take. In the 133 MHz reload layouts the trunk's capacitance rose by 0.2 fF, but in the grade's by 10.7 and 11.8 fF (coupling +16.5 and +17.3 fF), and the grade's worst hold fell from +0.042 to +0.036 and +0.038 ns. Which rerouted nets took the tracks beside the trunk was not traced, and the own checks compare the trunk alone.
 - The census's largest distance from a cell to a free spare is 357 to 387 um, set by the port buffers in the south-east corner under the fabric band, where no spare may go.
 - The dry run `occ_150_eco_metal` is signed off stage by stage only, on the previous machine, and was not built here.
 - The dry run met no real antenna violation, does not change a net's layer, and made no attempt on a worst path.
@@ -39,6 +39,8 @@ Open now:
 ![Routed layout of the 133 MHz reload base](doc/images/routed_reload.png)
 
 The picture is the routed GDS of `occ_reload` with each spare that the change took marked in black (`make reload-picture-gds`): the three counts lie between the sequencer and the loaders in the upper middle of the core. The 150 MHz base with all its spares marked is `doc/images/routed_150_spare.png`.
+
+`doc/images/routed_150_reload.png` (`make grade-reload-picture-gds`) marks the 75 spares that the grade's base change took.
 
 In `doc/images/routed_150_spare.png` (`make grade-spare-picture-gds`) each spare cell of `occ_150_spare` is marked: one cluster near the centre of each tile, none under the SRAMs, in the fabric band on the east or in the decision fence in the south-east.
 
@@ -84,7 +86,8 @@ Figures of `occ_150_reload` and `occ_150_eco_reload`, from their rounds and `mak
 | Hold, every corner and mode | 0 | +0.036 ns | +0.038 ns | sign-off slack |
 | Routing, antenna, DRC, LVS, IR, power | clean, 3% | pass, 0.307% (3.69 mV), 69.34 mW | pass, 0.307%, 69.32 mW | sign-off |
 | Mutants, coverage | 85% and 70%, 90% | 93% (28 of 30, survivors 11 and 25 as on the fixed grade), 100% lines, 99.6% branches | as the base | sign-off mutants, coverage |
-| Own checks, views, pictures | pass | kept wires (0 changed), timing before and after, fill, clock targets, floorplan check, scan shift (9 chains), four-state run (56 free spare flops at 0) pass; stricter deck, views and pictures not finished at this commit | the same with the pin map, port slack and port budgets; stricter deck, views and pictures not finished at this commit | `make grade-reload-signoff`, `make grade-reload-eco-signoff` |
+| Clock trunk `clk_core_regs`, hold | as the start | 217.38 fF against 206.64 fF in the spare layout (coupling 105.46 against 88.91 fF); hold +0.042 to +0.036 ns | 215.98 against 204.17 fF; hold +0.042 to +0.038 ns | `scripts/spef_coupling.py`, `reports/metal_timing.txt` |
+| Own checks, views, pictures | pass | pass: kept wires (0 changed), timing before and after, fill, clock targets, floorplan check, scan shift (9 chains), four-state run (56 free spare flops at 0), stricter deck (50 markers, 0 above a ratio of 220); views 1,116 arcs within 10 ps; layout picture with 75 spares marked; five frames on the final netlist as the model | pass: the same with the pin map, port slack and port budgets (74 spares marked) | `make grade-reload-signoff`, `make grade-reload-eco-signoff` |
 
 
 Figures of `occ_150_spare`, from the stage-by-stage build and sign-off with the spare stages and configuration of 6c7fbc0 (`runs/2026-12-25-spare-round.rst`). These layouts carry the reload fault, and the grade's part of the clean run of 51c92a0 was not run:
