@@ -27,11 +27,11 @@ The setup figures are on ``reload_prev_count4`` (133 MHz) and ``reload_prev_coun
 The rounds
 ----------
 
-Two changes of the procedure come with the new change files.
+Three changes of the procedure come with the new change files.
 
 - Every signal or clock net whose held wire covers a taken spare on Metal1 or Metal2 is routed again with the changed nets, the clusters' tie nets among them (``eco/metal.tcl``, Taken spares). The first reload rounds left 8 and 12 markers after their first route, shorts between new nets and held wires over the spares' pins. With 79 to 85 such nets released the first route ended with no marker in all four rounds.
 - The round no longer routes a second time. With the same change files, the round's second detailed route, for the nets of the spare diodes that the antenna check asked for, stopped with ``[ERROR DRT-0053] updateGCWorker cannot find frNet in DRWorker`` in three of the four rounds, the 133 MHz base among them, on 2 to 8 nets. The round now takes the diodes after its route and writes their nets, their former tie nets and the signal nets over them to ``reports/metal.diode_nets.rpt``, and the second session (``metal_markers``), which already routed the nets of markers, routes them from a fresh database. The build stops unless that session leaves no marker and no antenna violation. A first version also ran the incremental global route after taking the diodes, which took the wires of those nets: ``eco: 2 nets have no wire`` (133 MHz) and 6 in the grade. It is not done now.
-- The second session inserted no diode of its own. The flow's antenna repair after the edits read the old wires of the spare diodes' nets, which do not reach the diodes yet, and added 2, 1, 3 and 2 diode cells (``ANTENNA_841`` and ``ANTENNA_842`` in the 133 MHz base). Sign-off of the 133 MHz layouts at 18ca554 found them, since they moved fill::
+- The second session adds no diode cell of its own. At first the flow's antenna repair after the edits read the old wires of the spare diodes' nets, which do not reach the diodes yet, and added 2, 1, 3 and 2 diode cells (``ANTENNA_841`` and ``ANTENNA_842`` in the 133 MHz base). Sign-off of the 133 MHz layouts at 18ca554 found them, since they moved fill::
 
       FAIL  frozen       5 of 6 items passed, 236 s
               fail base_layers: 15 changes: FILLER_352_1868 (sg13g2_fill_4 gone from 906.72 1341.9 R0), ...
@@ -78,7 +78,7 @@ The grade's first sign-off, of layouts whose second sessions ran at ecaca06, sto
     FAIL  electrical   17 of 19 items passed, 667 s
             fail slew/func/slow_1p08V_125C: 1 pins over; worst u_fbuf_cur_0/u_sram/A_DIN[26] 0.6012 ns (at most 0.5952)
 
-That pin had 0.5946 ns in the grade's fixed and spare layouts (``runs/2026-12-25-late-word-eco.rst``). Its net ``net9768`` was not routed again, but its capacitance rose from 210.3 to 213.0 fF (slow SPEF), 2.6 fF of it coupling to ``u_loader_prev/stage_rows[6]``. That net is the Q net of the flop after which the change put ``reload_cur_count3`` on its scan chain, so the round routed it again, and it now runs beside ``net9768``'s branch near (560, 1320) um. The run was stopped. A first remedy picked chain places by distance plus the spread of their Q nets: it moved other chain places, and the grade's counter path ``reload_prev_count0`` to ``reload_prev_count2_d`` then had -0.109 ns before routing (reverted). The grade's rounds now leave that one flop out of the chain places (``METAL_CHAIN_AVOID`` in ``eco/reload.mk``), and ``reload_cur_count3`` follows ``u_loader_prev/stage_rows[4]`` (47.8 um). Every other pick of the grade's rounds is as before.
+That pin had 0.5946 ns in the grade's fixed and spare layouts (``runs/2026-12-25-late-word-eco.rst``). Its net ``net9768`` was not routed again, but its capacitance rose from 210.3 to 213.0 fF (slow SPEF), 2.6 fF of it coupling to ``u_loader_prev/stage_rows[6]``. That net is the Q net of the flop after which the change put ``reload_cur_count3`` on its scan chain, so the round routed it again, and it now runs beside ``net9768``'s branch near (560, 1320) um. The run was stopped. A first remedy picked chain places by distance plus the spread of their Q nets: it moved other chain places, and the grade's counter path ``reload_prev_count0`` to ``reload_prev_count2_d`` then had -0.109 ns before routing (reverted). The grade's rounds now leave that one flop out of the chain places (``METAL_CHAIN_AVOID`` in ``eco/reload.mk``), and ``reload_cur_count3`` follows ``u_loader_prev/stage_rows[4]`` (47.8 um).
 
 ``make GRADE=150 signoff-reload-part SIGNOFF_ARGS=--record`` at 5fe63e3 then gave::
 
@@ -102,8 +102,7 @@ and 204.174 to 215.981 fF in the ECO revision (coupling +17.304 fF). The grade's
 Rebuild
 -------
 
-The grade's option changes nothing in the 133 MHz rounds, and the procedure changed after their sign-off. ``make reload-final RELOAD_BUILD_DIR=build/occ_reload_rebuild`` at 5fe63e3 rebuilt the 133 MHz base from its spare layout in a folder of its own: its final DEF, netlist and SPEF are equal byte for byte to those signed off.
-
+The procedure changed after the 133 MHz sign-off, and the grade's option is not set in the 133 MHz rounds. ``make reload-final RELOAD_BUILD_DIR=build/occ_reload_rebuild`` at 5fe63e3 rebuilt the 133 MHz base from its spare layout in a folder of its own: its final DEF, netlist and SPEF are equal byte for byte to those signed off.
 
 CI
 --
@@ -115,3 +114,4 @@ Not checked
 
 - The dry run's targets (``eco/metal.mk``) keep the round's own antenna rounds, without ``METAL_DIODE_SESSION``, and were not run again.
 - The reroute over taken spares can put a net on the tracks beside a held clock wire at the default spacing (``doc/integration.rst``, Clock wires). The own checks compare ``clk_core_regs`` alone.
+- ``scripts/spef_coupling.py`` refuses ``net9768`` in the grade's SPEF (``coupling *104536:A *49592:55 in net9768 names neither of its nodes``), so its capacitance by neighbour was summed by hand from the SPEF.
