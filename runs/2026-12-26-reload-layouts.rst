@@ -107,7 +107,7 @@ The procedure changed after the 133 MHz sign-off, and the grade's option is not 
 CI
 --
 
-``.ci/run`` in a clean worktree of ecaca06 with an empty HOME, beside the 133 MHz sign-offs, failed: 26 passed, and ``fix_rtl`` and ``fix_150_function`` failed with ``stage grade_rtl: FAILED, build/occ_150/rtl/occ.sv was not written``. The grade's lane and the fixed parts' lane both made the grade's patched RTL at the same time, and one copy removed the other's folder. CI now makes it once before the lanes start (``scripts/ci.sh``). At 5fe63e3, beside the grade's rounds and sign-offs, it passed: 28 passed, 0 failed, in 1,150 s.
+``.ci/run`` in a clean worktree of ecaca06 with an empty HOME, beside the 133 MHz sign-offs, failed: 26 passed, and ``fix_rtl`` and ``fix_150_function`` failed with ``stage grade_rtl: FAILED, build/occ_150/rtl/occ.sv was not written``. The grade's lane and the fixed parts' lane both made the grade's patched RTL at the same time, and one copy removed the other's folder. CI now makes it once before the lanes start (``scripts/ci.sh``). At 5fe63e3, beside the grade's rounds and sign-offs, it passed: 28 passed, 0 failed, in 1,150 s. At 434bd64, alone, it passed again: 28 passed, 0 failed, in 734 s.
 
 Not checked
 -----------
