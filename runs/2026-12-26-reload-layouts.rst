@@ -8,6 +8,19 @@ The count
 
 ``idle_count`` now resets to 0 in both patches (``eco/reload.patch``, ``eco/reload_150.patch``) and counts as before. A loader's own rows 0 to 2 take at least 56 beats after a reset, one beat a cycle, while an idle loader's count reaches 16 at the 16th edge, and a pending sub-block clears the count whatever its reset value. The reloads are therefore those of the count that reset to 16 (``doc/plan.rst``, Reload at a frame start). The logs of the twelve reload runs and ``frames_no_pause`` on both reload RTLs equal those of d16cb87's count, and the function sign-off, sweeps, runs at other ``REACH``, pictures and the hand-made counter mutants were run again at 4c260a2 (``doc/verification.rst``, Reload parts).
 
+Report lines of those runs at 4c260a2 (``make [GRADE=150] BENCH_JOBS=2 NUM_CORES=2 TARGET``, ``NUM_CORES=4`` for ``reload-function``)::
+
+    PASS no pause: frames_no_pause fails as filed on build/occ_fix/rtl and passes on build/occ_reload/rtl
+    PASS no pause: frames_no_pause fails as filed on build/occ_150_fix/rtl and passes on build/occ_150_reload/rtl
+    late word sweep at REACH 12 on build/occ_150_reload/rtl: 128 of 128 passed, 0 failed
+    twelve runs at REACH 16 on build/occ_150_reload/rtl: 12 of 12 passed
+    PASS picture: 5 frame(s) on the RTL
+    PASS  mutants      2 of 2 items passed, 97 s
+    SIGNOFF PARTIAL occ_reload (not signed off): 5 passed; not run: gatesim, size, equiv, rtl, ...
+    SIGNOFF PARTIAL occ_150_reload (not signed off): 5 passed; not run: gatesim, size, equiv, rtl, ...
+
+The comparison with d16cb87's count gave ``equal`` for all 26 logs at ``REACH`` 8 (13 runs in each grade), leaving out the simulator's own lines, and for the 6 regenerated runs at ``REACH`` 12 and 16. The mutant table is in ``doc/verification.rst``. These runs and the mutant copies ran outside the main build folder, and their logs are not committed.
+
 A count of the cycles still to wait, loaded with 16 and counted down, was tried first (e69d879). Its term ``idle_wait == 0`` put three gates and the wires between five clusters into the reload's path, and the 133 MHz round stopped before routing::
 
     Error: eco.tcl, 395 metal: the change fails in func before routing: hold 0.015 ns at the fast corner, setup -1.133 ns at the slow corner
