@@ -87,8 +87,9 @@ step picture make picture
 
 # FLOW THROUGH PLACEMENT, FLOW CHECKS AND EARLY SIGN-OFF
 # A failed target of ci-flow counts as a listed miss only when it printed FAIL
-# lines and signoff/pending lists each of their names (scripts/listed_misses.py,
-# with its cases). Any other failure fails the step.
+# lines, signoff/pending lists each of their names, and the check ran to its own
+# summary line with no tool error (scripts/listed_misses.py, with its cases).
+# Any other failure fails the step.
 step listed_misses_cases tests/cases/listed_misses.sh
 # One recipe at a time, for the reader's split of the log at make's error lines
 flow_with_listed_misses() {

@@ -8,6 +8,9 @@ FAIL = re.compile(r"^FAIL(\s|$)")
 NAMED = re.compile(r"^FAIL\s+([^:]*[^:\s])\s*:")
 MAKE_ERROR = re.compile(r"^make(\[\d+\])?: \*\*\* ")
 TARGET_ERROR = re.compile(r"^make(\[\d+\])?: \*\*\* \[[^\]]*:\d+: ([^\]]+)\] Error \d+$")
+TOOL_ERROR = re.compile(r"^(Error: |\[ERROR [A-Z]+-\d+\])")
+SUMMARY = re.compile(r"^(check_\w+): \d+ passed, (\d+) failed$")
+CHECKS = {"check-flow": "check_flow", "check-floorplan": "check_floorplan", "check-cases": "check_cases"}
 PREFIX = "floorplan_"
 
 
@@ -19,6 +22,24 @@ def pending_keys(path):
 # Pending key of a verdict name, which holds any character but a colon
 def key(name):
     return PREFIX + re.sub(r"\s", "_", name)
+
+
+# Listed FAIL lines pass a failed target only when the check ran to its end, with
+# its own summary line counting them all and no tool error in its part.
+def unfinished(target, fails, tool_error, summaries):
+    if fails == 0:
+        return "failed without a FAIL line"
+    if tool_error:
+        return f"stopped on a tool error at line {tool_error[0]}: {tool_error[1]}"
+    check = CHECKS.get(target)
+    if check is None:
+        return "failed, and only check-flow, check-floorplan and check-cases can fail on listed misses"
+    if check not in summaries:
+        return f"failed without its summary line ({check}: N passed, M failed)"
+    number, failed = summaries[check]
+    if failed != fails:
+        return f"counts {failed} failed at line {number} against {fails} FAIL lines"
+    return None
 
 
 def main():
@@ -46,10 +67,13 @@ def main():
     unlisted = 0
     listed = 0
     errors = 0
-    fail_line_seen = False
+    fails = 0
+    listed_fails = 0
+    tool_error = None
+    summaries = {}
     for number, line in enumerate(lines, 1):
         if FAIL.match(line):
-            fail_line_seen = True
+            fails += 1
             named = NAMED.match(line)
             if not named:
                 print(f"UNLISTED FAILURE at line {number}, no name before a colon: {line}")
@@ -57,6 +81,7 @@ def main():
             elif key(named.group(1)) in keys:
                 print(f"LISTED MISS {named.group(1)} ({key(named.group(1))} in {args.pending})")
                 listed += 1
+                listed_fails += 1
             else:
                 print(f"UNLISTED FAILURE {named.group(1)} (no {key(named.group(1))} in {args.pending})")
                 unlisted += 1
@@ -66,10 +91,21 @@ def main():
             if not target:
                 print(f"UNLISTED FAILURE at line {number}: {line}")
                 unlisted += 1
-            elif not fail_line_seen:
-                print(f"UNLISTED FAILURE {target.group(2)} failed without a FAIL line")
-                unlisted += 1
-            fail_line_seen = False
+            elif listed_fails == fails:
+                reason = unfinished(target.group(2), fails, tool_error, summaries)
+                if reason:
+                    print(f"UNLISTED FAILURE {target.group(2)} {reason}")
+                    unlisted += 1
+            fails = 0
+            listed_fails = 0
+            tool_error = None
+            summaries = {}
+        else:
+            if TOOL_ERROR.match(line) and not tool_error:
+                tool_error = (number, line)
+            summary = SUMMARY.match(line)
+            if summary:
+                summaries[summary.group(1)] = (number, int(summary.group(2)))
 
     if errors == 0:
         print(f"UNLISTED FAILURE make exited {args.status} without an error line")
