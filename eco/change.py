@@ -94,26 +94,27 @@ def parse(text):
                 raise ChangeError(f"line {number}: {label}: register name '{copies}' is not allowed")
             inputs, outputs = split_arrow(tokens[4:], number, label)
             expected_inputs, expected_output = REGISTER
-        elif keyword == "move":
+        elif keyword in ("move", "rewire"):
+            form = f"{keyword} NET -> {'NEW_NET' if keyword == 'move' else 'NET'}: INSTANCE/PIN ..."
             body = " ".join(tokens[1:]).replace(":", " : ").split()
             if body.count(":") != 1:
-                raise ChangeError(f"line {number}: expected 'move NET -> NEW_NET: INSTANCE/PIN ...'")
+                raise ChangeError(f"line {number}: expected '{form}'")
             at = body.index(":")
             nets, loads = body[:at], body[at + 1:]
             if len(nets) != 3 or nets[1] != "->":
-                raise ChangeError(f"line {number}: expected 'move NET -> NEW_NET: INSTANCE/PIN ...'")
+                raise ChangeError(f"line {number}: expected '{form}'")
             if not loads:
-                raise ChangeError(f"line {number}: move names no load pin")
+                raise ChangeError(f"line {number}: {keyword} names no load pin")
             for load in loads:
                 if not LOAD.match(load):
                     raise ChangeError(f"line {number}: '{load}' is not INSTANCE/PIN")
             for net in (nets[0], nets[2]):
                 if not NAME.match(net):
                     raise ChangeError(f"line {number}: net name '{net}' is not allowed")
-            moves.append({"line": number, "from": nets[0], "to": nets[2], "loads": loads})
+            moves.append({"line": number, "kind": keyword, "from": nets[0], "to": nets[2], "loads": loads})
             continue
         else:
-            raise ChangeError(f"line {number}: unknown statement '{keyword}', expected gate, register or move")
+            raise ChangeError(f"line {number}: unknown statement '{keyword}', expected gate, register, move or rewire")
 
         if not LABEL.match(label):
             raise ChangeError(f"line {number}: label '{label}' must be a letter followed by letters, digits or _")
@@ -165,9 +166,13 @@ def validate(gates, moves):
         for net in gate["inputs"].values():
             if net in used:
                 used[net] += 1
+    # A rewire moves loads onto a net that an untouched cell drives, and
+    # eco/metal.tcl checks that net in the database.
     for move in moves:
-        if move["to"] not in drivers:
+        if move["kind"] == "move" and move["to"] not in drivers:
             raise ChangeError(f"line {move['line']}: no gate of the change drives {move['to']}")
+        if move["kind"] == "rewire" and move["to"] in drivers:
+            raise ChangeError(f"line {move['line']}: {move['to']} is a new net of the change; move its loads with 'move'")
         if move["from"] in drivers:
             raise ChangeError(f"line {move['line']}: loads are moved from {move['from']}, a new net; name them in their gate")
         if move["from"] == move["to"]:
@@ -176,7 +181,8 @@ def validate(gates, moves):
             if load in moved:
                 raise ChangeError(f"line {move['line']}: load {load} is moved twice (line {moved[load]})")
             moved[load] = move["line"]
-        used[move["to"]] += len(move["loads"])
+        if move["kind"] == "move":
+            used[move["to"]] += len(move["loads"])
     for gate in gates:
         if used[gate["net"]] == 0:
             raise ChangeError(f"line {gate['line']}: {gate['label']}: new net {gate['net']} has no load")
@@ -192,7 +198,7 @@ def tcl_lines(gates, moves):
             lines.append(f"register {gate['label']} {tcl_word(gate['copies'])} {{{pins}}} {gate['pin']} {gate['net']} {gate['line']}")
     for move in moves:
         loads = " ".join(tcl_word(load) for load in move["loads"])
-        lines.append(f"move {tcl_word(move['from'])} {move['to']} {{{loads}}} {move['line']}")
+        lines.append(f"{move['kind']} {tcl_word(move['from'])} {tcl_word(move['to'])} {{{loads}}} {move['line']}")
     return lines
 
 
@@ -204,6 +210,7 @@ def main():
                "  gate FUNCTION LABEL PIN=NET ... -> PIN=NEW_NET\n"
                "  register LABEL copies INSTANCE D=NET -> Q=NEW_NET\n"
                "  move NET -> NEW_NET: INSTANCE/PIN ...\n"
+               "  rewire NET -> NET: INSTANCE/PIN ...\n"
                f"functions: {' '.join(FUNCTIONS)}")
     parser.add_argument("change", type=pathlib.Path)
     parser.add_argument("--tcl", type=pathlib.Path, help="write the parsed change as Tcl lists for eco/metal.tcl")
@@ -221,9 +228,10 @@ def main():
     counts = {}
     for gate in gates:
         counts[gate["function"]] = counts.get(gate["function"], 0) + 1
-    loads = sum(len(move["loads"]) for move in moves)
+    loads = sum(len(move["loads"]) for move in moves if move["kind"] == "move")
+    rewired = sum(len(move["loads"]) for move in moves if move["kind"] == "rewire")
     print(f"change: {args.change}: {len(gates)} gates ({', '.join(f'{k} {v}' for k, v in counts.items())}), "
-          f"{loads} loads moved")
+          f"{loads} loads moved" + (f", {rewired} rewired" if rewired else ""))
 
 
 if __name__ == "__main__":

@@ -391,6 +391,7 @@ proc metal_take {inst} {
 # CHANGE
 set metal_gates {}
 set metal_moves [dict create]
+set metal_rewires {}
 set fh [open $metal_change_file]
 foreach line [split [read $fh] \n] {
   if {[string trim $line] eq ""} {
@@ -403,6 +404,9 @@ foreach line [split [read $fh] \n] {
     move {
       lassign $line - from to loads number
       dict lappend metal_moves $to [list $from $loads $number]
+    }
+    rewire {
+      lappend metal_rewires [lrange $line 1 end]
     }
     default {
       error "metal: unreadable line of $metal_change_file: $line"
@@ -441,6 +445,16 @@ dict for {new_name moves} $metal_moves {
       if {$inst ne "NULL"} {
         lappend metal_start_pins [list $label [$inst getName]/$pin_name]
       }
+    }
+  }
+}
+foreach rewire $metal_rewires {
+  lassign $rewire from to loads number
+  foreach load $loads {
+    regexp {^(.*)/([^/]+)$} $load -> inst_name pin_name
+    set inst [metal_find inst $inst_name]
+    if {$inst ne "NULL"} {
+      lappend metal_start_pins [list rewire_$number [$inst getName]/$pin_name]
     }
   }
 }
@@ -712,6 +726,75 @@ foreach gate $metal_gates {
   puts "metal: $label takes [$spare getName] at [format %.1f $distance] um from $centre um"
 }
 
+# REWIRED LOADS
+# A load goes onto a net of the database whose driver no gate of the change
+# touches. The driver must not lie in the load's own combinational fan-out, or
+# the rewire would close a loop.
+proc metal_fanout_cells {iterm} {
+  set seen [dict create]
+  set pending [list [$iterm getInst]]
+  while {[llength $pending]} {
+    set inst [lindex $pending end]
+    set pending [lrange $pending 0 end-1]
+    if {[dict exists $seen [$inst getName]]} {
+      continue
+    }
+    dict set seen [$inst getName] 1
+    if {[$inst findITerm CLK] ne "NULL" || [$inst getMaster] eq "NULL" || [[$inst getMaster] isBlock]} {
+      continue
+    }
+    foreach output [$inst getITerms] {
+      if {![$output isOutputSignal] || [set net [$output getNet]] eq "NULL"} {
+        continue
+      }
+      foreach load [$net getITerms] {
+        if {[$load isInputSignal]} {
+          lappend pending [$load getInst]
+        }
+      }
+    }
+  }
+  return $seen
+}
+
+set metal_rewire_lines {}
+foreach rewire $metal_rewires {
+  lassign $rewire from to loads number
+  if {[dict exists $metal_new_nets $from] || [dict exists $metal_new_nets $to]} {
+    error "metal: line $number: a rewire joins existing nets only, and $from or $to is new"
+  }
+  set from_net [metal_net $from $number]
+  set to_net [metal_net $to $number]
+  set driver [metal_driver $to_net]
+  if {$driver eq "" || ![string match *dbITerm* $driver] || [$to_net getSigType] ne "SIGNAL"} {
+    error "metal: line $number: net $to has no driving cell"
+  }
+  foreach load $loads {
+    regexp {^(.*)/([^/]+)$} $load -> inst_name pin_name
+    set inst [metal_find inst $inst_name]
+    if {$inst eq "NULL"} {
+      error "metal: line $number: cell $inst_name is not in the database"
+    }
+    set iterm [metal_pin $inst $pin_name]
+    if {[$iterm getNet] ne $from_net} {
+      error "metal: line $number: $load is not on net $from"
+    }
+    if {![$iterm isInputSignal]} {
+      error "metal: line $number: $load is not an input"
+    }
+    if {[dict exists [metal_fanout_cells $iterm] [[$driver getInst] getName]]} {
+      error "metal: line $number: rewiring $load onto $to closes a loop through [[$driver getInst] getName]"
+    }
+    metal_disconnect $iterm
+    metal_connect $iterm $to_net
+    dict set metal_watch [$inst getName]/$pin_name rewire_$number
+    lappend metal_rewire_lines "rewire_$number [$inst getName]/$pin_name from [$from_net getName] to [$to_net getName],\
+      driven by [[$driver getInst] getName]/[[$driver getMTerm] getName]"
+    puts "metal: line $number: [$inst getName]/$pin_name rewired from [$from_net getName] to [$to_net getName]"
+  }
+  lappend metal_gained $to_net
+}
+
 # FANOUT
 foreach net [lsort -unique $metal_gained] {
   if {[$net getSigType] eq "SIGNAL" && [metal_loads $net] > $metal_max_fanout} {
@@ -808,6 +891,9 @@ proc metal_write_report {} {
     lappend lines [format "%-16s %-8s %-28s %-7s %8s %-20s %-24s %s" antenna diode $spare $tile $distance - $net 0]
   }
   lappend lines "" {*}$metal_register_lines
+  if {[llength $::metal_rewire_lines]} {
+    lappend lines "" {*}$::metal_rewire_lines
+  }
   set free_after [metal_free_counts]
   lappend lines "" "free spares before and after: [join [lmap {kind count} $metal_free_before {string cat $kind " " $count "/" [dict get $free_after $kind]}] {, }]"
   lappend lines "nets changed by the change: [llength $metal_changed] ([join $metal_changed { }])"
