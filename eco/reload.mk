@@ -101,13 +101,17 @@ RELOAD_ROUND = @BUILD_DIR=$(1) $(STAGE) metal $(1)/metal.odb $(2)/occ.odb $(RELO
 	  ECO_EDITS=eco/metal.tcl ECO_SPARE_REACH=$(RELOAD_REACH) METAL_CHANGE=$(RELOAD_PARSED) METAL_DIODE_SESSION=1 ECO_INPUT_DB=$(2)/occ.odb \
 	  ECO_OUTPUT_DB=$(1)/metal.odb $(RELOAD_OPENROAD) flow/eco.tcl
 
-# A second session routes the nets of the spare diodes that the round took and
+# A second session routes the nets of the spare diodes that the round took,
 # both nets of every marker that its router left, shorts with held wires among
-# them, with no antenna round and no antenna repair, since a diode cell would not
-# be metal-only. No marker, no antenna violation and no cell change may remain
-# after it.
+# them, and every net whose extracted network leaves its pins in pieces, with no
+# antenna round and no antenna repair, since a diode cell would not be
+# metal-only. No marker, no antenna violation, no cell change and no net in
+# pieces may remain after it. The grade's ECO revision left the tie net
+# spare_x05y06_low in two pieces, joined in the layout by a via on the middle of
+# a Metal2 wire, which sign-off's parasitics check failed.
 # $(1) build folder, $(2) func and shift SDC
 RELOAD_MARKERS = @cat $(1)/reports/metal.route_drc.rpt $(1)/reports/metal.diode_nets.rpt >$(1)/reports/metal.reroute.rpt; \
+	python3 eco/spef_pieces.py --markers $(1)/reports/metal.after.spef >>$(1)/reports/metal.reroute.rpt || exit 1; \
 	BUILD_DIR=$(1) $(STAGE) metal_markers $(1)/metal_markers.odb $(1)/metal.odb $(1)/reports/metal.reroute.rpt \
 	  eco/metal_markers.tcl eco/spare_antenna.tcl $(RELOAD_SCRIPTS) $(2) -- \
 	  env $(PERIOD_SETTING) ECO_SPEF_FIRST=1 ECO_ANTENNA_ROUNDS=0 ECO_SDC=$(word 1,$(2)) ECO_EDITS=eco/metal_markers.tcl \
@@ -119,8 +123,10 @@ RELOAD_MARKERS = @cat $(1)/reports/metal.route_drc.rpt $(1)/reports/metal.diode_
 	markers=$$(grep -c '^violation type' $(1)/reports/metal_markers.route_drc.rpt); \
 	antennas=$$(grep -c VIOLATED $(1)/reports/metal_markers.antenna_0.rpt); \
 	cells=$$(grep -c . $(1)/reports/metal_markers.cells.txt); \
-	echo "reload markers: $$before after the round, $$diodes diode nets and $$over nets over diodes; $$markers markers, $$antennas antenna violations and $$cells cells added, resized, moved or removed after the second session"; \
-	test "$$markers" = 0 -a "$$antennas" = 0 -a "$$cells" = 0
+	split=$$(grep -c '^violation type: Net in pieces' $(1)/reports/metal.reroute.rpt); \
+	python3 eco/spef_pieces.py $(1)/reports/metal_markers.after.spef >$(1)/reports/metal_markers.pieces.txt; pieces=$$?; \
+	echo "reload markers: $$before after the round, $$diodes diode nets, $$over nets over diodes and $$split nets in pieces; $$markers markers, $$antennas antenna violations and $$cells cells added, resized, moved or removed after the second session, $$(tail -n 1 $(1)/reports/metal_markers.pieces.txt)"; \
+	test "$$markers" = 0 -a "$$antennas" = 0 -a "$$cells" = 0 -a "$$pieces" = 0
 
 reload-route: spare-final reload-change
 	$(call RELOAD_ROUND,$(RELOAD_BUILD_DIR),$(SPARE_BUILD_DIR)/final,$(RELOAD_BASE_SDC))

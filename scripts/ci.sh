@@ -69,12 +69,13 @@ step model_selftest python3 model/test_model.py
 step cases_current python3 model/gen_cases.py --check
 
 # SPARE CELLS
-# The census, the change-file parser and the coupling report on their cases,
-# which need no database:
+# The census, the change-file parser, the coupling report and the reader of
+# nets in pieces on their cases, which need no database:
 # each bad case must fail with its own message and the good ones must pass.
 step spare_census_cases tests/cases/spare_census.sh
 step metal_change_cases make metal-change-cases
 step spef_coupling_cases tests/cases/spef_coupling.sh
+step spef_pieces_cases tests/cases/spef_pieces.sh
 step reload_change_cases tests/cases/reload_change.sh
 
 # FUNCTION
