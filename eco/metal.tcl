@@ -343,8 +343,10 @@ proc metal_free_counts {} {
 }
 
 # The nearest free spare of a function to the centre of some points, within reach.
+# METAL_SPARE_AVOID lists spares (glob patterns on names) that are never taken.
 proc metal_pick {kind points label} {
   global metal_spares metal_reach dbu
+  set avoid [expr {[info exists ::env(METAL_SPARE_AVOID)] ? $::env(METAL_SPARE_AVOID) : {}}]
   set x 0.0
   set y 0.0
   foreach point $points {
@@ -357,6 +359,15 @@ proc metal_pick {kind points label} {
   foreach spare [expr {[dict exists $metal_spares $kind] ? [dict get $metal_spares $kind] : {}}] {
     lassign $spare inst tile
     if {![metal_free $inst $tile]} {
+      continue
+    }
+    set avoided 0
+    foreach pattern [split $avoid] {
+      if {$pattern ne "" && [string match $pattern [$inst getName]]} {
+        set avoided 1
+      }
+    }
+    if {$avoided} {
       continue
     }
     lassign [metal_point $inst] sx sy

@@ -96,8 +96,14 @@ reload-change:
 # again for a counter flop's scan input, ran beside net9768 and took the slew at
 # u_fbuf_cur_0/u_sram/A_DIN[26] from 0.5946 to 0.6012 ns against the SRAM's 0.5952.
 RELOAD_CHAIN := $(if $(GRADE),METAL_CHAIN_AVOID='u_loader_prev/stage_rows\[6\]*')
+# In the grade's ECO revision the spares of cluster x05y06 are not taken. With
+# three of them taken, the round's router and the second session's both wired
+# the cluster's tie net spare_x05y06_low so that the extracted network had two
+# pieces (sign-off parasitics failed), although LVS found it whole. The base
+# took the same three spares and its tie net extracted whole.
+RELOAD_SPARE_AVOID = $(if $(and $(GRADE),$(findstring _eco_,$(1))),METAL_SPARE_AVOID='spare_x05y06_*')
 RELOAD_ROUND = @BUILD_DIR=$(1) $(STAGE) metal $(1)/metal.odb $(2)/occ.odb $(RELOAD_PARSED) $(RELOAD_SCRIPTS) $(3) -- \
-	  env $(PERIOD_SETTING) $(RELOAD_CHAIN) ECO_SPEF_FIRST=1 ECO_ANTENNA_ROUNDS=0 ECO_SDC=$(word 1,$(3)) METAL_SHIFT_SDC=$(word 2,$(3)) \
+	  env $(PERIOD_SETTING) $(RELOAD_CHAIN) $(call RELOAD_SPARE_AVOID,$(1)) ECO_SPEF_FIRST=1 ECO_ANTENNA_ROUNDS=0 ECO_SDC=$(word 1,$(3)) METAL_SHIFT_SDC=$(word 2,$(3)) \
 	  ECO_EDITS=eco/metal.tcl ECO_SPARE_REACH=$(RELOAD_REACH) METAL_CHANGE=$(RELOAD_PARSED) METAL_DIODE_SESSION=1 ECO_INPUT_DB=$(2)/occ.odb \
 	  ECO_OUTPUT_DB=$(1)/metal.odb $(RELOAD_OPENROAD) flow/eco.tcl
 
