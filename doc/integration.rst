@@ -283,7 +283,7 @@ Outputs are open and every spare is ``dont_touch``. The spare flop sits in reset
 Reload layouts (release 1.3)
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-The reload layouts carry the loader fix for a reload between two sub-blocks of continuous traffic (``eco/reload.patch``, ``eco/reload_150.patch``) as a metal-only change of the spare layouts. Cells, places, fill, ports, pins, outline, budgets and SDC are those of the spare layout, so the top takes a reload layout in the place of its spare layout with no change of its own, and the base layers of the mask set stay as they were. The grade's reload layouts are not signed off yet, since one SRAM data input's slew is over its limit by about 1 ps (README, Status).
+The reload layouts carry the loader fix for a reload between two sub-blocks of continuous traffic (``eco/reload.patch``, ``eco/reload_150.patch``) as a metal-only change of the spare layouts. Cells, places, fill, ports, pins, outline, budgets and SDC are those of the spare layout, so the top takes a reload layout in the place of its spare layout with no change of its own, and the base layers of the mask set stay as they were.
 
 ======================= ======================= =================================== ========================== ==================================
 Reload layout           Starts from             Netlist, GDS, database              Views (``make ...``)       SDC
@@ -296,10 +296,12 @@ Reload layout           Starts from             Netlist, GDS, database          
 
 Each loader gets a five-bit count of idle cycles in 24 spare cells: five flops, which reset to 0 as ``idle_count`` does, and 19 gates (``eco/reload.change`` and ``eco/reload_150.change``, written by ``eco/reload_change.py``, which checks the gates against the patch's counter in all 32 states of the flops with both values of ``idle``). The loads of the loader's idle net inside the loader move to the new net ``reload_<loader>_idle_long``, which is ``idle && idle_count[4]``. It is a multiplexer selected by bit 4, so the reload's path gains one gate after ``idle`` and one after the flop. Every reset net inside the loaders already has eight loads, so the counter flops take the clock leaf, reset net and chain place of a sequencer result register near the loader. ``reports/metal.metal.txt`` in each build folder lists every spare taken, with its tile, distance and new net, and each flop's clock leaf, reset net and chain place.
 
+The grade's change also takes one wire off the write data bit 26 net ``net9768``. In the spare layouts the ``sg13g2_buf_4`` ``gain9778`` drives the SRAMs of ``u_fbuf_cur_0`` and ``u_fbuf_cur_1``, the ``sg13g2_buf_8`` ``load_slew12529`` beside it and a 500 um branch to the buffer ``wire12528``, and ``u_fbuf_cur_0/u_sram/A_DIN[26]`` had 0.6 ps of slew to spare. The new wires of the change took it over the SRAM's limit, so the branch now hangs on the output of ``load_slew12529`` (``rewire`` in ``eco/reload_150.change``), and the two SRAMs of ``u_fbuf_cur_2`` and ``u_fbuf_next_0`` on that net become the worst of the bit. The cells stay as they were.
+
 Metal-only fixes
 ~~~~~~~~~~~~~~~~
 
-A fix of a few gates on a spare layout is made by ``eco/metal.tcl`` from a change file, which names each gate by its function with its input and output nets, and each load that moves to a new net. For each gate the script takes the nearest free spare of that function, clears its ``dont_touch``, takes its inputs off the ties and connects it. It stops when a function has no free spare within its reach (200 um, or ``ECO_SPARE_REACH``; the reload rounds take 400 um). It adds, moves and resizes no cell, and fill stays as it is. A spare flop that copies or serves a register takes that register's clock net, on a leaf with fewer than 8 sinks, and its reset connection, and it joins a scan chain of its own clock after the nearest flop of that clock. That flop's Q net is routed again, so a flop whose Q net must keep its wire can be left out of the chain places (``METAL_CHAIN_AVOID``), as the grade's reload rounds do for one flop beside an SRAM data input with 0.6 ps of slew to spare. Hold is timed at the fast corner in ``func`` and ``shift`` before routing. Only the changed nets are routed, together with every net whose wire covers a taken spare on Metal1 or Metal2, a spare diode included. Every other wire is held. Held wires over a taken spare's pins left Metal2 shorts beside the new connections, and in an antenna round they stopped the router. An antenna violation is met by a change of layer or by a cluster's spare diode. In the reload rounds the diodes are taken after the round's route, and a second session from the round's database routes their nets with the nets of any marker that the round left, with no antenna repair of its own. A second detailed route in the round's session stopped the router (DRT-0053).
+A fix of a few gates on a spare layout is made by ``eco/metal.tcl`` from a change file, which names each gate by its function with its input and output nets, each load that moves to a new net, and each load that moves onto a net that an untouched cell drives (``rewire``, refused where the driver lies in the load's own combinational fan-out). For each gate the script takes the nearest free spare of that function, clears its ``dont_touch``, takes its inputs off the ties and connects it. It stops when a function has no free spare within its reach (200 um, or ``ECO_SPARE_REACH``; the reload rounds take 400 um). It adds, moves and resizes no cell, and fill stays as it is. A spare flop that copies or serves a register takes that register's clock net, on a leaf with fewer than 8 sinks, and its reset connection, and it joins a scan chain of its own clock after the nearest flop of that clock. That flop's Q net is routed again, so a flop whose Q net must keep its wire can be left out of the chain places (``METAL_CHAIN_AVOID``), as the grade's reload rounds do for one flop beside an SRAM data input with 0.6 ps of slew to spare. Hold is timed at the fast corner in ``func`` and ``shift`` before routing. Only the changed nets are routed, together with every net whose wire covers a taken spare on Metal1 or Metal2, a spare diode included. Every other wire is held. Held wires over a taken spare's pins left Metal2 shorts beside the new connections, and in an antenna round they stopped the router. An antenna violation is met by a change of layer or by a cluster's spare diode. In the reload rounds the diodes are taken after the round's route, and a second session from the round's database routes their nets with the nets of any marker that the round left and every net whose extracted network leaves its pins in pieces (``eco/spef_pieces.py`` on the round's SPEF), with no antenna repair of its own. A second detailed route in the round's session stopped the router (DRT-0053). The build stops when the second session leaves a marker, an antenna violation, a changed cell or a net in pieces. A cluster whose spares must not be taken can be named in ``METAL_SPARE_AVOID``, as the grade's ECO revision does for ``x05y06``: with three of its spares taken, the router wired its tie net twice so that the extracted network had two pieces, although the layout joins.
 
 After such a fix the block delivers a new GDS in which only the metal and via layers differ from the spare layout, with a new netlist, SPEF, Liberty views at the three corners and LEF from the same targets. The SDC stays the layout's own unless the fix adds a register that a constraint must name. Sign-off judges the result against the spare layout with ``base_layers`` kept (the same cells in the same places, fill too). A fix that needs more than the nearby spares, or a cell kind that no cluster holds, is an all-layer ECO, as the late word fix of release 1.2 was. The procedure was first run end to end on ``occ_150_eco_spare`` as a dry run that leaves the function as it is (``occ_150_eco_metal``, ``runs/2026-12-25-metal-dry-run.rst``), a layout that qualifies the procedure and is not for the top. The reload layouts are its first fix of the function (``runs/2026-12-26-reload-fix.rst``).
 

@@ -102,7 +102,7 @@ That pin had 0.5946 ns in the grade's fixed and spare layouts (``runs/2026-12-25
 
 with 0.5961 ns in the ECO revision. The coupling to ``u_loader_prev/stage_rows[6]`` is gone, and ``net9768`` now has 210.9 fF against 210.3 fF in the spare layout, the whole difference in its ground capacitance, with no neighbour's coupling changed by more than 0.1 fF. The driver's input net ``write_data[26]`` is unchanged (203.5 fF). The 0.6 fF was not traced further. Every other check passed in both revisions, ``equiv`` with 7,528 of 7,528 registers and ``rtl`` with 7,468 of 7,468, and the mutants as on the fixed grade (28 of 30, survivors 11 and 25).
 
-The grade's layouts start with 0.6 ps of slew to spare at that pin, so a metal change anywhere along ``net9768`` can break it. A metal-only remedy is to move the load of the net's 500 um branch, the buffer ``wire12528``, to the output of its buffer ``load_slew12529``. The change reader accepts moves onto new nets only. An all-layer remedy is to size ``gain9778`` (``sg13g2_buf_4``) up in the grade's fixed layout. Neither is made, and the grade's reload layouts are not signed off.
+The grade's layouts start with 0.6 ps of slew to spare at that pin, so a metal change anywhere along ``net9768`` can break it. A metal-only remedy is to move the load of the net's 500 um branch, the buffer ``wire12528``, to the output of its buffer ``load_slew12529``. The change reader accepts moves onto new nets only. An all-layer remedy is to size ``gain9778`` (``sg13g2_buf_4``) up in the grade's fixed layout. Neither is made here, and the grade's reload layouts are not signed off. The first remedy followed (``runs/2026-12-26-grade-reload-slew.rst``).
 
 The grade's own checks, views and pictures passed in both revisions: kept wires of both sessions (0 changed), fill, clock targets, the floorplan check or the ECO revision's pin map with port slack and budgets, scan shift through 9 chains, the four-state reset run with 56 free spare flops at 0, the stricter antenna deck (50 markers each, none above a ratio of 220, as in the spare layouts of 6c7fbc0), 1,116 view arcs within 10 ps at each corner, and five frames on each final netlist. The trunk ``clk_core_regs`` gained more than in the 133 MHz part::
 

@@ -59,9 +59,12 @@ reload 2, 133    ecaca06 sign-off      +0.264    0         +0.015    0        0 
 reload 2, ECO    ecaca06 sign-off      +0.069    0         +0.015    0        0          72 spares, 1 diode; SIGNOFF PASS
 reload 2, 150    5fe63e3 sign-off      +0.030    0         +0.036    0        0          72 spares, 3 diodes; electrical fails
 reload 2, 150 E  5fe63e3 sign-off      +0.040    0         +0.038    0        0          72 spares, 2 diodes; electrical fails
+reload 3, 150    28293db sign-off      +0.030    0         +0.036    0        0          72 spares, 3 diodes; SIGNOFF PASS
+reload 3, 150 E  28293db sign-off      +0.041    0         +0.037    0        0          72 spares, 2 diodes; parasitics fail
+reload 4, 150 E  14ac182 sign-off      +0.041    0         +0.037    0        0          72 spares, 1 diode; SIGNOFF PASS
 ================ ======= ============= ========= ========= ========= ======== ========== ==================================
 
-Records: ``2026-12-22-trial.rst``, ``2026-12-22-reach-sweep.rst``, ``2026-12-22-placement-timing.rst``, ``2026-12-22-clock-and-route-trials.rst``, ``2026-12-22-first-full-pass.rst``, ``2026-12-23-routed-pass.rst``, ``2026-12-23-global-route-trials.rst``, ``2026-12-23-closure-pass.rst``, ``2026-12-23-eco-revision.rst``, ``2026-12-23-estimate-pass.rst``, ``2026-12-23-macro-pins-and-held-route.rst``, ``2026-12-23-release-run.rst``, ``2026-12-24-picture-run.rst`` (simulation only), ``2026-12-24-deep-paths.rst`` (timing reports only), ``2026-12-24-release-1.0.1.rst``, ``2026-12-24-census-150.rst`` (timing reports only), ``2026-12-24-grade-150-rtl.rst``, ``2026-12-24-grade-150-build.rst``, ``2026-12-24-mutant-proofs.rst`` (formal proofs and simulation only), ``2026-12-25-clean-run.rst``, ``2026-12-25-late-word-fix.rst`` (simulation and mutants on copies only) ``2026-12-25-grade-tree-finding.rst`` (database queries and timing reports on the clean run's builds only), ``2026-12-25-late-word-trace.rst`` (simulation on copies only), ``2026-12-25-late-word-eco.rst``, ``2026-12-25-clean-run-1.2.rst``, ``2026-12-25-mutant-25-fixed.rst`` (formal proofs and CI only), ``2026-12-25-spare-round.rst``, ``2026-12-25-metal-dry-run.rst``, ``2026-12-26-reload-fix.rst``, ``2026-12-26-ci-listed-misses.rst`` (CI cases only) and ``2026-12-26-reload-layouts.rst``. The grade's trials ran on copies of its working RTL in trial folders, at 6 placement threads; the commit given is the flow as it stood when each ran (trial 3 ran with the grade settings that bf01c46 then committed), and the RTL of each is described in its record. The grade's build ran its placement stages at 6 threads and routing stages at 12. The closure pass and the ECO revision ran their routing stages at 12 threads and their placement stages at 6, ``2026-12-25-clean-run-1.3.rst``.
+Records: ``2026-12-22-trial.rst``, ``2026-12-22-reach-sweep.rst``, ``2026-12-22-placement-timing.rst``, ``2026-12-22-clock-and-route-trials.rst``, ``2026-12-22-first-full-pass.rst``, ``2026-12-23-routed-pass.rst``, ``2026-12-23-global-route-trials.rst``, ``2026-12-23-closure-pass.rst``, ``2026-12-23-eco-revision.rst``, ``2026-12-23-estimate-pass.rst``, ``2026-12-23-macro-pins-and-held-route.rst``, ``2026-12-23-release-run.rst``, ``2026-12-24-picture-run.rst`` (simulation only), ``2026-12-24-deep-paths.rst`` (timing reports only), ``2026-12-24-release-1.0.1.rst``, ``2026-12-24-census-150.rst`` (timing reports only), ``2026-12-24-grade-150-rtl.rst``, ``2026-12-24-grade-150-build.rst``, ``2026-12-24-mutant-proofs.rst`` (formal proofs and simulation only), ``2026-12-25-clean-run.rst``, ``2026-12-25-late-word-fix.rst`` (simulation and mutants on copies only) ``2026-12-25-grade-tree-finding.rst`` (database queries and timing reports on the clean run's builds only), ``2026-12-25-late-word-trace.rst`` (simulation on copies only), ``2026-12-25-late-word-eco.rst``, ``2026-12-25-clean-run-1.2.rst``, ``2026-12-25-mutant-25-fixed.rst`` (formal proofs and CI only), ``2026-12-25-spare-round.rst``, ``2026-12-25-metal-dry-run.rst``, ``2026-12-26-reload-fix.rst``, ``2026-12-26-ci-listed-misses.rst`` (CI cases only), ``2026-12-26-reload-layouts.rst`` and ``2026-12-26-grade-reload-slew.rst``. The grade's trials ran on copies of its working RTL in trial folders, at 6 placement threads; the commit given is the flow as it stood when each ran (trial 3 ran with the grade settings that bf01c46 then committed), and the RTL of each is described in its record. The grade's build ran its placement stages at 6 threads and routing stages at 12. The closure pass and the ECO revision ran their routing stages at 12 threads and their placement stages at 6, ``2026-12-25-clean-run-1.3.rst``.
 
 For 3258ec8, the ECO trial, the closure pass and the ECO revision the figures are sign-off's, from its own extraction at the slow corner (setup) and the worst corner (hold); the DRC column is sign-off's KLayout deck for 3258ec8 and sign-off's routing check for the trial. 3258ec8 ran at 12 threads, the earlier runs at 8.
 
@@ -72,5 +75,7 @@ The clean 1.3 rows are those of the 133 MHz part of ``make signoff`` from a clea
 The reload rows are sign-off's figures of the 133 MHz reload layouts, built stage by stage from an empty build folder on a new machine (starts at 12 routing and 6 placement threads as before, reload rounds at 4), and the grade's row its base's round, which stopped before it wrote a database (``2026-12-26-reload-fix.rst``). Neither 133 MHz layout is signed off.
 
 The reload 2 rows are sign-off's figures of the reload layouts with the count that resets to 0, on the spare layouts of the same build, with the rounds at 4 threads (``2026-12-26-reload-layouts.rst``). The 133 MHz rows are signed off. The grade's rows fail ``electrical`` alone, on one SRAM data input's slew.
+
+The reload 3 and 4 rows are the grade's, with data bit 26's branch behind its buf_8 (``2026-12-26-grade-reload-slew.rst``). At 28293db the base is signed off and the ECO revision fails ``parasitics`` on one tie net. At 14ac182 the ECO revision's round leaves that net's cluster out and is signed off.
 
 For 90ef22a and 94b2f48 the slack is global route's, and no routed database was saved (``2026-12-22-first-full-pass.rst``). The 90ef22a route was stopped in detailed routing after 23 iterations, with 7 markers left since iteration 14, and wrote no database.

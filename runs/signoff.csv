@@ -90,14 +90,14 @@ occ_150_eco_reload,eco_cells,0
 occ_150_eco_reload,excepted_endpoints,3461
 occ_150_eco_reload,exceptions,7
 occ_150_eco_reload,frames_per_second,144.69
-occ_150_eco_reload,hold_slack_ns,0.037769
+occ_150_eco_reload,hold_slack_ns,0.03724
 occ_150_eco_reload,max_delays_ns,46
 occ_150_eco_reload,period_ns,6.666
-occ_150_eco_reload,power_mw,69.3211
-occ_150_eco_reload,setup_slack_ns,0.04025
+occ_150_eco_reload,power_mw,69.3294
+occ_150_eco_reload,setup_slack_ns,0.040504
 occ_150_eco_reload,synth_cells,38949
 occ_150_eco_reload,timed_endpoints,35003
-occ_150_eco_reload,wire_length_um,5.42065e+06
+occ_150_eco_reload,wire_length_um,5.42181e+06
 occ_150_eco_spare,bench_latency_cycles,16
 occ_150_eco_spare,bench_subblock_cycles,8
 occ_150_eco_spare,cell_area_um2,1.02024e+06
@@ -141,14 +141,14 @@ occ_150_reload,eco_cells,0
 occ_150_reload,excepted_endpoints,3461
 occ_150_reload,exceptions,7
 occ_150_reload,frames_per_second,144.69
-occ_150_reload,hold_slack_ns,0.036154
+occ_150_reload,hold_slack_ns,0.036053
 occ_150_reload,max_delays_ns,46
 occ_150_reload,period_ns,6.666
-occ_150_reload,power_mw,69.336
-occ_150_reload,setup_slack_ns,0.029686
+occ_150_reload,power_mw,69.3328
+occ_150_reload,setup_slack_ns,0.02975
 occ_150_reload,synth_cells,38949
 occ_150_reload,timed_endpoints,35003
-occ_150_reload,wire_length_um,5.42942e+06
+occ_150_reload,wire_length_um,5.42931e+06
 occ_150_spare,bench_latency_cycles,16
 occ_150_spare,bench_subblock_cycles,8
 occ_150_spare,cell_area_um2,1.02024e+06

@@ -5,9 +5,9 @@ The occlusion classifier labels every 4x4 sub-block of an interpolated 1080p pic
 ## Status
 The newest layouts of both grades are the reload layouts `occ_reload`, `occ_eco_reload`, `occ_150_reload` and `occ_150_eco_reload`: the spare layouts with the loader fix for a reload between two sub-blocks of continuous traffic, made as a metal-only change of 72 spare cells and one to three spare diodes each (`runs/2026-12-26-reload-layouts.rst`). The reload RTL's count now resets to 0, as the spare flops do, so every counter flop pairs with a register of the RTL.
 
-The 133 MHz reload layouts are signed off: `make signoff-reload-part SIGNOFF_ARGS=--record` at commit ecaca06 gives SIGNOFF PASS for `occ_reload` and `occ_eco_reload` (30 checks each, `equiv` and `rtl` with every register proved), and their own checks, views and pictures pass. The grade's reload layouts `occ_150_reload` and `occ_150_eco_reload` are built and not signed off: `make GRADE=150 signoff-reload-part SIGNOFF_ARGS=--record` at commit 5fe63e3 gives SIGNOFF FAIL for both on `electrical` alone, since the slew at the SRAM data input `u_fbuf_cur_0/u_sram/A_DIN[26]` is 0.5962 ns (0.5961 ns in the ECO revision) against the SRAM's limit of 0.5952 ns. The grade's fixed and spare layouts have 0.5946 ns there, and the change, which does not touch that net, added 0.6 fF to its 211 fF (`runs/2026-12-26-reload-layouts.rst`, Grade). Until this is closed, the grade's signed-off layouts are its spare layouts and release 1.2's fixed layouts, which carry the reload fault (`doc/verification.rst`, Known misses).
+All four reload layouts are signed off. `make signoff-reload-part SIGNOFF_ARGS=--record` at commit ecaca06 gives SIGNOFF PASS for `occ_reload` and `occ_eco_reload`. For the grade, `make GRADE=150 signoff-reload-part SIGNOFF_ARGS=--record` at commit 28293db gives SIGNOFF PASS for `occ_150_reload`, and `make GRADE=150 reload-eco-signoff SIGNOFF_ARGS=--record` at commit 14ac182 gives SIGNOFF PASS for `occ_150_eco_reload`. Each passes 30 checks, `equiv` and `rtl` with every register proved, and its own checks, views and pictures pass. The grade's change also moves the 500 um branch of write data bit 26 (`net9768`) behind the buf_8 beside its driver, since the new wires had taken `u_fbuf_cur_0/u_sram/A_DIN[26]` 1 ps over the SRAM's slew limit, and its ECO revision leaves the spares of cluster `x05y06` out, since their tie net extracted in two pieces (`runs/2026-12-26-grade-reload-slew.rst`).
 
-All four were built on this machine from the spare layouts of its stage-by-stage build of 2026-12-26 (`runs/2026-12-26-reload-fix.rst`, Build), whose start and fixed netlists match release 1.2's checksums. The 133 MHz rounds' first sessions ran at 56e4ea1 and their second sessions and final stages at ecaca06, and the grade's rounds ran whole at 5fe63e3. Rebuilt at 5fe63e3 in a folder of its own, the 133 MHz base gave the same DEF, netlist and SPEF byte for byte. The grade's spare tables below come from the stage-by-stage build of 6c7fbc0 on the previous machine.
+All four were built on this machine from the spare layouts of its stage-by-stage build of 2026-12-26 (`runs/2026-12-26-reload-fix.rst`, Build), whose start and fixed netlists match release 1.2's checksums. The 133 MHz rounds' first sessions ran at 56e4ea1 and their second sessions and final stages at ecaca06. The grade's base round ran whole at 28293db, and its ECO revision's at 14ac182. Rebuilt at 14ac182 in folders of their own, the 133 MHz base and ECO revision and the grade's base gave the same databases, DEF and netlist byte for byte, and SPEF equal but for its date line. The grade's spare tables below come from the stage-by-stage build of 6c7fbc0 on the previous machine.
 
 Release 1.3 is not named yet. It is to be the four reload layouts, signed off by the two parts of `make signoff` (`make signoff-reload-part` and `make grade-signoff-reload-part`), each from a clean clone of one commit. That clean run has not been made.
 
@@ -19,16 +19,17 @@ Closed toward 1.3:
 - The metal-only procedure with its change-file parser (failing cases in CI) and round stops (SP2, SP3), and its dry run (SP5).
 - The review rows SP1 to SP5 (`doc/design_review.rst`) and the integration notes for spare layouts and metal-only fixes (`doc/integration.rst`).
 - The reload fix: `eco/reload.patch` and `eco/reload_150.patch` make the reload at a frame start wait for more than 16 idle cycles in a row, with a count that resets to 0. The case `frames_no_pause` fails on every earlier RTL of both grades with exactly frame 1 positions 1 to 8 flagged and passes on the reload RTL (`make reload-no-pause`, CI step `no_pause`), and the reload design files play it with two variants in `late_row_no_pause`. The reload RTL's function sign-off, sweeps, runs at other REACH and picture pass on both grades, and the logs of its runs equal those of the count that reset to 16 (`doc/verification.rst`, Reload parts).
-- The fix as a metal-only change in the spare layouts of both grades, generated and checked against the patch's counter in all 32 states (`eco/reload_change.py`, CI step `reload_change_cases`). The rounds route again every held wire over a taken spare, take spare diodes after their route and route those in a second session, which must leave no marker, no antenna violation and no changed cell.
-- CI's flow step fails on every unlisted failure of a check, hyphenated names and failures without a FAIL line included (`scripts/listed_misses.py`, step `listed_misses_cases`). The grade's patched RTL is made before CI's lanes start, since two lanes made it at once.
+- The fix as a metal-only change in the spare layouts of both grades, generated and checked against the patch's counter in all 32 states (`eco/reload_change.py`, CI step `reload_change_cases`). The rounds route again every held wire over a taken spare, take spare diodes after their route and route those in a second session with every net whose extracted network is in pieces (`eco/spef_pieces.py`, CI step `spef_pieces_cases`). The second session must leave no marker, no antenna violation, no changed cell and no net in pieces. The change files can move a load onto an existing net (`rewire`), which the grade's change does for data bit 26.
+- The reload layouts of both grades are signed off (Status).
+- CI's flow step fails on every unlisted failure of a check, hyphenated names, failures without a FAIL line and checks that stop before their own summary line included (`scripts/listed_misses.py`, step `listed_misses_cases`). The grade's patched RTL is made before CI's lanes start, since two lanes made it at once.
 - The interface gives the outcomes of a request with the first configuration word, of a request without a position for the spacing rule and of a missing word, and the test-mode transfers (`doc/interface.rst`).
 
 Open now:
-- The grade's reload layouts: `electrical` fails on the slew at `u_fbuf_cur_0/u_sram/A_DIN[26]` by about 1 ps in both revisions. Its net `net9768` (the `sg13g2_buf_4` `gain9778`, the SRAMs of `u_fbuf_cur_0` and `u_fbuf_cur_1`, the buffer `load_slew12529` and a 500 um branch to the buffer `wire12528`) had 0.6 ps to spare before any metal change. A metal-only remedy is to move the branch's load behind `load_slew12529`, which needs a move onto an existing net that the change reader does not accept yet. An all-layer one is to size `gain9778` up in the grade's fixed layout. Neither is made.
 - The clean run of both parts of `make signoff` for the reload layouts, which names release 1.3, and its measured time.
-- The dry run's targets (`eco/metal.mk`) keep the round's own antenna rounds and do not stop on router markers that the round leaves. They were not run again with the reload rounds' changes to the procedure.
+- The dry run's targets (`eco/metal.mk`) keep the round's own antenna rounds, do not stop on router markers that the round leaves and have no step for nets in pieces. They were not run again with the reload rounds' changes to the procedure.
+- Why the extractor leaves part of `spare_x05y06_low` apart in the grade's ECO revision was not traced. LVS finds the wire whole. A tie net wired in the same way in a later round stops its build after the second session, and its cluster must then be left out in the same way (`METAL_SPARE_AVOID`).
 - In the reload rounds the counter flops copy registers up to 351 um from their loader, since the reset nets inside the loaders are full, and spares up to 372 um from the centre of their pins are taken. The hand-made mutants of the counter that survive (reset value 16 or 15, a count of 8 in one projection loader alone) cannot be told apart by any request pattern inside the bounds (`doc/verification.rst`, Reload parts).
-- The grade's base has 0.6 ps of slew to spare at `u_fbuf_cur_0/u_sram/A_DIN[26]` (0.5946 against 0.5952 ns) since release 1.2. A chain net that the first grade reload rounds routed beside its net took that pin to 0.6012 ns, so the grade's rounds now leave that chain place out (`METAL_CHAIN_AVOID` in `eco/reload.mk`). Any later metal change near that net meets the same margin.
+- The grade's fixed and spare layouts have 0.6 ps of slew to spare at `u_fbuf_cur_0/u_sram/A_DIN[26]` (0.5946 against 0.5952 ns) since release 1.2. In the grade's reload layouts the worst SRAM input slew is 0.5702 ns (`u_fbuf_cur_0/u_sram/A_DIN[19]`), and the grade's rounds still leave out the chain place whose net first took bit 26 over (`METAL_CHAIN_AVOID` in `eco/reload.mk`).
 - In the 133 MHz spare and reload layouts the worst hold is +0.015 ns (fast corner, `shift`), from +0.037 ns in the fixed layouts, because the capture clock of the `clk_core_regs` tree arrives 33 ps later. The trunk's wire did not change, but 19 nets routed again by the spare round now run on the tracks beside it at the default spacing, where its non-default rule asks for double spacing, and add 82 fF of coupling. The held route gives kept clock wires to the router without their rule. The trace is in `runs/2026-12-25-clean-run-1.3.rst`, and what a metal-only fix must watch meanwhile in `doc/integration.rst` (Clock wires). The held route is not changed in this release (review row SP6). The 150 MHz spare layouts show the same rise on their trunk (155 to 207 fF) while their worst hold rose, and neither that nor other paths through the launch and capture trees were traced. The reload rounds route 79 to 85 more nets again over the spares that they take. In the 133 MHz reload layouts the trunk's capacitance rose by 0.2 fF, but in the grade's by 10.7 and 11.8 fF (coupling +16.5 and +17.3 fF), and the grade's worst hold fell from +0.042 to +0.036 and +0.038 ns. Which rerouted nets took the tracks beside the trunk was not traced, and the own checks compare the trunk alone.
 - The census's largest distance from a cell to a free spare is 357 to 387 um, set by the port buffers in the south-east corner under the fabric band, where no spare may go.
 - The dry run `occ_150_eco_metal` is signed off stage by stage only, on the previous machine, and was not built here.
@@ -72,22 +73,22 @@ Figures of `occ_reload` and `occ_eco_reload`, from the rounds of 2026-12-26 (fir
 | Mutants, coverage | 85% and 70%, 90% | 100% (30 of 30), 100% lines, 99.6% branches | as the base | sign-off mutants, coverage |
 | Own checks, views, pictures | pass | pass: kept wires, timing before and after, change-file cases, fill, clock targets, floorplan, scan shift, four-state run, stricter deck; views 1,116 arcs within 10 ps; layout picture with 73 spares marked; five frames on the final netlist as the model | pass: the same with the pin map, port slack and port budgets | `make reload-signoff`, `make reload-eco-signoff` |
 
-Figures of `occ_150_reload` and `occ_150_eco_reload`, from their rounds and `make GRADE=150 signoff-reload-part SIGNOFF_ARGS=--record` at commit 5fe63e3 (`runs/2026-12-26-reload-layouts.rst`). Neither layout is signed off:
+Figures of `occ_150_reload` and `occ_150_eco_reload`, from the base's round and `make GRADE=150 signoff-reload-part SIGNOFF_ARGS=--record` at commit 28293db and the ECO revision's round and `make GRADE=150 reload-eco-signoff SIGNOFF_ARGS=--record` at commit 14ac182 (`runs/2026-12-26-grade-reload-slew.rst`):
 
 | Target | Limit | `occ_150_reload` (150 MHz base) | `occ_150_eco_reload` (150 MHz ECO) | Source |
 |---|---|---|---|---|
-| Sign-off | SIGNOFF PASS | FAIL: 29 checks pass, `electrical` fails | FAIL: 29 checks pass, `electrical` fails | sign-off |
-| Slew at SRAM inputs, slow corner | 0.5952 ns | 0.5962 ns at `u_fbuf_cur_0/u_sram/A_DIN[26]` in `func` and `shift` (0.5946 in the spare layout) | 0.5961 ns at the same pin | sign-off electrical |
-| Equivalence with the reload RTL and its synthesized netlist | proved | 7,528 of 7,528 registers against the netlist, 7,468 of 7,468 against the RTL | as the base | sign-off equiv, rtl |
+| Sign-off | SIGNOFF PASS | pass, 30 checks | pass, 30 checks | sign-off |
+| Equivalence with the reload RTL and its synthesized netlist | proved | 7,528 of 7,528 registers against the netlist, 7,462 of 7,462 next states against the RTL | as the base | sign-off equiv, rtl |
 | Base layers, placement, ports, pins, pin order, outline; cells changed | unchanged; 0 | pass, 0 changes each; 0 | pass, 0 changes each; 0 | sign-off frozen and goals |
-| Change | the patch's counter in each loader | 72 spares up to 372 um from their pins, 3 spare diodes | 72 spares, 2 spare diodes | `eco/reload_150.change`, `reports/metal.metal.txt` |
-| Nets routed, kept wires | changed nets and wires over taken spares, kept unchanged | 226 + 8 routed (85 over taken spares), 0 kept nets changed, 0 markers left | 224 + 6 routed (83 over taken spares), 0 kept nets changed, 0 markers left | round reports |
-| clk_core setup, slow / typ / fast | 0 | +0.030 / +1.473 / +2.180 ns | +0.040 / +1.470 / +1.972 ns | sign-off slack |
-| Hold, every corner and mode | 0 | +0.036 ns | +0.038 ns | sign-off slack |
-| Routing, antenna, DRC, LVS, IR, power | clean, 3% | pass, 0.307% (3.69 mV), 69.34 mW | pass, 0.307%, 69.32 mW | sign-off |
+| Change | the patch's counter in each loader, data bit 26's branch behind `load_slew12529` | 72 spares up to 372 um from their pins, 3 spare diodes, 1 load rewired | 72 spares (none of cluster `x05y06`), 1 spare diode, 1 load rewired | `eco/reload_150.change`, `reports/metal.metal.txt` |
+| Nets routed, kept wires | changed nets and wires over taken spares, kept unchanged | 228 + 8 routed (85 over taken spares), 0 kept nets changed, 0 markers and 0 nets in pieces left | 225 + 4 routed (84 over taken spares), 0 kept nets changed, 0 markers and 0 nets in pieces left | round reports |
+| Slew at SRAM inputs, slow corner | 0.5952 ns | 0.5702 ns at `u_fbuf_cur_0/u_sram/A_DIN[19]`; bit 26 at most 0.555 ns in the flow's SPEF | as the base | sign-off electrical |
+| clk_core setup, slow / typ / fast | 0 | +0.030 / +1.473 / +2.180 ns | +0.041 / +1.470 / +1.972 ns | sign-off slack |
+| Hold, every corner and mode | 0 | +0.036 ns | +0.037 ns | sign-off slack |
+| Routing, antenna, DRC, LVS, parasitics, IR, power | clean, 3% | pass, 0.307% (3.69 mV), 69.33 mW | pass, 0.307% (3.69 mV), 69.33 mW | sign-off |
 | Mutants, coverage | 85% and 70%, 90% | 93% (28 of 30, survivors 11 and 25 as on the fixed grade), 100% lines, 99.6% branches | as the base | sign-off mutants, coverage |
-| Clock trunk `clk_core_regs`, hold | as the start | 217.38 fF against 206.64 fF in the spare layout (coupling 105.46 against 88.91 fF); hold +0.042 to +0.036 ns | 215.98 against 204.17 fF; hold +0.042 to +0.038 ns | `scripts/spef_coupling.py`, `reports/metal_timing.txt` |
-| Own checks, views, pictures | pass | pass: kept wires (0 changed), timing before and after, fill, clock targets, floorplan check, scan shift (9 chains), four-state run (56 free spare flops at 0), stricter deck (50 markers, 0 above a ratio of 220); views 1,116 arcs within 10 ps; layout picture with 75 spares marked; five frames on the final netlist as the model | pass: the same with the pin map, port slack and port budgets (74 spares marked) | `make grade-reload-signoff`, `make grade-reload-eco-signoff` |
+| Clock trunk `clk_core_regs`, hold | as the start | 217.38 fF against 206.64 fF in the spare layout (coupling 105.46 against 88.91 fF); hold +0.042 to +0.036 ns | 215.98 against 204.17 fF (coupling 101.68 against 84.38 fF); hold +0.042 to +0.037 ns | `scripts/spef_coupling.py`, `reports/metal_timing.txt` |
+| Own checks, views, pictures | pass | pass: kept wires (0 changed), timing before and after, fill, clock targets, floorplan check, scan shift (9 chains), four-state run (56 free spare flops at 0), stricter deck (50 markers, 0 above a ratio of 220); views 1,116 arcs within 10 ps; layout picture with 75 spares marked; five frames on the final netlist as the model | pass: the same with the pin map, port slack and port budgets (73 spares marked) | `make grade-reload-signoff`, `make grade-reload-eco-signoff` |
 
 
 Figures of `occ_150_spare`, from the stage-by-stage build and sign-off with the spare stages and configuration of 6c7fbc0 (`runs/2026-12-25-spare-round.rst`). These layouts carry the reload fault, and the grade's part of the clean run of 51c92a0 was not run:
@@ -173,7 +174,7 @@ The test command is `make ci` (run by `.ci/run`). It needs the machine's `signof
 - `make views` and `make check-views` build and check one revision's hand-off views (`VIEWS_REVISION=base` or `eco`).
 - `make picture` plays five 1920x1080 frames from the generator's fixed seed through the testbench on the RTL (about 2.5 minutes), and `make picture-netlist NETLIST=FILE` on a netlist with the kit's cell and SRAM models (about 10 minutes). `PICTURE_FRAMES=1` gives one frame.
 - `make deep-paths` reports the stage budgets of the two deepest clk_core paths from a build's databases.
-- `make signoff` builds the start layouts of both grades, the four fixed layouts of release 1.2, the four spare layouts and the four reload layouts, and signs off the reload layouts: sign-off of each, its own checks (kept wires of both routing sessions, timing before and after the change in both modes, the clock trunk's coupling, fill equal to the start's, clock targets, floorplan or pin map and port slack and budgets, scan shift, four-state reset simulation, the stricter antenna deck), its views, its layout picture with the spares in use marked and the picture on its final netlist (`eco/reload.mk`). It runs the 133 MHz part (`make signoff-reload-part`) and then the grade's (`make grade-signoff-reload-part`), since each part runs its two sign-offs side by side and four sign-offs at once take more than the machine's 48 GB. Each part also runs alone, with its log in `build/signoff/logs/part_occ_reload.log` or `part_occ_150_reload.log`, and `SIGNOFF_ARGS=--record` renews the reload layouts' rows of `runs/signoff.csv`. The whole takes more than one session, so release 1.3 is to be signed off by its two parts, each from a clean checkout of the same commit. At ecaca06 the 133 MHz part gives SIGNOFF PASS for both layouts, and at 5fe63e3 the grade's part gives SIGNOFF FAIL for both on `electrical` (Status).
+- `make signoff` builds the start layouts of both grades, the four fixed layouts of release 1.2, the four spare layouts and the four reload layouts, and signs off the reload layouts: sign-off of each, its own checks (kept wires of both routing sessions, timing before and after the change in both modes, the clock trunk's coupling, fill equal to the start's, clock targets, floorplan or pin map and port slack and budgets, scan shift, four-state reset simulation, the stricter antenna deck), its views, its layout picture with the spares in use marked and the picture on its final netlist (`eco/reload.mk`). It runs the 133 MHz part (`make signoff-reload-part`) and then the grade's (`make grade-signoff-reload-part`), since each part runs its two sign-offs side by side and four sign-offs at once take more than the machine's 48 GB. Each part also runs alone, with its log in `build/signoff/logs/part_occ_reload.log` or `part_occ_150_reload.log`, and `SIGNOFF_ARGS=--record` renews the reload layouts' rows of `runs/signoff.csv`. The whole takes more than one session, so release 1.3 is to be signed off by its two parts, each from a clean checkout of the same commit. At ecaca06 the 133 MHz part gives SIGNOFF PASS for both layouts, and the grade's layouts pass at 28293db (base, by the part) and 14ac182 (ECO revision, by `make GRADE=150 reload-eco-signoff`), as in Status.
 - `make reload-gds` and `make reload-eco-gds` build the reload layouts from the spare ones, `make reload-signoff` and `make reload-eco-signoff` sign one of them off with its own checks, views and pictures, and `make reload-no-pause`, `reload-sweep`, `reload-reach-runs`, `reload-picture` and `reload-function` run the reload RTL's cases. The `grade-` forms do the same for the 150 MHz grade. `make signoff-spare-part` and its grade form still sign off the spare layouts.
 - Earlier releases are rebuilt and signed off by their own targets: `make signoff-1.2` for release 1.2 and `make signoff-1.1` for releases 1.0.1 and 1.1 (`doc/release_history.md`).
 - `make signoff-1.2` signs off the four fixed layouts of release 1.2 as before: it builds the released start layouts of both grades, runs the late word rounds and signs off the fixed layouts with their own checks, views and pictures, and the fixed RTL's sweeps, runs at other REACH values and picture (`eco/fix.mk`). From a clean checkout it took 6 h 23 min (`runs/2026-12-25-clean-run-1.2.rst`).
