@@ -30,7 +30,7 @@ Open now:
 - Why the extractor leaves part of `spare_x05y06_low` apart in the grade's ECO revision was not traced. LVS finds the wire whole. A tie net wired in the same way in a later round stops its build after the second session, and its cluster must then be left out in the same way (`METAL_SPARE_AVOID`).
 - In the reload rounds the counter flops copy registers up to 351 um from their loader, since the reset nets inside the loaders are full, and spares up to 372 um from the centre of their pins are taken. The hand-made mutants of the counter that survive (reset value 16 or 15, a count of 8 in one projection loader alone) cannot be told apart by any request pattern inside the bounds (`doc/verification.rst`, Reload parts).
 - The grade's fixed and spare layouts have 0.6 ps of slew to spare at `u_fbuf_cur_0/u_sram/A_DIN[26]` (0.5946 against 0.5952 ns) since release 1.2. In the grade's reload layouts the worst SRAM input slew is 0.5702 ns (`u_fbuf_cur_0/u_sram/A_DIN[19]`), and the grade's rounds still leave out the chain place whose net first took bit 26 over (`METAL_CHAIN_AVOID` in `eco/reload.mk`).
-- In the 133 MHz spare and reload layouts the worst hold is +0.015 ns (fast corner, `shift`), from +0.037 ns in the fixed layouts, because the capture clock of the `clk_core_regs` tree arrives 33 ps later. The trunk's wire did not change, but 19 nets routed again by the spare round now run on the tracks beside it at the default spacing, where its non-default rule asks for double spacing, and add 82 fF of coupling. The held route gives kept clock wires to the router without their rule. The trace is in `runs/2026-12-25-clean-run-1.3.rst`, and what a metal-only fix must watch meanwhile in `doc/integration.rst` (Clock wires). The held route is not changed in this release (review row SP6). The 150 MHz spare layouts show the same rise on their trunk (155 to 207 fF) while their worst hold rose, and neither that nor other paths through the launch and capture trees were traced. The reload rounds route 79 to 85 more nets again over the spares that they take. In the 133 MHz reload layouts the trunk's capacitance rose by 0.2 fF, but in the grade's by 10.7 and 11.8 fF (coupling +16.5 and +17.3 fF), and the grade's worst hold fell from +0.042 to +0.036 and +0.038 ns. Which rerouted nets took the tracks beside the trunk was not traced, and the own checks compare the trunk alone.
+- In the 133 MHz spare and reload layouts the worst hold is +0.015 ns (fast corner, `shift`), from +0.037 ns in the fixed layouts, because the capture clock of the `clk_core_regs` tree arrives 33 ps later. The trunk's wire did not change, but 19 nets routed again by the spare round now run on the tracks beside it at the default spacing, where its non-default rule asks for double spacing, and add 82 fF of coupling. The held route gives kept clock wires to the router without their rule. The trace is in `runs/2026-12-25-clean-run-1.3.rst`, and what a metal-only fix must watch meanwhile in `doc/integration.rst` (Clock wires). The held route is not changed in this release (review row SP6). The 150 MHz spare layouts show the same rise on their trunk (155 to 207 fF) while their worst hold rose, and neither that nor other paths through the launch and capture trees were traced. The reload rounds route 79 to 85 more nets again over the spares that they take. In the 133 MHz reload layouts the trunk's capacitance rose by 0.2 fF, but in the grade's by 10.7 and 11.8 fF (coupling +16.5 and +17.3 fF), and the grade's worst hold fell from +0.042 to +0.036 and +0.037 ns. Which rerouted nets took the tracks beside the trunk was not traced, and the own checks compare the trunk alone.
 - The census's largest distance from a cell to a free spare is 357 to 387 um, set by the port buffers in the south-east corner under the fabric band, where no spare may go.
 - The dry run `occ_150_eco_metal` is signed off stage by stage only, on the previous machine, and was not built here.
 - The dry run met no real antenna violation, does not change a net's layer, and made no attempt on a worst path.
