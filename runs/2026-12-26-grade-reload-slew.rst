@@ -70,7 +70,9 @@ Its views failed on the same net (``driver spare_x05y06_tielo_0/L_LO has loads b
 
     reload markers: 0 after the round, 2 diode nets, 4 nets over diodes and 1 nets in pieces; 0 markers, 0 antenna violations and 0 cells added, resized, moved or removed after the second session, spef_pieces: 1 nets in pieces in build/occ_150_eco_reload/reports/metal_markers.after.spef
 
-On a copy, the wire was written again with a point wherever another path of the net meets a segment, and once with the joining path reversed. Both extracted as before, and neither was kept. Why the extractor leaves that piece apart was not traced further. The ECO revision's round now leaves the spares of ``x05y06`` alone (``METAL_SPARE_AVOID`` in ``eco/reload.mk``, 14ac182). The three gates went to ``spare_x06y06_sdfrbpq_0`` (273.4 um from its pins), ``spare_x06y05_xor2_0`` and ``spare_x06y06_nor2b_0``, and the worst slack through the change's new pins before routing was +0.405 ns for setup (``reload_prev_count4``) and +0.091 ns for hold, against +0.159 and +0.089 ns in the base. The round then left no net in pieces.
+On a copy, the wire was written again with a point wherever another path of the net meets a segment, and once with the joining path reversed. Both extracted as before, and neither was kept. Why the extractor leaves that piece apart was not traced further. The ECO revision's round now leaves the spares of ``x05y06`` alone (``METAL_SPARE_AVOID`` in ``eco/reload.mk``, 14ac182). The three gates went to ``spare_x06y06_sdfrbpq_0`` (273.4 um from its pins), ``spare_x06y05_xor2_0`` and ``spare_x06y06_nor2b_0``, and the worst slack through the change's new pins before routing was +0.405 ns for setup (``reload_prev_count4``) and +0.091 ns for hold, against +0.159 and +0.089 ns in the base. The round then left no net in pieces::
+
+    reload markers: 0 after the round, 1 diode nets, 3 nets over diodes and 0 nets in pieces; 0 markers, 0 antenna violations and 0 cells added, resized, moved or removed after the second session, spef_pieces: 0 nets in pieces in build/occ_150_eco_reload/reports/metal_markers.after.spef
 
 ``make GRADE=150 reload-eco-signoff SIGNOFF_ARGS=--record`` at 14ac182 then gave::
 
@@ -84,6 +86,21 @@ Rebuild
 -------
 
 The procedure changed after the sign-offs it serves, so the other rounds were built again in folders of their own (``RELOAD_BUILD_DIR`` and ``RELOAD_ECO_BUILD_DIR`` set to ``build/*_rebuild``). At 28293db the 133 MHz base and ECO revision, and at 14ac182 the 133 MHz base and ECO revision and the grade's base, gave databases equal byte for byte to the signed-off ones. Their final DEF and netlist are equal, and their SPEF differs only in the date line.
+
+CI
+--
+
+``.ci/run`` in a clean worktree of 83f70d8 with an empty HOME and nothing else running passed in 999 s (03:01:23 to 03:18:02 UTC), with the new step and the reader's new cases among its lines::
+
+    PASS spef_pieces_split: exited 1, spef_pieces: 1 nets in pieces in tests/cases/spef_pieces_split/occ.spef
+    PASS spef_pieces_truncated: exited 1, spef_pieces: FAIL tests/cases/spef_pieces_truncated/occ.spef: net spare_x05y06_low has no *END
+    PASS spef_pieces_whole: exited 0, spef_pieces: 0 nets in pieces in tests/cases/spef_pieces_whole/occ.spef
+    PASS spef_pieces_cases (1 s)
+    PASS listed_misses_error_after_fail: FAIL listed misses: 1 unlisted, 1 listed
+    PASS listed_misses_cases (2 s)
+    PASS flow (684 s)
+    failed steps: none
+    29 passed, 0 failed
 
 Not checked
 -----------
