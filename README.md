@@ -164,7 +164,7 @@ The 150 MHz grade's RTL freeze is declared at commit 8ea9693, the last change of
 - The coupling report's cases (`tests/cases/spef_coupling.sh`, one truncated SPEF that must fail and one good pair) join the same lane. `.ci/run` passed in a clean worktree of commit 6db09c2 with an empty HOME and nothing else running: 22 passed, 0 failed, in 663 s. The commits after it change only records and the README.
 - The flow step reads the log of `make -k ci-flow` with `scripts/listed_misses.py`, which judges each failed target on its own part of the log. A failed target counts as a listed miss only when it printed FAIL lines and `signoff/pending` lists the name before the colon of each, as `floorplan_` followed by the name with spaces as underscores (`floorplan_south-east_region`). The check must also have run to its end. Its part must hold its own summary line (`check_flow`, `check_floorplan` or `check_cases` followed by `N passed, M failed`) whose failed count equals the number of FAIL lines, and no `Error:` or `[ERROR ...]` line of the tool. Every other failure fails the step, and a failure of `early` always does. The reader's cases (`tests/cases/listed_misses.sh`, step `listed_misses_cases`) need no database, and `runs/2026-12-26-ci-listed-misses.rst` gives the bad logs that earlier readings passed.
 - The reload work adds four steps: the change files' generator and its wrong-gate case (`reload_change_cases`), `frames_no_pause` on the fixed and reload RTL of both grades (`no_pause`), and the reload RTL and its function sign-off for both grades in the fixed parts' lane (`reload_rtl`, `reload_function`, `reload_150_function`). `.ci/run` passed in a clean worktree of commit fcde9c6 with an empty HOME, beside two sign-offs: 28 passed, 0 failed, in 1,053 s, and again on 1fec89f alone: 28 passed, 0 failed, in 876 s. The commits after 1fec89f change only records and the README. At ecaca06 `.ci/run` failed with 26 passed and 2 failed (`fix_rtl`, `fix_150_function`): two lanes made the grade's patched RTL at once and one copy removed the other's. With that RTL made before the lanes start, `.ci/run` passed in a clean worktree of 5fe63e3 with an empty HOME, beside the grade's reload rounds and sign-offs: 28 passed, 0 failed, in 1,150 s. It passed again on 434bd64 with nothing else running: 28 passed, 0 failed, in 734 s. The commits after 434bd64 change only the run record and the README.
-- The grade's reload sign-off adds one step, the reader of nets in pieces on its cases (`spef_pieces_cases`), and the flow step's reader has three more bad logs. `.ci/run` passed in a clean worktree of commit 83f70d8 with an empty HOME and nothing else running: 29 passed, 0 failed, in 999 s. The commits after it change only the README.
+- The grade's reload sign-off adds one step, the reader of nets in pieces on its cases (`spef_pieces_cases`), and the flow step's reader has three more bad logs. `.ci/run` passed in a clean worktree of commit 83f70d8 with an empty HOME and nothing else running: 29 passed, 0 failed, in 999 s. The commits after it change only the README and the run record.
 - The lanes of releases 1.0.1 to 1.2 are unchanged: the release's six steps, the grade's lane (RTL, proofs, function with mutants, flow through global placement with early sign-off), the port budgets, the `late_word` known miss of releases 1.0.1 and 1.1, and the fixed parts' lane (patched RTL, late word cases, function sign-off of `occ_fix` and `occ_150_fix`, `--early` sign-off on the start databases that CI places, and the proofs of mutant 25 of the fixed grade).
 
 ## Use
